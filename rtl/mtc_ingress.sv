@@ -1,0 +1,179 @@
+// Link receiver of one channel. The link is registered at the top's edge, and words then wait
+// in an 8-word queue made of a head register and seven entries. The merge gets a key registered
+// one cycle ahead (the head's timestamp, or with an empty queue the timestamp in the ingress
+// register, which is a word offered directly or the bound), so the pick never passes through the
+// queue's read mux. Credits keep the words granted and held at 8 or fewer.
+module mtc_ingress
+  import mtc_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                scan_en,
+
+  input  logic                lnk_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [WORD_W-1:0]   lnk_word,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [TS_W-1:0]     lnk_ts,
+  input  logic                lnk_online,
+  input  logic                lnk_idle,
+  output logic                lnk_ready,
+  output logic                lnk_credit,
+
+  input  logic                pop,
+  output logic                cand,
+  output logic                key_valid,
+  output logic [TS_W-1:0]     key_ts,
+  output logic [WORD_W-3:0]   head_word,
+
+  output logic                online,
+  output logic                idle,
+  output logic                empty
+);
+
+  localparam int DATA_W = WORD_W - 2;
+  localparam int ENTRY_W = DATA_W + TS_W;
+  localparam int RAM_DEPTH = QUEUE_DEPTH - 1;
+
+  function automatic logic [2:0] next_slot(logic [2:0] slot);
+    return (slot == 3'(RAM_DEPTH - 1)) ? 3'd0 : slot + 3'd1;
+  endfunction
+
+  // ingress register
+  logic              in_valid;
+  logic              in_online;
+  logic              in_idle;
+  logic [TS_W-1:0]   in_ts;
+  logic [DATA_W-1:0] in_word;
+  logic              in_gclk;
+
+  always_ff @(posedge clk) begin
+    in_valid <= lnk_valid & ~rst;
+    in_online <= lnk_online & ~rst;
+    in_idle <= lnk_idle;
+    in_ts <= lnk_ts;
+  end
+
+  mtc_clock_gate u_in_gate (
+    .clk    (clk),
+    .en     (lnk_valid),
+    .test_en(scan_en),
+    .gclk   (in_gclk)
+  );
+
+  // The partition sends 0 in the channel bits and the merge writes them, so they are not kept.
+  always_ff @(posedge in_gclk) begin
+    in_word <= lnk_word[DATA_W-1:0];
+  end
+
+  // queue state
+  logic               head_valid;
+  logic [ENTRY_W-1:0] head;
+  logic [2:0]         ram_count;
+  logic [2:0]         read_slot;
+  logic [2:0]         write_slot;
+  logic [ENTRY_W-1:0] ram [RAM_DEPTH];
+  logic               ram_any;
+  logic               ram_push;
+  logic               ram_pop;
+  logic               head_load;
+  logic               head_next_valid;
+  logic [ENTRY_W-1:0] ram_head;
+
+  assign ram_any = ram_count != 3'd0;
+  assign ram_head = ram[read_slot];
+  assign ram_push = in_valid & head_valid & ~(pop & ~ram_any);
+  assign ram_pop = head_valid & pop & ram_any;
+  assign head_load = head_valid ? pop : (in_valid & ~pop);
+  assign head_next_valid = head_valid ? (~pop | ram_any | in_valid) : (in_valid & ~pop);
+
+  // queue entries
+  // An entry is written whenever a word arrives behind a valid head, even when a pop sends the
+  // word to the head instead. Only the pointer waits for the pop, which keeps the late pop
+  // signal off the clock gate enables.
+  for (genvar i = 0; i < RAM_DEPTH; i++) begin : g_entry
+    logic               entry_gclk;
+    logic [ENTRY_W-1:0] entry;
+
+    mtc_clock_gate u_gate (
+      .clk    (clk),
+      .en     (in_valid & head_valid & (write_slot == 3'(i))),
+      .test_en(scan_en),
+      .gclk   (entry_gclk)
+    );
+
+    always_ff @(posedge entry_gclk) begin
+      entry <= {in_word, in_ts};
+    end
+
+    assign ram[i] = entry;
+  end
+
+  // head register
+  logic head_gclk;
+
+  mtc_clock_gate u_head_gate (
+    .clk    (clk),
+    .en     (head_load),
+    .test_en(scan_en),
+    .gclk   (head_gclk)
+  );
+
+  always_ff @(posedge head_gclk) begin
+    head <= (head_valid & ram_any) ? ram_head : {in_word, in_ts};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid <= 1'b0;
+      ram_count <= '0;
+      read_slot <= '0;
+      write_slot <= '0;
+    end else begin
+      head_valid <= head_next_valid;
+      ram_count <= ram_count + 3'(ram_push) - 3'(ram_pop);
+      if (ram_push) write_slot <= next_slot(write_slot);
+      if (ram_pop) read_slot <= next_slot(read_slot);
+    end
+  end
+
+  assign head_word = head_valid ? head[ENTRY_W-1:TS_W] : in_word;
+
+  // merge key, one cycle ahead
+  logic [TS_W-1:0] key_if_pop;
+  logic [TS_W-1:0] key_if_hold;
+
+  assign key_if_pop = (head_valid & ram_any) ? ram_head[TS_W-1:0] :
+                      (head_valid & in_valid) ? in_ts : lnk_ts;
+  assign key_if_hold = head_valid ? head[TS_W-1:0] : in_valid ? in_ts : lnk_ts;
+
+  always_ff @(posedge clk) begin
+    key_ts <= pop ? key_if_pop : key_if_hold;
+    cand <= ~rst & (head_next_valid | lnk_valid);
+    key_valid <= ~rst & (head_next_valid | lnk_valid | lnk_online);
+  end
+
+  // credits
+  logic [3:0] outstanding;
+  logic [3:0] reserved;
+  logic       grant;
+
+  assign reserved = outstanding + 4'(in_valid) + 4'(head_valid) + 4'(ram_count);
+  assign grant = ~rst & lnk_ready & in_online & ((reserved < 4'(QUEUE_DEPTH)) | pop);
+
+  always_ff @(posedge clk) begin
+    lnk_ready <= ~rst;
+    lnk_credit <= grant;
+    if (rst | ~in_online) begin
+      outstanding <= '0;
+    end else begin
+      outstanding <= outstanding + 4'(grant) - 4'(lnk_valid);
+    end
+  end
+
+  // status
+  assign online = in_online;
+  assign idle = in_idle;
+  assign empty = ~in_valid & ~head_valid;
+
+endmodule

@@ -1,0 +1,115 @@
+// Timestamp counter and preset. The counter runs from 0 after reset. A preset raises
+// ts_preset, waits for the partitions' lnk_idle to answer, and loads the new value only when
+// every online channel is idle and the queues and the merge are empty. It then keeps ts_preset
+// high until the new value has reached every tap, or drops it at once when it refuses.
+module mtc_tsgen
+  import mtc_pkg::*;
+(
+  input  logic            clk,
+  input  logic            rst,
+  input  logic            abort,
+
+  input  logic            start,
+  input  logic [TS_W-1:0] preset_value,
+  output logic            finish,
+  output logic            refused,
+
+  input  logic [3:0]      channel_online,
+  input  logic [3:0]      channel_idle,
+  input  logic [3:0]      channel_empty,
+  input  logic            merge_empty,
+
+  output logic [TS_W-1:0] ts,
+  output logic            ts_preset
+);
+
+  // A start fired just before a partition sees ts_preset shows in its lnk_idle about six
+  // cycles later, so we sample after 16 to leave margin.
+  localparam int WAIT_CYCLES = 16;
+  // The new value reaches the taps one cycle after the load; the rest is margin for the
+  // partitions' idle-marker bounds to move to the new time base before a capture can start.
+  localparam int HOLD_CYCLES = 8;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    WAIT,
+    HOLD
+  } state_t;
+
+  state_t     state;
+  logic [4:0] cycles;
+  logic       quiet;
+  logic       load;
+
+  assign quiet = &(~channel_online | channel_idle) & (&channel_empty) & merge_empty;
+  assign load = (state == WAIT) & (cycles == 5'(WAIT_CYCLES - 1)) & quiet;
+
+  // counter
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ts <= '0;
+    end else if (load) begin
+      ts <= preset_value;
+    end else begin
+      ts <= ts + 1'b1;
+    end
+  end
+
+  // preset sequence
+  always_ff @(posedge clk) begin
+    if (rst | abort) begin
+      state <= IDLE;
+      cycles <= '0;
+      ts_preset <= 1'b0;
+      finish <= 1'b0;
+    end else begin
+      finish <= 1'b0;
+      cycles <= cycles + 1'b1;
+
+      case (state)
+        IDLE: begin
+          if (start) begin
+            state <= WAIT;
+            cycles <= '0;
+            ts_preset <= 1'b1;
+          end
+        end
+
+        WAIT: begin
+          if (cycles == 5'(WAIT_CYCLES - 1)) begin
+            if (quiet) begin
+              state <= HOLD;
+              cycles <= '0;
+            end else begin
+              state <= IDLE;
+              ts_preset <= 1'b0;
+              finish <= 1'b1;
+            end
+          end
+        end
+
+        HOLD: begin
+          if (cycles == 5'(HOLD_CYCLES - 1)) begin
+            state <= IDLE;
+            ts_preset <= 1'b0;
+            finish <= 1'b1;
+          end
+        end
+
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // result, held until the next preset ends
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      refused <= 1'b0;
+    end else if ((state == WAIT) && (cycles == 5'(WAIT_CYCLES - 1))) begin
+      refused <= ~quiet;
+    end
+  end
+
+endmodule
