@@ -148,7 +148,8 @@ With no filter enabled nothing is selected. A selected command is *traced* when 
 its tap cycle. A traced command is either admitted, and then appears in exactly one record, or
 refused at admission, and then counted in an overflow marker (see below).
 
-Capture is switched on and off by a ``CTRL.capture_on`` commit, by a sequencer action and, for
+Capture is switched on and off by a commit that changes ``CTRL.capture_on`` (0 to 1 starts,
+1 to 0 stops, an unchanged value does nothing), by a sequencer action and, for
 a start, only while ``ts_preset`` is low (a start during a preset waits for it to fall). A change
 fired by the events of tap cycle t applies from tap cycle t+1: both commands of cycle t still see
 the old state. When a start and a stop fire for the same cycle, stop wins. A start while capture
@@ -314,7 +315,8 @@ Partition link ports (north edge, every signal registered on its own side):
      - high while the partition is out of reset; it follows the reset only
    * - ``lnk_idle``
      - out
-     - capture off, no marker pending and nothing inside the partition
+     - capture off, no marker pending and nothing inside the partition; low in reset and in a
+       cycle that sends a word
    * - ``lnk_ready``
      - in
      - registered at the top, high while the top is out of reset
@@ -341,7 +343,8 @@ partition, or, when there is none, the timestamp of the tap cycle now entering t
 Bounds and word timestamps of one channel never decrease.
 
 Credits: the partition's credit count is zero while it is in reset or sees ``lnk_ready`` low. The
-top sends a ``lnk_credit`` pulse, at most one a cycle, only while it is out of reset and sees
+top sends a ``lnk_credit`` pulse, at most one a cycle and from the cycle after it first drives
+``lnk_ready`` high, only while it is out of reset and sees
 ``lnk_online`` high, and only while the credits outstanding plus the words in that channel's queue
 are fewer than 8. It forgets the outstanding credits when it sees ``lnk_online`` fall. So a
 partition never holds more credits than its queue has free entries, whatever order the resets
@@ -359,7 +362,7 @@ marker on its own as soon as space allows, with the timestamp of the tap cycle i
 sent; ``lnk_idle`` stays low and a new capture start waits until it has gone.
 
 While the partition sees ``lnk_ready`` low (the top is in reset), it admits nothing, counts
-traced commands as refused, discards what its pipeline, packer and skid queue hold, and marks
+traced commands as refused (in DROPS and in the next marker), discards what its pipeline, packer and skid queue hold, and marks
 every table entry invalid. Traced commands lost this way are not counted: the ring that held
 their trace was cleared with the top.
 
@@ -380,7 +383,9 @@ bits 127:126 and writes it into the ring. It stops while the ring is full.
 
 The ring holds 1,024 lines of four words. Words are written in order, word w of line L into
 column w. A line becomes readable once its four words are written. A partial line that gets no
-word for 64 cycles is closed with null words, one a cycle; merge pops wait while this happens.
+word for 64 cycles is closed with null words, one a cycle: after a last word written at edge w the
+first null word is written at edge w+65. Merge pops wait while this happens; a merge word that is
+ready as the flush begins is written instead, and the flush starts over.
 The ring is full when 1,024 lines are written and not yet read out.
 
 The readout sends each line as two beats: ``rd_data`` is {word 1, word 0} and then {word 3,
@@ -417,7 +422,8 @@ through the nodes P0, P1, the top, P2 and P3 to ``ring_out``, one cycle in each 
 
 P0 is hop 0, P1 hop 1, the top hop 2, P2 hop 3 and P3 hop 4. For a read the serving node puts the
 register's value into the data flit; for a write the data flit passes unchanged. A node leaves ack
-clear, and changes nothing, for an unmapped address, for a write while its commit is in flight,
+clear, and changes nothing, for an unmapped address (a write to a read-only register or a read of
+a write-only one counts as unmapped), for a write while a timestamp preset is in flight (top), for a write while its commit is in flight,
 and for any access while its fast clock domain is in reset. While ``ring_rst_n`` is low the nodes
 pass nothing and ``ring_out_valid`` is low.
 
@@ -454,7 +460,8 @@ Partition registers (reset value 0 unless given):
    * - 0x004, 0x005
      - DROPS
      - R
-     - traced commands refused since reset, bits 15:0 and 31:16
+     - traced commands refused since reset, bits 15:0 and 31:16; the two halves may come from
+       different copies, so read high, low, high and repeat if the high half changed
    * - 0x006, 0x007
      - ADMITTED
      - R
@@ -503,7 +510,8 @@ Top registers:
    * - 0x00C to 0x00F
      - TS_NOW
      - R
-     - the timestamp, bits 15:0 to 63:48, from one snapshot
+     - the timestamp, bits 15:0 to 63:48; reading 0x00C takes a copy whose upper bits the next
+       three reads return
    * - 0x010 + n
      - XHUB_MAP n
      - RW
@@ -516,7 +524,9 @@ Top registers:
 Timestamp preset
 ----------------
 
-The top's 64-bit counter starts at 0 when ``cap_rst_n`` ends and counts every ``cap_clk`` cycle.
+The top's 64-bit counter holds 0 until the top's synchronized reset ends and then counts every
+``cap_clk`` cycle. A command registered at a partition's tap k cycles after that carries k - 1,
+because the partition samples ``ts`` through one boundary register.
 A ``TS_LOAD`` write asks for the ``TS_PRESET`` value. The top raises ``ts_preset``, waits until the
 partitions' answers to it have come back, and then loads the counter only if every online
 channel reports ``lnk_idle`` and every ingress queue and the merge are empty. It keeps
@@ -546,8 +556,8 @@ cleared before either side leaves reset.
        channels back. Its ring node forwards packets but serves none. Software must commit the
        shadow registers again after the reset.
    * - ``cap_rst_n``
-     - The top clears its queues, merge, ring pointers, readout and counter (timestamp 0) and drops
-       ``lnk_ready`` and ``rd_valid``. Each partition discards its pipeline and skid queue,
+     - The top clears its queues, merge, ring pointers, readout, counter (timestamp 0) and live
+       XHUB_MAP and drops ``lnk_ready`` and ``rd_valid``. Each partition discards its pipeline and skid queue,
        invalidates its table and refuses at admission until ``lnk_ready`` returns and credits
        arrive. Capture state and configuration in the partitions are kept.
    * - ``ring_rst_n``
@@ -587,8 +597,9 @@ Where requests meet
    * - capture start with a marker still to send
      - waits until the marker has gone
    * - an access right after a reset ends
-     - a domain leaves reset at the second edge after its reset pin rises (its synchronizer), so a
-       command, flit or beat offered before that edge is ignored and one at that edge is taken;
+     - a domain's logic first acts at the third edge after its reset pin rises (two
+       synchronizer stages), so a command, flit or beat offered before that edge is ignored and
+       one offered from that edge on is taken;
        after ``ch_rst_nN`` capture is off until the next commit, and after ``cap_rst_n`` traced
        commands are refused until credits arrive
    * - start and stop fired for the same tap cycle
