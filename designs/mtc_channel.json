@@ -54,16 +54,17 @@
   "data": [],
   "seconds": 40,
   "plusargs": [
-   "+test=workload +seed=1",
+   "+test=workload",
    "+test=filters +seed=2",
    "+test=seq +seed=3",
    "+test=overflow +seed=4",
    "+test=stop +seed=5",
    "+test=topreset +seed=6",
-   "+test=resets +seed=7",
-   "+test=commit +seed=8",
+   "+test=resets +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+   "+test=commit +seed=8 +ring_ns=10.05",
    "+test=preset +seed=9",
-   "+test=random +seed=10"
+   "+test=random +seed=1",
+   "+test=random +seed=2"
   ]
  },
  "spec": "doc/interface.rst",

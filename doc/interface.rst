@@ -218,7 +218,7 @@ admitted record and a valid bit. A record is *delta* when the entry is valid and
 to +127 of it. Otherwise the record is *absolute*. Every admitted record then writes its
 timestamp, row and tag into the entry and sets it valid.
 
-Delta record (35 to 85 bits):
+Delta record (35 to 67 bits):
 
 .. list-table::
    :header-rows: 1
