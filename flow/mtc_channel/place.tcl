@@ -1,0 +1,49 @@
+# mtc_channel placement, scan chains and repair (SDC, IN, OUT, NUM_THREADS)
+
+set_thread_count $::env(NUM_THREADS)
+set skip_lef 1
+source [file dirname [info script]]/../common/kit.tcl
+read_db $::env(IN)/floorplan.odb
+read_sdc $::env(SDC)
+
+# The flow leaves the scan enable free, so that the shift paths get hold repair together with
+# the functional ones.
+unset_case_analysis [get_ports scan_en]
+
+source $platform/setRC.tcl
+set_dont_use $kit_dont_use
+set_routing_layers -signal M2-M6 -clock M4-M6
+
+# first global placement, with the scan inputs still open
+global_placement -timing_driven -density 0.72
+
+# scan chains by location
+set scan_chains 16
+set scan_clock_order {ch_clk ring_clk}
+source [file dirname [info script]]/../common/scan_stitch.tcl
+global_connect
+
+# repair and legalize
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_pin_swap
+detailed_placement
+check_placement -verbose
+
+# slow corner with 5% derates and 25 ps of setup uncertainty, from the SDC
+estimate_parasitics -placement
+set stream [open $::env(OUT)/summary.txt w]
+puts $stream [format "setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps; utilization %.1f%%" \
+  [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] \
+  [expr {100 * [rsz::utilization]}]]
+close $stream
+report_checks -path_delay max -group_path_count 5 -fields {fanout slew} > $::env(OUT)/setup_paths.txt
+report_checks -path_delay min -group_path_count 5 > $::env(OUT)/hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(OUT)/limits.txt
+
+write_db $::env(OUT)/placed.odb
+write_def $::env(OUT)/placed.def
+write_verilog $::env(OUT)/placed.v
+
+set report_file $::env(OUT)/cells.txt
+source [file dirname [info script]]/../common/cell_report.tcl
