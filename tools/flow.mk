@@ -1,0 +1,109 @@
+# Synthesis and the partition flow up to placement: every tool command line of these steps.
+# A step runs again only when the content of its inputs changes. Each step's inputs are hashed
+# into a stamp file whose date moves only when the hash does, so make's date rule follows
+# content.
+
+export FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 4
+BUILD ?= build
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+OPENROAD ?= openroad
+
+TOOL_VERSIONS := $(shell $(GATESYN) --version 2>&1 | head -1; $(LAYPNR) -version 2>&1 | head -1)
+
+# $(call stamp,extra words): hash the prerequisites and the words into $@
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(TOOL_VERSIONS) $(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# $(call run,step,command): run with wall time and peak memory, keep the log, show its end on failure
+define run
+	@mkdir -p $(@D)/logs
+	@echo "== $(1)"
+	@/usr/bin/time -f "$(1) %e s %M kB" -a -o $(@D)/logs/times.txt $(2) > $(@D)/logs/$(1).log 2>&1 \
+	  || { tail -40 $(@D)/logs/$(1).log; echo "$(1) failed, log in $(@D)/logs/$(1).log"; exit 1; }
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# partition
+CH_BUILD := $(BUILD)/mtc_channel
+CH_RTL ?= rtl/mtc_pkg.sv $(filter-out rtl/mtc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+CH_PARAMS ?=
+CH_SDC := constraints/mtc_channel_func.sdc
+CH_SDC_SHIFT := constraints/mtc_channel_shift.sdc
+
+# what the top reads
+CH_VIEWS := $(CH_BUILD)/views
+CH_LEF := $(CH_VIEWS)/mtc_channel.lef
+CH_LIB_SS := $(CH_VIEWS)/mtc_channel_ss.lib
+CH_LIB_TT := $(CH_VIEWS)/mtc_channel_tt.lib
+CH_LIB_FF := $(CH_VIEWS)/mtc_channel_ff.lib
+CH_LIBS := $(CH_LIB_SS) $(CH_LIB_TT) $(CH_LIB_FF)
+CH_GDS := $(CH_VIEWS)/mtc_channel.gds
+
+# synthesis
+$(CH_BUILD)/synth/inputs.sha256: $(CH_RTL) $(CH_SDC) tools/synth.tcl FORCE
+	$(call stamp,$(CH_PARAMS))
+
+$(CH_BUILD)/synth/mtc_channel.v: $(CH_BUILD)/synth/inputs.sha256
+	@printf '%s\n' $(CH_RTL) > $(@D)/files.f
+	$(call run,synth,$(GATESYN) tools/synth.tcl -top mtc_channel -out $(@D) -files $(@D)/files.f \
+	  -sdc $(CH_SDC) -threads $(THREADS) $(foreach p,$(CH_PARAMS),-param $(p)))
+
+# floorplan, pins, taps, grid and scan flops
+CH_FLOORPLAN_TCL := flow/mtc_channel/floorplan.tcl flow/common/kit.tcl flow/common/scan_swap.tcl
+
+$(CH_BUILD)/floorplan/inputs.sha256: $(CH_BUILD)/synth/mtc_channel.v $(CH_SDC) $(CH_FLOORPLAN_TCL) FORCE
+	$(call stamp)
+
+$(CH_BUILD)/floorplan/floorplan.odb: $(CH_BUILD)/floorplan/inputs.sha256
+	$(call run,floorplan,env NETLIST=$(CH_BUILD)/synth/mtc_channel.v SDC=$(CH_SDC) OUT=$(@D) \
+	  NUM_THREADS=$(THREADS) $(LAYPNR) -exit flow/mtc_channel/floorplan.tcl)
+
+# placement and scan chains
+CH_PLACE_TCL := flow/mtc_channel/place.tcl flow/common/kit.tcl flow/common/scan_stitch.tcl \
+  flow/common/cell_report.tcl
+
+$(CH_BUILD)/place/inputs.sha256: $(CH_BUILD)/floorplan/floorplan.odb $(CH_SDC) $(CH_PLACE_TCL) FORCE
+	$(call stamp)
+
+$(CH_BUILD)/place/placed.odb: $(CH_BUILD)/place/inputs.sha256
+	$(call run,place,env SDC=$(CH_SDC) IN=$(CH_BUILD)/floorplan OUT=$(@D) NUM_THREADS=$(THREADS) \
+	  $(LAYPNR) -exit flow/mtc_channel/place.tcl)
+
+$(CH_BUILD)/place/placed.png: $(CH_BUILD)/place/placed.odb flow/common/picture.tcl
+	$(call run,picture,env QT_QPA_PLATFORM=offscreen DEF=$(CH_BUILD)/place/placed.def PNG=$@ \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/common/picture.tcl)
+
+# Abstract and timing views from the placed database, a session for each corner, from the
+# constraints less set_driving_cell, which would count the driver into every arc.
+$(CH_VIEWS)/inputs.sha256: $(CH_BUILD)/place/placed.odb $(CH_SDC) flow/mtc_channel/views.tcl \
+  flow/common/kit.tcl FORCE
+	$(call stamp)
+
+$(CH_VIEWS)/views.sdc: $(CH_SDC) FORCE
+	@mkdir -p $(@D)
+	@grep -v set_driving_cell $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(CH_VIEWS)/mtc_channel_%.lib: $(CH_VIEWS)/inputs.sha256 $(CH_VIEWS)/views.sdc
+	$(call run,views_$*,env CORNER=$(shell echo $* | tr a-z A-Z) SDC=$(CH_VIEWS)/views.sdc \
+	  IN=$(CH_BUILD)/place OUT=$(@D) NUM_THREADS=$(THREADS) $(LAYPNR) -exit flow/mtc_channel/views.tcl)
+
+# the slow corner's session writes the abstract too
+$(CH_LEF): $(CH_LIB_SS)
+	@test -f $@ || { echo "$@ missing: remove $(CH_LIB_SS) and run again"; exit 1; }
+
+.PHONY: synth-channel floorplan-channel place-channel views-channel picture-channel channel
+synth-channel: $(CH_BUILD)/synth/mtc_channel.v
+floorplan-channel: $(CH_BUILD)/floorplan/floorplan.odb
+place-channel: $(CH_BUILD)/place/placed.odb
+views-channel: $(CH_LIBS) $(CH_LEF)
+picture-channel: $(CH_BUILD)/place/placed.png
+channel: views-channel picture-channel
