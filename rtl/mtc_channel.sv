@@ -2,7 +2,7 @@
 module mtc_channel
   import mtc_pkg::*;
 #(
-  parameter int NUM_FILTERS = 24
+  parameter int NUM_FILTERS = 28
 ) (
   input  logic         ch_clk,
   input  logic         ch_rst_n,
