@@ -22,3 +22,19 @@ ci-flow: $(ALL_TARGETS)
 
 clean-channel:
 	rm -rf $(CH_BUILD)
+
+# CI: the bench on the RTL at both levels, the flow at full size, the early sign-off on each
+# placed level, the floorplan checks, and the project's own reset and scan checks
+SIGNOFF ?= signoff
+CI_OUT := $(BUILD)/ci
+
+.PHONY: ci ci-bench ci-early
+ci: ci-bench ci-flow ci-early xcheck scan-channel
+
+ci-bench:
+	$(SIGNOFF) run signoff/mtc_channel.toml --only lock,design,bench --out $(CI_OUT)/bench-channel
+	$(SIGNOFF) run signoff/mtc_top.toml --only lock,design,bench --out $(CI_OUT)/bench-top
+
+ci-early: ci-flow
+	$(SIGNOFF) run signoff/mtc_channel.toml --early $(CH_BUILD)/place/placed.def
+	$(SIGNOFF) run signoff/mtc_top.toml --early $(TOP_BUILD)/place/mtc_top.def

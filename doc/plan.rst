@@ -1,0 +1,338 @@
+Kleinia-MTC plan
+================
+
+Kleinia-MTC captures the commands that one four-channel DDR5 controller issues and streams them,
+compressed and in time order, to the debug fabric. Three units serve the twelve channels of the
+processor. Each unit has four copies of the channel partition ``mtc_channel`` and one top level,
+``mtc_top``, which merges their word streams into a 64 KB ring of SRAMs and reads the ring out
+over a 256-bit valid/ready port. The design runs at 1.4 GHz (714 ps) in ASAP7. Tracing never
+stalls the controller: when the trace can't keep up, commands are refused and an overflow marker
+takes their place.
+
+The port-level behaviour, the formats and the register map are in ``doc/interface.rst``. This
+document explains how the blocks meet it, and derives the sizes, budgets and floorplan.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - unit
+     - job
+   * - ``mtc_channel``
+     - tap
+     - boundary registers for both subchannels, the timestamp and the cross-triggers
+   * -
+     - filt
+     - ``NUM_FILTERS`` address and tag range filters for both commands every cycle
+   * -
+     - trig
+     - four two-stage trigger sequencers, capture state and the capture gate
+   * -
+     - dcmp
+     - 128-entry last-address table, delta coding, admission and overflow count
+   * -
+     - pack
+     - packs up to a marker and two records a cycle into 128-bit words
+   * -
+     - skid
+     - 16-word skid queue, credit counter, idle markers and the link transmitter
+   * -
+     - rnode, regs
+     - register ring node, shadow and live configuration, status, crossings to ``ch_clk``
+   * - ``mtc_top``
+     - tsgen
+     - 64-bit timestamp counter and the preset procedure
+   * -
+     - ingress
+     - four link receivers with 8-word queues, credit grant, bounds
+   * -
+     - merge
+     - oldest-head pick and pop, one word a cycle
+   * -
+     - ring
+     - write pointer, write bus, falling-edge SRAM input registers, column reads, flush
+   * -
+     - rdout
+     - line to two 256-bit beats, valid/ready
+   * -
+     - xhub, rnode, regs
+     - cross-channel triggers, the top's register node and its crossings to ``cap_clk``
+
+The SRAMs, clock gates and synchronizers sit behind the wrappers ``mtc_ring_sram``,
+``mtc_clock_gate`` and ``mtc_sync``.
+
+Data flow and pipeline
+----------------------
+
+A command is registered at the tap together with the timestamp that the partition samples in the
+same cycle. The next stage compares both commands against every filter; the stage after that ORs
+the hits into "selected" and into the sequencers' event vector. The third stage updates the
+sequencers and gates the selected commands with the capture state, which is why a trigger fired
+by one cycle's commands applies from the next cycle on.
+
+The compressor reads the table entries of both commands' banks in one stage and codes them in the
+next. A command in the coding stage whose bank was written by the previous cycle takes the written
+value through a bypass, so consecutive commands to one bank are coded as the decoder will see
+them. Admission is decided in the coding stage, before the table is written: a refused command
+never becomes a base. The packer shifts the cycle's marker and records into a bit accumulator and
+emits a 128-bit word as soon as 119 payload bits are filled, or after its first record has waited
+3 cycles. The skid queue sends one word a cycle while it holds a credit, and an idle marker
+otherwise.
+
+At the top, each link lands in an ingress register and an 8-word queue. The merge compares the
+four channels' (timestamp, channel) pairs in one cycle and pops the smallest head into its output
+register, which drives the write bus of the ring.
+
+Latency budget, in cycles from the edge that registers a command at the tap:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - edge
+   * - tap register
+     - t
+   * - filter hits, reduce, capture gate and sequencers
+     - t+1 to t+3
+   * - table read, code and admission
+     - t+4, t+5
+   * - packer (including up to 3 cycles of waiting), skid queue, link register
+     - up to t+11
+   * - top ingress register, merge output register
+     - t+12, t+13
+   * - falling-edge SRAM input register, SRAM write
+     - t+13.5, t+14
+   * - limit
+     - t+16
+
+Records and words
+-----------------
+
+Each word carries a 9-bit header (channel and the offset of the first record that starts in it),
+so 119 bits remain for records. To trace two commands a cycle the records must average under
+59 bits. A delta record with the same row, the same tag and zero flags is 35 bits, so two fit in
+one word with room for a marker now and then. An absolute record is 131 bits. We code the row as
+"same" or as an 8-bit delta because DRAM traffic to one bank mostly stays in one row; the column
+is always sent whole because it rarely repeats.
+
+For example, subchannel 0 sends an activate and then a read to bank group 2, bank 1, row 0x100,
+at timestamps 1000 and 1012. After capture starts the activate is absolute (131 bits). The read
+finds a valid entry, a delta of 12 and the same row, and takes 35 bits plus 16 if its tag
+differs.
+
+Admission and overflow
+----------------------
+
+The compressor admits a tap cycle's traced commands only while the skid queue's free words, less
+the words already on their way to it, cover one cycle's worst case: a marker and two absolute
+records, 345 bits, which is three words plus padding. A refused command is counted and the packer
+puts a marker with the count ahead of the next admitted record. When capture stops with a count
+still open, a lone marker is sent as soon as there is room. Both rules keep the table and the
+decoder in step: a command that the decoder never sees never becomes a base.
+
+When the top is in reset, the partition sees ``lnk_ready`` low. It then discards its pipeline
+and skid queue and marks every table entry invalid, because the words that held those bases have
+been lost with the ring.
+
+Link, credits and merge
+-----------------------
+
+The link is registered on both sides. Each cycle carries a word or an idle marker whose bound is
+the timestamp of the oldest record still in the partition. The top grants one credit for each
+free entry of a channel's queue, only while it sees the channel online, and forgets the
+outstanding credits when the channel goes offline. The partition's credits are cleared while it
+is in reset or while ``lnk_ready`` is low. The round trip of a credit is about six cycles, so the
+8-word queue keeps a busy channel streaming.
+
+The merge pops the smallest (timestamp, channel) pair among the heads, provided no online
+channel's bound is smaller. Comparing pairs, not timestamps alone, settles ties: at equal
+timestamps the lower channel goes first, whether the other side is a head or a bound. A channel
+that goes offline keeps its queued words in the pick, so they drain in order, but has no bound,
+so it no longer holds the others back.
+
+Timestamps are 64 bits everywhere. At 1.4 GHz a 64-bit count lasts over 400 years, so no compare
+ever wraps. The counter can be preset through the register ring to align several units; the top
+only accepts a preset while every channel is idle and every queue is empty, because a step back
+in time with words in flight would stall the merge for as long as the step.
+
+Ring and readout
+----------------
+
+The ring has 16 ``fakeram_256x128`` macros as four columns of four banks. A line is four words:
+word w goes to column w of bank ``L mod 4``, row ``L div 4``. Consecutive lines rotate through the
+banks, which lets the reader work on one bank while the writer fills the next.
+
+The merge's output register drives one 128-bit write bus to the four column groups. Each group
+captures it on the falling edge of ``cap_clk`` in registers next to its macros, and the macros
+write on the following rising edge. That gives the macros' inputs half a cycle of hold margin at
+every corner (about 357 ps against the macros' 50 ps), so the fan-out to 16 macros needs no hold
+buffers, and the setup side keeps half a cycle too: the SRAMs need 50 ps of setup, and the
+register next to them launches 357 ps before the edge.
+
+The reader fills a 512-bit line buffer column by column. A column whose macro is written in that
+cycle is read in the next one, so a line is read within two cycles whatever the writer does. The
+line leaves as two beats, so the reader drains twice as fast as the merge can write and a backlog
+shrinks after a stall of the fabric. A line left partial for 64 idle cycles is closed with null
+words, so a quiet trace still reaches the fabric.
+
+Register ring
+-------------
+
+The register ring runs on the 100 MHz ``ring_clk`` from the west edge through P0, P1, the top,
+P2 and P3 to the east edge. It uses hop-count addressing, so the four copies of the partition
+need no strap pins. Writes go to shadow registers in the ring domain; a commit write sends a
+toggle request to the fast domain, which copies all shadows into the live registers in one cycle
+and answers with a toggle. Settings that take several writes, such as a 35-bit filter bound, are
+therefore applied all at once. Status reaches the ring domain as a held copy, renewed by a second
+toggle handshake.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - func
+     - shift
+     - domain
+   * - ``cap_clk``
+     - top pin, north edge, center
+     - 714 ps
+     - 10 ns
+     - top logic, timestamp, SRAMs
+   * - ``ch_clk0`` to ``ch_clk3``
+     - top pins, south edge under each partition
+     - 714 ps
+     - 10 ns
+     - partition N (``ch_clk`` inside it)
+   * - ``ring_clk``
+     - top pin, west edge
+     - 10 ns
+     - 10 ns
+     - ring nodes at both levels
+
+``ch_clkN`` comes from the same PLL as ``cap_clk`` and arrives 0 to 150 ps after it. We time it
+against ``cap_clk`` with a source latency of 0 (early) and 150 ps (late), so both ends of the
+window are checked at every corner. ``ring_clk`` is asynchronous in ``func``; its crossings are
+bounded with a maximum delay of one ``ring_clk`` period and have no hold check. In ``shift``
+every clock pin runs at 100 MHz and all clocks are timed together, because the chains cross
+every domain.
+
+Each level builds its own trees. We balance insertion so that only the 150 ps window separates
+``ch_clk`` from ``cap_clk`` at the registers. The SRAM clock pins hang on the ``cap_clk`` register
+tree. Targets: skew within a domain 60 ps, insertion 380 ps within a level and 650 ps from the
+block's pins.
+
+Resets
+------
+
+Each domain has its own active-low reset, synchronized in its domain by two flops. Registers
+reset synchronously, because ASAP7's scan flops have no asynchronous reset. Each reset is also
+synchronized into the other side of every crossing that it touches.
+
+The minimum length follows from the slowest handshake, a request from the ring side to a fast
+domain. Suppose ``ch_rst_n`` falls just after a ``ring_clk`` edge while a commit request is
+pending. The ring side's synchronizer takes the reset at the next two edges (10 and 20 ns), and
+the request flop clears synchronously at the third (30 ns). The cleared request then needs two
+fast cycles through the fast side's synchronizer, and the fast side's own reset release takes two
+more, about 3 ns in all. So 33 ns is the least that clears both halves; we specify 40 ns, four
+``ring_clk`` periods or 57 cycles of the fast clocks, for every reset. The same holds in the
+other direction for ``ring_rst_n``, whose fast-side copy takes three fast cycles.
+
+The plan's first figure of three ring periods (42 fast cycles, 30 ns) was too short: it ends
+before the ring side's request flop has cleared in the worst phase.
+
+Scan
+----
+
+Every flop is a scan flop. Sixteen chains run from ``scan_in`` on the west edge through P0, P1,
+the top, P2 and P3 to ``scan_out`` on the east edge. A lockup latch sits at every change of clock
+along a chain, falling-edge flops come first in their segment, and no chain ends on a
+synchronizer's first stage. Clock gates are ICG cells with their test enable on ``scan_en``.
+
+Port budgets
+------------
+
+The top's budgets are the specification's, against the mean clock arrival at the registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - func
+     - shift
+   * - ``tap*``
+     - ``ch_clkN``
+     - input 320 ps
+     - 4 ns
+   * - ``xtrig*``
+     - ``ch_clkN``
+     - input and output 360 ps
+     - 4 ns
+   * - ``rd_*``
+     - ``cap_clk``
+     - output and ``rd_ready`` 390 ps
+     - 4 ns
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 4 ns
+     - 4 ns
+
+The partition's budgets are derived from these. The tap and cross-trigger pins of the top run
+straight down to the partition's south edge, which sits flush with the die's, so we allow 20 ps
+of top wire: 340 ps for the taps and 380 ps for the cross-triggers.
+
+On the north edge the partition talks to the top's registers across the clock window. A
+partition output launched by ``ch_clk`` can be 150 ps late against the ``cap_clk`` edge that
+captures it, and the top needs about 150 ps for its wire, setup and uncertainty, so the
+partition gets an output budget of 300 ps. An input from the top (``ts``, ``ts_preset``,
+``lnk_ready``, ``lnk_credit``, ``trig_down``) leaves a ``cap_clk`` register and can arrive about
+250 ps after the edge. For hold, the partition's capturing edge can be 150 ps after the launching
+edge, and the top's shortest path is about 30 ps, so the minimum input delay is -120 ps. That
+puts the window's hold delay inside the partition, where it sits next to the registers that need
+it, and not along the top's crowded south band.
+
+Floorplan
+---------
+
+The outline is a 1.6:1 rectangle with the four partitions flush with the south edge in channel
+order, 12 um apart. Data flows north through each partition: taps on the south edge, then
+filters and sequencers, the compressor, the packer and the skid queue at the north edge. Each
+ingress queue sits above its partition. The merge, the ring control and the readout sit at the
+center of the band above the partitions. The SRAMs stand upright in one row as four column
+groups of four, two groups on each side of the center; mirrored pairs face each other across a
+shared pin channel, where the falling-edge input registers sit.
+
+The readout's 258 signal pins would not fit in a 12 um channel on one layer, so they sit on M5
+and M7 in the channel between P1 and P2 and, where that runs out of tracks, on M7 over the inner
+edges of P1 and P2. The controller's pin order is kept.
+
+First estimate of the sizes (replaced by the figures of the first synthesis in ``runs/``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - estimate
+   * - partition cell area
+     - 12,300 um2 (20,000 scan flops at 0.36 um2, 50,000 other cells at 0.1 um2)
+   * - partition core at 66%
+     - about 106 x 176 um
+   * - die
+     - 4 x 106 + 3 x 12 = 460 um of partitions plus margins, about 467 x 292 um
+   * - band above the partitions
+     - about 116 um, for the SRAM row (84 um tall) and the top's logic
+
+Power
+-----
+
+Partitions route on M1 to M6 and put their supply pins on M6. The top routes on M1 to M7; its
+grid ends in M7 straps, which carry its supply pins and drop onto the partitions' M6 pins. The
+3% static drop budget is split, 1% inside a partition and 2% at the top, because the drops of
+the two levels add. Each SRAM is counted at 4 mW (an estimate).

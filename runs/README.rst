@@ -1,0 +1,71 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at SS (0.63 V, 100 C) with 5% OCV
+and 25 ps setup uncertainty, in ps; placement figures use estimated wires and ideal clocks.
+Hold before the clock tree is shown for information only. The records beside this file give
+the paths, the diagnosis and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+     - record
+   * - r01
+     - mtc_channel (24 filters)
+     - bc37efe
+     - placement, no setup repair
+     - -68
+     -
+     -
+     -
+     -
+     - 61,246 synthesized
+     - 12,110 (synthesis)
+     - ``r01_trial_synthesis.rst``
+   * - r02
+     - mtc_channel (24 filters)
+     - bc37efe
+     - placement
+     - +13.9
+     - 0
+     - -130.8
+     -
+     -
+     - 65,929 placed
+     -
+     - ``r01_trial_synthesis.rst``
+   * - r03
+     - mtc_channel (28 filters)
+     - 5d1aa0e
+     - placement
+     - +14.8
+     - 0
+     - -130.1
+     -
+     -
+     - 70,048 placed
+     - 12,504 (synthesis)
+     - ``r01_trial_synthesis.rst``
+   * - r04
+     - mtc_top
+     - 2c78242
+     - placement
+     - -336.4
+     - -30,346
+     - -161.7
+     -
+     -
+     - 34,138 placed
+     - 5,931 (top cells)
+     - ``r04_top_placement.rst``
