@@ -1,8 +1,9 @@
 // Link receiver of one channel. The link is registered at the top's edge, and words then wait
-// in an 8-word queue made of a head register and seven entries. The merge gets a key registered
-// one cycle ahead (the head's timestamp, or with an empty queue the timestamp in the ingress
-// register, which is a word offered directly or the bound), so the pick never passes through the
-// queue's read mux. Credits keep the words granted and held at 8 or fewer.
+// in an 8-word queue made of a head register and seven entries. The merge gets two keys
+// registered one cycle ahead, the one that holds if the channel does not pop and the one that
+// follows a pop, and picks between them with its own copy of the pop, so neither the queue's
+// read mux nor the pop lies between a key register and the merge's compares. Credits keep the
+// words granted and held at 8 or fewer.
 module mtc_ingress
   import mtc_pkg::*;
 (
@@ -23,7 +24,8 @@ module mtc_ingress
   input  logic                pop,
   output logic                cand,
   output logic                key_valid,
-  output logic [TS_W-1:0]     key_ts,
+  output logic [TS_W-1:0]     key_hold,
+  output logic [TS_W-1:0]     key_pop,
   output logic [WORD_W-3:0]   head_word,
 
   output logic                online,
@@ -81,7 +83,15 @@ module mtc_ingress
   logic [ENTRY_W-1:0] ram_head;
 
   assign ram_any = ram_count != 3'd0;
-  assign ram_head = ram[read_slot];
+
+  // The slot never reaches RAM_DEPTH, so the read mux decodes only the slots that exist.
+  always_comb begin
+    ram_head = ram[0];
+    for (int i = 1; i < RAM_DEPTH; i++) begin
+      if (read_slot == 3'(i)) ram_head = ram[i];
+    end
+  end
+
   assign ram_push = in_valid & head_valid & ~(pop & ~ram_any);
   assign ram_pop = head_valid & pop & ram_any;
   assign head_load = head_valid ? pop : (in_valid & ~pop);
@@ -139,16 +149,11 @@ module mtc_ingress
 
   assign head_word = head_valid ? head[ENTRY_W-1:TS_W] : in_word;
 
-  // merge key, one cycle ahead
-  logic [TS_W-1:0] key_if_pop;
-  logic [TS_W-1:0] key_if_hold;
-
-  assign key_if_pop = (head_valid & ram_any) ? ram_head[TS_W-1:0] :
-                      (head_valid & in_valid) ? in_ts : lnk_ts;
-  assign key_if_hold = head_valid ? head[TS_W-1:0] : in_valid ? in_ts : lnk_ts;
-
+  // merge keys, one cycle ahead
   always_ff @(posedge clk) begin
-    key_ts <= pop ? key_if_pop : key_if_hold;
+    key_pop <= (head_valid & ram_any) ? ram_head[TS_W-1:0] :
+               (head_valid & in_valid) ? in_ts : lnk_ts;
+    key_hold <= head_valid ? head[TS_W-1:0] : in_valid ? in_ts : lnk_ts;
     cand <= ~rst & (head_next_valid | lnk_valid);
     key_valid <= ~rst & (head_next_valid | lnk_valid | lnk_online);
   end

@@ -1,6 +1,9 @@
 // Line buffer and readout. Each column of the line buffer takes its column's read word when it
-// is empty or its beat leaves in the same cycle. A line leaves as {word 1, word 0} and then
-// {word 3, word 2}, and it is freed in the ring when its second beat is taken.
+// is empty or its beat leaves in the same cycle, and a line leaves as {word 1, word 0} and then
+// {word 3, word 2}. The beats pass through a two-entry output buffer at the pins (the beat
+// register and a spare entry) that holds a beat the fabric refuses, so everything upstream sees
+// only the registered rd_ready. A line is freed in the ring the cycle after its second beat is
+// taken.
 module mtc_rdout
   import mtc_pkg::*;
 (
@@ -21,18 +24,21 @@ module mtc_rdout
   logic [3:0][WORD_W-1:0] line;
   logic [3:0]             line_valid;
   logic                   half;
-  logic                   high_beat;
-  logic                   half_ready;
-  logic                   out_free;
-  logic                   out_load;
+  logic                   beat_ready;
+  logic                   send;
   logic [3:0]             leaving;
+  logic [2*WORD_W-1:0]    beat;
+  logic                   spare_valid;
 
-  assign half_ready = half ? (line_valid[2] & line_valid[3]) : (line_valid[0] & line_valid[1]);
-  assign out_free = ~rd_valid | rd_ready;
-  assign out_load = out_free & half_ready;
-  assign leaving = out_load ? (half ? 4'b1100 : 4'b0011) : 4'b0000;
+  // The first beat also waits until words 2 and 3 are held or arriving, so the second beat is
+  // always ready in the next cycle.
+  assign beat_ready = half ? (line_valid[2] & line_valid[3]) :
+                      (line_valid[0] & line_valid[1] & (line_valid[2] | col_valid[2]) &
+                       (line_valid[3] | col_valid[3]));
+  assign send = beat_ready & ~spare_valid;
+  assign leaving = send ? (half ? 4'b1100 : 4'b0011) : 4'b0000;
   assign col_take = col_valid & (~line_valid | leaving);
-  assign line_done = rd_valid & rd_ready & high_beat;
+  assign beat = half ? {line[3], line[2]} : {line[1], line[0]};
 
   // line buffer
   for (genvar c = 0; c < 4; c++) begin : g_col
@@ -53,8 +59,40 @@ module mtc_rdout
     assign line[c] = word;
   end
 
-  // beat register
-  logic out_gclk;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      line_valid <= '0;
+      half <= 1'b0;
+    end else begin
+      line_valid <= col_take | (line_valid & ~leaving);
+      if (send) half <= ~half;
+    end
+  end
+
+  // output buffer
+  logic                spare_high;
+  logic [2*WORD_W-1:0] spare;
+  logic                spare_gclk;
+  logic                out_high;
+  logic                out_free;
+  logic                out_load;
+  logic                out_gclk;
+
+  assign out_free = ~rd_valid | rd_ready;
+  assign out_load = out_free & (spare_valid | send);
+
+  // The spare entry copies every beat that leaves; it only counts when the beat register is held.
+  mtc_clock_gate u_spare_gate (
+    .clk    (clk),
+    .en     (send),
+    .test_en(scan_en),
+    .gclk   (spare_gclk)
+  );
+
+  always_ff @(posedge spare_gclk) begin
+    spare <= beat;
+    spare_high <= half;
+  end
 
   mtc_clock_gate u_out_gate (
     .clk    (clk),
@@ -64,22 +102,29 @@ module mtc_rdout
   );
 
   always_ff @(posedge out_gclk) begin
-    rd_data <= half ? {line[3], line[2]} : {line[1], line[0]};
+    rd_data <= spare_valid ? spare : beat;
+    out_high <= spare_valid ? spare_high : half;
   end
 
+  // rd_ready is registered at the pin. The spare entry fills when the beat register was held
+  // with a beat behind it, and a line is done when its second beat was taken.
+  logic ready;
+  logic spare_pending;
+  logic high_offered;
+
+  assign spare_valid = spare_pending & ~ready;
+  assign line_done = high_offered & ready;
+
   always_ff @(posedge clk) begin
+    ready <= rd_ready;
     if (rst) begin
-      line_valid <= '0;
-      half <= 1'b0;
-      high_beat <= 1'b0;
       rd_valid <= 1'b0;
+      spare_pending <= 1'b0;
+      high_offered <= 1'b0;
     end else begin
-      line_valid <= col_take | (line_valid & ~leaving);
-      if (out_load) begin
-        half <= ~half;
-        high_beat <= half;
-      end
-      rd_valid <= out_load | (rd_valid & ~rd_ready);
+      rd_valid <= (rd_valid & ~rd_ready) | spare_valid | send;
+      spare_pending <= rd_valid & (spare_valid | send);
+      high_offered <= rd_valid & out_high;
     end
   end
 

@@ -253,7 +253,8 @@ module mtc_top
   // link receivers
   logic [3:0]               cand;
   logic [3:0]               key_valid;
-  logic [3:0][TS_W-1:0]     key_ts;
+  logic [3:0][TS_W-1:0]     key_hold;
+  logic [3:0][TS_W-1:0]     key_pop;
   logic [3:0][WORD_W-3:0]   head_word;
   logic [3:0]               pop;
   logic [3:0]               channel_online;
@@ -275,7 +276,8 @@ module mtc_top
       .pop       (pop[c]),
       .cand      (cand[c]),
       .key_valid (key_valid[c]),
-      .key_ts    (key_ts[c]),
+      .key_hold  (key_hold[c]),
+      .key_pop   (key_pop[c]),
       .head_word (head_word[c]),
       .online    (channel_online[c]),
       .idle      (channel_idle[c]),
@@ -288,15 +290,18 @@ module mtc_top
   logic              merge_valid;
   logic [WORD_W-1:0] merge_word;
   logic              ring_stall;
+  logic              null_next;
 
   mtc_merge u_merge (
     .clk      (cap_clk),
     .rst      (cap_rst),
     .cand     (cand),
     .key_valid(key_valid),
-    .key_ts   (key_ts),
+    .key_hold (key_hold),
+    .key_pop  (key_pop),
     .head_word(head_word),
     .stall    (ring_stall),
+    .null_next(null_next),
     .pop      (pop),
     .pop_any  (pop_any),
     .out_valid(merge_valid),
@@ -317,7 +322,9 @@ module mtc_top
     .in_valid (merge_valid),
     .in_word  (merge_word),
     .pop_any  (pop_any),
+    .head_any (|cand),
     .stall    (ring_stall),
+    .null_next(null_next),
     .col_valid(col_valid),
     .col_word (col_word),
     .col_take (col_take),
