@@ -1,0 +1,2164 @@
+// Self-checking testbench of mtc_top
+`timescale 1ns/1ps
+
+module mtc_top_tb;
+  import mtc_trace_pkg::*;
+
+  localparam int NCH = 4;
+  localparam int TOP = 4;
+  localparam int FAST_RESET_CYCLES = 57;
+  localparam real RING_HALF_NS = 5.0;
+
+  // settings of the run
+  string test_name = "workload";
+  int unsigned seed = 1;
+  real period_ns = 0.714;
+  real half_ns = 0.357;
+  // Every channel's clock takes one skew from 1 to 150 ps, chosen by the seed. Zero-delay simulation orders all skews
+  // inside the window alike, and one common edge halves the run time. A skew of 0 would race cap_clk.
+  int skew_ps [NCH];
+  int skew_common;
+  real ring_phase_ns = 1.0;
+
+  // clocks and pins
+  logic cap_clk = 1'b0;
+  logic [NCH-1:0] ch_clk = '0;
+  logic ring_clk = 1'b0;
+  longint cyc = 0;
+  longint ring_cyc = 0;
+
+  logic cap_rst_n = 1'b0;
+  logic [NCH-1:0] ch_rst_n = '0;
+  logic ring_rst_n = 1'b0;
+  logic [NCH-1:0] tap_sc0_valid = '0;
+  logic [NCH-1:0] tap_sc1_valid = '0;
+  logic [63:0] tap_sc0_cmd [NCH];
+  logic [63:0] tap_sc1_cmd [NCH];
+  logic [NCH-1:0] xtrig_in = '0;
+  logic [NCH-1:0] xtrig_out;
+  logic rd_valid;
+  logic rd_ready = 1'b0;
+  logic [255:0] rd_data;
+  logic ring_in_valid = 1'b0;
+  logic [15:0] ring_in_data = '0;
+  logic ring_out_valid;
+  logic [15:0] ring_out_data;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  // the bench's class reads copies of the outputs
+  wire [NCH-1:0] xtrig_out_w;
+  wire rd_valid_w;
+  wire [255:0] rd_data_w;
+  wire ring_out_valid_w;
+  wire [15:0] ring_out_data_w;
+  always_comb begin
+    xtrig_out = xtrig_out_w;
+    rd_valid = rd_valid_w;
+    rd_data = rd_data_w;
+    ring_out_valid = ring_out_valid_w;
+    ring_out_data = ring_out_data_w;
+  end
+
+  mtc_top dut (
+    .cap_clk(cap_clk), .cap_rst_n(cap_rst_n),
+    .ch_clk0(ch_clk[0]), .ch_rst_n0(ch_rst_n[0]),
+    .ch_clk1(ch_clk[1]), .ch_rst_n1(ch_rst_n[1]),
+    .ch_clk2(ch_clk[2]), .ch_rst_n2(ch_rst_n[2]),
+    .ch_clk3(ch_clk[3]), .ch_rst_n3(ch_rst_n[3]),
+    .ring_clk(ring_clk), .ring_rst_n(ring_rst_n),
+    .tap0_sc0_valid(tap_sc0_valid[0]), .tap0_sc0_cmd(tap_sc0_cmd[0]),
+    .tap0_sc1_valid(tap_sc1_valid[0]), .tap0_sc1_cmd(tap_sc1_cmd[0]),
+    .tap1_sc0_valid(tap_sc0_valid[1]), .tap1_sc0_cmd(tap_sc0_cmd[1]),
+    .tap1_sc1_valid(tap_sc1_valid[1]), .tap1_sc1_cmd(tap_sc1_cmd[1]),
+    .tap2_sc0_valid(tap_sc0_valid[2]), .tap2_sc0_cmd(tap_sc0_cmd[2]),
+    .tap2_sc1_valid(tap_sc1_valid[2]), .tap2_sc1_cmd(tap_sc1_cmd[2]),
+    .tap3_sc0_valid(tap_sc0_valid[3]), .tap3_sc0_cmd(tap_sc0_cmd[3]),
+    .tap3_sc1_valid(tap_sc1_valid[3]), .tap3_sc1_cmd(tap_sc1_cmd[3]),
+    .xtrig0_in(xtrig_in[0]), .xtrig0_out(xtrig_out_w[0]),
+    .xtrig1_in(xtrig_in[1]), .xtrig1_out(xtrig_out_w[1]),
+    .xtrig2_in(xtrig_in[2]), .xtrig2_out(xtrig_out_w[2]),
+    .xtrig3_in(xtrig_in[3]), .xtrig3_out(xtrig_out_w[3]),
+    .rd_valid(rd_valid_w), .rd_ready(rd_ready), .rd_data(rd_data_w),
+    .ring_in_valid(ring_in_valid), .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid_w), .ring_out_data(ring_out_data_w),
+    .scan_en(scan_en), .scan_in(scan_in), .scan_out(scan_out)
+  );
+
+  `include "mtc_ring_host.svh"
+
+  localparam int RNG_CTRL = NCH;
+  localparam int RNG_LOCK = NCH + 1;
+  localparam int RNG_READ = NCH + 2;
+  localparam int RD_READY = 0;
+  localparam int RD_STALL = 1;
+  localparam int RD_RANDOM = 2;
+  localparam int RD_BURSTY = 3;
+  localparam int M_IDLE = 0;
+  localparam int M_SAT = 1;
+  localparam int M_LIGHT = 2;
+  localparam int M_ABS = 3;
+  localparam int M_SAME = 4;
+  localparam int M_RAND = 5;
+  localparam int M_LOCK = 6;
+  localparam int M_SC0 = 7;
+
+  // ring-side decoder: records and the timestamp of every word
+
+  class ring_decoder;
+    int chan;
+    int cuts_allowed = 0;
+    longint next_id = 0;
+    trace_rec out[$];
+    longint done_id[$];
+    bit [63:0] done_ts[$];
+    longint lost_id[$];
+    int unsigned words = 0;
+    int unsigned recs = 0;
+
+    local bit [118:0] pay[$];
+    local bit [6:0] woff[$];
+    local longint wid[$];
+    local bit wseen[$];
+    local int ptr = 0;
+    local bit known [128];
+    local bit [63:0] tab_ts [128];
+    local bit [17:0] tab_row [128];
+    local bit [15:0] tab_tag [128];
+
+    function new(int chan);
+      this.chan = chan;
+      foreach (known[k]) known[k] = 0;
+    endfunction
+
+    local function void fail(string msg);
+      trace_fail($sformatf("ch%0d word %0d: %s", chan, next_id - 1, msg));
+    endfunction
+
+    function int pending();
+      return pay.size() * 119 - ptr;
+    endfunction
+
+    local function bit b(int rel);
+      int p = ptr + rel;
+      return pay[p / 119][p % 119];
+    endfunction
+
+    local function bit [63:0] f(int rel, int width);
+      bit [63:0] v = 0;
+      for (int i = 0; i < width; i++) v[i] = b(rel + i);
+      return v;
+    endfunction
+
+    local function void drop_all();
+      foreach (wid[i]) lost_id.push_back(wid[i]);
+      pay.delete();
+      woff.delete();
+      wid.delete();
+      wseen.delete();
+      ptr = 0;
+      foreach (known[k]) known[k] = 0;
+    endfunction
+
+    // a non-null word of this channel, in ring order
+    function longint put(bit [127:0] w);
+      longint id = next_id++;
+      words++;
+      if (w[125:119] == 7'd0 && pay.size() > 0) begin
+        if (cuts_allowed > 0) cuts_allowed--;
+        else fail($sformatf("a record starts at bit 0 while %0d bits of the last record are open", pending()));
+        drop_all();
+      end
+      pay.push_back(w[118:0]);
+      woff.push_back(w[125:119]);
+      wid.push_back(id);
+      wseen.push_back(0);
+      parse();
+      return id;
+    endfunction
+
+    local function void pop_word();
+      if (!wseen[0] && woff[0] != 7'd127)
+        fail($sformatf("offset field %0d but no record starts in the word", woff[0]));
+      void'(pay.pop_front());
+      void'(woff.pop_front());
+      void'(wid.pop_front());
+      void'(wseen.pop_front());
+    endfunction
+
+    local function int rec_len();
+      int avail = pending();
+      int n;
+      if (avail < 3) return 0;
+      if (b(0)) begin
+        if (!b(1)) return avail >= 131 ? 131 : 0;
+        if (!b(2)) return avail >= 83 ? 83 : 0;
+        return -1;
+      end
+      if (avail < 22) return 0;
+      n = b(21) ? 22 : 30;
+      n += 11;
+      if (avail < n + 1) return 0;
+      n += b(n) ? 1 : 17;
+      if (avail < n + 1) return 0;
+      n += b(n) ? 1 : 9;
+      return avail >= n ? n : 0;
+    endfunction
+
+    local function void parse();
+      forever begin
+        int len;
+        trace_rec r;
+        if (pay.size() == 0) return;
+        if (ptr >= 117) begin
+          for (int i = ptr; i < 119; i++)
+            if (!pay[0][i]) fail($sformatf("bit %0d after the last record is not a one", i));
+          pop_word();
+          ptr = 0;
+          continue;
+        end
+        len = rec_len();
+        if (len == 0) return;
+        if (len < 0) begin
+          if (ptr == 0) fail("word begins with a pad");
+          for (int i = ptr; i < 119; i++)
+            if (!pay[0][i]) begin
+              fail($sformatf("pad bit %0d is zero", i));
+              break;
+            end
+          pop_word();
+          ptr = 0;
+          continue;
+        end
+        if (!wseen[0]) begin
+          if (woff[0] != 7'(ptr)) fail($sformatf("offset field %0d, first record starts at %0d", woff[0], ptr));
+          wseen[0] = 1;
+        end
+        r = decode(len);
+        recs++;
+        if (ptr == 0) begin
+          done_id.push_back(wid[0]);
+          done_ts.push_back(r.ts);
+        end
+        for (int k = 1; k <= (ptr + len - 1) / 119; k++) begin
+          done_id.push_back(wid[k]);
+          done_ts.push_back(r.ts);
+        end
+        out.push_back(r);
+        ptr += len;
+        while (ptr >= 119) begin
+          ptr -= 119;
+          pop_word();
+        end
+      end
+    endfunction
+
+    local function trace_rec decode(int len);
+      trace_rec r = new();
+      bit [6:0] key;
+      for (int i = 0; i < len; i++) r.bits.push_back(b(i));
+      if (b(0) && b(1)) begin
+        r.kind = REC_MARKER;
+        r.count = f(3, 16);
+        r.ts = f(19, 64);
+        if (r.count == 0) fail("marker with count 0");
+        return r;
+      end
+      if (b(0)) begin
+        r.kind = REC_ABS;
+        r.sc = b(2);
+        r.cmd = {5'(f(3, 5)), b(8), 3'(f(9, 3)), 2'(f(12, 2)), 18'(f(14, 18)), 11'(f(32, 11)), 16'(f(43, 16)), 8'(f(59, 8))};
+        r.ts = f(67, 64);
+      end else begin
+        int n = 22;
+        bit [17:0] row;
+        bit [15:0] tag;
+        bit [7:0] flags;
+        bit [7:0] dt = f(13, 8);
+        r.kind = REC_DELTA;
+        r.sc = b(1);
+        key = {b(1), b(2), 3'(f(3, 3)), 2'(f(6, 2))};
+        if (!known[key]) begin
+          fail($sformatf("delta record for bank key %h with no earlier record", key));
+          r.ts = 0;
+          return r;
+        end
+        r.ts = tab_ts[key] + dt;
+        row = tab_row[key];
+        if (!b(21)) begin
+          row = row + {{10{b(29)}}, 8'(f(22, 8))};
+          n += 8;
+        end
+        r.cmd[52:35] = row;
+        r.cmd[34:24] = f(n, 11);
+        n += 11;
+        tag = tab_tag[key];
+        if (!b(n)) begin
+          tag = f(n + 1, 16);
+          n += 16;
+        end
+        n++;
+        flags = b(n) ? 8'h00 : 8'(f(n + 1, 8));
+        r.cmd[63:59] = f(8, 5);
+        r.cmd[58:53] = key[5:0];
+        r.cmd[23:8] = tag;
+        r.cmd[7:0] = flags;
+      end
+      key = bank_key(r.sc, r.cmd);
+      known[key] = 1;
+      tab_ts[key] = r.ts;
+      tab_row[key] = cmd_row(r.cmd);
+      tab_tag[key] = cmd_tag(r.cmd);
+      return r;
+    endfunction
+  endclass
+
+  bit batch_req = 0;
+  bit [17:0] ring_script[$];
+  bit [17:0] ring_step;
+  int retry_node;
+  int retry_addr;
+  bit [15:0] retry_data;
+
+  class bench;
+    // random numbers, one stream per channel, one for control, one for the lockstep traffic and one for the reader
+    bit [63:0] rng_state [NCH + 3];
+
+    function bit [31:0] rnd(int s);
+      bit [63:0] x = rng_state[s];
+      x ^= x << 13;
+      x ^= x >> 7;
+      x ^= x << 17;
+      rng_state[s] = x;
+      return x[63:32];
+    endfunction
+
+    function int unsigned urange(int s, int unsigned n);
+      return rnd(s) % n;
+    endfunction
+
+    function bit chance(int s, int unsigned pct);
+      return (rnd(s) % 100) < pct;
+    endfunction
+
+    // configuration model
+
+    typedef struct packed {
+      bit [31:0] mask_a;
+      bit [15:0] count_a;
+      bit [31:0] mask_b;
+      bit [15:0] count_b;
+      bit [4:0] action;
+    } seq_t;
+
+    int unsigned num_filters = 24;
+    trace_filter_t flt_sh [NCH][28];
+    trace_filter_t flt_lv [NCH][28];
+    seq_t seq_sh [NCH][4];
+    seq_t seq_lv [NCH][4];
+    bit ctrl_sh [NCH];
+    int seq_stage [NCH][4];
+    int unsigned seq_cnt [NCH][4];
+    bit [15:0] xmap_sh [4];
+    bit [15:0] xmap_lv [4];
+    bit [63:0] tsp_sh = '0;
+
+    // capture state and its history
+    bit cap_on [NCH];
+    longint cap_change_e [NCH][$];
+    bit cap_change_on [NCH][$];
+    int epoch [NCH];
+    bit start_fuzzy [NCH];
+    longint fuzzy_start_e [NCH];
+
+    // expected sequencer outputs
+    bit xo_exp [NCH][longint];
+    bit [3:0] td_sched [NCH][longint];
+    bit xo_check [NCH];
+
+    function int hop_of(int node);
+      return node == TOP ? 2 : (node < 2 ? node : (node < TOP ? node + 1 : node));
+    endfunction
+
+    function void clear_live(int n);
+      for (int i = 0; i < 28; i++) flt_lv[n][i] = '0;
+      for (int j = 0; j < 4; j++) begin
+        seq_lv[n][j] = '0;
+        seq_stage[n][j] = 0;
+        seq_cnt[n][j] = 0;
+      end
+    endfunction
+
+    function void clear_shadow(int n);
+      for (int i = 0; i < 28; i++) flt_sh[n][i] = '0;
+      for (int j = 0; j < 4; j++) seq_sh[n][j] = '0;
+      ctrl_sh[n] = 0;
+    endfunction
+
+    function void set_capture(int n, longint e, bit on);
+      if (on == cap_on[n]) return;
+      cap_on[n] = on;
+      cap_change_e[n].push_back(e);
+      cap_change_on[n].push_back(on);
+      if (on) epoch[n]++;
+    endfunction
+
+    function bit capture_at(int n, longint e);
+      bit on = 0;
+      foreach (cap_change_e[n][i])
+        if (cap_change_e[n][i] <= e) on = cap_change_on[n][i];
+      return on;
+    endfunction
+
+    // shadow registers follow every acknowledged write
+    function void shadow_write(int node, int addr, bit [15:0] d);
+      if (node == TOP) begin
+        if (addr >= 'h10 && addr < 'h14) xmap_sh[addr - 'h10] = d;
+        if (addr >= 'h4 && addr < 'h8) tsp_sh[16 * (addr - 4) +: 16] = d;
+        return;
+      end
+      if (addr == 1) ctrl_sh[node] = d[0];
+      if (addr >= 'h40 && addr < 'h60) begin
+        int j = (addr - 'h40) / 8;
+        case ((addr - 'h40) % 8)
+          0: seq_sh[node][j].mask_a[15:0] = d;
+          1: seq_sh[node][j].mask_a[31:16] = d;
+          2: seq_sh[node][j].count_a = d;
+          3: seq_sh[node][j].mask_b[15:0] = d;
+          4: seq_sh[node][j].mask_b[31:16] = d;
+          5: seq_sh[node][j].count_b = d;
+          6: seq_sh[node][j].action = d[4:0];
+          default: ;
+        endcase
+      end
+      if (addr >= 'h100 && addr < 'h100 + 16 * 28) begin
+        int i = (addr - 'h100) / 16;
+        case ((addr - 'h100) % 16)
+          0: flt_sh[node][i].addr_lo[15:0] = d;
+          1: flt_sh[node][i].addr_lo[31:16] = d;
+          2: flt_sh[node][i].addr_lo[34:32] = d[2:0];
+          3: flt_sh[node][i].addr_hi[15:0] = d;
+          4: flt_sh[node][i].addr_hi[31:16] = d;
+          5: flt_sh[node][i].addr_hi[34:32] = d[2:0];
+          6: flt_sh[node][i].tag_lo = d;
+          7: flt_sh[node][i].tag_hi = d;
+          8: flt_sh[node][i].opmask[15:0] = d;
+          9: flt_sh[node][i].opmask[31:16] = d;
+          10: begin
+            flt_sh[node][i].enable = d[0];
+            flt_sh[node][i].sc_enable = d[2:1];
+          end
+          default: ;
+        endcase
+      end
+    endfunction
+
+    // value that a read of a shadow register gives
+    function bit [15:0] shadow_value(int node, int addr);
+      if (node == TOP) begin
+        if (addr >= 'h10 && addr < 'h14) return xmap_sh[addr - 'h10];
+        if (addr >= 'h4 && addr < 'h8) return tsp_sh[16 * (addr - 4) +: 16];
+        return 0;
+      end
+      if (addr == 1) return {15'b0, ctrl_sh[node]};
+      if (addr >= 'h40 && addr < 'h60) begin
+        int j = (addr - 'h40) / 8;
+        case ((addr - 'h40) % 8)
+          0: return seq_sh[node][j].mask_a[15:0];
+          1: return seq_sh[node][j].mask_a[31:16];
+          2: return seq_sh[node][j].count_a;
+          3: return seq_sh[node][j].mask_b[15:0];
+          4: return seq_sh[node][j].mask_b[31:16];
+          5: return seq_sh[node][j].count_b;
+          6: return {11'b0, seq_sh[node][j].action};
+          default: return {14'b0, 2'(seq_stage[node][j])};
+        endcase
+      end
+      if (addr >= 'h100) begin
+        int i = (addr - 'h100) / 16;
+        case ((addr - 'h100) % 16)
+          0: return flt_sh[node][i].addr_lo[15:0];
+          1: return flt_sh[node][i].addr_lo[31:16];
+          2: return {13'b0, flt_sh[node][i].addr_lo[34:32]};
+          3: return flt_sh[node][i].addr_hi[15:0];
+          4: return flt_sh[node][i].addr_hi[31:16];
+          5: return {13'b0, flt_sh[node][i].addr_hi[34:32]};
+          6: return flt_sh[node][i].tag_lo;
+          7: return flt_sh[node][i].tag_hi;
+          8: return flt_sh[node][i].opmask[15:0];
+          9: return flt_sh[node][i].opmask[31:16];
+          10: return {13'b0, flt_sh[node][i].sc_enable, flt_sh[node][i].enable};
+          default: return 0;
+        endcase
+      end
+      return 0;
+    endfunction
+
+    // expected trace and its matching
+
+    typedef struct {
+      longint e;
+      bit sc;
+      bit [63:0] cmd;
+      int epoch;
+      bit vanish;
+    } entry_t;
+
+    entry_t expq [NCH][$];
+    int unsigned traced_since_reset [NCH];
+    int unsigned matched_since_reset [NCH];
+    int unsigned marked_since_reset [NCH];
+    bit clean_since_reset [NCH];
+    int unsigned records_total [NCH];
+    int unsigned markers_total [NCH];
+    longint vanish_until [NCH];
+
+    // timestamp of tap edge e is e + ts_off
+    bit ts_off_known = 0;
+    bit [63:0] ts_off;
+    bit ts_lag_known = 0;
+    longint ts_lag;
+    longint cap_leave_edge = 0;
+    bit preset_learn = 0;
+    bit [63:0] preset_value;
+    longint preset_write_e;
+
+    bit mk_pend [NCH];
+    longint watch_e [NCH] = '{default: -1};
+    longint fuzzy_e [NCH][$];
+    longint first_e [NCH] = '{default: -1};
+    bit [63:0] mk_ts [NCH];
+    int unsigned mk_count [NCH];
+    trace_coder coder [NCH];
+    int coder_epoch [NCH];
+
+    function void push_entry(int n, longint e, bit sc, bit [63:0] c);
+      entry_t x;
+      x.e = e;
+      x.sc = sc;
+      x.cmd = c;
+      x.epoch = epoch[n];
+      x.vanish = e < vanish_until[n];
+      expq[n].push_back(x);
+      traced_since_reset[n]++;
+      if (start_fuzzy[n]) fuzzy_e[n].push_back(e);
+    endfunction
+
+    function void mark_vanish(int n, longint upto);
+      foreach (expq[n][i])
+        if (expq[n][i].e < upto) expq[n][i].vanish = 1;
+      if (vanish_until[n] < upto) vanish_until[n] = upto;
+    endfunction
+
+    function longint ts_to_e(bit [63:0] ts);
+      return longint'(ts - ts_off);
+    endfunction
+
+    // entries before (e, sc) leave the queue; returns the number of them that had to appear
+    function void skip_before(int n, longint e, bit sc, output int unsigned must, output int unsigned all);
+      must = 0;
+      all = 0;
+      while (expq[n].size() > 0 && (expq[n][0].e < e || (expq[n][0].e == e && expq[n][0].sc < sc))) begin
+        if (!expq[n][0].vanish) must++;
+        all++;
+        void'(expq[n].pop_front());
+      end
+    endfunction
+
+    // next_e is the cycle of the record that follows, which a timestamp of 0 after a top reset leaves open
+    function void settle_marker(int n, bit [63:0] next_ts, bit have_next, longint next_e = 0);
+      int unsigned must, all, lo, hi;
+      longint te = have_next && next_ts == mk_ts[n] ? next_e : ts_to_e(mk_ts[n]);
+      if (!mk_pend[n]) return;
+      mk_pend[n] = 0;
+      if (!have_next || next_ts != mk_ts[n]) begin
+        if (capture_at(n, te) && !start_fuzzy[n] && (te < ch_fall_e[n] - 200 || te > ch_fall_e[n]))
+          trace_fail($sformatf("ch%0d marker at cycle %0d (ts %0d) stands alone while capture is on", n, te, mk_ts[n]));
+        if (have_next && next_ts < mk_ts[n])
+          trace_fail($sformatf("ch%0d record ts %0d after marker ts %0d", n, next_ts, mk_ts[n]));
+      end
+      skip_before(n, te, 0, must, all);
+      lo = must > 65535 ? 65535 : must;
+      hi = all > 65535 ? 65535 : all;
+      if (mk_count[n] < lo || mk_count[n] > hi)
+        trace_fail($sformatf("ch%0d marker at cycle %0d counts %0d refused, expected %0d (up to %0d with reset losses)",
+                             n, te, mk_count[n], lo, hi));
+      if (te >= ch_fall_e[n]) marked_since_reset[n] += mk_count[n];
+    endfunction
+
+    function bit same_bits(bitq_t a, bitq_t b);
+      if (a.size() != b.size()) return 0;
+      foreach (a[i]) if (a[i] != b[i]) return 0;
+      return 1;
+    endfunction
+
+    function void settle_lone_markers();
+      for (int n = 0; n < NCH; n++) if (mk_pend[n]) settle_marker(n, 0, 0);
+    endfunction
+
+    function void on_record(int n, trace_rec r);
+      int unsigned must, all;
+      longint e;
+      trace_rec ref_rec;
+      if (r.kind == REC_MARKER) begin
+        if (mk_pend[n]) settle_marker(n, r.ts, 1, ts_to_e(r.ts));
+        mk_pend[n] = 1;
+        mk_ts[n] = r.ts;
+        mk_count[n] = r.count;
+        markers_total[n]++;
+        return;
+      end
+      records_total[n]++;
+      if (!ts_off_known) learn_offset(n, r);
+      e = ts_to_e(r.ts);
+      if (r.ts == 0 && cap_fall_e >= 0 && e <= cap_leave_edge) begin
+        for (int i = 0; i < expq[n].size() && expq[n][i].e <= e; i++)
+          if (expq[n][i].vanish && expq[n][i].sc == r.sc && expq[n][i].cmd == r.cmd) begin
+            e = expq[n][i].e;
+            break;
+          end
+      end
+      if (mk_pend[n]) settle_marker(n, r.ts, 1, e);
+      skip_before(n, e, r.sc, must, all);
+      if (must > 0)
+        trace_fail($sformatf("ch%0d %0d traced commands before cycle %0d are missing with no marker", n, must, e));
+      if (expq[n].size() == 0 || expq[n][0].e != e || expq[n][0].sc != r.sc || expq[n][0].cmd != r.cmd) begin
+        if (expq[n].size() == 0)
+          trace_fail($sformatf("ch%0d unexpected %s (cycle %0d): nothing traced is left", n, r.show(), e));
+        else
+          trace_fail($sformatf("ch%0d %s (cycle %0d) where cycle %0d sc%0d cmd %h was traced", n, r.show(), e,
+                               expq[n][0].e, expq[n][0].sc, expq[n][0].cmd));
+        return;
+      end
+      if (expq[n][0].epoch != coder_epoch[n]) begin
+        coder[n].clear();
+        coder_epoch[n] = expq[n][0].epoch;
+      end
+      ref_rec = coder[n].code_cmd(r.sc, r.cmd, r.ts);
+      if (!same_bits(ref_rec.bits, r.bits))
+        trace_fail($sformatf("ch%0d %s coded as %0d bits, the reference codes %s", n, r.show(), r.bits.size(),
+                             ref_rec.show()));
+      if (watch_e[n] >= 0 && first_e[n] < 0 && e > watch_e[n]) first_e[n] = e;
+      void'(expq[n].pop_front());
+      if (e >= ch_fall_e[n]) matched_since_reset[n]++;
+    endfunction
+
+    // the first record after a reset or a preset fixes the timestamp offset
+    function void learn_offset(int n, trace_rec r);
+      for (int i = 0; i < expq[n].size() && i < 256; i++)
+        if (expq[n][i].sc == r.sc && expq[n][i].cmd == r.cmd) begin
+          ts_off = r.ts - 64'(expq[n][i].e);
+          ts_off_known = 1;
+          if (preset_learn) begin
+            bit [63:0] gain = r.ts - preset_value;
+            preset_learn = 0;
+            if (gain > 64'(expq[n][i].e - preset_write_e))
+              trace_fail($sformatf("ts %0d at cycle %0d is not a preset to %0d after cycle %0d", r.ts, expq[n][i].e,
+                                   preset_value, preset_write_e));
+          end else begin
+            longint lag = expq[n][i].e - cap_leave_edge - longint'(r.ts);
+            if (!ts_lag_known) begin
+              ts_lag_known = 1;
+              ts_lag = lag;
+              $display("tap edge %0d sees timestamp %0d (%0d cycles after the top leaves reset)", expq[n][i].e, r.ts, lag);
+              if (lag < 0 || lag > 16) trace_fail($sformatf("timestamp lags the counter by %0d cycles", lag));
+            end else if (lag != ts_lag)
+              trace_fail($sformatf("timestamp after a top reset lags by %0d cycles, before by %0d", lag, ts_lag));
+          end
+          return;
+        end
+      trace_fail($sformatf("ch%0d first %s matches nothing traced", n, r.show()));
+    endfunction
+
+
+    ring_decoder dec [NCH];
+
+    // readout: beats, lines, words and their order
+
+    typedef struct {
+      int ch;
+      longint id;
+    } ring_word_t;
+
+    ring_word_t order_q[$];
+    bit [63:0] word_ts [NCH][longint];
+    bit word_lost [NCH][longint];
+    bit order_have_last = 0;
+    int unsigned order_ties = 0;
+    bit [63:0] order_last_ts;
+    int order_last_ch;
+
+    int rd_mode = 0;
+    int rd_burst = 0;
+    bit rd_checks = 0;
+    bit rd_hold = 0;
+    bit [255:0] rd_hold_data;
+    bit rd_prev_valid = 0;
+    bit want_second = 0;
+    int beat_parity = 0;
+    bit [127:0] line_words [4];
+    longint line_rise = -1;
+    longint offer_start = -1;
+    int unsigned beats_taken = 0;
+    int unsigned words_read = 0;
+    int unsigned nulls_read = 0;
+    int unsigned lines_read = 0;
+    longint last_word_cyc = 0;
+
+    // latency samples
+    bit lat_on = 0;
+    int lat_max = -1;
+    int lat_samples = 0;
+
+
+    function void new_stream();
+      for (int n = 0; n < NCH; n++) begin
+        dec[n] = new(n);
+        coder[n].clear();
+        mk_pend[n] = 0;
+      end
+      order_q.delete();
+      for (int n = 0; n < NCH; n++) begin
+        word_ts[n].delete();
+        word_lost[n].delete();
+      end
+      order_have_last = 0;
+      beat_parity = 0;
+      want_second = 0;
+    endfunction
+
+    function void drain_order();
+      while (order_q.size() > 0) begin
+        ring_word_t h = order_q[0];
+        if (word_ts[h.ch].exists(h.id)) begin
+          bit [63:0] t = word_ts[h.ch][h.id];
+          if (order_have_last && (t < order_last_ts || (t == order_last_ts && h.ch < order_last_ch)))
+            trace_fail($sformatf("ring word of ch%0d ts %0d follows ch%0d ts %0d", h.ch, t, order_last_ch, order_last_ts));
+          if (order_have_last && t == order_last_ts && h.ch != order_last_ch) order_ties++;
+          order_have_last = 1;
+          order_last_ts = t;
+          order_last_ch = h.ch;
+          word_ts[h.ch].delete(h.id);
+        end else if (word_lost[h.ch].exists(h.id)) begin
+          word_lost[h.ch].delete(h.id);
+        end else return;
+        void'(order_q.pop_front());
+      end
+    endfunction
+
+    function void take_word(bit [127:0] w, int col, longint rise);
+      ring_word_t rw;
+      int n = w[127:126];
+      if (w[125:119] == 7'd126) begin
+        if (w != {2'b00, 7'd126, 119'b0}) trace_fail($sformatf("malformed null word %h", w));
+        return;
+      end
+      if (w[125:119] > 7'd116 && w[125:119] != 7'd127)
+        trace_fail($sformatf("word %h has offset field %0d", w, w[125:119]));
+      rw.ch = n;
+      rw.id = dec[n].put(w);
+      order_q.push_back(rw);
+      while (dec[n].done_id.size() > 0) begin
+        longint id = dec[n].done_id.pop_front();
+        bit [63:0] t = dec[n].done_ts.pop_front();
+        word_ts[n][id] = t;
+        if (lat_on && col == 3 && id == rw.id && rise >= 0 && w[125:119] == 0 && ts_off_known) begin
+          int lat = int'(rise - 3 - ts_to_e(t));
+          lat_samples++;
+          if (lat > lat_max) lat_max = lat;
+        end
+      end
+      while (dec[n].lost_id.size() > 0) word_lost[n][dec[n].lost_id.pop_front()] = 1;
+      while (dec[n].out.size() > 0) on_record(n, dec[n].out.pop_front());
+      drain_order();
+    endfunction
+
+    function void take_line(longint rise);
+      bit seen_null = 0;
+      for (int col = 0; col < 4; col++) begin
+        bit is_null = line_words[col][125:119] == 7'd126;
+        if (is_null && col == 0) trace_fail("line begins with a null word");
+        if (!is_null && seen_null) trace_fail($sformatf("word after a null word in column %0d", col));
+        seen_null |= is_null;
+        if (is_null) nulls_read++;
+        else words_read++;
+      end
+      lines_read++;
+      for (int col = 0; col < 4; col++) take_word(line_words[col], col, rise);
+    endfunction
+
+    function bit choose_ready();
+      case (rd_mode)
+        RD_READY: return 1;
+        RD_STALL: return 0;
+        RD_RANDOM: return chance(RNG_READ, 60);
+        default: begin
+          if (rd_burst == 0) rd_burst = 1 + urange(RNG_READ, 40);
+          rd_burst--;
+          return (cyc / 37) % 3 != 0;
+        end
+      endcase
+    endfunction
+
+    bit cap_resetting = 0;
+    longint cap_fall_e = -1000;
+    longint cap_rise_e = -1000;
+
+    function void readout_step();
+      bit v = rd_valid;
+      bit [255:0] d = rd_data;
+      bit take;
+      if (rd_checks) begin
+        if ($isunknown(v)) trace_fail("rd_valid unknown");
+        if (cyc >= cap_fall_e + 3 && cyc <= cap_rise_e + 2 && v === 1'b1)
+          trace_fail("rd_valid high while the top is in reset");
+        if (rd_hold && !cap_resetting && (v !== 1'b1 || d !== rd_hold_data))
+          trace_fail("readout beat changed while rd_ready was low");
+        if (want_second && !cap_resetting && v !== 1'b1)
+          trace_fail("second beat of a line not offered in the cycle after the first");
+        if (v === 1'b1 && $isunknown(d)) trace_fail("rd_data unknown while rd_valid is high");
+      end
+      if (v === 1'b1 && !rd_prev_valid) offer_start = cyc;
+      rd_prev_valid = v === 1'b1;
+      pin_ready = !rd_checks || cap_resetting ? 1'b0 : choose_ready();
+      take = v === 1'b1 && pin_ready && rd_checks;
+      rd_hold = v === 1'b1 && !pin_ready;
+      rd_hold_data = d;
+      want_second = 0;
+      if (!take) return;
+      beats_taken++;
+      last_word_cyc = cyc;
+      if (beat_parity == 0) begin
+        line_words[0] = d[127:0];
+        line_words[1] = d[255:128];
+        line_rise = offer_start;
+        beat_parity = 1;
+        want_second = 1;
+      end else begin
+        line_words[2] = d[127:0];
+        line_words[3] = d[255:128];
+        beat_parity = 0;
+        take_line(line_rise);
+      end
+      offer_start = -1;
+    endfunction
+
+    // taps, triggers and the per-cycle model
+
+
+    int mode [NCH];
+    bit lone_req [NCH];
+    bit [63:0] lone_cmd [NCH];
+    longint lone_e [NCH];
+    bit xt_req [NCH];
+    longint xt_e [NCH];
+    bit quiet [NCH];
+    bit in_ch_reset [NCH] = '{default: 1'b1};
+    longint ch_fall_e [NCH];
+    longint ch_rise_e [NCH];
+    bit [5:0] bank_pool [NCH][2][4];
+    bit [17:0] gen_row [NCH][128];
+    bit [15:0] gen_tag [NCH][128];
+    bit lock_v;
+    bit [63:0] lock_c;
+    int light_phase = 0;
+
+    function bit [4:0] gen_opcode(int s);
+      return chance(s, 6) ? 5'd0 : 5'(1 + urange(s, 31));
+    endfunction
+
+    function bit [15:0] gen_tagval(int s);
+      return 16'h0080 + 16'(urange(s, 512));
+    endfunction
+
+    // a command that usually codes as a short delta record
+    function bit [63:0] gen_near(int s, int n, bit sc);
+      bit [5:0] ba = bank_pool[n][sc][urange(s, 4)];
+      bit [6:0] key = {sc, ba};
+      int r = urange(s, 100);
+      if (r >= 92) gen_row[n][key] = 18'(rnd(s));
+      else if (r >= 70) gen_row[n][key] = gen_row[n][key] + 18'(int'(urange(s, 41)) - 20);
+      if (chance(s, 15)) gen_tag[n][key] = gen_tagval(s);
+      return make_cmd(gen_opcode(s), ba, gen_row[n][key], 11'(rnd(s)), gen_tag[n][key],
+                      chance(s, 12) ? 8'(1 + urange(s, 255)) : 8'h00);
+    endfunction
+
+    // a command with long fields, on one bank of each subchannel
+    function bit [63:0] gen_same(int s, int n, bit sc);
+      bit [5:0] ba = bank_pool[n][sc][0];
+      bit [6:0] key = {sc, ba};
+      if (chance(s, 40)) gen_row[n][key] = 18'(rnd(s));
+      else gen_row[n][key] = gen_row[n][key] + 18'(int'(urange(s, 201)) - 100);
+      if (chance(s, 50)) gen_tag[n][key] = gen_tagval(s);
+      return make_cmd(5'(1 + urange(s, 31)), ba, gen_row[n][key], 11'(rnd(s)), gen_tag[n][key],
+                      chance(s, 50) ? 8'(1 + urange(s, 255)) : 8'h00);
+    endfunction
+
+    function bit [63:0] gen_far(int s);
+      return make_cmd(gen_opcode(s), 6'(rnd(s)), 18'(rnd(s)), 11'(rnd(s)), gen_tagval(s), 8'(rnd(s)));
+    endfunction
+
+    function void gen_cycle(int n, longint e, output bit v0, output bit [63:0] c0, output bit v1,
+                                      output bit [63:0] c1);
+      v0 = 0;
+      v1 = 0;
+      c0 = {rnd(n), rnd(n)};
+      c1 = {rnd(n), rnd(n)};
+      case (mode[n])
+        M_SAT: begin
+          v0 = 1;
+          v1 = 1;
+          c0 = gen_near(n, n, 0);
+          c1 = gen_near(n, n, 1);
+        end
+        M_LIGHT: if (e % 3 == light_phase) begin
+          v0 = 1;
+          c0 = gen_near(n, n, 0);
+        end
+        M_ABS: begin
+          v0 = chance(n, 70);
+          v1 = chance(n, 70);
+          if (v0) c0 = gen_far(n);
+          if (v1) c1 = gen_far(n);
+        end
+        M_SAME: begin
+          v0 = 1;
+          v1 = 1;
+          c0 = gen_same(n, n, 0);
+          c1 = gen_same(n, n, 1);
+        end
+        M_RAND: begin
+          v0 = chance(n, 30);
+          v1 = chance(n, 30);
+          if (v0) c0 = chance(n, 80) ? gen_near(n, n, 0) : gen_far(n);
+          if (v1) c1 = chance(n, 80) ? gen_near(n, n, 1) : gen_far(n);
+        end
+        M_LOCK: begin
+          v0 = lock_v;
+          if (v0) c0 = lock_c;
+        end
+        M_SC0: begin
+          v0 = 1;
+          c0 = gen_near(n, n, 0);
+        end
+        default: ;
+      endcase
+      if (lone_req[n]) begin
+        lone_req[n] = 0;
+        v0 = 1;
+        c0 = lone_cmd[n];
+        v1 = 0;
+        lone_e[n] = e;
+      end
+    endfunction
+
+    // one tap cycle of channel n as the partition must see it
+    function void model_cycle(int n, longint e, bit v0, bit [63:0] c0, bit v1, bit [63:0] c1, bit xt);
+      bit [31:0] ev = '0;
+      bit sel0 = 0;
+      bit sel1 = 0;
+      bit fire_start = 0;
+      bit fire_stop = 0;
+      bit [3:0] td = td_sched[n].exists(e) ? td_sched[n][e] : 4'b0;
+      if (td_sched[n].exists(e)) td_sched[n].delete(e);
+      for (int i = 0; i < int'(num_filters) && i < 28; i++) begin
+        bit m0 = v0 && filter_match(flt_lv[n][i], 0, c0);
+        bit m1 = v1 && filter_match(flt_lv[n][i], 1, c1);
+        ev[i] = m0 | m1;
+        sel0 |= m0;
+        sel1 |= m1;
+      end
+      ev[28] = xt;
+      if (quiet[n] && (sel0 || sel1 || xt || td != 0))
+        trace_fail($sformatf("bench: ch%0d has events at cycle %0d while its commit is in flight", n, e));
+      if (cap_on[n]) begin
+        if (sel0) push_entry(n, e, 0, c0);
+        if (sel1) push_entry(n, e, 1, c1);
+      end
+      for (int j = 0; j < 4; j++) begin
+        bit [31:0] evj = ev;
+        bit fire = 0;
+        evj[29] = td[j];
+        case (seq_stage[n][j])
+          0: if ((evj & seq_lv[n][j].mask_a) != 0) begin
+            seq_cnt[n][j]++;
+            if (seq_cnt[n][j] >= (seq_lv[n][j].count_a == 0 ? 1 : seq_lv[n][j].count_a)) begin
+              seq_stage[n][j] = 1;
+              seq_cnt[n][j] = 0;
+            end
+          end
+          1: if ((evj & seq_lv[n][j].mask_b) != 0) begin
+            seq_cnt[n][j]++;
+            if (seq_cnt[n][j] >= (seq_lv[n][j].count_b == 0 ? 1 : seq_lv[n][j].count_b)) begin
+              fire = 1;
+              seq_cnt[n][j] = 0;
+              seq_stage[n][j] = seq_lv[n][j].action[4] ? 0 : 2;
+            end
+          end
+          default: ;
+        endcase
+        if (fire) begin
+          bit [4:0] a = seq_lv[n][j].action;
+          fire_start |= a[0];
+          fire_stop |= a[1];
+          if (a[2]) xo_exp[n][e + 3] = 1;
+          if (a[3])
+            for (int d = 0; d < NCH; d++)
+              if (xmap_lv[j][4 * d + n]) begin
+                bit [3:0] cur = td_sched[d].exists(e + 6) ? td_sched[d][e + 6] : 4'b0;
+                cur[j] = 1;
+                td_sched[d][e + 6] = cur;
+              end
+        end
+      end
+      if (fire_stop) set_capture(n, e + 1, 0);
+      else if (fire_start && !cap_on[n]) begin
+        if (start_fuzzy[n]) begin
+          fuzzy_start_e[n] = e + 1;
+          mark_vanish(n, e + 400);
+        end
+        set_capture(n, e + 1, 1);
+      end
+    endfunction
+
+    function void drive_taps();
+      longint e = cyc + 1;
+      lock_v = chance(RNG_LOCK, 25);
+      lock_c = gen_near(RNG_LOCK, 0, 0);
+      for (int n = 0; n < NCH; n++) begin
+        bit v0, v1, xt;
+        bit [63:0] c0, c1;
+        gen_cycle(n, e, v0, c0, v1, c1);
+        xt = xt_req[n];
+        if (xt) begin
+          xt_req[n] = 0;
+          xt_e[n] = e;
+        end
+        pin_v0[n] = v0;
+        pin_v1[n] = v1;
+        pin_c0[n] = c0;
+        pin_c1[n] = c1;
+        pin_xt[n] = xt;
+        if (!in_ch_reset[n]) model_cycle(n, e, v0, c0, v1, c1, xt);
+      end
+    endfunction
+
+    function void check_xtrig();
+      for (int n = 0; n < NCH; n++) begin
+        bit want = xo_exp[n].exists(cyc);
+        if (want) xo_exp[n].delete(cyc);
+        if (xo_check[n] && !in_ch_reset[n] && cyc > ch_rise_e[n] + 4 && xtrig_out[n] !== want)
+          trace_fail($sformatf("xtrig%0d_out is %b after edge %0d, expected %b", n, xtrig_out[n], cyc, want));
+      end
+    endfunction
+
+    // reset requests from the test thread, applied with the taps
+    bit cap_rst_req = 0;
+    bit pin_cap_rst = 0;
+    bit [NCH-1:0] pin_ch_rst = '0;
+    bit pin_ready = 0;
+    bit [NCH-1:0] pin_v0 = '0;
+    bit [NCH-1:0] pin_v1 = '0;
+    bit [63:0] pin_c0 [NCH];
+    bit [63:0] pin_c1 [NCH];
+    bit [NCH-1:0] pin_xt = '0;
+    bit [NCH-1:0] ch_rst_req = '0;
+
+    function void drive_resets();
+      longint e = cyc + 1;
+      if (!cap_rst_req && pin_cap_rst) begin
+        pin_cap_rst = 1'b0;
+        cap_fall_e = e;
+        $display("cycle %0d: cap_rst_n falls", e);
+        cap_rise_e = 64'h3fff_ffff_ffff_ffff;
+        cap_resetting = 1;
+        for (int n = 0; n < NCH; n++) begin
+          epoch[n]++;
+          mark_vanish(n, 64'h3fff_ffff_ffff_ffff);
+          clean_since_reset[n] = 0;
+        end
+        new_stream();
+        ts_off_known = 0;
+      end else if (cap_rst_req && !pin_cap_rst) begin
+        pin_cap_rst = 1'b1;
+        cap_rise_e = e;
+        $display("cycle %0d: cap_rst_n rises", e);
+        cap_leave_edge = e + 1;
+        for (int n = 0; n < NCH; n++) vanish_until[n] = e + 30;
+        if (ts_lag_known) begin
+          ts_off = -64'(cap_leave_edge + ts_lag);
+          ts_off_known = 1;
+        end
+      end
+      if (cap_resetting && pin_cap_rst && e > cap_rise_e + 4) begin
+        cap_resetting = 0;
+        for (int n = 0; n < NCH; n++) vanish_until[n] = e + 30;
+      end
+      for (int n = 0; n < NCH; n++) begin
+        if (!ch_rst_req[n] && pin_ch_rst[n]) begin
+          pin_ch_rst[n] = 1'b0;
+          ch_fall_e[n] = e;
+          $display("cycle %0d: ch_rst_n%0d falls", e, n);
+          ch_rise_e[n] = 64'h3fff_ffff_ffff_ffff;
+          in_ch_reset[n] = 1;
+          mark_vanish(n, 64'h3fff_ffff_ffff_ffff);
+          clear_live(n);
+          set_capture(n, e, 0);
+          epoch[n]++;
+          traced_since_reset[n] = 0;
+          matched_since_reset[n] = 0;
+          marked_since_reset[n] = 0;
+          clean_since_reset[n] = 1;
+          dec[n].cuts_allowed++;
+          xo_exp[n].delete();
+          td_sched[n].delete();
+        end else if (ch_rst_req[n] && !pin_ch_rst[n]) begin
+          pin_ch_rst[n] = 1'b1;
+          ch_rise_e[n] = e;
+          $display("cycle %0d: ch_rst_n%0d rises", e, n);
+          in_ch_reset[n] = 0;
+          vanish_until[n] = e;
+        end
+      end
+    endfunction
+
+
+
+    // register ring access
+
+    typedef struct {
+      int node;
+      bit read;
+      bit raw;
+      int addr;
+      bit [15:0] data;
+      bit [15:0] mask;
+    } access_t;
+
+    access_t batch[$];
+    bit [15:0] batch_read[$];
+    bit batch_ack[$];
+
+    function void q_access(int node, bit read, bit raw, int addr, bit [15:0] data, bit [15:0] mask);
+      access_t a;
+      a.node = node;
+      a.read = read;
+      a.raw = raw;
+      a.addr = addr;
+      a.data = data;
+      a.mask = mask;
+      batch.push_back(a);
+      ring_queue(3'(hop_of(node)), read, 10'(addr), read && !raw ? 16'(rnd(RNG_CTRL)) : data);
+    endfunction
+
+    function void q_wr(int node, int addr, bit [15:0] data);
+      q_access(node, 0, 0, addr, data, '1);
+    endfunction
+
+    function void q_rd(int node, int addr, bit [15:0] expect_value, bit [15:0] mask = 16'hffff);
+      q_access(node, 1, 0, addr, expect_value, mask);
+    endfunction
+
+    // send the queued packets; one process owns the ring so that its code exists once
+    task run_batch();
+      batch_req = 1;
+      wait (batch_req == 0);
+    endtask
+
+    // reads must be acknowledged and match where the mask is set; refused writes go to the retry list
+    access_t todo[$];
+    int retry_node[$];
+    int retry_addr[$];
+    bit [15:0] retry_data[$];
+
+    function void begin_batch();
+      todo = batch;
+      batch.delete();
+      batch_read.delete();
+      batch_ack.delete();
+    endfunction
+
+    function void end_batch();
+      foreach (todo[i]) begin
+        bit ack = ring_rx_header[i][11];
+        batch_ack.push_back(ack);
+        if (todo[i].read) batch_read.push_back(ring_rx_data[i]);
+        if (todo[i].raw) begin
+          if (!todo[i].read) batch_read.push_back(ring_rx_data[i]);
+        end else if (todo[i].read) begin
+          if (!ack) trace_fail($sformatf("read of %h at node %0d not acknowledged", todo[i].addr, todo[i].node));
+          else if ((ring_rx_data[i] & todo[i].mask) != (todo[i].data & todo[i].mask))
+            trace_fail($sformatf("register %h of node %0d reads %h, expected %h (mask %h)", todo[i].addr, todo[i].node,
+                                 ring_rx_data[i], todo[i].data, todo[i].mask));
+        end else if (ack) shadow_write(todo[i].node, todo[i].addr, todo[i].data);
+        else begin
+          retry_node.push_back(todo[i].node);
+          retry_addr.push_back(todo[i].addr);
+          retry_data.push_back(todo[i].data);
+        end
+      end
+    endfunction
+
+    // ring pins for the next edges, {reset, valid, data} for each falling edge; the script starts after the next rising edge
+    task play_ring(bit [17:0] steps[$]);
+      @(posedge ring_clk);
+      foreach (steps[i]) ring_script.push_back(steps[i]);
+      repeat (steps.size()) @(negedge ring_clk);
+    endtask
+
+    // one attempt, with no check
+    task raw_access(int node, bit read, int addr, bit [15:0] data, output bit ack, output bit [15:0] rdata);
+      q_access(node, read, 1, addr, data, '0);
+      run_batch();
+      ack = batch_ack[0];
+      rdata = batch_read[0];
+    endtask
+
+    task reg_read(int node, int addr, output bit [15:0] value);
+      q_rd(node, addr, 0, 0);
+      run_batch();
+      value = batch_read[0];
+    endtask
+
+    task wait_cyc(int n);
+      repeat (n) @(posedge cap_clk);
+    endtask
+
+    task wait_ring(int n);
+      repeat (n) @(posedge ring_clk);
+    endtask
+
+    // filters and the capture switch of one partition
+    function void q_filter(int n, int i, bit en, bit [1:0] sc, bit [31:0] opmask, bit [34:0] lo, bit [34:0] hi,
+                                     bit [15:0] tlo, bit [15:0] thi);
+      int base = 'h100 + 16 * i;
+      trace_filter_t f = flt_sh[n][i];
+      if (f.addr_lo[15:0] != lo[15:0]) q_wr(n, base + 0, lo[15:0]);
+      if (f.addr_lo[31:16] != lo[31:16]) q_wr(n, base + 1, lo[31:16]);
+      if (f.addr_lo[34:32] != lo[34:32]) q_wr(n, base + 2, {13'b0, lo[34:32]});
+      if (f.addr_hi[15:0] != hi[15:0]) q_wr(n, base + 3, hi[15:0]);
+      if (f.addr_hi[31:16] != hi[31:16]) q_wr(n, base + 4, hi[31:16]);
+      if (f.addr_hi[34:32] != hi[34:32]) q_wr(n, base + 5, {13'b0, hi[34:32]});
+      if (f.tag_lo != tlo) q_wr(n, base + 6, tlo);
+      if (f.tag_hi != thi) q_wr(n, base + 7, thi);
+      if (f.opmask[15:0] != opmask[15:0]) q_wr(n, base + 8, opmask[15:0]);
+      if (f.opmask[31:16] != opmask[31:16]) q_wr(n, base + 9, opmask[31:16]);
+      if (f.enable != en || f.sc_enable != sc) q_wr(n, base + 10, {13'b0, sc, en});
+    endfunction
+
+    function void q_seq(int n, int j, bit [31:0] mask_a, bit [15:0] count_a, bit [31:0] mask_b,
+                                  bit [15:0] count_b, bit [4:0] action);
+      int base = 'h40 + 8 * j;
+      q_wr(n, base + 0, mask_a[15:0]);
+      q_wr(n, base + 1, mask_a[31:16]);
+      q_wr(n, base + 2, count_a);
+      q_wr(n, base + 3, mask_b[15:0]);
+      q_wr(n, base + 4, mask_b[31:16]);
+      q_wr(n, base + 5, count_b);
+      q_wr(n, base + 6, {11'b0, action});
+    endfunction
+
+    // the usual selection: every opcode but 0 on both subchannels, and opcode 0 on subchannel 0 for a tag window
+    function void q_default_filters(int n);
+      q_filter(n, 0, 1, 2'b11, 32'hffff_fffe, 35'h0, 35'h7_ffff_ffff, 16'h0000, 16'hffff);
+      q_filter(n, 1, 1, 2'b01, 32'h0000_0001, 35'h0, 35'h7_ffff_ffff, 16'h0100, 16'h01ff);
+    endfunction
+
+    // commit the shadow registers of the listed partitions (bit TOP for the top); taps of those channels stay quiet
+    task commit(bit [4:0] nodes);
+      longint e0 = cyc + 1;
+      int saved [NCH];
+      for (int n = 0; n < NCH; n++) begin
+        saved[n] = mode[n];
+        if (nodes[n]) begin
+          mode[n] = M_IDLE;
+          quiet[n] = 1;
+        end
+      end
+      for (int node = 0; node <= TOP; node++) if (nodes[node]) q_wr(node, 2, 16'(rnd(RNG_CTRL)));
+      run_batch();
+      wait_ring(3);
+      @(posedge cap_clk);
+      for (int n = 0; n < NCH; n++)
+        if (nodes[n]) begin
+          flt_lv[n] = flt_sh[n];
+          seq_lv[n] = seq_sh[n];
+          for (int j = 0; j < 4; j++) begin
+            seq_stage[n][j] = 0;
+            seq_cnt[n][j] = 0;
+          end
+          set_capture(n, e0, ctrl_sh[n]);
+          $display("cycles %0d to %0d: ch%0d commit, capture %0d", e0, cyc, n, ctrl_sh[n]);
+          quiet[n] = 0;
+          mode[n] = saved[n];
+        end
+      if (nodes[TOP]) xmap_lv = xmap_sh;
+    endtask
+
+    // write the usual settings of the listed partitions again and commit them with capture on
+    task reconfigure(bit [3:0] chans);
+      for (int n = 0; n < NCH; n++)
+        if (chans[n]) begin
+          q_default_filters(n);
+          q_wr(n, 1, 1);
+        end
+      run_batch();
+      commit({1'b0, chans});
+    endtask
+
+    // two flits into the ring with no wait for their return, and the ring reset from step reset_at on
+    task ring_send_raw(int node, bit read, int addr, bit [15:0] data, int reset_at);
+      bit [17:0] steps[$];
+      ring_busy = 1;
+      if (reset_at >= 0) begin
+        ring_monitor_on = 0;
+        clear_all_shadows();
+      end
+      for (int i = 0; i < 3 || i < reset_at + 5; i++) begin
+        bit rst_n = reset_at < 0 || i < reset_at || i >= reset_at + 4;
+        if (i == 0) steps.push_back({rst_n, 1'b1, 3'(hop_of(node)), read, 2'b00, 10'(addr)});
+        else if (i == 1) steps.push_back({rst_n, 1'b1, data});
+        else steps.push_back({rst_n, 17'b0});
+      end
+      play_ring(steps);
+    endtask
+
+    // CTRL is committed at the opposite value first, so the change is a commit of a new value under either reading
+    task force_capture(bit [3:0] chans, bit on);
+      for (int n = 0; n < NCH; n++) if (chans[n]) q_wr(n, 1, {15'b0, !on});
+      commit({1'b0, chans});
+      for (int n = 0; n < NCH; n++) if (chans[n]) q_wr(n, 1, {15'b0, on});
+      commit({1'b0, chans});
+    endtask
+
+    // set the capture switch of the listed partitions and commit
+    task capture(bit [3:0] chans, bit on);
+      for (int n = 0; n < NCH; n++) if (chans[n]) q_wr(n, 1, {15'b0, on});
+      commit({1'b0, chans});
+    endtask
+
+    // resets
+
+    function void clear_all_shadows();
+      for (int n = 0; n < NCH; n++) clear_shadow(n);
+      xmap_sh = '{default: '0};
+      tsp_sh = '0;
+    endfunction
+
+    task ring_reset_pulse();
+      bit [17:0] steps[$] = '{18'h0, 18'h0, 18'h0, 18'h0, 18'h20000};
+      ring_monitor_on = 0;
+      clear_all_shadows();
+      play_ring(steps);
+    endtask
+
+    // a flit offered at the first ring edge after the reset is ignored, a packet at the second is served
+    task ring_first_access();
+      bit [15:0] got[$];
+      bit [17:0] steps[$] = '{18'h0, 18'h0, 18'h0, 18'h0, {2'b11, 16'h0000}, {2'b11, 3'd2, 1'b1, 2'b00, 10'h000},
+                              {2'b11, 16'h5a5a}, 18'h20000};
+      ring_monitor_on = 0;
+      clear_all_shadows();
+      play_ring(steps);
+      for (int k = 0; k < 10; k++) begin
+        @(negedge ring_clk);
+        if (ring_out_valid === 1'b1) got.push_back(ring_out_data);
+        else if (ring_out_valid !== 1'b0) trace_fail("ring_out_valid unknown after the ring reset");
+      end
+      if (got.size() != 2)
+        trace_fail($sformatf("%0d flits came back for one packet sent at the second edge after the ring reset", got.size()));
+      else if (got[0] != {3'd5, 1'b1, 1'b1, 1'b0, 10'h000} || got[1] != 16'h0002)
+        trace_fail($sformatf("read of the top ID right after the ring reset came back as %h %h", got[0], got[1]));
+      ring_monitor_on = 1;
+    endtask
+
+    // power-up: every reset low for its minimum length from the first edge
+    task reset_all();
+      cap_rst_req = 0;
+      ch_rst_req = '0;
+      fork
+        begin
+          wait_cyc(FAST_RESET_CYCLES);
+          cap_rst_req = 1;
+          ch_rst_req = '1;
+        end
+        begin
+          bit [17:0] steps[$] = '{18'h20000};
+          repeat (4) @(negedge ring_clk);
+          while ($realtime < 40.0) @(negedge ring_clk);
+          play_ring(steps);
+        end
+      join
+      wait_cyc(8);
+      for (int n = 0; n < NCH; n++) xo_check[n] = 1;
+      rd_checks = 1;
+      wait_ring(3);
+      ring_monitor_on = 1;
+    endtask
+
+    task cap_reset(int hold = FAST_RESET_CYCLES);
+      @(posedge cap_clk);
+      cap_rst_req = 0;
+      wait_cyc(hold);
+      cap_rst_req = 1;
+      wait_cyc(2);
+    endtask
+
+    task ch_reset(int n, int hold = FAST_RESET_CYCLES);
+      @(posedge cap_clk);
+      ch_rst_req[n] = 0;
+      wait_cyc(hold);
+      ch_rst_req[n] = 1;
+      wait_cyc(2);
+    endtask
+
+    // waiting and final checks
+
+    function void set_modes(int m);
+      for (int n = 0; n < NCH; n++) mode[n] = m;
+    endfunction
+
+    // until every listed partition is idle with no marker pending
+    task wait_idle(bit [3:0] chans);
+      bit [15:0] v;
+      for (int tries = 0; tries < 40; tries++) begin
+        bit all = 1;
+        for (int n = 0; n < NCH; n++) if (chans[n]) q_rd(n, 3, 0, 0);
+        run_batch();
+        foreach (batch_read[k]) begin
+          v = batch_read[k];
+          if (!v[2] || v[4] || v[0]) all = 0;
+        end
+        if (all) return;
+        wait_ring(4);
+      end
+      trace_fail("partitions never became idle");
+    endtask
+
+    // until the ring holds nothing and no partial line is left
+    task wait_ring_empty();
+      bit [15:0] fill;
+      wait_cyc(140);
+      for (int tries = 0; tries < 40; tries++) begin
+        reg_read(TOP, 'h18, fill);
+        if (fill == 0 && cyc > last_word_cyc + 100) return;
+        wait_cyc(100);
+      end
+      trace_fail("ring never emptied");
+    endtask
+
+    // stop traffic and capture, drain everything and compare all counts
+    task finish_checks(bit [3:0] chans = 4'hf);
+      set_modes(M_IDLE);
+      rd_mode = RD_READY;
+      wait_cyc(20);
+      capture(chans, 0);
+      wait_idle(chans);
+      wait_ring_empty();
+      for (int n = 0; n < NCH; n++) begin
+        if (mk_pend[n]) settle_marker(n, 0, 0);
+        while (expq[n].size() > 0) begin
+          if (!expq[n][0].vanish)
+            trace_fail($sformatf("ch%0d traced command of cycle %0d sc%0d cmd %h never appeared", n, expq[n][0].e,
+                                 expq[n][0].sc, expq[n][0].cmd));
+          void'(expq[n].pop_front());
+        end
+        if (dec[n].pending() != 0) trace_fail($sformatf("ch%0d stream ends inside a record", n));
+      end
+      if (order_q.size() != 0) trace_fail($sformatf("%0d ring words never got a timestamp", order_q.size()));
+      for (int n = 0; n < NCH; n++) begin
+        q_rd(n, 4, 0, 0);
+        q_rd(n, 5, 0, 0);
+        q_rd(n, 6, 0, 0);
+        q_rd(n, 7, 0, 0);
+        q_rd(n, 3, 16'h000c, 16'h001f);
+      end
+      q_rd(TOP, 3, 0, 16'h0013);
+      q_rd(TOP, 'h18, 0);
+      run_batch();
+      for (int n = 0; n < NCH; n++) begin
+        int unsigned drops = {batch_read[5 * n + 1], batch_read[5 * n]};
+        int unsigned admitted = {batch_read[5 * n + 3], batch_read[5 * n + 2]};
+        $display("ch%0d: %0d traced, %0d admitted, %0d refused, %0d records and %0d markers decoded", n,
+                 traced_since_reset[n], admitted, drops, records_total[n], markers_total[n]);
+        if (admitted + drops != traced_since_reset[n])
+          trace_fail($sformatf("ch%0d ADMITTED %0d + DROPS %0d, but %0d commands were traced", n, admitted, drops,
+                               traced_since_reset[n]));
+        if (clean_since_reset[n] && admitted != matched_since_reset[n])
+          trace_fail($sformatf("ch%0d ADMITTED reads %0d, %0d records decoded", n, admitted, matched_since_reset[n]));
+        if (clean_since_reset[n] && drops != marked_since_reset[n])
+          trace_fail($sformatf("ch%0d DROPS reads %0d, markers count %0d", n, drops, marked_since_reset[n]));
+        if (!clean_since_reset[n] && admitted < matched_since_reset[n])
+          trace_fail($sformatf("ch%0d ADMITTED reads %0d, fewer than the %0d records decoded", n, admitted,
+                               matched_since_reset[n]));
+      end
+    endtask
+
+    // start of every run
+
+    task bring_up(bit [3:0] capture_chans = 4'hf);
+      bit [15:0] id;
+      reset_all();
+      reg_read(0, 0, id);
+      num_filters = id[15:8];
+      if (id[7:0] != 8'h01 || num_filters < 4 || num_filters > 28)
+        trace_fail($sformatf("partition ID reads %h", id));
+      for (int n = 0; n < NCH; n++) q_rd(n, 0, id);
+      q_rd(TOP, 0, 16'h0002);
+      q_rd(TOP, 3, 0, 16'h0013);
+      for (int n = 0; n < NCH; n++) q_rd(n, 3, 16'h000c, 16'h001f);
+      run_batch();
+      for (int n = 0; n < NCH; n++) begin
+        q_default_filters(n);
+        if (capture_chans[n]) q_wr(n, 1, 1);
+      end
+      commit({1'b0, 4'hf});
+    endtask
+
+    // runs
+
+    // the top's saturating workload
+    task run_workload();
+      longint w_start, w_end;
+      int unsigned words_start, words_end;
+      bring_up();
+      rd_mode = RD_READY;
+      for (int n = 0; n < NCH; n++) mode[n] = M_SAT;
+      mode[3] = M_RAND;
+      wait_cyc(300);
+      mode[3] = M_SAT;
+      wait_cyc(500);
+      w_start = cyc;
+      words_start = words_read;
+      wait_cyc(3000);
+      w_end = cyc;
+      words_end = words_read;
+      mode[1] = M_ABS;
+      wait_cyc(400);
+      begin
+        real rate = real'(words_end - words_start) / real'(w_end - w_start);
+        $display("FIGURE merge_words_per_cycle %0.4f", rate);
+        if (rate < 0.99) trace_fail($sformatf("merge writes %0.4f words a cycle under saturation", rate));
+      end
+      finish_checks();
+    endtask
+
+    // uncontended latency, register access and ties
+    task run_latency();
+      bring_up();
+      rd_mode = RD_READY;
+      wait_cyc(200);
+      // lone commands, one word each
+      lat_on = 1;
+      for (int n = 0; n < NCH; n++) begin
+        bit [5:0] ba = 6'(5 + 9 * n);
+        lone_cmd[n] = make_cmd(5'd3, ba, 18'h100, 11'h10, 16'h0123, 8'h00);
+        lone_req[n] = 1;
+        wait_cyc(40);
+        for (int k = 0; k < 9; k++) begin
+          lone_cmd[n] = make_cmd(5'd4, ba, 18'h100 + 18'(k), 11'(k), 16'h0123, 8'h00);
+          lone_req[n] = 1;
+          wait_cyc(20);
+        end
+      end
+      wait_cyc(60);
+      lat_on = 0;
+      $display("FIGURE tap_to_ring_cycles %0d", lat_max);
+      if (lat_samples < 4) trace_fail($sformatf("only %0d latency samples", lat_samples));
+      if (lat_max > 16 || lat_max < 0) trace_fail($sformatf("tap to ring takes %0d cycles", lat_max));
+
+      // register readback and unmapped addresses
+      q_seq(1, 2, 32'h1234_5678, 16'h0042, 32'h8765_4321, 16'h0007, 5'h15);
+      q_filter(2, 5, 1, 2'b10, 32'h0f0f_f0f0, 35'h1_2345_6789, 35'h6_5432_1fed, 16'h0300, 16'h0fff);
+      q_wr(TOP, 'h4, 16'hbeef);
+      q_wr(TOP, 'h7, 16'h8001);
+      q_wr(TOP, 'h11, 16'h2468);
+      run_batch();
+      for (int k = 0; k < 7; k++) q_rd(1, 'h40 + 16 + k, shadow_value(1, 'h40 + 16 + k));
+      q_rd(1, 'h40 + 23, 0, 16'h0003);
+      for (int k = 0; k < 11; k++) q_rd(2, 'h100 + 80 + k, shadow_value(2, 'h100 + 80 + k));
+      for (int k = 4; k < 8; k++) q_rd(TOP, k, shadow_value(TOP, k));
+      for (int k = 0; k < 4; k++) q_rd(TOP, 'h10 + k, shadow_value(TOP, 'h10 + k));
+      q_rd(0, 1, 16'h0001);
+      run_batch();
+      begin
+        bit ack;
+        bit [15:0] v;
+        raw_access(0, 1'b1, 'h3ff, 16'h4321, ack, v);
+        if (ack || v != 16'h4321) trace_fail("unmapped partition address acknowledged or changed");
+        raw_access(TOP, 1'b1, 'h001, 16'h1111, ack, v);
+        if (ack || v != 16'h1111) trace_fail("unmapped top address acknowledged or changed");
+        raw_access(6, 1'b1, 'h000, 16'h2222, ack, v);
+        if (ack || v != 16'h2222) trace_fail("packet for hop 6 was served");
+        raw_access(2, 1'b1, 'h100 + 16 * num_filters, 16'h3333, ack, v);
+        if (ack || v != 16'h3333) trace_fail("filter beyond NUM_FILTERS acknowledged");
+      end
+      // restore what was changed for the later sections
+      q_filter(2, 5, 0, 2'b00, 0, 0, 0, 0, 0);
+      q_seq(1, 2, 0, 0, 0, 0, 0);
+      q_wr(TOP, 'h11, 0);
+      run_batch();
+
+      // equal timestamps on every channel
+      begin
+        int unsigned ties0 = order_ties;
+        set_modes(M_LOCK);
+        wait_cyc(800);
+        mode[0] = M_SAT;
+        wait_cyc(600);
+        set_modes(M_IDLE);
+        wait_cyc(100);
+        $display("FIGURE tie_pops %0d", order_ties - ties0);
+        if (order_ties - ties0 < 20) trace_fail($sformatf("only %0d pops at equal timestamps", order_ties - ties0));
+      end
+
+      finish_checks();
+    endtask
+
+    // fabric stalls: the backlog drains at two words a cycle
+    task run_stall();
+      bit [15:0] fill, status;
+      bring_up();
+      rd_mode = RD_BURSTY;
+      set_modes(M_RAND);
+      wait_cyc(1500);
+      rd_mode = RD_RANDOM;
+      wait_cyc(1000);
+      // backlog with the writer busy
+      set_modes(M_SAT);
+      rd_mode = RD_STALL;
+      wait_cyc(200);
+      reg_read(TOP, 'h18, fill);
+      while (fill < 64) begin
+        wait_cyc(20);
+        reg_read(TOP, 'h18, fill);
+      end
+      begin
+        int unsigned beats0 = beats_taken;
+        longint t0 = cyc;
+        rd_mode = RD_READY;
+        wait_cyc(100);
+        begin
+          real rate = 2.0 * real'(beats_taken - beats0) / real'(cyc - t0);
+          $display("FIGURE drain_words_per_cycle %0.3f", rate);
+          if (rate < 1.9) trace_fail($sformatf("backlog of %0d lines drains at %0.3f words a cycle", fill, rate));
+        end
+      end
+      // exact FILL of a stalled ring with the writer idle
+      rd_mode = RD_STALL;
+      set_modes(M_SAT);
+      wait_cyc(200);
+      set_modes(M_IDLE);
+      wait_cyc(200);
+      reg_read(TOP, 'h18, fill);
+      reg_read(TOP, 3, status);
+      begin
+        int unsigned lines0 = lines_read;
+        int unsigned beats0 = beats_taken;
+        longint t0 = cyc;
+        rd_mode = RD_READY;
+        wait_cyc(fill * 2 + 20);
+        if (lines_read - lines0 != fill)
+          trace_fail($sformatf("FILL read %0d, %0d lines came out", fill, lines_read - lines0));
+        wait_ring(10);
+        reg_read(TOP, 'h18, fill);
+        if (fill != 0) trace_fail($sformatf("FILL reads %0d after the ring drained", fill));
+      end
+      finish_checks();
+    endtask
+
+    // sequencers and cross triggers, light load, overflow with same-bank streams, capture stop on one channel,
+    // drops at the end of a capture
+    task run_overflow();
+      bring_up();
+      rd_mode = RD_READY;
+      wait_cyc(100);
+      // sequencers: ch0 pulses and raises trig_up on every second xtrig, ch2 fires on every second trig_down
+      q_seq(0, 0, 32'h1000_0000, 1, 32'h1000_0000, 1, 5'b11100);
+      q_seq(2, 0, 32'h2000_0000, 1, 32'h2000_0000, 1, 5'b00100);
+      q_seq(3, 1, 32'h1000_0000, 2, 32'h2000_0000 | 32'h1, 3, 5'b01100);
+      q_seq(1, 1, 32'h2000_0000, 1, 32'h2000_0000, 1, 5'b10100);
+      q_wr(TOP, 'h10, 16'h0001 << (4 * 2 + 0));
+      q_wr(TOP, 'h11, (16'h0001 << (4 * 1 + 3)) | (16'h0001 << (4 * 0 + 3)));
+      run_batch();
+      commit(5'b11111);
+      for (int k = 0; k < 8; k++) begin
+        xt_req[0] = 1;
+        xt_req[3] = k % 2;
+        wait_cyc(3 + k);
+      end
+      for (int k = 0; k < 6; k++) begin
+        xt_req[3] = 1;
+        mode[3] = k % 2 ? M_SC0 : M_IDLE;
+        wait_cyc(2 + k);
+      end
+      mode[3] = M_IDLE;
+      wait_cyc(40);
+      q_rd(0, 'h47, 0, 16'h0003);
+      q_rd(2, 'h47, shadow_value(2, 'h47), 16'h0003);
+      q_rd(3, 'h4f, shadow_value(3, 'h4f), 16'h0003);
+      q_rd(1, 'h4f, shadow_value(1, 'h4f), 16'h0003);
+      run_batch();
+      q_seq(0, 0, 0, 0, 0, 0, 0);
+      q_seq(2, 0, 0, 0, 0, 0, 0);
+      q_seq(3, 1, 0, 0, 0, 0, 0);
+      q_seq(1, 1, 0, 0, 0, 0, 0);
+      q_wr(TOP, 'h10, 0);
+      q_wr(TOP, 'h11, 0);
+      run_batch();
+      commit(5'b11111);
+
+      // light load: one record every third cycle on each channel
+      begin
+        int unsigned words0 = words_read;
+        int unsigned recs0 = records_total[0] + records_total[1] + records_total[2] + records_total[3];
+        int unsigned marks0 = markers_total[0] + markers_total[1] + markers_total[2] + markers_total[3];
+        set_modes(M_LIGHT);
+        wait_cyc(1200);
+        set_modes(M_IDLE);
+        wait_cyc(200);
+        begin
+          int unsigned recs = records_total[0] + records_total[1] + records_total[2] + records_total[3] - recs0;
+          int unsigned marks = markers_total[0] + markers_total[1] + markers_total[2] + markers_total[3] - marks0;
+          real per_word = real'(recs) / real'(words_read - words0);
+          $display("FIGURE light_records_per_word %0.3f", per_word);
+          $display("FIGURE light_markers %0d", marks);
+          if (marks != 0) trace_fail($sformatf("%0d overflow markers under light load", marks));
+          if (per_word < 1.5) trace_fail($sformatf("light load packs %0.3f records a word", per_word));
+        end
+      end
+      rd_mode = RD_RANDOM;
+      set_modes(M_SAME);
+      wait_cyc(1500);
+      // ch2 stops by its sequencer while the others go on
+      q_seq(2, 0, 32'h1000_0000, 1, 32'h1000_0000, 1, 5'b00010);
+      run_batch();
+      mode[2] = M_IDLE;
+      commit(5'b00100);
+      mode[2] = M_SAME;
+      wait_cyc(100);
+      xt_req[2] = 1;
+      wait_cyc(5);
+      xt_req[2] = 1;
+      wait_cyc(1000);
+      wait_idle(4'b0100);
+      q_rd(2, 3, 16'h0004, 16'h0017);
+      q_rd(2, 'h47, 2, 16'h0003);
+      run_batch();
+      // a long fabric stall; capture ends later with drops pending
+      rd_mode = RD_STALL;
+      wait_cyc(1200);
+      rd_mode = RD_READY;
+      wait_cyc(300);
+      mode[2] = M_IDLE;
+      q_seq(2, 0, 0, 0, 0, 0, 0);
+      run_batch();
+      force_capture(4'b0100, 1);
+      mode[2] = M_SAME;
+      wait_cyc(600);
+      finish_checks();
+    endtask
+
+    // each reset alone, mid-traffic, and resets ending a few cycles apart
+    task run_resets();
+      bring_up();
+      rd_mode = RD_RANDOM;
+      set_modes(M_SAT);
+      wait_cyc(600);
+      // partition 1 alone; its ring node refuses while the partition is in reset
+      fork
+        ch_reset(1);
+        begin
+          bit ack;
+          bit [15:0] v;
+          wait_cyc(20);
+          raw_access(1, 1'b1, 'h000, 16'h7777, ack, v);
+          if (ack || v != 16'h7777) trace_fail("partition 1 served a packet while in reset");
+        end
+      join
+      wait_cyc(200);
+      reconfigure(4'b0010);
+      wait_cyc(400);
+      // top alone
+      cap_reset();
+      wait_cyc(600);
+      // ring alone, with the first access at the second edge
+      ring_first_access();
+      q_rd(2, 1, 0);
+      q_rd(TOP, 'h10, 0);
+      q_rd(3, 3, 16'h0002, 16'h0002);
+      run_batch();
+      wait_cyc(300);
+      // partition 2 and top together, the top ending 3 cycles later
+      @(posedge cap_clk);
+      cap_rst_req = 0;
+      ch_rst_req[2] = 0;
+      wait_cyc(FAST_RESET_CYCLES);
+      ch_rst_req[2] = 1;
+      wait_cyc(3);
+      cap_rst_req = 1;
+      wait_cyc(100);
+      reconfigure(4'b0100);
+      wait_cyc(400);
+      // partition 0 and top, the partition ending 4 cycles later
+      @(posedge cap_clk);
+      cap_rst_req = 0;
+      ch_rst_req[0] = 0;
+      wait_cyc(FAST_RESET_CYCLES);
+      cap_rst_req = 1;
+      wait_cyc(4);
+      ch_rst_req[0] = 1;
+      wait_cyc(100);
+      reconfigure(4'b0001);
+      wait_cyc(400);
+      // every reset together at its minimum length
+      @(posedge cap_clk);
+      cap_rst_req = 0;
+      ch_rst_req = '0;
+      fork
+        wait_cyc(FAST_RESET_CYCLES);
+        ring_reset_pulse();
+      join
+      @(posedge cap_clk);
+      cap_rst_req = 1;
+      ch_rst_req = '1;
+      wait_ring(3);
+      ring_monitor_on = 1;
+      reconfigure(4'hf);
+      wait_cyc(500);
+      finish_checks();
+    endtask
+
+    // a full ring, and each reset while it is full
+    task run_ringfull();
+      bring_up();
+      rd_mode = RD_STALL;
+      set_modes(M_SAT);
+      wait_cyc(4300);
+      q_rd(TOP, 3, 16'h0010, 16'h0010);
+      q_rd(TOP, 'h18, 1024);
+      run_batch();
+      // partition alone while full
+      ch_reset(3);
+      wait_cyc(100);
+      reconfigure(4'b1000);
+      // ring alone while full
+      ring_reset_pulse();
+      wait_ring(3);
+      ring_monitor_on = 1;
+      q_rd(TOP, 'h18, 1024);
+      q_rd(1, 3, 16'h0002, 16'h0002);
+      run_batch();
+      // drain part of it, then the top alone with words of every bank in the ring
+      rd_mode = RD_READY;
+      wait_cyc(600);
+      cap_reset();
+      wait_cyc(800);
+      finish_checks();
+    endtask
+
+    // timestamp presets near the carries, a refused preset and a deferred capture start
+    task preset_to(bit [63:0] value, bit expect_done);
+      bit [15:0] st;
+      for (int k = 0; k < 4; k++) q_wr(TOP, 4 + k, value[16 * k +: 16]);
+      run_batch();
+      if (expect_done) begin
+        wait_idle(4'hf);
+        wait_ring_empty();
+        order_have_last = 0;
+      end
+      preset_write_e = cyc;
+      q_wr(TOP, 8, 16'h0001);
+      run_batch();
+      if (expect_done) begin
+        settle_lone_markers();
+        ts_off_known = 0;
+        preset_learn = 1;
+        preset_value = value;
+      end
+      wait_ring(4);
+      reg_read(TOP, 3, st);
+      for (int k = 0; k < 8 && st[1]; k++) begin
+        wait_ring(2);
+        reg_read(TOP, 3, st);
+      end
+      if (expect_done && (st[3:1] != 3'b100))
+        trace_fail($sformatf("preset to %h while idle: STATUS %h", value, st));
+      if (!expect_done && (st[3:1] != 3'b010))
+        trace_fail($sformatf("preset to %h while capturing: STATUS %h", value, st));
+      if (expect_done) begin
+        bit [63:0] now;
+        for (int k = 0; k < 4; k++) q_rd(TOP, 'hc + k, 0, 0);
+        run_batch();
+        now = {batch_read[3], batch_read[2], batch_read[1], batch_read[0]};
+        if (now < value || now - value > 64'(cyc - preset_write_e))
+          trace_fail($sformatf("TS_NOW reads %h after a preset to %h", now, value));
+      end
+    endtask
+
+    task run_preset();
+      int deferred = 0;
+      bring_up(4'h0);
+      rd_mode = RD_READY;
+      preset_to(64'h0000_7fff_ffff_f800, 1);
+      capture(4'hf, 1);
+      set_modes(M_RAND);
+      wait_cyc(1600);
+      // refused while the channels capture
+      preset_to(64'h0000_0000_0000_0040, 0);
+      wait_cyc(200);
+      capture(4'hf, 0);
+      set_modes(M_IDLE);
+      preset_to(64'h0000_ffff_ffff_f900, 1);
+      capture(4'hf, 1);
+      set_modes(M_SAT);
+      wait_cyc(1500);
+      set_modes(M_IDLE);
+      capture(4'hf, 0);
+      preset_to(64'h7fff_ffff_ffff_f900, 1);
+      capture(4'hf, 1);
+      set_modes(M_RAND);
+      wait_cyc(1500);
+      set_modes(M_IDLE);
+      capture(4'hf, 0);
+      // a start fired by a sequencer during a preset waits for it
+      q_seq(0, 0, 32'h1000_0000, 1, 32'h1000_0000, 1, 5'b00001);
+      run_batch();
+      for (int k = 0; k < 4; k++) begin
+        bit [15:0] st;
+        bit [63:0] value = 64'h7fff_ffff_ffff_f900 + 64'(k + 1) * 64'h1_0000;
+        longint fire_e;
+        commit(5'b00001);
+        wait_idle(4'hf);
+        wait_ring_empty();
+        order_have_last = 0;
+        mode[0] = M_SC0;
+        xt_req[0] = 1;
+        wait_cyc(4);
+        for (int i = 0; i < 4; i++) q_wr(TOP, 4 + i, value[16 * i +: 16]);
+        run_batch();
+        rd_mode = RD_STALL;
+        start_fuzzy[0] = 1;
+        preset_write_e = cyc;
+        fork
+          begin
+            q_wr(TOP, 8, 16'h0001);
+            run_batch();
+          end
+          begin
+            wait_ring(4);
+            wait_cyc(9 + 4 * k);
+            xt_req[0] = 1;
+          end
+        join
+        wait_ring(6);
+        reg_read(TOP, 3, st);
+        fire_e = xt_e[0];
+        watch_e[0] = fire_e;
+        first_e[0] = -1;
+        if (st[3]) begin
+          settle_lone_markers();
+          ts_off_known = 0;
+          preset_learn = 1;
+          preset_value = value;
+        end
+        rd_mode = RD_READY;
+        wait_cyc(200);
+        $display("preset attempt %0d: start fired at cycle %0d, STATUS %h, first record at cycle %0d", k, fire_e, st,
+                 first_e[0]);
+        foreach (fuzzy_e[0][i]) if (fuzzy_e[0][i] < first_e[0]) traced_since_reset[0]--;
+        fuzzy_e[0].delete();
+        if (first_e[0] < 0) trace_fail("no record after a capture start");
+        else if (!st[3] && first_e[0] > fire_e + 3)
+          trace_fail($sformatf("capture start at cycle %0d began at %0d with the preset refused", fire_e, first_e[0]));
+        else if (st[3] && first_e[0] > fire_e + 3) deferred++;
+        watch_e[0] = -1;
+        mode[0] = M_IDLE;
+        force_capture(4'b0001, 0);
+        start_fuzzy[0] = 0;
+      end
+      $display("FIGURE deferred_starts %0d", deferred);
+      if (deferred == 0) trace_fail("no capture start was seen waiting for a preset");
+      finish_checks();
+    endtask
+
+    // resets in every cycle of a commit crossing into the fast domains
+    task run_xfer();
+      bring_up();
+      rd_mode = RD_READY;
+      set_modes(M_SC0);
+      for (int k = 0; k < 8; k++) begin
+        int n = k % 4;
+        bit ack;
+        bit [15:0] v;
+        q_wr(n, 1, 1);
+        run_batch();
+        mode[n] = M_IDLE;
+        quiet[n] = 1;
+        fork
+          raw_access(n, 1'b0, 'h002, 16'h0001, ack, v);
+          begin
+            wait_ring(1 + hop_of(n));
+            wait_cyc(6 * k);
+            ch_reset(n);
+          end
+        join
+        quiet[n] = 0;
+        mode[n] = M_SC0;
+        wait_cyc(300);
+        commit(5'(1 << n));
+        wait_cyc(200);
+      end
+      // a ring reset during a commit must not change the live settings
+      for (int k = 0; k < 5; k++) begin
+        int n = k % 4;
+        q_default_filters(n);
+        q_wr(n, 1, 1);
+        run_batch();
+        mode[n] = M_IDLE;
+        quiet[n] = 1;
+        ring_send_raw(n, 1'b0, 2, 16'h0001, 1 + hop_of(n) + k);
+        ring_busy = 0;
+        wait_ring(4);
+        ring_monitor_on = 1;
+        quiet[n] = 0;
+        mode[n] = M_SC0;
+        wait_cyc(400);
+      end
+      finish_checks();
+    endtask
+
+
+    function void setup();
+      for (int s = 0; s < NCH + 3; s++) rng_state[s] = 64'h9e37_79b9_7f4a_7c15 * 64'(seed * 16 + s + 1);
+      for (int s = 0; s < NCH + 3; s++) void'(rnd(s));
+      skew_common = 1 + urange(RNG_CTRL, 150);
+      for (int n = 0; n < NCH; n++) skew_ps[n] = skew_common;
+      ring_phase_ns = real'(urange(RNG_CTRL, 9000)) / 1000.0 + 0.5;
+      half_ns = period_ns / 2.0;
+      for (int n = 0; n < NCH; n++) begin
+        pin_c0[n] = '0;
+        pin_c1[n] = '0;
+        mode[n] = M_IDLE;
+        coder[n] = new();
+        dec[n] = new(n);
+        ch_rise_e[n] = 0;
+        clean_since_reset[n] = 1;
+        for (int sc = 0; sc < 2; sc++)
+          for (int k = 0; k < 4; k++) bank_pool[n][sc][k] = 6'(rnd(n));
+        for (int key = 0; key < 128; key++) begin
+          gen_row[n][key] = 18'(rnd(n));
+          gen_tag[n][key] = gen_tagval(n);
+        end
+      end
+    endfunction
+  endclass
+
+  bench tb = new();
+
+  always @(posedge cap_clk) cyc = cyc + 1;
+  always @(posedge ring_clk) ring_cyc = ring_cyc + 1;
+  always @(negedge cap_clk) begin
+    tb.check_xtrig();
+    tb.readout_step();
+    tb.drive_resets();
+    tb.drive_taps();
+    rd_ready = tb.pin_ready;
+    cap_rst_n = tb.pin_cap_rst;
+    ch_rst_n = tb.pin_ch_rst;
+    tap_sc0_valid = tb.pin_v0;
+    tap_sc1_valid = tb.pin_v1;
+    xtrig_in = tb.pin_xt;
+    for (int n = 0; n < NCH; n++) begin
+      tap_sc0_cmd[n] = tb.pin_c0[n];
+      tap_sc1_cmd[n] = tb.pin_c1[n];
+    end
+  end
+  // Every pin is written here and in the processes below, never inside the class: Verilator does not wake the
+  // design's logic for a port written from a class method.
+  // The ring host's tasks run here too.
+  initial forever begin
+    wait (batch_req);
+    tb.begin_batch();
+    ring_run();
+    tb.end_batch();
+    while (tb.retry_node.size() > 0) begin
+      retry_node = tb.retry_node.pop_front();
+      retry_addr = tb.retry_addr.pop_front();
+      retry_data = tb.retry_data.pop_front();
+      ring_write(3'(tb.hop_of(retry_node)), 10'(retry_addr), retry_data);
+      tb.shadow_write(retry_node, retry_addr, retry_data);
+    end
+    batch_req = 0;
+  end
+
+  always @(negedge ring_clk)
+    if (ring_script.size() > 0) begin
+      ring_step = ring_script.pop_front();
+      ring_rst_n = ring_step[17];
+      ring_in_valid = ring_step[16];
+      ring_in_data = ring_step[15:0];
+    end
+
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    tb.setup();
+    ring_nodes = 5;
+    $display("test %s seed %0d: cap_clk %0.3f ns, channel skews %0d %0d %0d %0d ps, ring_clk phase %0.3f ns", test_name,
+             seed, period_ns, skew_ps[0], skew_ps[1], skew_ps[2], skew_ps[3], ring_phase_ns);
+    fork
+      forever #(half_ns) cap_clk = ~cap_clk;
+      begin
+        #(skew_ps[0] * 0.001);
+        forever #(half_ns) ch_clk[0] = ~ch_clk[0];
+      end
+      begin
+        #(skew_ps[1] * 0.001);
+        forever #(half_ns) ch_clk[1] = ~ch_clk[1];
+      end
+      begin
+        #(skew_ps[2] * 0.001);
+        forever #(half_ns) ch_clk[2] = ~ch_clk[2];
+      end
+      begin
+        #(skew_ps[3] * 0.001);
+        forever #(half_ns) ch_clk[3] = ~ch_clk[3];
+      end
+      begin
+        #(ring_phase_ns);
+        forever #(RING_HALF_NS) ring_clk = ~ring_clk;
+      end
+    join_none
+  end
+
+  // watchdog
+  initial begin
+    #100000;
+    trace_fail("watchdog: the run did not finish in 100 us");
+    $finish;
+  end
+
+  initial begin
+    #1;
+    case (test_name)
+      "workload": tb.run_workload();
+      "latency": tb.run_latency();
+      "stall": tb.run_stall();
+      "overflow": tb.run_overflow();
+      "resets": tb.run_resets();
+      "ringfull": tb.run_ringfull();
+      "preset": tb.run_preset();
+      "xfer": tb.run_xfer();
+      default: trace_fail($sformatf("unknown test %s", test_name));
+    endcase
+    $display("cycles %0d, words %0d, nulls %0d, lines %0d", cyc, tb.words_read, tb.nulls_read, tb.lines_read);
+    if (trace_errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", trace_errors);
+    $finish;
+  end
+
+endmodule
