@@ -1,9 +1,8 @@
 // Link receiver of one channel. The link is registered at the top's edge, and words then wait
-// in an 8-word queue made of a head register and seven entries. The merge gets two keys
-// registered one cycle ahead, the one that holds if the channel does not pop and the one that
-// follows a pop, and picks between them with its own copy of the pop, so neither the queue's
-// read mux nor the pop lies between a key register and the merge's compares. Credits keep the
-// words granted and held at 8 or fewer.
+// in an 8-word queue made of a head register and seven entries. The merge gets its keys and
+// candidate bits registered one cycle ahead in two versions, for a cycle in which the channel
+// holds and for one that follows its pop, and chooses with its own register of the pop. A copy
+// of the head, taken every cycle that the channel may pop, feeds the merge's output stage.
 module mtc_ingress
   import mtc_pkg::*;
 (
@@ -22,11 +21,13 @@ module mtc_ingress
   output logic                lnk_credit,
 
   input  logic                pop,
-  output logic                cand,
-  output logic                key_valid,
+  output logic                cand_hold,
+  output logic                cand_pop,
+  output logic                valid_hold,
+  output logic                valid_pop,
   output logic [TS_W-1:0]     key_hold,
   output logic [TS_W-1:0]     key_pop,
-  output logic [WORD_W-3:0]   head_word,
+  output logic [WORD_W-3:0]   held,
 
   output logic                online,
   output logic                idle,
@@ -92,10 +93,20 @@ module mtc_ingress
     end
   end
 
-  assign ram_push = in_valid & head_valid & ~(pop & ~ram_any);
-  assign ram_pop = head_valid & pop & ram_any;
+  // The pop comes late, so the count and the valid bit pick between values worked out without it.
+  logic push_hold;
+  logic push_pop;
+  logic pull;
+  logic drain;
+
+  assign push_hold = in_valid & head_valid;
+  assign push_pop = in_valid & head_valid & ram_any;
+  assign pull = head_valid & ram_any;
+  assign drain = pull & ~in_valid;
+  assign ram_push = pop ? push_pop : push_hold;
+  assign ram_pop = pop & pull;
   assign head_load = head_valid ? pop : (in_valid & ~pop);
-  assign head_next_valid = head_valid ? (~pop | ram_any | in_valid) : (in_valid & ~pop);
+  assign head_next_valid = pop ? (head_valid & (ram_any | in_valid)) : (head_valid | in_valid);
 
   // queue entries
   // An entry is written whenever a word arrives behind a valid head, even when a pop sends the
@@ -141,39 +152,67 @@ module mtc_ingress
       write_slot <= '0;
     end else begin
       head_valid <= head_next_valid;
-      ram_count <= ram_count + 3'(ram_push) - 3'(ram_pop);
+      ram_count <= pop ? (ram_count - 3'(drain)) : (ram_count + 3'(push_hold));
       if (ram_push) write_slot <= next_slot(write_slot);
       if (ram_pop) read_slot <= next_slot(read_slot);
     end
   end
 
-  assign head_word = head_valid ? head[ENTRY_W-1:TS_W] : in_word;
+  // merge keys and candidates, one cycle ahead
+  logic next_hold;
+  logic next_pop;
 
-  // merge keys, one cycle ahead
+  assign next_hold = head_valid | in_valid | lnk_valid;
+  assign next_pop = (head_valid & (ram_any | in_valid)) | lnk_valid;
+
   always_ff @(posedge clk) begin
     key_pop <= (head_valid & ram_any) ? ram_head[TS_W-1:0] :
                (head_valid & in_valid) ? in_ts : lnk_ts;
     key_hold <= head_valid ? head[TS_W-1:0] : in_valid ? in_ts : lnk_ts;
-    cand <= ~rst & (head_next_valid | lnk_valid);
-    key_valid <= ~rst & (head_next_valid | lnk_valid | lnk_online);
+    cand_hold <= ~rst & next_hold;
+    cand_pop <= ~rst & next_pop;
+    valid_hold <= ~rst & (next_hold | lnk_online);
+    valid_pop <= ~rst & (next_pop | lnk_online);
+  end
+
+  // head copy for the merge's output stage
+  logic held_gclk;
+
+  mtc_clock_gate u_held_gate (
+    .clk    (clk),
+    .en     (head_valid | in_valid),
+    .test_en(scan_en),
+    .gclk   (held_gclk)
+  );
+
+  always_ff @(posedge held_gclk) begin
+    held <= head_valid ? head[ENTRY_W-1:TS_W] : in_word;
   end
 
   // credits
+  // A pop frees an entry in the same cycle. Both outcomes of the pop are settled first, so the
+  // late pop only picks between two counts.
   logic [3:0] outstanding;
   logic [3:0] reserved;
+  logic       credit_open;
   logic       grant;
+  logic       grant_hold;
+  logic [3:0] settled;
+  logic [3:0] outstanding_hold;
+  logic [3:0] outstanding_pop;
 
   assign reserved = outstanding + 4'(in_valid) + 4'(head_valid) + 4'(ram_count);
-  assign grant = ~rst & lnk_ready & in_online & ((reserved < 4'(QUEUE_DEPTH)) | pop);
+  assign credit_open = ~rst & lnk_ready & in_online;
+  assign grant_hold = credit_open & (reserved < 4'(QUEUE_DEPTH));
+  assign grant = pop ? credit_open : grant_hold;
+  assign settled = (rst | ~in_online) ? '0 : outstanding - 4'(lnk_valid);
+  assign outstanding_hold = grant_hold ? settled + 4'd1 : settled;
+  assign outstanding_pop = credit_open ? settled + 4'd1 : settled;
 
   always_ff @(posedge clk) begin
     lnk_ready <= ~rst;
     lnk_credit <= grant;
-    if (rst | ~in_online) begin
-      outstanding <= '0;
-    end else begin
-      outstanding <= outstanding + 4'(grant) - 4'(lnk_valid);
-    end
+    outstanding <= pop ? outstanding_pop : outstanding_hold;
   end
 
   // status

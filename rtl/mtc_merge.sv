@@ -1,26 +1,29 @@
-// Oldest-head merge. Every channel offers two registered keys, the key it will show if it holds
-// and the key that follows a pop, and the merge keeps a register of last cycle's pop. For each
-// channel pair we compare the three combinations that can occur (neither, one or the other
-// popped) and the registered pop picks the right result, so the pop never feeds a compare. The
-// channel whose (key, channel) pair is smallest pops when that pair belongs to a head.
+// Oldest-head merge: the channel whose (key, channel) pair is smallest pops when that pair belongs
+// to a head. Every channel offers its key and candidate bits in two registered versions, for a
+// hold and for the cycle after its own pop, and a register of last cycle's pop picks the right
+// compare results, so the pop never feeds a compare. The popped word is steered in the next
+// cycle from the channels' head copies into one output register for each ring column.
 module mtc_merge
   import mtc_pkg::*;
 (
   input  logic                          clk,
   input  logic                          rst,
 
-  input  logic [3:0]                    cand,
-  input  logic [3:0]                    key_valid,
+  input  logic [3:0]                    cand_hold,
+  input  logic [3:0]                    cand_pop,
+  input  logic [3:0]                    valid_hold,
+  input  logic [3:0]                    valid_pop,
   input  logic [3:0][TS_W-1:0]          key_hold,
   input  logic [3:0][TS_W-1:0]          key_pop,
-  input  logic [3:0][WORD_W-3:0]        head_word,
+  input  logic [3:0][WORD_W-3:0]        held,
   input  logic                          stall,
-  input  logic                          null_next,
+  input  logic                          scan_en,
+  input  logic [3:0]                    col_load,
 
   output logic [3:0]                    pop,
-  output logic                          pop_any,
+  output logic                          take,
   output logic                          out_valid,
-  output logic [WORD_W-1:0]             out_word
+  output logic [3:0][WORD_W-1:0]        out_word
 );
 
   // a < b as a tree of (less, equal) pairs, which maps to fewer levels than a plain compare
@@ -39,6 +42,8 @@ module mtc_merge
   endfunction
 
   logic [3:0] popped;
+  logic [3:0] cand;
+  logic [3:0] key_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -46,6 +51,11 @@ module mtc_merge
     end else begin
       popped <= pop;
     end
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : g_offer
+    assign cand[c] = popped[c] ? cand_pop[c] : cand_hold[c];
+    assign key_valid[c] = popped[c] ? valid_pop[c] : valid_hold[c];
   end
 
   // pair order
@@ -78,31 +88,61 @@ module mtc_merge
     end
   end
 
-  assign pop_any = |pop;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      take <= 1'b0;
+      out_valid <= 1'b0;
+    end else begin
+      take <= |pop;
+      out_valid <= take;
+    end
+  end
 
-  // output register
-  // With no pop the register holds zeros, or a null word's offset when the ring closes a line.
+  // output stage
+  // Each ring column has its own output register next to its SRAMs, so the steering wires get a
+  // full cycle and the falling-edge copies a short hop. The steering copy of the pop stays
+  // apart from the one in the pick. A column's register loads only when the ring writes that
+  // column, and without a pop it takes a null word.
+  logic [3:0]        steer;
   logic [WORD_W-3:0] picked;
   logic [WORD_W-3:0] filler;
   logic [1:0]        channel;
 
-  always_comb begin
-    picked = '0;
-    for (int c = 0; c < 4; c++) begin
-      picked = picked | ({(WORD_W - 2){pop[c]}} & head_word[c]);
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      steer <= '0;
+    end else begin
+      steer <= pop;
     end
   end
 
   always_comb begin
+    picked = '0;
+    for (int c = 0; c < 4; c++) begin
+      picked = picked | ({(WORD_W - 2){steer[c]}} & held[c]);
+    end
     filler = '0;
-    if (null_next & ~pop_any) filler[OFFS_HI:OFFS_LO] = OFFS_NULL;
+    if (steer == 4'd0) filler[OFFS_HI:OFFS_LO] = OFFS_NULL;
   end
 
-  assign channel = {pop[3] | pop[2], pop[3] | pop[1]};
+  assign channel = {steer[3] | steer[2], steer[3] | steer[1]};
 
-  always_ff @(posedge clk) begin
-    out_valid <= pop_any & ~rst;
-    out_word <= {channel, picked | filler};
+  for (genvar k = 0; k < 4; k++) begin : g_out
+    logic              gclk;
+    logic [WORD_W-1:0] word;
+
+    mtc_clock_gate u_gate (
+      .clk    (clk),
+      .en     (col_load[k]),
+      .test_en(scan_en),
+      .gclk   (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      word <= {channel, picked | filler};
+    end
+
+    assign out_word[k] = word;
   end
 
 endmodule

@@ -11,6 +11,9 @@ module mtc_rdout
   input  logic                    rst,
   input  logic                    scan_en,
 
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [3:0]              col_coming,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [3:0]              col_valid,
   input  logic [3:0][WORD_W-1:0]  col_word,
   output logic [3:0]              col_take,
@@ -31,14 +34,18 @@ module mtc_rdout
   logic                   spare_valid;
 
   // The first beat also waits until words 2 and 3 are held or arriving, so the second beat is
-  // always ready in the next cycle.
-  assign beat_ready = half ? (line_valid[2] & line_valid[3]) :
-                      (line_valid[0] & line_valid[1] & (line_valid[2] | col_valid[2]) &
-                       (line_valid[3] | col_valid[3]));
+  // always ready in the next cycle. The column take reaches every SRAM stage of the ring in the
+  // same cycle, so beat_ready is registered one cycle ahead from the next values of the line
+  // buffer, the half and the ring's words in flight.
+  logic [3:0] line_valid_next;
+  logic       half_next;
+
   assign send = beat_ready & ~spare_valid;
   assign leaving = send ? (half ? 4'b1100 : 4'b0011) : 4'b0000;
   assign col_take = col_valid & (~line_valid | leaving);
   assign beat = half ? {line[3], line[2]} : {line[1], line[0]};
+  assign line_valid_next = col_take | (line_valid & ~leaving);
+  assign half_next = half ^ send;
 
   // line buffer
   for (genvar c = 0; c < 4; c++) begin : g_col
@@ -63,9 +70,13 @@ module mtc_rdout
     if (rst) begin
       line_valid <= '0;
       half <= 1'b0;
+      beat_ready <= 1'b0;
     end else begin
-      line_valid <= col_take | (line_valid & ~leaving);
-      if (send) half <= ~half;
+      line_valid <= line_valid_next;
+      half <= half_next;
+      beat_ready <= half_next ? (line_valid_next[2] & line_valid_next[3]) :
+                    (line_valid_next[0] & line_valid_next[1] &
+                     (line_valid_next[2] | col_coming[2]) & (line_valid_next[3] | col_coming[3]));
     end
   end
 

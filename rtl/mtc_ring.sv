@@ -1,23 +1,21 @@
 // Ring of 16 SRAMs in four column groups, where word w of line L goes to column w, bank L mod 4
-// and row L / 4. Every macro input comes from a falling-edge register next to its column group,
-// and the macro acts on the next rising edge. The falling-edge registers copy a rising-edge stage
-// without logic, so the stage works out each macro's access one cycle ahead from the next values
-// of the pointers. Each column reads the lines in order with one read in flight, waits a cycle
-// when the writer may use the same macro, and reads again when the line buffer had no room for
-// the word.
+// and row L / 4. Every macro input comes from a falling-edge register next to its SRAMs, which
+// copies without logic a rising-edge stage that works out each macro's access one cycle ahead.
+// The write side stages a word in the cycle after the merge's pick, and the stall looks ahead
+// by that cycle. Each column reads the lines in order with one read in flight, waits a cycle
+// when the writer uses the same macro, and reads again when the line buffer had no room.
 module mtc_ring
   import mtc_pkg::*;
 (
   input  logic                     clk,
   input  logic                     rst,
 
-  input  logic                     in_valid,
-  input  logic [WORD_W-1:0]        in_word,
-  input  logic                     pop_any,
-  input  logic                     head_any,
+  input  logic                     take,
+  input  logic [3:0][WORD_W-1:0]   in_word,
   output logic                     stall,
-  output logic                     null_next,
+  output logic [3:0]               col_load,
 
+  output logic [3:0]               col_coming,
   output logic [3:0]               col_valid,
   output logic [3:0][WORD_W-1:0]   col_word,
   input  logic [3:0]               col_take,
@@ -31,6 +29,9 @@ module mtc_ring
   localparam int FLUSH_IDLE = 64;
 
   // write side
+  // in_valid marks the word in the merge's output register. The ring keeps its own copy of
+  // that register, next to the pointer logic.
+  logic        in_valid;
   logic [9:0]  write_line;
   logic [1:0]  write_col;
   logic        flushing;
@@ -56,36 +57,70 @@ module mtc_ring
     end
   end
 
-  // The merge register holds zeros when it has no word, so a null word only needs its offset,
-  // which the merge writes when it gets null_next and does not pop.
-  assign null_next = flushing_next;
+  // A word is staged in the cycle after its pop, together with the load of its column's merge
+  // register. Without a word during a flush, that register takes a null word.
+  assign write_next = flushing_next | take;
 
-  // The pop comes too late to reach the column groups, so the stage writes whenever the merge
-  // may pop. A write without a pop puts zeros into the slot that the next word overwrites, and
-  // the stall keeps that slot free.
-  assign write_next = flushing_next | (head_any & ~stall);
+  for (genvar c = 0; c < 4; c++) begin : g_load
+    assign col_load[c] = write_next & (col_next == 2'(c));
+  end
 
   // read side
+  // The readout's take arrives late, so each column works out its read start and bank for both
+  // outcomes and the take picks one. A column has at most three lines ahead, so the readable
+  // test needs only whether the next fill exceeds 0 to 3, which comes from the fill register
+  // and this cycle's change without the adder.
   logic [3:0][9:0] read_line;
   logic [3:0][9:0] read_next;
   logic [3:0][1:0] ahead_next;
   logic [3:0][1:0] read_ahead;
   logic [3:0][1:0] read_bank;
   logic [3:0]      read_start;
+  logic [3:0][3:0] read_here;
   logic [3:0]      read_stage;
   logic [10:0]     fill_next;
+  logic [5:0]      fill_over;
+  logic [3:0]      next_above;
+  logic            fill_up;
+  logic            fill_down;
 
   assign fill_next = fill + 11'(line_written) - 11'(line_done);
+  assign fill_up = line_written & ~line_done;
+  assign fill_down = line_done & ~line_written;
+
+  // fill_over[j]: the fill is at least j. next_above[a]: the next fill exceeds a.
+  always_comb begin
+    for (int j = 0; j < 6; j++) begin
+      fill_over[j] = fill >= 11'(j);
+    end
+    for (int a = 0; a < 4; a++) begin
+      next_above[a] = fill_up ? fill_over[a] : fill_down ? fill_over[a + 2] : fill_over[a + 1];
+    end
+  end
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      logic readable;
-      logic conflict;
-      read_next[c] = read_line[c] + 10'(col_take[c]);
-      ahead_next[c] = read_ahead[c] + 2'(col_take[c]) - 2'(line_done);
-      readable = 11'(ahead_next[c]) < fill_next;
-      conflict = write_next & (col_next == 2'(c)) & (line_next[1:0] == read_next[c][1:0]);
-      read_start[c] = readable & ~read_stage[c] & ~conflict;
+      logic [1:0] ahead_stay;
+      logic [1:0] ahead_step;
+      logic [1:0] bank_stay;
+      logic [1:0] bank_step;
+      logic       start_stay;
+      logic       start_step;
+      ahead_stay = read_ahead[c] - 2'(line_done);
+      ahead_step = read_ahead[c] + 2'd1 - 2'(line_done);
+      bank_stay = read_line[c][1:0];
+      bank_step = read_line[c][1:0] + 2'd1;
+      start_stay = next_above[ahead_stay] & ~read_stage[c] &
+                   ~(col_load[c] & (line_next[1:0] == bank_stay));
+      start_step = next_above[ahead_step] & ~read_stage[c] &
+                   ~(col_load[c] & (line_next[1:0] == bank_step));
+      read_next[c] = col_take[c] ? read_line[c] + 10'd1 : read_line[c];
+      ahead_next[c] = col_take[c] ? ahead_step : ahead_stay;
+      read_start[c] = col_take[c] ? start_step : start_stay;
+      for (int b = 0; b < 4; b++) begin
+        read_here[c][b] = col_take[c] ? (start_step & (bank_step == 2'(b))) :
+                          (start_stay & (bank_stay == 2'(b)));
+      end
     end
   end
 
@@ -103,17 +138,24 @@ module mtc_ring
   end
 
   // column groups
+  // Banks 0 and 1 face one pin channel and banks 2 and 3 the other, and each pair has its own
+  // falling-edge copy of the word.
   for (genvar c = 0; c < 4; c++) begin : g_col
-    logic [WORD_W-1:0]      wdata;
+    logic [1:0][WORD_W-1:0] wdata;
     logic [3:0][WORD_W-1:0] rdata;
 
-    always_ff @(negedge clk) begin
-      wdata <= in_word;
+    for (genvar p = 0; p < 2; p++) begin : g_pair
+      logic [WORD_W-1:0] word;
+
+      always_ff @(negedge clk) begin
+        word <= in_word[c];
+      end
+
+      assign wdata[p] = word;
     end
 
     for (genvar b = 0; b < 4; b++) begin : g_bank
       logic       write_here;
-      logic       read_here;
       logic       stage_ce;
       logic       stage_we;
       logic [7:0] stage_addr;
@@ -121,15 +163,14 @@ module mtc_ring
       logic       we;
       logic [7:0] addr;
 
-      assign write_here = write_next & (col_next == 2'(c)) & (line_next[1:0] == 2'(b));
-      assign read_here = read_start[c] & (read_next[c][1:0] == 2'(b));
+      assign write_here = col_load[c] & (line_next[1:0] == 2'(b));
 
       always_ff @(posedge clk) begin
         if (rst) begin
           stage_ce <= 1'b0;
           stage_we <= 1'b0;
         end else begin
-          stage_ce <= write_here | read_here;
+          stage_ce <= write_here | read_here[c][b];
           stage_we <= write_here;
         end
         stage_addr <= write_here ? line_next[9:2] : read_next[c][9:2];
@@ -146,7 +187,7 @@ module mtc_ring
         .ce   (ce),
         .we   (we),
         .addr (addr),
-        .wdata(wdata),
+        .wdata(wdata[b / 2]),
         .rdata(rdata[b])
       );
     end
@@ -154,33 +195,70 @@ module mtc_ring
     assign col_word[c] = rdata[read_bank[c]];
   end
 
+  // stall
+  // A pop reaches the pointers two cycles after its pick, so the stall for the next pick
+  // predicts the flush state and the free word slots one cycle on. The pop of this cycle is
+  // only known next cycle, when it comes back as take and closes the last slot.
+  logic       stall_now;
+  logic       stall_take;
+  logic       flush_ahead;
+  logic       no_room;
+  logic       one_slot;
+  logic [6:0] idle_next;
+  logic [2:0] slots_used;
+
+  assign idle_next = (write | (write_col == 2'd0)) ? '0 : idle_count + 1'b1;
+
+  always_comb begin
+    if (flushing_next) begin
+      flush_ahead = ~take & (col_next != 2'd3);
+    end else begin
+      flush_ahead = (idle_next == 7'(FLUSH_IDLE - 1)) & ~write_next & (col_next != 2'd0);
+    end
+  end
+
+  // The fill compares go by the register and this cycle's change, not through the adder.
+  logic next_full;
+  logic next_last;
+
+  assign next_full = (fill == 11'(LINES)) ? ~fill_down : ((fill == 11'(LINES - 1)) & fill_up);
+  assign next_last = (fill == 11'(LINES - 1)) ? ~(fill_up | fill_down) :
+                     (fill == 11'(LINES)) ? fill_down : ((fill == 11'(LINES - 2)) & fill_up);
+  assign slots_used = 3'(col_next) + 3'(write_next);
+  assign no_room = next_full | (next_last & (slots_used == 3'd4));
+  assign one_slot = next_last & (slots_used == 3'd3);
+  assign stall = stall_now | (stall_take & take);
+
   // pointers and fill
   always_ff @(posedge clk) begin
     if (rst) begin
+      in_valid <= 1'b0;
       write_line <= '0;
       write_col <= '0;
       fill <= '0;
       flushing <= 1'b0;
       idle_count <= '0;
-      stall <= 1'b0;
+      stall_now <= 1'b0;
+      stall_take <= 1'b0;
       read_line <= '0;
       read_ahead <= '0;
     end else begin
+      in_valid <= take;
       write_col <= col_next;
       write_line <= line_next;
       fill <= fill_next;
       flushing <= flushing_next;
-      idle_count <= (write | (write_col == 2'd0)) ? '0 : idle_count + 1'b1;
+      idle_count <= idle_next;
 
-      // The pop of this cycle lands next cycle, so the stall looks one word ahead.
-      stall <= flushing_next | (fill_next == 11'(LINES)) |
-               ((fill_next == 11'(LINES - 1)) & (col_next == 2'd3) & pop_any);
+      stall_now <= flush_ahead | no_room;
+      stall_take <= one_slot;
 
       read_line <= read_next;
       read_ahead <= ahead_next;
     end
   end
 
+  assign col_coming = read_stage;
   assign full = fill[10];
 
 endmodule

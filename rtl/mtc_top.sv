@@ -251,11 +251,13 @@ module mtc_top
   );
 
   // link receivers
-  logic [3:0]               cand;
-  logic [3:0]               key_valid;
+  logic [3:0]               cand_hold;
+  logic [3:0]               cand_pop;
+  logic [3:0]               valid_hold;
+  logic [3:0]               valid_pop;
   logic [3:0][TS_W-1:0]     key_hold;
   logic [3:0][TS_W-1:0]     key_pop;
-  logic [3:0][WORD_W-3:0]   head_word;
+  logic [3:0][WORD_W-3:0]   held;
   logic [3:0]               pop;
   logic [3:0]               channel_online;
   logic [3:0]               channel_idle;
@@ -274,11 +276,13 @@ module mtc_top
       .lnk_ready (lnk_ready[c]),
       .lnk_credit(lnk_credit[c]),
       .pop       (pop[c]),
-      .cand      (cand[c]),
-      .key_valid (key_valid[c]),
+      .cand_hold (cand_hold[c]),
+      .cand_pop  (cand_pop[c]),
+      .valid_hold(valid_hold[c]),
+      .valid_pop (valid_pop[c]),
       .key_hold  (key_hold[c]),
       .key_pop   (key_pop[c]),
-      .head_word (head_word[c]),
+      .held      (held[c]),
       .online    (channel_online[c]),
       .idle      (channel_idle[c]),
       .empty     (channel_empty[c])
@@ -286,29 +290,33 @@ module mtc_top
   end
 
   // merge
-  logic              pop_any;
-  logic              merge_valid;
-  logic [WORD_W-1:0] merge_word;
-  logic              ring_stall;
-  logic              null_next;
+  logic                   merge_take;
+  logic                   merge_valid;
+  logic [3:0][WORD_W-1:0] merge_word;
+  logic                   ring_stall;
+  logic [3:0]             col_load;
 
   mtc_merge u_merge (
-    .clk      (cap_clk),
-    .rst      (cap_rst),
-    .cand     (cand),
-    .key_valid(key_valid),
-    .key_hold (key_hold),
-    .key_pop  (key_pop),
-    .head_word(head_word),
-    .stall    (ring_stall),
-    .null_next(null_next),
-    .pop      (pop),
-    .pop_any  (pop_any),
-    .out_valid(merge_valid),
-    .out_word (merge_word)
+    .clk       (cap_clk),
+    .rst       (cap_rst),
+    .cand_hold (cand_hold),
+    .cand_pop  (cand_pop),
+    .valid_hold(valid_hold),
+    .valid_pop (valid_pop),
+    .key_hold  (key_hold),
+    .key_pop   (key_pop),
+    .held      (held),
+    .stall     (ring_stall),
+    .scan_en   (scan_en),
+    .col_load  (col_load),
+    .pop       (pop),
+    .take      (merge_take),
+    .out_valid (merge_valid),
+    .out_word  (merge_word)
   );
 
   // SRAM ring
+  logic [3:0]              col_coming;
   logic [3:0]              col_valid;
   logic [3:0][WORD_W-1:0]  col_word;
   logic [3:0]              col_take;
@@ -317,34 +325,34 @@ module mtc_top
   logic                    ring_full;
 
   mtc_ring u_ring (
-    .clk      (cap_clk),
-    .rst      (cap_rst),
-    .in_valid (merge_valid),
-    .in_word  (merge_word),
-    .pop_any  (pop_any),
-    .head_any (|cand),
-    .stall    (ring_stall),
-    .null_next(null_next),
-    .col_valid(col_valid),
-    .col_word (col_word),
-    .col_take (col_take),
-    .line_done(line_done),
-    .fill     (fill),
-    .full     (ring_full)
+    .clk       (cap_clk),
+    .rst       (cap_rst),
+    .take      (merge_take),
+    .in_word   (merge_word),
+    .stall     (ring_stall),
+    .col_load  (col_load),
+    .col_coming(col_coming),
+    .col_valid (col_valid),
+    .col_word  (col_word),
+    .col_take  (col_take),
+    .line_done (line_done),
+    .fill      (fill),
+    .full      (ring_full)
   );
 
   // readout
   mtc_rdout u_rdout (
-    .clk      (cap_clk),
-    .rst      (cap_rst),
-    .scan_en  (scan_en),
-    .col_valid(col_valid),
-    .col_word (col_word),
-    .col_take (col_take),
-    .line_done(line_done),
-    .rd_valid (rd_valid),
-    .rd_ready (rd_ready),
-    .rd_data  (rd_data)
+    .clk       (cap_clk),
+    .rst       (cap_rst),
+    .scan_en   (scan_en),
+    .col_coming(col_coming),
+    .col_valid (col_valid),
+    .col_word  (col_word),
+    .col_take  (col_take),
+    .line_done (line_done),
+    .rd_valid  (rd_valid),
+    .rd_ready  (rd_ready),
+    .rd_data   (rd_data)
   );
 
   // timestamp
@@ -364,7 +372,7 @@ module mtc_top
     .channel_online(channel_online),
     .channel_idle  (channel_idle),
     .channel_empty (channel_empty),
-    .merge_empty   (~merge_valid),
+    .merge_empty   (~merge_take & ~merge_valid),
     .ts            (ts),
     .ts_preset     (ts_preset)
   );
