@@ -83,8 +83,12 @@ emits a 128-bit word as soon as 119 payload bits are filled, or after its first 
 otherwise.
 
 At the top, each link lands in an ingress register and an 8-word queue. The merge compares the
-four channels' (timestamp, channel) pairs in one cycle and pops the smallest head into its output
-register, which drives the write bus of the ring.
+four channels' (timestamp, channel) pairs in one cycle and registers which head pops. Each channel
+offers two keys, the one that holds if it doesn't pop and the one that follows if it does, so the
+pop selects among compares that are already made and never feeds a compare itself. The popped word
+is steered in the next cycle, from a copy of the heads, into one output register per ring column.
+That keeps the 126-bit steering and its wires across the band out of the pick loop, for one cycle
+of latency that the budget can spare.
 
 Latency budget, in cycles from the edge that registers a command at the tap:
 
@@ -101,10 +105,10 @@ Latency budget, in cycles from the edge that registers a command at the tap:
      - t+4, t+5
    * - packer (including up to 3 cycles of waiting), skid queue, link register
      - up to t+11
-   * - top ingress register, merge output register
-     - t+12, t+13
+   * - top ingress register, merge pick (pop registered), merge output register
+     - t+12, t+13, t+14
    * - falling-edge SRAM input register, SRAM write
-     - t+13.5, t+14
+     - t+14.5, t+15
    * - limit
      - t+16
 
@@ -165,9 +169,11 @@ The ring has 16 ``fakeram_256x128`` macros as four columns of four banks. A line
 word w goes to column w of bank ``L mod 4``, row ``L div 4``. Consecutive lines rotate through the
 banks, which lets the reader work on one bank while the writer fills the next.
 
-The merge's output register drives one 128-bit write bus to the four column groups. Each group
-captures it on the falling edge of ``cap_clk`` in registers next to its macros, and the macros
-write on the following rising edge. That gives the macros' inputs half a cycle of hold margin at
+The merge's output registers, one per column, drive the four column groups. Each group captures
+its word on the falling edge of ``cap_clk`` in registers next to its macros (one copy for banks 0
+and 1, one for banks 2 and 3), and the macros write on the following rising edge. The SRAMs'
+enables, write enables and addresses are computed a cycle ahead, so the falling-edge registers
+only copy registered values. That gives the macros' inputs half a cycle of hold margin at
 every corner (about 357 ps against the macros' 50 ps), so the fan-out to 16 macros needs no hold
 buffers, and the setup side keeps half a cycle too: the SRAMs need 50 ps of setup, and the
 register next to them launches 357 ps before the edge.
