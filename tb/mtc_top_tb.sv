@@ -14,10 +14,6 @@ module mtc_top_tb;
   int unsigned seed = 1;
   real period_ns = 0.714;
   real half_ns = 0.357;
-  // Every channel's clock takes one skew from 1 to 150 ps, chosen by the seed. Zero-delay simulation orders all skews
-  // inside the window alike, and one common edge halves the run time. A skew of 0 would race cap_clk.
-  int skew_ps [NCH];
-  int skew_common;
   real ring_phase_ns = 1.0;
 
   // clocks and pins
@@ -104,216 +100,6 @@ module mtc_top_tb;
   localparam int M_LOCK = 6;
   localparam int M_SC0 = 7;
 
-  // ring-side decoder: records and the timestamp of every word
-
-  class ring_decoder;
-    int chan;
-    int cuts_allowed = 0;
-    longint next_id = 0;
-    trace_rec out[$];
-    longint done_id[$];
-    bit [63:0] done_ts[$];
-    longint lost_id[$];
-    int unsigned words = 0;
-    int unsigned recs = 0;
-
-    local bit [118:0] pay[$];
-    local bit [6:0] woff[$];
-    local longint wid[$];
-    local bit wseen[$];
-    local int ptr = 0;
-    local bit known [128];
-    local bit [63:0] tab_ts [128];
-    local bit [17:0] tab_row [128];
-    local bit [15:0] tab_tag [128];
-
-    function new(int chan);
-      this.chan = chan;
-      foreach (known[k]) known[k] = 0;
-    endfunction
-
-    local function void fail(string msg);
-      trace_fail($sformatf("ch%0d word %0d: %s", chan, next_id - 1, msg));
-    endfunction
-
-    function int pending();
-      return pay.size() * 119 - ptr;
-    endfunction
-
-    local function bit b(int rel);
-      int p = ptr + rel;
-      return pay[p / 119][p % 119];
-    endfunction
-
-    local function bit [63:0] f(int rel, int width);
-      bit [63:0] v = 0;
-      for (int i = 0; i < width; i++) v[i] = b(rel + i);
-      return v;
-    endfunction
-
-    local function void drop_all();
-      foreach (wid[i]) lost_id.push_back(wid[i]);
-      pay.delete();
-      woff.delete();
-      wid.delete();
-      wseen.delete();
-      ptr = 0;
-      foreach (known[k]) known[k] = 0;
-    endfunction
-
-    // a non-null word of this channel, in ring order
-    function longint put(bit [127:0] w);
-      longint id = next_id++;
-      words++;
-      if (w[125:119] == 7'd0 && pay.size() > 0) begin
-        if (cuts_allowed > 0) cuts_allowed--;
-        else fail($sformatf("a record starts at bit 0 while %0d bits of the last record are open", pending()));
-        drop_all();
-      end
-      pay.push_back(w[118:0]);
-      woff.push_back(w[125:119]);
-      wid.push_back(id);
-      wseen.push_back(0);
-      parse();
-      return id;
-    endfunction
-
-    local function void pop_word();
-      if (!wseen[0] && woff[0] != 7'd127)
-        fail($sformatf("offset field %0d but no record starts in the word", woff[0]));
-      void'(pay.pop_front());
-      void'(woff.pop_front());
-      void'(wid.pop_front());
-      void'(wseen.pop_front());
-    endfunction
-
-    local function int rec_len();
-      int avail = pending();
-      int n;
-      if (avail < 3) return 0;
-      if (b(0)) begin
-        if (!b(1)) return avail >= 131 ? 131 : 0;
-        if (!b(2)) return avail >= 83 ? 83 : 0;
-        return -1;
-      end
-      if (avail < 22) return 0;
-      n = b(21) ? 22 : 30;
-      n += 11;
-      if (avail < n + 1) return 0;
-      n += b(n) ? 1 : 17;
-      if (avail < n + 1) return 0;
-      n += b(n) ? 1 : 9;
-      return avail >= n ? n : 0;
-    endfunction
-
-    local function void parse();
-      forever begin
-        int len;
-        trace_rec r;
-        if (pay.size() == 0) return;
-        if (ptr >= 117) begin
-          for (int i = ptr; i < 119; i++)
-            if (!pay[0][i]) fail($sformatf("bit %0d after the last record is not a one", i));
-          pop_word();
-          ptr = 0;
-          continue;
-        end
-        len = rec_len();
-        if (len == 0) return;
-        if (len < 0) begin
-          if (ptr == 0) fail("word begins with a pad");
-          for (int i = ptr; i < 119; i++)
-            if (!pay[0][i]) begin
-              fail($sformatf("pad bit %0d is zero", i));
-              break;
-            end
-          pop_word();
-          ptr = 0;
-          continue;
-        end
-        if (!wseen[0]) begin
-          if (woff[0] != 7'(ptr)) fail($sformatf("offset field %0d, first record starts at %0d", woff[0], ptr));
-          wseen[0] = 1;
-        end
-        r = decode(len);
-        recs++;
-        if (ptr == 0) begin
-          done_id.push_back(wid[0]);
-          done_ts.push_back(r.ts);
-        end
-        for (int k = 1; k <= (ptr + len - 1) / 119; k++) begin
-          done_id.push_back(wid[k]);
-          done_ts.push_back(r.ts);
-        end
-        out.push_back(r);
-        ptr += len;
-        while (ptr >= 119) begin
-          ptr -= 119;
-          pop_word();
-        end
-      end
-    endfunction
-
-    local function trace_rec decode(int len);
-      trace_rec r = new();
-      bit [6:0] key;
-      for (int i = 0; i < len; i++) r.bits.push_back(b(i));
-      if (b(0) && b(1)) begin
-        r.kind = REC_MARKER;
-        r.count = f(3, 16);
-        r.ts = f(19, 64);
-        if (r.count == 0) fail("marker with count 0");
-        return r;
-      end
-      if (b(0)) begin
-        r.kind = REC_ABS;
-        r.sc = b(2);
-        r.cmd = {5'(f(3, 5)), b(8), 3'(f(9, 3)), 2'(f(12, 2)), 18'(f(14, 18)), 11'(f(32, 11)), 16'(f(43, 16)), 8'(f(59, 8))};
-        r.ts = f(67, 64);
-      end else begin
-        int n = 22;
-        bit [17:0] row;
-        bit [15:0] tag;
-        bit [7:0] flags;
-        bit [7:0] dt = f(13, 8);
-        r.kind = REC_DELTA;
-        r.sc = b(1);
-        key = {b(1), b(2), 3'(f(3, 3)), 2'(f(6, 2))};
-        if (!known[key]) begin
-          fail($sformatf("delta record for bank key %h with no earlier record", key));
-          r.ts = 0;
-          return r;
-        end
-        r.ts = tab_ts[key] + dt;
-        row = tab_row[key];
-        if (!b(21)) begin
-          row = row + {{10{b(29)}}, 8'(f(22, 8))};
-          n += 8;
-        end
-        r.cmd[52:35] = row;
-        r.cmd[34:24] = f(n, 11);
-        n += 11;
-        tag = tab_tag[key];
-        if (!b(n)) begin
-          tag = f(n + 1, 16);
-          n += 16;
-        end
-        n++;
-        flags = b(n) ? 8'h00 : 8'(f(n + 1, 8));
-        r.cmd[63:59] = f(8, 5);
-        r.cmd[58:53] = key[5:0];
-        r.cmd[23:8] = tag;
-        r.cmd[7:0] = flags;
-      end
-      key = bank_key(r.sc, r.cmd);
-      known[key] = 1;
-      tab_ts[key] = r.ts;
-      tab_row[key] = cmd_row(r.cmd);
-      tab_tag[key] = cmd_tag(r.cmd);
-      return r;
-    endfunction
-  endclass
-
   bit batch_req = 0;
   bit [17:0] ring_script[$];
   bit [17:0] ring_step;
@@ -358,6 +144,7 @@ module mtc_top_tb;
     seq_t seq_sh [NCH][4];
     seq_t seq_lv [NCH][4];
     bit ctrl_sh [NCH];
+    bit ctrl_lv [NCH];
     int seq_stage [NCH][4];
     int unsigned seq_cnt [NCH][4];
     bit [15:0] xmap_sh [4];
@@ -382,6 +169,7 @@ module mtc_top_tb;
     endfunction
 
     function void clear_live(int n);
+      ctrl_lv[n] = 0;
       for (int i = 0; i < 28; i++) flt_lv[n][i] = '0;
       for (int j = 0; j < 4; j++) begin
         seq_lv[n][j] = '0;
@@ -514,12 +302,13 @@ module mtc_top_tb;
     int unsigned markers_total [NCH];
     longint vanish_until [NCH];
 
-    // timestamp of tap edge e is e + ts_off
+    // Timestamp of tap edge e is e + ts_off. The top's synchronized reset ends at the second edge
+    // after cap_rst_n rises (sync_end_e), and a command registered k cycles later carries k - 1, so
+    // every tap edge up to sync_end_e + 1 carries 0.
     bit ts_off_known = 0;
     bit [63:0] ts_off;
-    bit ts_lag_known = 0;
-    longint ts_lag;
-    longint cap_leave_edge = 0;
+    longint sync_end_e = 0;
+    bit ts_first = 0;
     bit preset_learn = 0;
     bit [63:0] preset_value;
     longint preset_write_e;
@@ -611,8 +400,9 @@ module mtc_top_tb;
       end
       records_total[n]++;
       if (!ts_off_known) learn_offset(n, r);
+      else if (ts_first && r.ts != 0) check_reset_ts(n, r);
       e = ts_to_e(r.ts);
-      if (r.ts == 0 && cap_fall_e >= 0 && e <= cap_leave_edge) begin
+      if (r.ts == 0 && cap_fall_e >= 0) begin
         for (int i = 0; i < expq[n].size() && expq[n][i].e <= e; i++)
           if (expq[n][i].vanish && expq[n][i].sc == r.sc && expq[n][i].cmd == r.cmd) begin
             e = expq[n][i].e;
@@ -644,35 +434,41 @@ module mtc_top_tb;
       if (e >= ch_fall_e[n]) matched_since_reset[n]++;
     endfunction
 
-    // the first record after a reset or a preset fixes the timestamp offset
+    // the first record after a preset fixes the timestamp offset
     function void learn_offset(int n, trace_rec r);
       for (int i = 0; i < expq[n].size() && i < 256; i++)
         if (expq[n][i].sc == r.sc && expq[n][i].cmd == r.cmd) begin
+          bit [63:0] gain = r.ts - preset_value;
           ts_off = r.ts - 64'(expq[n][i].e);
           ts_off_known = 1;
-          if (preset_learn) begin
-            bit [63:0] gain = r.ts - preset_value;
-            preset_learn = 0;
-            if (gain > 64'(expq[n][i].e - preset_write_e))
-              trace_fail($sformatf("ts %0d at cycle %0d is not a preset to %0d after cycle %0d", r.ts, expq[n][i].e,
-                                   preset_value, preset_write_e));
-          end else begin
-            longint lag = expq[n][i].e - cap_leave_edge - longint'(r.ts);
-            if (!ts_lag_known) begin
-              ts_lag_known = 1;
-              ts_lag = lag;
-              $display("tap edge %0d sees timestamp %0d (%0d cycles after the top leaves reset)", expq[n][i].e, r.ts, lag);
-              if (lag < 0 || lag > 16) trace_fail($sformatf("timestamp lags the counter by %0d cycles", lag));
-            end else if (lag != ts_lag)
-              trace_fail($sformatf("timestamp after a top reset lags by %0d cycles, before by %0d", lag, ts_lag));
-          end
+          ts_first = 0;
+          preset_learn = 0;
+          if (gain > 64'(expq[n][i].e - preset_write_e))
+            trace_fail($sformatf("ts %0d at cycle %0d is not a preset to %0d after cycle %0d", r.ts, expq[n][i].e,
+                                 preset_value, preset_write_e));
           return;
         end
       trace_fail($sformatf("ch%0d first %s matches nothing traced", n, r.show()));
     endfunction
 
+    // the first record with a nonzero timestamp after a top reset
+    function void check_reset_ts(int n, trace_rec r);
+      ts_first = 0;
+      for (int i = 0; i < expq[n].size() && i < 256; i++)
+        if (expq[n][i].sc == r.sc && expq[n][i].cmd == r.cmd) begin
+          longint k = expq[n][i].e - sync_end_e;
+          $display("ch%0d tap edge %0d, %0d cycles after the top's synchronized reset ends at edge %0d, carries timestamp %0d",
+                   n, expq[n][i].e, k, sync_end_e, r.ts);
+          if (r.ts != 64'(k - 1))
+            trace_fail($sformatf("ch%0d command of tap edge %0d carries timestamp %0d, expected %0d", n, expq[n][i].e,
+                                 r.ts, k - 1));
+          return;
+        end
+      trace_fail($sformatf("ch%0d first %s after the top reset matches nothing traced", n, r.show()));
+    endfunction
 
-    ring_decoder dec [NCH];
+
+    trace_decoder dec [NCH];
 
     // readout: beats, lines, words and their order
 
@@ -706,15 +502,18 @@ module mtc_top_tb;
     int unsigned lines_read = 0;
     longint last_word_cyc = 0;
 
-    // latency samples
+    // Latency and flush samples come from lone commands with the reader idle and rd_ready high.
+    // rd_valid then rises 3 edges after the line's last word is written, which gives the write edge.
     bit lat_on = 0;
+    int lat_min = 1000;
     int lat_max = -1;
     int lat_samples = 0;
+    int flush_samples = 0;
 
 
     function void new_stream();
       for (int n = 0; n < NCH; n++) begin
-        dec[n] = new(n);
+        dec[n] = new($sformatf("ch%0d", n), n, 0, 0);
         coder[n].clear();
         mk_pend[n] = 0;
       end
@@ -747,31 +546,59 @@ module mtc_top_tb;
       end
     endfunction
 
-    function void take_word(bit [127:0] w, int col, longint rise);
+    // returns the tap edge of the record at bit 0 of the word, or -1
+    function longint take_word(bit [127:0] w, int col, longint rise);
       ring_word_t rw;
       int n = w[127:126];
+      longint tap_e = -1;
+      bit [63:0] tap_ts;
       if (w[125:119] == 7'd126) begin
         if (w != {2'b00, 7'd126, 119'b0}) trace_fail($sformatf("malformed null word %h", w));
-        return;
+        return -1;
       end
       if (w[125:119] > 7'd116 && w[125:119] != 7'd127)
         trace_fail($sformatf("word %h has offset field %0d", w, w[125:119]));
       rw.ch = n;
-      rw.id = dec[n].put(w);
+      rw.id = dec[n].words;
+      dec[n].put_word(w);
       order_q.push_back(rw);
-      while (dec[n].done_id.size() > 0) begin
-        longint id = dec[n].done_id.pop_front();
-        bit [63:0] t = dec[n].done_ts.pop_front();
+      while (dec[n].ts_word_id.size() > 0) begin
+        longint id = dec[n].ts_word_id.pop_front();
+        bit [63:0] t = dec[n].ts_word.pop_front();
         word_ts[n][id] = t;
-        if (lat_on && col == 3 && id == rw.id && rise >= 0 && w[125:119] == 0 && ts_off_known) begin
-          int lat = int'(rise - 3 - ts_to_e(t));
-          lat_samples++;
-          if (lat > lat_max) lat_max = lat;
+        if (id == rw.id && w[125:119] == 0 && ts_off_known) begin
+          tap_e = ts_to_e(t);
+          tap_ts = t;
         end
       end
-      while (dec[n].lost_id.size() > 0) word_lost[n][dec[n].lost_id.pop_front()] = 1;
+      while (dec[n].lost_word_id.size() > 0) word_lost[n][dec[n].lost_word_id.pop_front()] = 1;
       while (dec[n].out.size() > 0) on_record(n, dec[n].out.pop_front());
       drain_order();
+      if (lat_on && col == 3 && rise >= 0 && tap_e >= 0) begin
+        int lat = int'(rise - 3 - tap_e);
+        if (lat_samples == 0)
+          $display("latency: ch%0d word at column 3 starts with a record of timestamp %0d, registered at tap edge %0d; rd_valid rises at edge %0d, so the word is written at edge %0d - 3 = %0d, %0d - %0d = %0d cycles after the tap",
+                   n, tap_ts, tap_e, rise, rise, rise - 3, rise - 3, tap_e, lat);
+        lat_samples++;
+        if (lat < lat_min) lat_min = lat;
+        if (lat > lat_max) lat_max = lat;
+      end
+      return tap_e;
+    endfunction
+
+    // A partial line is closed with null words from edge w + 65, one a cycle, after its last word at
+    // edge w. With the latency of the samples, a lone word that ends a line gives the rd_valid edge.
+    function void check_flush(int first_null, longint last_tap_e, longint rise);
+      longint w = last_tap_e + lat_max;
+      longint expect_rise = w + 65 + (3 - first_null) + 3;
+      if (!lat_on || lat_samples == 0 || lat_min != lat_max || last_tap_e < 0 || rise < 0) return;
+      if (flush_samples == 0)
+        $display("flush: last word (column %0d) from tap edge %0d written at edge %0d + %0d = %0d, nulls from edge %0d, rd_valid expected at edge %0d, seen at %0d",
+                 first_null - 1, last_tap_e, last_tap_e, lat_max, w, w + 65, expect_rise, rise);
+      flush_samples++;
+      if (rise != expect_rise)
+        trace_fail($sformatf("line closed after a last word written at edge %0d: rd_valid rises at edge %0d, expected %0d", w,
+                             rise, expect_rise));
     endfunction
 
     function void take_line(longint rise);
@@ -785,7 +612,11 @@ module mtc_top_tb;
         else words_read++;
       end
       lines_read++;
-      for (int col = 0; col < 4; col++) take_word(line_words[col], col, rise);
+      for (int col = 0; col < 4; col++) begin
+        longint tap_e = take_word(line_words[col], col, rise);
+        bit next_null = col < 3 && line_words[col + 1][125:119] == 7'd126;
+        if (next_null && line_words[col][125:119] != 7'd126) check_flush(col + 1, tap_e, rise);
+      end
     endfunction
 
     function bit choose_ready();
@@ -872,39 +703,67 @@ module mtc_top_tb;
       return 16'h0080 + 16'(urange(s, 512));
     endfunction
 
+    // Every random draw is a statement of its own, because the order in which a simulator
+    // evaluates the operands or arguments of one expression is not defined.
+
+    function bit [7:0] gen_flags(int s, int pct);
+      bit [7:0] f = 8'h00;
+      if (chance(s, pct)) f = 8'(1 + urange(s, 255));
+      return f;
+    endfunction
+
     // a command that usually codes as a short delta record
     function bit [63:0] gen_near(int s, int n, bit sc);
       bit [5:0] ba = bank_pool[n][sc][urange(s, 4)];
       bit [6:0] key = {sc, ba};
       int r = urange(s, 100);
+      bit [4:0] opcode;
+      bit [10:0] col;
       if (r >= 92) gen_row[n][key] = 18'(rnd(s));
       else if (r >= 70) gen_row[n][key] = gen_row[n][key] + 18'(int'(urange(s, 41)) - 20);
       if (chance(s, 15)) gen_tag[n][key] = gen_tagval(s);
-      return make_cmd(gen_opcode(s), ba, gen_row[n][key], 11'(rnd(s)), gen_tag[n][key],
-                      chance(s, 12) ? 8'(1 + urange(s, 255)) : 8'h00);
+      opcode = gen_opcode(s);
+      col = 11'(rnd(s));
+      return make_cmd(opcode, ba, gen_row[n][key], col, gen_tag[n][key], gen_flags(s, 12));
     endfunction
 
     // a command with long fields, on one bank of each subchannel
     function bit [63:0] gen_same(int s, int n, bit sc);
       bit [5:0] ba = bank_pool[n][sc][0];
       bit [6:0] key = {sc, ba};
+      bit [4:0] opcode;
+      bit [10:0] col;
       if (chance(s, 40)) gen_row[n][key] = 18'(rnd(s));
       else gen_row[n][key] = gen_row[n][key] + 18'(int'(urange(s, 201)) - 100);
       if (chance(s, 50)) gen_tag[n][key] = gen_tagval(s);
-      return make_cmd(5'(1 + urange(s, 31)), ba, gen_row[n][key], 11'(rnd(s)), gen_tag[n][key],
-                      chance(s, 50) ? 8'(1 + urange(s, 255)) : 8'h00);
+      opcode = 5'(1 + urange(s, 31));
+      col = 11'(rnd(s));
+      return make_cmd(opcode, ba, gen_row[n][key], col, gen_tag[n][key], gen_flags(s, 50));
     endfunction
 
     function bit [63:0] gen_far(int s);
-      return make_cmd(gen_opcode(s), 6'(rnd(s)), 18'(rnd(s)), 11'(rnd(s)), gen_tagval(s), 8'(rnd(s)));
+      bit [4:0] opcode = gen_opcode(s);
+      bit [5:0] ba = 6'(rnd(s));
+      bit [17:0] row = 18'(rnd(s));
+      bit [10:0] col = 11'(rnd(s));
+      bit [15:0] tag = gen_tagval(s);
+      bit [7:0] flags = 8'(rnd(s));
+      return make_cmd(opcode, ba, row, col, tag, flags);
+    endfunction
+
+    function bit [63:0] gen_noise(int s);
+      bit [63:0] c;
+      c[63:32] = rnd(s);
+      c[31:0] = rnd(s);
+      return c;
     endfunction
 
     function void gen_cycle(int n, longint e, output bit v0, output bit [63:0] c0, output bit v1,
                                       output bit [63:0] c1);
       v0 = 0;
       v1 = 0;
-      c0 = {rnd(n), rnd(n)};
-      c1 = {rnd(n), rnd(n)};
+      c0 = gen_noise(n);
+      c1 = gen_noise(n);
       case (mode[n])
         M_SAT: begin
           v0 = 1;
@@ -1084,12 +943,12 @@ module mtc_top_tb;
         pin_cap_rst = 1'b1;
         cap_rise_e = e;
         $display("cycle %0d: cap_rst_n rises", e);
-        cap_leave_edge = e + 1;
+        sync_end_e = e + 1;
+        ts_off = -64'(sync_end_e + 1);
+        ts_off_known = 1;
+        ts_first = 1;
+        preset_learn = 0;
         for (int n = 0; n < NCH; n++) vanish_until[n] = e + 30;
-        if (ts_lag_known) begin
-          ts_off = -64'(cap_leave_edge + ts_lag);
-          ts_off_known = 1;
-        end
       end
       if (cap_resetting && pin_cap_rst && e > cap_rise_e + 4) begin
         cap_resetting = 0;
@@ -1164,6 +1023,15 @@ module mtc_top_tb;
     task run_batch();
       batch_req = 1;
       wait (batch_req == 0);
+      cap_align();
+    endtask
+
+    // A ring edge falls on a cap_clk edge every few thousand cycles, and simulators order the
+    // processes of one time step differently. So after a wait on the ring clock the test thread
+    // steps past that time step and goes on at the next cap_clk edge, as after wait_cyc.
+    task cap_align();
+      #0.001;
+      @(posedge cap_clk);
     endtask
 
     // reads must be acknowledged and match where the mask is set; refused writes go to the retry list
@@ -1205,6 +1073,7 @@ module mtc_top_tb;
       @(posedge ring_clk);
       foreach (steps[i]) ring_script.push_back(steps[i]);
       repeat (steps.size()) @(negedge ring_clk);
+      cap_align();
     endtask
 
     // one attempt, with no check
@@ -1227,6 +1096,7 @@ module mtc_top_tb;
 
     task wait_ring(int n);
       repeat (n) @(posedge ring_clk);
+      cap_align();
     endtask
 
     // filters and the capture switch of one partition
@@ -1288,8 +1158,10 @@ module mtc_top_tb;
             seq_stage[n][j] = 0;
             seq_cnt[n][j] = 0;
           end
-          set_capture(n, e0, ctrl_sh[n]);
-          $display("cycles %0d to %0d: ch%0d commit, capture %0d", e0, cyc, n, ctrl_sh[n]);
+          // only a change of the live CTRL.capture_on starts or stops capture
+          if (ctrl_sh[n] != ctrl_lv[n]) set_capture(n, e0, ctrl_sh[n]);
+          ctrl_lv[n] = ctrl_sh[n];
+          $display("cycles %0d to %0d: ch%0d commit, CTRL %0d, capture %0d", e0, cyc, n, ctrl_sh[n], cap_on[n]);
           quiet[n] = 0;
           mode[n] = saved[n];
         end
@@ -1324,7 +1196,7 @@ module mtc_top_tb;
       play_ring(steps);
     endtask
 
-    // CTRL is committed at the opposite value first, so the change is a commit of a new value under either reading
+    // CTRL is committed at the opposite value first, so the second commit changes it whatever a sequencer did
     task force_capture(bit [3:0] chans, bit on);
       for (int n = 0; n < NCH; n++) if (chans[n]) q_wr(n, 1, {15'b0, !on});
       commit({1'b0, chans});
@@ -1353,11 +1225,11 @@ module mtc_top_tb;
       play_ring(steps);
     endtask
 
-    // a flit offered at the first ring edge after the reset is ignored, a packet at the second is served
+    // flits offered at the first two ring edges after the reset are ignored, a packet from the third is served
     task ring_first_access();
       bit [15:0] got[$];
-      bit [17:0] steps[$] = '{18'h0, 18'h0, 18'h0, 18'h0, {2'b11, 16'h0000}, {2'b11, 3'd2, 1'b1, 2'b00, 10'h000},
-                              {2'b11, 16'h5a5a}, 18'h20000};
+      bit [17:0] steps[$] = '{18'h0, 18'h0, 18'h0, 18'h0, {2'b11, 16'h0000}, {2'b11, 3'd2, 1'b1, 2'b00, 10'h003},
+                              {2'b11, 3'd2, 1'b1, 2'b00, 10'h000}, {2'b11, 16'h5a5a}, 18'h20000};
       ring_monitor_on = 0;
       clear_all_shadows();
       play_ring(steps);
@@ -1367,10 +1239,11 @@ module mtc_top_tb;
         else if (ring_out_valid !== 1'b0) trace_fail("ring_out_valid unknown after the ring reset");
       end
       if (got.size() != 2)
-        trace_fail($sformatf("%0d flits came back for one packet sent at the second edge after the ring reset", got.size()));
+        trace_fail($sformatf("%0d flits came back for one packet sent at the third edge after the ring reset", got.size()));
       else if (got[0] != {3'd5, 1'b1, 1'b1, 1'b0, 10'h000} || got[1] != 16'h0002)
         trace_fail($sformatf("read of the top ID right after the ring reset came back as %h %h", got[0], got[1]));
       ring_monitor_on = 1;
+      cap_align();
     endtask
 
     // power-up: every reset low for its minimum length from the first edge
@@ -1464,7 +1337,7 @@ module mtc_top_tb;
                                  expq[n][0].sc, expq[n][0].cmd));
           void'(expq[n].pop_front());
         end
-        if (dec[n].pending() != 0) trace_fail($sformatf("ch%0d stream ends inside a record", n));
+        if (dec[n].pending_bits() != 0) trace_fail($sformatf("ch%0d stream ends inside a record", n));
       end
       if (order_q.size() != 0) trace_fail($sformatf("%0d ring words never got a timestamp", order_q.size()));
       for (int n = 0; n < NCH; n++) begin
@@ -1563,10 +1436,18 @@ module mtc_top_tb;
         end
       end
       wait_cyc(60);
+      // partial lines, each word a short delta record on ch3's bank
+      for (int k = 0; k < 3; k++) begin
+        lone_cmd[3] = make_cmd(5'd5, 6'd32, 18'h108, 11'(k), 16'h0123, 8'h00);
+        lone_req[3] = 1;
+        wait_cyc(k == 1 ? 20 : 150);
+      end
       lat_on = 0;
+      $display("latency samples %0d, %0d to %0d cycles; flush samples %0d", lat_samples, lat_min, lat_max, flush_samples);
       $display("FIGURE tap_to_ring_cycles %0d", lat_max);
       if (lat_samples < 4) trace_fail($sformatf("only %0d latency samples", lat_samples));
-      if (lat_max > 16 || lat_max < 0) trace_fail($sformatf("tap to ring takes %0d cycles", lat_max));
+      if (lat_max > 16 || lat_min < 0) trace_fail($sformatf("tap to ring takes %0d to %0d cycles", lat_min, lat_max));
+      if (flush_samples < 2) trace_fail($sformatf("only %0d lines closed by a flush were timed", flush_samples));
 
       // register readback and unmapped addresses
       q_seq(1, 2, 32'h1234_5678, 16'h0042, 32'h8765_4321, 16'h0007, 5'h15);
@@ -1593,6 +1474,20 @@ module mtc_top_tb;
         if (ack || v != 16'h2222) trace_fail("packet for hop 6 was served");
         raw_access(2, 1'b1, 'h100 + 16 * num_filters, 16'h3333, ack, v);
         if (ack || v != 16'h3333) trace_fail("filter beyond NUM_FILTERS acknowledged");
+      end
+      // writes to read-only registers and reads of write-only ones
+      begin
+        int node [8] = '{0, 2, 3, 1, TOP, TOP, TOP, TOP};
+        bit read [8] = '{0, 0, 0, 1, 0, 0, 1, 1};
+        int addr [8] = '{'h000, 'h003, 'h047, 'h002, 'h00c, 'h018, 'h002, 'h008};
+        for (int i = 0; i < 8; i++) q_access(node[i], read[i], 1, addr[i], 16'(16'h6100 + i), '0);
+        run_batch();
+        for (int i = 0; i < 8; i++)
+          if (batch_ack[i] || batch_read[i] != 16'(16'h6100 + i))
+            trace_fail($sformatf("%s of %h at node %0d acknowledged (%b) or changed (%h)", read[i] ? "read" : "write",
+                                 addr[i], node[i], batch_ack[i], batch_read[i]));
+        q_rd(TOP, 3, 0, 16'h000e);
+        run_batch();
       end
       // restore what was changed for the later sections
       q_filter(2, 5, 0, 2'b00, 0, 0, 0, 0, 0);
@@ -1754,6 +1649,13 @@ module mtc_top_tb;
       mode[2] = M_IDLE;
       q_seq(2, 0, 0, 0, 0, 0, 0);
       run_batch();
+      // CTRL still holds 1 from before the sequencer's stop, so this commit leaves capture off
+      commit(5'b00100);
+      mode[2] = M_SAME;
+      wait_cyc(100);
+      mode[2] = M_IDLE;
+      q_rd(2, 3, 16'h0000, 16'h0002);
+      run_batch();
       force_capture(4'b0100, 1);
       mode[2] = M_SAME;
       wait_cyc(600);
@@ -1869,8 +1771,14 @@ module mtc_top_tb;
         order_have_last = 0;
       end
       preset_write_e = cyc;
+      // the two writes right behind TS_LOAD find the preset in flight
       q_wr(TOP, 8, 16'h0001);
+      q_access(TOP, 0, 1, 'h4, ~value[15:0], '0);
+      q_access(TOP, 0, 1, 'h10, ~xmap_sh[0], '0);
       run_batch();
+      if (batch_ack[0] && (batch_ack[1] || batch_ack[2]))
+        trace_fail($sformatf("top acknowledged writes during a preset: TS_PRESET %b, XHUB_MAP %b", batch_ack[1],
+                             batch_ack[2]));
       if (expect_done) begin
         settle_lone_markers();
         ts_off_known = 0;
@@ -1887,6 +1795,9 @@ module mtc_top_tb;
         trace_fail($sformatf("preset to %h while idle: STATUS %h", value, st));
       if (!expect_done && (st[3:1] != 3'b010))
         trace_fail($sformatf("preset to %h while capturing: STATUS %h", value, st));
+      q_rd(TOP, 4, value[15:0]);
+      q_rd(TOP, 'h10, xmap_sh[0]);
+      run_batch();
       if (expect_done) begin
         bit [63:0] now;
         for (int k = 0; k < 4; k++) q_rd(TOP, 'hc + k, 0, 0);
@@ -1902,6 +1813,20 @@ module mtc_top_tb;
       bring_up(4'h0);
       rd_mode = RD_READY;
       preset_to(64'h0000_7fff_ffff_f800, 1);
+      // TS_NOW: the upper words come from the copy taken when the low word was read, even after
+      // the counter has carried into bit 16
+      begin
+        bit [15:0] low;
+        bit [47:0] high;
+        reg_read(TOP, 'hc, low);
+        if (low < 16'hf800) trace_fail($sformatf("TS_NOW low word %h soon after a preset to 7fff_ffff_f800", low));
+        wait_cyc(17'h10000 - low + 20);
+        for (int k = 1; k < 4; k++) q_rd(TOP, 'hc + k, 0, 0);
+        run_batch();
+        high = {batch_read[2], batch_read[1], batch_read[0]};
+        $display("TS_NOW low word %h, upper words %h after the carry", low, high);
+        if (high != 48'h0000_7fff_ffff) trace_fail($sformatf("TS_NOW upper words %h, the copy held 0000_7fff_ffff", high));
+      end
       capture(4'hf, 1);
       set_modes(M_RAND);
       wait_cyc(1600);
@@ -2033,8 +1958,6 @@ module mtc_top_tb;
     function void setup();
       for (int s = 0; s < NCH + 3; s++) rng_state[s] = 64'h9e37_79b9_7f4a_7c15 * 64'(seed * 16 + s + 1);
       for (int s = 0; s < NCH + 3; s++) void'(rnd(s));
-      skew_common = 1 + urange(RNG_CTRL, 150);
-      for (int n = 0; n < NCH; n++) skew_ps[n] = skew_common;
       ring_phase_ns = real'(urange(RNG_CTRL, 9000)) / 1000.0 + 0.5;
       half_ns = period_ns / 2.0;
       for (int n = 0; n < NCH; n++) begin
@@ -2042,7 +1965,7 @@ module mtc_top_tb;
         pin_c1[n] = '0;
         mode[n] = M_IDLE;
         coder[n] = new();
-        dec[n] = new(n);
+        dec[n] = new($sformatf("ch%0d", n), n, 0, 0);
         ch_rise_e[n] = 0;
         clean_since_reset[n] = 1;
         for (int sc = 0; sc < 2; sc++)
@@ -2108,25 +2031,16 @@ module mtc_top_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     tb.setup();
     ring_nodes = 5;
-    $display("test %s seed %0d: cap_clk %0.3f ns, channel skews %0d %0d %0d %0d ps, ring_clk phase %0.3f ns", test_name,
-             seed, period_ns, skew_ps[0], skew_ps[1], skew_ps[2], skew_ps[3], ring_phase_ns);
+    $display("test %s seed %0d: cap_clk and ch_clk %0.3f ns, ring_clk phase %0.3f ns", test_name, seed, period_ns,
+             ring_phase_ns);
     fork
-      forever #(half_ns) cap_clk = ~cap_clk;
-      begin
-        #(skew_ps[0] * 0.001);
-        forever #(half_ns) ch_clk[0] = ~ch_clk[0];
-      end
-      begin
-        #(skew_ps[1] * 0.001);
-        forever #(half_ns) ch_clk[1] = ~ch_clk[1];
-      end
-      begin
-        #(skew_ps[2] * 0.001);
-        forever #(half_ns) ch_clk[2] = ~ch_clk[2];
-      end
-      begin
-        #(skew_ps[3] * 0.001);
-        forever #(half_ns) ch_clk[3] = ~ch_clk[3];
+      // The channel clocks toggle in the same process and time step as cap_clk. In silicon the
+      // partition captures what the top launches at the next ch_clk edge (its hold margin covers the
+      // 0 to 150 ps skew), and a zero-delay model gives that only with coincident edges.
+      forever begin
+        #(half_ns);
+        cap_clk = ~cap_clk;
+        ch_clk = {NCH{cap_clk}};
       end
       begin
         #(ring_phase_ns);

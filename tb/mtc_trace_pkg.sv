@@ -174,12 +174,22 @@ package mtc_trace_pkg;
     string name;
     int chan;                    // expected bits 127:126
     bit allow_null;              // null words may appear (ring side)
+    bit link_ts;                 // each word comes with its link timestamp
     trace_rec out[$];            // decoded records, oldest first
     int unsigned words = 0;
     int unsigned nulls = 0;
 
+    // Ring words carry no timestamp of their own, so for those the decoder reports each word's
+    // timestamp (that of the record holding its bit 0) once it is known. Words are numbered in the
+    // order taken, from 0, nulls included.
+    longint ts_word_id[$];
+    bit [63:0] ts_word[$];
+    longint lost_word_id[$];     // words dropped at a cut
+    int unsigned cuts_allowed = 0;
+
     protected bit [118:0] pay[$];
     protected bit [63:0] wts[$];
+    protected longint wid[$];
     protected bit [6:0] woff[$];
     protected bit wdone[$];      // offset field checked
     protected int ptr = 0;
@@ -190,10 +200,11 @@ package mtc_trace_pkg;
     protected bit [17:0] tab_row [NUM_KEYS];
     protected bit [15:0] tab_tag [NUM_KEYS];
 
-    function new(string name, int chan, bit allow_null);
+    function new(string name, int chan, bit allow_null, bit link_ts = 1);
       this.name = name;
       this.chan = chan;
       this.allow_null = allow_null;
+      this.link_ts = link_ts;
       restart();
     endfunction
 
@@ -201,12 +212,40 @@ package mtc_trace_pkg;
     function void restart();
       pay.delete();
       wts.delete();
+      wid.delete();
       woff.delete();
       wdone.delete();
       out.delete();
+      ts_word_id.delete();
+      ts_word.delete();
+      lost_word_id.delete();
       ptr = 0;
       have_last = 0;
       foreach (known[k]) known[k] = 0;
+    endfunction
+
+    // A partition reset can end its stream inside a record. The words held are dropped, and
+    // the next stream codes every bank afresh.
+    protected function void cut();
+      if (cuts_allowed > 0) cuts_allowed--;
+      else fail($sformatf("a record starts at bit 0 while %0d bits of the last record are open", pending_bits()));
+      foreach (wid[i]) lost_word_id.push_back(wid[i]);
+      pay.delete();
+      wts.delete();
+      wid.delete();
+      woff.delete();
+      wdone.delete();
+      ptr = 0;
+      foreach (known[k]) known[k] = 0;
+    endfunction
+
+    // the record holding bit 0 of held word k has timestamp ts
+    protected function void word_ts_known(int k, bit [63:0] ts);
+      if (!link_ts) begin
+        ts_word_id.push_back(wid[k]);
+        ts_word.push_back(ts);
+      end else if (wts[k] != ts)
+        fail($sformatf("word timestamp %0d, record holding bit 0 has %0d", wts[k], ts));
     endfunction
 
     // bits taken in but not yet part of a whole record
@@ -250,9 +289,9 @@ package mtc_trace_pkg;
       return avail >= n ? n : 0;
     endfunction
 
-    // take one word and its link timestamp
-    function void put_word(bit [127:0] w, bit [63:0] ts);
-      words++;
+    // take one word and its link timestamp (ignored without link_ts)
+    function void put_word(bit [127:0] w, bit [63:0] ts = 0);
+      longint id = words++;
       if (w[125:119] == 7'd126) begin
         nulls++;
         if (!allow_null) fail("null word on the link");
@@ -262,8 +301,10 @@ package mtc_trace_pkg;
       if (w[127:126] != chan[1:0]) fail($sformatf("channel field %0d, expected %0d", w[127:126], chan));
       if (w[125:119] > 7'd116 && w[125:119] != 7'd127)
         fail($sformatf("offset field %0d out of range", w[125:119]));
+      if (w[125:119] == 7'd0 && pay.size() > 0) cut();
       pay.push_back(w[118:0]);
       wts.push_back(ts);
+      wid.push_back(id);
       woff.push_back(w[125:119]);
       wdone.push_back(0);
       parse();
@@ -305,11 +346,8 @@ package mtc_trace_pkg;
         end
         r = decode(len);
         if (r == null) return;
-        if (ptr == 0 && wts[0] != r.ts)
-          fail($sformatf("word timestamp %0d, record at bit 0 has %0d", wts[0], r.ts));
-        for (int k = 1; k <= (ptr + len - 1) / PAYLOAD; k++)
-          if (wts[k] != r.ts)
-            fail($sformatf("word timestamp %0d, record holding bit 0 has %0d", wts[k], r.ts));
+        if (ptr == 0) word_ts_known(0, r.ts);
+        for (int k = 1; k <= (ptr + len - 1) / PAYLOAD; k++) word_ts_known(k, r.ts);
         if (have_last && r.ts < last_rec_ts)
           fail($sformatf("record timestamp %0d after %0d", r.ts, last_rec_ts));
         have_last = 1;
@@ -328,6 +366,7 @@ package mtc_trace_pkg;
         fail($sformatf("offset field %0d, no record starts in the word", woff[0]));
       void'(pay.pop_front());
       void'(wts.pop_front());
+      void'(wid.pop_front());
       void'(woff.pop_front());
       void'(wdone.pop_front());
     endfunction
