@@ -43,28 +43,19 @@ module mtc_pack
   localparam logic [7:0] MARKER_LENGTH = 8'(MARKER_BITS);
 
   // record bits, first bit lowest, ones above the record
+  // Keep every bit index constant here, because a synthesis front end read writes at a running
+  // bit position as zeros from the column on.
   function automatic logic [130:0] delta_bits(input logic sc, input logic [63:0] cmd, input logic [7:0] dt,
                                               input logic [7:0] row_delta, input logic same_row,
                                               input logic same_tag, input logic zero_flags);
-    logic [130:0] bits;
-    int position;
-    bits = '1;
-    bits[21:0] = {same_row, dt, cmd[OPC_HI:OPC_LO], cmd[BANK_HI:BANK_LO], cmd[BG_HI:BG_LO], cmd[RANK_BIT], sc, 1'b0};
-    position = 22;
-    if (!same_row) begin
-      bits[29:22] = row_delta;
-      position = 30;
-    end
-    bits[position +: 11] = cmd[COL_HI:COL_LO];
-    bits[position + 11] = same_tag;
-    position = position + 12;
-    if (!same_tag) begin
-      bits[position +: 16] = cmd[TAG_HI:TAG_LO];
-      position = position + 16;
-    end
-    bits[position] = zero_flags;
-    if (!zero_flags) bits[position + 1 +: 8] = cmd[FLAGS_HI:FLAGS_LO];
-    return bits;
+    logic [8:0] flags_part;
+    logic [25:0] tag_part;
+    logic [44:0] row_part;
+    flags_part = zero_flags ? 9'h1ff : {cmd[FLAGS_HI:FLAGS_LO], 1'b0};
+    tag_part = same_tag ? {16'hffff, flags_part, 1'b1} : {flags_part, cmd[TAG_HI:TAG_LO], 1'b0};
+    row_part = same_row ? {8'hff, tag_part, cmd[COL_HI:COL_LO]} : {tag_part, cmd[COL_HI:COL_LO], row_delta};
+    return {64'hffff_ffff_ffff_ffff, row_part, same_row, dt, cmd[OPC_HI:OPC_LO], cmd[BANK_HI:BANK_LO],
+            cmd[BG_HI:BG_LO], cmd[RANK_BIT], sc, 1'b0};
   endfunction
 
   function automatic logic [130:0] absolute_bits(input logic sc, input logic [63:0] cmd, input logic [63:0] ts);
