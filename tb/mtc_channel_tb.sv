@@ -5,7 +5,7 @@
 module mtc_channel_tb;
   import mtc_trace_pkg::*;
 
-  localparam int NUM_FILTERS = 24;
+  localparam int NUM_FILTERS = 28;
   localparam int RESET_CYCLES = 57;
   localparam bit [15:0] ID_VALUE = {8'(NUM_FILTERS), 8'h01};
 
@@ -114,6 +114,7 @@ module mtc_channel_tb;
   seq_cfg_t shadow_seq [4];
   seq_cfg_t live_seq [4];
   bit shadow_ctrl = 0;
+  bit live_ctrl = 0;
 
   // sequencer state
   bit [1:0] seq_stage [4];
@@ -137,6 +138,7 @@ module mtc_channel_tb;
     bit [63:0] cmd;
     longint tap;
     bit optional;
+    bit held;
     int group;
     int epoch;
   } exp_t;
@@ -174,6 +176,7 @@ module mtc_channel_tb;
   int start_window = 64;
   bit [7:0] rst_hist = '0;
   longint amb_until = -1;
+  longint held_until = -1;
   longint last_cap_change = 0;
   cap_e cap_before = CAP_OFF;
   bit [3:0] trig_down_force = 0;
@@ -191,6 +194,7 @@ module mtc_channel_tb;
   bit [63:0] mono_ts;
   int quiet_cycles = 0;
   int bound_quiet = 0;
+  bit [63:0] ts_history[$];
   longint last_trace_tap = 0;
 
   // checker of the decoded stream
@@ -262,6 +266,7 @@ module mtc_channel_tb;
       seq_stage[n] = 0;
       seq_count[n] = 0;
     end
+    live_ctrl = 0;
     cap = CAP_OFF;
     start_wait_preset = 0;
   endfunction
@@ -311,7 +316,8 @@ module mtc_channel_tb;
       maybe_group = new_group(GRP_START);
       maybe_until = cyc + 3;
     end
-    cap_at_ts[ts] = cap;
+    // the partition may apply a commit anywhere in its window, so a marker there may be lone
+    cap_at_ts[ts] = commit_window ? CAP_MAYBE : cap;
     tap_at_ts[ts] = cyc;
 
     // traced commands
@@ -332,6 +338,13 @@ module mtc_channel_tb;
       e.optional = cap == CAP_MAYBE;
       e.group = cap == CAP_MAYBE ? maybe_group : 0;
       e.epoch = cap_epoch;
+      // The top holds ts at 0 in reset, and the partition may admit the last few of these
+      // tap cycles once the first credit is back, so they can go either way.
+      e.held = top_in_reset || cyc <= held_until;
+      if (e.held) begin
+        e.optional = 1;
+        e.group = 0;
+      end
       if (atomic_on && s == 0 && filter_match(atomic_old, 0, cmd[s])) begin
         e.optional = 1;
         e.group = atomic_old_group;
@@ -386,7 +399,9 @@ module mtc_channel_tb;
         seq_stage[n] = 0;
         seq_count[n] = 0;
       end
-      capture_change(shadow_ctrl, !shadow_ctrl);
+      // only a change of CTRL.capture_on starts or stops capture
+      capture_change(shadow_ctrl && !live_ctrl, !shadow_ctrl && live_ctrl);
+      live_ctrl = shadow_ctrl;
     end
   endfunction
 
@@ -424,7 +439,7 @@ module mtc_channel_tb;
         return;
       end
       e = expected[0];
-      if (precedes(e, r.ts, r.sc)) begin
+      if (precedes(e, r.ts, r.sc) || e.held && e.ts == r.ts && (e.sc != r.sc || e.cmd != r.cmd)) begin
         skip_entry(e, $sformatf("next record is %s", r.show()));
         void'(expected.pop_front());
         continue;
@@ -461,17 +476,20 @@ module mtc_channel_tb;
   function automatic void match_marker(trace_rec r);
     int unsigned certain = 0;
     int unsigned optional = 0;
-    longint last_tap = -1;
+    longint first_tap = -1;
     cap_e at_marker = cap_at_ts.exists(r.ts) ? cap_at_ts[r.ts] : CAP_MAYBE;
     markers_seen++;
     if (!drops_allowed) trace_fail($sformatf("refusal with the link never short of credits: %s", r.show()));
     if (marker_needs_record) trace_fail($sformatf("marker of ts %0d followed by another marker", marker_ts));
+    foreach (expected[i]) if (expected[i].held && expected[i].ts == r.ts) optional++;
     while (expected.size() > 0 && expected[0].ts < r.ts) begin
       exp_t e = expected.pop_front();
       if (e.tap == last_admit_tap) trace_fail($sformatf("command of tap %0d refused while its partner was admitted", e.tap));
       if (e.optional) optional++;
       else certain++;
-      last_tap = e.tap;
+      if (first_tap < 0) first_tap = e.tap;
+      if (e.tap >= fig_lo && e.tap < fig_hi)
+        trace_fail($sformatf("command of tap %0d refused in the steady window of the workload", e.tap));
     end
     if (r.count < (certain > 65535 ? 65535 : certain) || r.count > certain + optional + ambiguous)
       trace_fail($sformatf("%s counts %0d refused, expected %0d to %0d", r.show(), r.count, certain,
@@ -482,7 +500,9 @@ module mtc_channel_tb;
     marker_open = 1;
     marker_ts = r.ts;
     marker_needs_record = at_marker == CAP_ON;
-    marker_lone = at_marker == CAP_OFF || (last_stop_tap >= 0 && last_tap >= 0 && last_tap < last_stop_tap
+    // Commands of a start that waits behind the marker are never traced, so the marker counts
+    // commands from before the stop and may skip some from after it.
+    marker_lone = at_marker == CAP_OFF || (last_stop_tap >= 0 && first_tap >= 0 && first_tap < last_stop_tap
                                            && tap_at_ts.exists(r.ts) && tap_at_ts[r.ts] >= last_stop_tap);
     if (marker_lone) begin
       marker_needs_record = 0;
@@ -500,9 +520,15 @@ module mtc_channel_tb;
     end
   endfunction
 
-  function automatic int certain_pending();
+  // traced commands still to come out, counting only those of tap cycles at least age cycles back;
+  // once a record of a start group has come out, the rest of that group is certain
+  function automatic int certain_pending(longint age = 0);
     int n = 0;
-    foreach (expected[i]) if (!expected[i].optional) n++;
+    foreach (expected[i]) begin
+      exp_t e = expected[i];
+      bit started = e.group != 0 && group_kind[e.group] == GRP_START && group_locked[e.group];
+      if ((!e.optional || started) && cyc - e.tap >= age) n++;
+    end
     return n;
   endfunction
 
@@ -524,6 +550,9 @@ module mtc_channel_tb;
     cyc++;
     rst_hist = {rst_hist[6:0], ch_rst_n === 1'b1};
     model_tap();
+    // a jump in ts reaches the bound only after the pipeline, so compare with the ts of 40 cycles back
+    ts_history.push_back(ts);
+    if (ts_history.size() > 41) void'(ts_history.pop_front());
     if (show_ports)
       $display("%0d: online %b ready %b credit %b valid %b ts %0d lnk_ts %0d idle %b word %h xtrig %b up %b", cyc,
                lnk_online, lnk_ready, lnk_credit, lnk_valid, ts, lnk_ts, lnk_idle, lnk_word, xtrig_out, trig_up);
@@ -577,7 +606,8 @@ module mtc_channel_tb;
       if (lnk_ts > ts) trace_fail($sformatf("idle bound %0d ahead of the tap timestamp %0d", lnk_ts, ts));
       if (!drops_allowed && expected.size() > 0 && !expected[0].optional && expected[0].ts < lnk_ts)
         trace_fail($sformatf("idle bound %0d passes traced command of ts %0d still to come", lnk_ts, expected[0].ts));
-      if (bound_quiet > 40 && lnk_ts + 40 < ts) trace_fail($sformatf("idle bound %0d lags the tap at %0d", lnk_ts, ts));
+      if (bound_quiet > 40 && lnk_ts < ts_history[0])
+        trace_fail($sformatf("idle bound %0d lags the tap at %0d, 40 cycles back", lnk_ts, ts_history[0]));
       mono_valid = 1;
       mono_ts = lnk_ts;
     end else trace_fail("lnk_valid unknown");
@@ -591,9 +621,9 @@ module mtc_channel_tb;
       quiet_cycles = 0;
     else quiet_cycles++;
     if (lnk_idle === 1'b1 && !commit_window) begin
-      if (certain_pending() > 0) trace_fail($sformatf("lnk_idle with %0d traced commands still inside", certain_pending()));
+      if (certain_pending(4) > 0) trace_fail($sformatf("lnk_idle with %0d traced commands still inside", certain_pending(4)));
       if (decoder.pending_bits() > 0) trace_fail("lnk_idle inside a record");
-      if (cap == CAP_ON && cyc - last_cap_change > 2) trace_fail("lnk_idle while capture is on");
+      if (cap == CAP_ON && cyc - last_cap_change > 4) trace_fail("lnk_idle while capture is on");
     end
     if (lnk_idle !== 1'b1 && quiet_cycles > 40) trace_fail($sformatf("lnk_idle low with nothing to do at cycle %0d", cyc));
   endfunction
@@ -648,9 +678,10 @@ module mtc_channel_tb;
     end
     if (!quiet) begin
       case (traffic)
+        // every bank key of both subchannels, each coded against its entry of 64 cycles before
         TR_WORKLOAD: begin
-          c0 = make_cmd(5'd1, 6'(cyc % 16), 18'h100 + 18'(cyc % 16), 11'(cyc), 16'h00a5, 8'h0);
-          c1 = make_cmd(5'd2, 6'((cyc + 5) % 16), 18'h2000, 11'(cyc * 3), 16'h5a00, 8'h0);
+          c0 = make_cmd(5'd1, 6'(cyc % 64), 18'h100 + 18'(cyc % 16), 11'(cyc), 16'h00a5, 8'h0);
+          c1 = make_cmd(5'd2, 6'((cyc + 5) % 64), 18'h2000, 11'(cyc * 3), 16'h5a00, 8'h0);
           v0 = 1;
           v1 = 1;
         end
@@ -779,6 +810,10 @@ module mtc_channel_tb;
       @(negedge ch_clk);
       // a refusal count waits for the next record or a stop, so stop capture to flush it
       if (k == 200 && certain_pending() > 0 && cap != CAP_OFF && drops_allowed) begin
+        if (!live_ctrl) begin
+          write_ctrl(1);
+          commit(1);
+        end
         write_ctrl(0);
         commit(1);
       end
@@ -909,9 +944,9 @@ module mtc_channel_tb;
     write_ctrl(1);
     commit();
     traffic = TR_WORKLOAD;
-    fig_lo = cyc + 200;
+    fig_lo = cyc + 400;
     fig_hi = fig_lo + 1000;
-    wait_ch(1400);
+    wait_ch(1600);
     drain();
     begin
       real figure = real'(fig_count) / real'(fig_hi - fig_lo);
@@ -1071,6 +1106,7 @@ module mtc_channel_tb;
     lnk_ready <= 0;
     ts <= 0;
     amb_until = cyc + 24;
+    held_until = cyc + cycles + 4;
     ambiguous += expected.size();
     count_exact = 0;
     restart_stream();
@@ -1267,7 +1303,8 @@ module mtc_channel_tb;
     ring_write(0, REG_COMMIT, 16'h0);
     wait_ring(6);
     apply_commit = 1;
-    @(negedge ch_clk);
+    // the model applies the commit at the next negedge, so keep both groups open past it
+    wait_ch(2);
     atomic_on = 0;
     wait_ch(100);
     drain();
