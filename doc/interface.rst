@@ -336,7 +336,8 @@ Partition link ports (north edge, every signal registered on its own side):
      - in
      - cross-channel trigger events, one bit for each sequencer
 
-Every cycle carries either a word or an idle marker. The partition sends a word only while it
+Every cycle carries either a word or an idle marker. When capture is on for tap cycle t,
+``lnk_idle`` is low from edge t+4 on. The partition sends a word only while it
 holds a credit, and each word uses one. An idle marker promises that no later word of the channel
 has a smaller timestamp. Its bound is the timestamp of the oldest record or word still inside the
 partition, or, when there is none, the timestamp of the tap cycle now entering the compressor.
@@ -364,7 +365,9 @@ sent; ``lnk_idle`` stays low and a new capture start waits until it has gone.
 While the partition sees ``lnk_ready`` low (the top is in reset), it admits nothing, counts
 traced commands as refused (in DROPS and in the next marker), discards what its pipeline, packer and skid queue hold, and marks
 every table entry invalid. Traced commands lost this way are not counted: the ring that held
-their trace was cleared with the top.
+their trace was cleared with the top. The commands of tap cycle t are admitted or refused at
+edge t+5, so after a reset of the top the first admitted commands can come from tap cycles that
+the partition registered while ``lnk_ready`` was still low, with timestamp 0.
 
 With both subchannels traced every cycle, commands coded as short delta records and credits
 returned every cycle, nothing is refused (at least 1.98 traced commands a cycle).
