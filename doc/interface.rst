@@ -341,7 +341,8 @@ Every cycle carries either a word or an idle marker. When capture is on for tap 
 holds a credit, and each word uses one. An idle marker promises that no later word of the channel
 has a smaller timestamp. Its bound is the timestamp of the oldest record or word still inside the
 partition, or, when there is none, the timestamp of the tap cycle now entering the compressor.
-Bounds and word timestamps of one channel never decrease.
+Bounds and word timestamps of one channel never decrease between two resets of the top (the
+counter restarts at 0 with the top, which takes every bound as 0 while it is in reset).
 
 Credits: the partition's credit count is zero while it is in reset or sees ``lnk_ready`` low. The
 top sends a ``lnk_credit`` pulse, at most one a cycle and from the cycle after it first drives
@@ -359,11 +360,14 @@ tap cycle together, before it writes the table, and admits them only while the s
 words, less the words already on their way to it, cover the worst case of one cycle. A refused
 command leaves the table alone and adds to the overflow count. The packer puts the marker ahead
 of the next admitted record. When capture stops with a nonzero count, the partition sends the
-marker on its own as soon as space allows, with the timestamp of the tap cycle in which it is
-sent; ``lnk_idle`` stays low and a new capture start waits until it has gone.
+marker on its own as soon as the admission reserve allows, with the timestamp of the tap cycle
+in which it is sent; ``lnk_idle`` stays low and a new capture start waits until the marker has
+been handed to the packer. A capture start that falls on the same edge as a table write wins:
+the entry ends invalid.
 
 While the partition sees ``lnk_ready`` low (the top is in reset), it admits nothing, counts
-traced commands as refused (in DROPS and in the next marker), discards what its pipeline, packer and skid queue hold, and marks
+traced commands as refused (in DROPS and in the next marker, keeping any count already
+pending), discards what its pipeline, packer and skid queue hold, and marks
 every table entry invalid. Traced commands lost this way are not counted: the ring that held
 their trace was cleared with the top. The commands of tap cycle t are admitted or refused at
 edge t+5, so after a reset of the top the first admitted commands can come from tap cycles that
@@ -545,7 +549,8 @@ side of every crossing that it touches. Every reset must be held low for at leas
 ``ring_clk`` periods, 57 cycles of the fast clocks). That covers the two synchronizer stages in
 ``ring_clk``, the synchronous clearing of the ring side's request flop on the next ``ring_clk``
 edge and the return synchronizer in the fast domain, so both halves of every handshake have
-cleared before either side leaves reset.
+cleared before either side leaves reset. It also covers the link's round trip of a few cycles,
+so no idle marker from before a reset of the top reaches it afterwards.
 
 .. list-table::
    :header-rows: 1
