@@ -13,7 +13,7 @@ include $(filter-out tools/flow.mk,$(sort $(wildcard tools/*.mk)))
 all: $(ALL_TARGETS)
 
 model:
-	$(MAKE) -C model
+	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model
 
 sim: sim-channel sim-top
 

@@ -1,6 +1,6 @@
 # Model checks of the link and merge and of the compressor pipeline
 
-BUILD ?= /var/cache/mtc-build/model
+BUILD ?= ../build/model
 RUMUR ?= rumur
 CC = cc
 CFLAGS = -O2 -mcx16
