@@ -277,9 +277,10 @@ module mtc_pack
       end_bit = after_total[6:0];
     end
 
-    // A word whose fill reaches bit 117 is complete, and so is one whose first record
-    // came two beats ago.
-    close = end_bit >= 7'd117 || (open_age == 2'd2 && end_word == 2'd0 && end_bit != 7'd0);
+    // A word whose fill reaches bit 117 is complete, and so is one whose first record came
+    // three beats ago. That beat still joins the word, so a record every third cycle gets
+    // company before the word closes.
+    close = end_bit >= 7'd117 || (open_age == 2'd3 && end_word == 2'd0 && end_bit != 7'd0);
     advance = 3'(end_word) + 3'(close);
     offset_next = close ? 7'd0 : end_bit;
     if (offset_next == 7'd0) age_next = 2'd0;
