@@ -231,6 +231,7 @@ module mtc_channel_tb;
   bit [15:0] pool_tag[$];
   bit [4:0] pool_op[$];
   bit [63:0] same_cmd [2];
+  bit [1:0] walk_down;
   trace_filter_t atomic_old;
   trace_filter_t atomic_new;
   int atomic_old_group = 0;
@@ -587,6 +588,11 @@ module mtc_channel_tb;
     pulse_due.delete(cyc);
     up_due.delete(cyc);
 
+    // an idle partition's bound is the tap cycle entering the compressor, also in a top reset
+    if (lnk_online === 1'b1 && lnk_idle === 1'b1 && lnk_valid === 1'b0 && ts_history.size() > 4
+        && lnk_ts !== ts_history[$ - 4])
+      trace_fail($sformatf("idle bound %0d at cycle %0d, the tap had %0d four cycles back", lnk_ts, cyc, ts_history[$ - 4]));
+
     if (lnk_online !== 1'b1 || top_in_reset || !lnk_ready) return;
 
     // words and idle markers
@@ -631,6 +637,7 @@ module mtc_channel_tb;
 
   // the top: queue, credits and reset
   function automatic void top_side();
+    int pop_draw;
     if (last_online && lnk_online !== 1'b1) outstanding = 0;
     last_online = lnk_online === 1'b1;
     if (top_in_reset) begin
@@ -639,7 +646,8 @@ module mtc_channel_tb;
       queue_words = 0;
       return;
     end
-    if (queue_words > 0 && $urandom_range(1, 100) <= pop_percent) queue_words--;
+    pop_draw = $urandom_range(1, 100);
+    if (queue_words > 0 && pop_draw <= pop_percent) queue_words--;
     if (credits_on && lnk_online === 1'b1 && outstanding + queue_words < 8) begin
       lnk_credit <= 1;
       outstanding++;
@@ -649,8 +657,15 @@ module mtc_channel_tb;
   // ------------------------------------------------------------------
   // Stimulus
 
+  function automatic bit [63:0] random_cmd();
+    bit [63:0] c;
+    c[31:0] = $urandom;
+    c[63:32] = $urandom;
+    return c;
+  endfunction
+
   function automatic bit [63:0] pool_cmd(bit sc);
-    bit [63:0] c = {$urandom, $urandom};
+    bit [63:0] c = random_cmd();
     if (pool_addr.size() > 0) c[58:24] = pool_addr[$urandom_range(0, pool_addr.size() - 1)][34:0];
     if (pool_tag.size() > 0) c[23:8] = pool_tag[$urandom_range(0, pool_tag.size() - 1)];
     if (pool_op.size() > 0) c[63:59] = pool_op[$urandom_range(0, pool_op.size() - 1)];
@@ -659,7 +674,7 @@ module mtc_channel_tb;
   endfunction
 
   function automatic bit [63:0] atomic_cmd(bit from_new_addr, bit from_new_tag, bit from_new_op);
-    bit [63:0] c = {$urandom, $urandom};
+    bit [63:0] c = random_cmd();
     c[58:24] = from_new_addr ? atomic_new.addr_lo : atomic_old.addr_lo;
     c[23:8] = from_new_tag ? atomic_new.tag_lo : atomic_old.tag_lo;
     c[63:59] = from_new_op ? 5'd9 : 5'd3;
@@ -669,8 +684,12 @@ module mtc_channel_tb;
   function automatic void drive_taps();
     bit v0 = 0;
     bit v1 = 0;
-    bit [63:0] c0 = {$urandom, $urandom};
-    bit [63:0] c1 = {$urandom, $urandom};
+    bit [63:0] c0 = random_cmd();
+    bit [63:0] c1 = random_cmd();
+    bit xtrig_draw;
+    bit [3:0] down_draw;
+    int move;
+    int step;
     if (top_in_reset) ts <= 0;
     else begin
       ts <= ts + 1 + ts_jump;
@@ -693,7 +712,13 @@ module mtc_channel_tb;
         end
         TR_SAMEBANK: begin
           for (int s = 0; s < 2; s++) begin
-            same_cmd[s][52:35] = same_cmd[s][52:35] + 18'($urandom_range(0, 2) == 0 ? $urandom_range(0, 7) : 0);
+            move = $urandom_range(0, 2);
+            step = $urandom_range(0, 7);
+            if (move != 0) step = 0;
+            if (same_cmd[s][52:35] >= 18'h3ff00) walk_down[s] = 0;
+            else if (same_cmd[s][52:35] >= 18'h00080 && same_cmd[s][52:35] < 18'h20000) walk_down[s] = 1;
+            if (walk_down[s]) same_cmd[s][52:35] = same_cmd[s][52:35] - 18'(step);
+            else same_cmd[s][52:35] = same_cmd[s][52:35] + 18'(step);
             same_cmd[s][34:24] = 11'($urandom);
           end
           v0 = 1;
@@ -721,9 +746,12 @@ module mtc_channel_tb;
     tap_sc1_valid <= v1;
     tap_sc0_cmd <= c0;
     tap_sc1_cmd <= c1;
-    xtrig_in <= !quiet && (xtrig_level || $urandom_range(1, 100) <= xtrig_percent);
-    for (int n = 0; n < 4; n++)
-      trig_down[n] <= trig_down_force[n] || !quiet && $urandom_range(1, 100) <= down_percent;
+    xtrig_draw = $urandom_range(1, 100) <= xtrig_percent;
+    xtrig_in <= !quiet && (xtrig_level || xtrig_draw);
+    for (int n = 0; n < 4; n++) begin
+      down_draw[n] = $urandom_range(1, 100) <= down_percent;
+      trig_down[n] <= trig_down_force[n] || !quiet && down_draw[n];
+    end
   endfunction
 
   // ------------------------------------------------------------------
@@ -781,12 +809,19 @@ module mtc_channel_tb;
     quiet = keep_quiet;
   endtask
 
-  // read back every shadow register that the model holds
-  task automatic check_shadows();
+  // read back the shadow registers that the model holds, all of them or every sixth filter's
+  task automatic check_shadows(bit every = 0);
     for (int i = 0; i < NUM_FILTERS; i++) begin
       trace_filter_t f = shadow_filter[i];
       ring_expect(0, filt_reg(i, 10), 16'({f.sc_enable, f.enable}));
-      if (i % 6 != 1) continue;
+      if (every) begin
+        ring_expect(0, filt_reg(i, 1), f.addr_lo[31:16]);
+        ring_expect(0, filt_reg(i, 3), f.addr_hi[15:0]);
+        ring_expect(0, filt_reg(i, 5), 16'(f.addr_hi[34:32]));
+        ring_expect(0, filt_reg(i, 6), f.tag_lo);
+        ring_expect(0, filt_reg(i, 8), f.opmask[15:0]);
+      end
+      if (!every && i % 6 != 1) continue;
       ring_expect(0, filt_reg(i, 0), f.addr_lo[15:0]);
       ring_expect(0, filt_reg(i, 2), 16'(f.addr_lo[34:32]));
       ring_expect(0, filt_reg(i, 4), f.addr_hi[31:16]);
@@ -885,7 +920,9 @@ module mtc_channel_tb;
     bit [15:0] u = pool_tag[$urandom_range(0, pool_tag.size() - 1)];
     f.enable = $urandom_range(0, 5) != 0;
     f.sc_enable = 2'($urandom_range(1, 3));
-    f.opmask = $urandom_range(0, 2) == 0 ? '1 : {$urandom, $urandom} | {$urandom};
+    f.opmask = $urandom;
+    f.opmask |= $urandom;
+    if ($urandom_range(0, 2) == 0) f.opmask = '1;
     f.addr_lo = a < b ? a : b;
     f.addr_hi = a < b ? b : a;
     f.tag_lo = t < u ? t : u;
@@ -900,7 +937,12 @@ module mtc_channel_tb;
     pool_tag.delete();
     pool_op.delete();
     for (int k = 0; k < banks; k++) begin
-      bit [34:0] a = {1'($urandom), 3'($urandom), 2'($urandom), 18'($urandom_range(100, 262000)), 11'($urandom)};
+      bit [34:0] a;
+      a[34] = 1'($urandom);
+      a[33:31] = 3'($urandom);
+      a[30:29] = 2'($urandom);
+      a[28:11] = 18'($urandom_range(100, 262000));
+      a[10:0] = 11'($urandom);
       pool_addr.push_back(a);
       pool_addr.push_back(a + 1);
       pool_addr.push_back(a - 1);
@@ -980,7 +1022,7 @@ module mtc_channel_tb;
     make_pools(3);
     for (int round = 0; round < 2; round++) begin
       for (int i = 0; i < NUM_FILTERS; i++) write_filter(i, filter_random());
-      if (round == 0) check_shadows();
+      if (round == 0) check_shadows(1);
       write_ctrl(1);
       commit();
       quiet = 0;
@@ -990,6 +1032,28 @@ module mtc_channel_tb;
       drain();
       check_quiet_registers();
     end
+
+    // each filter alone with a one-opcode mask, fed that opcode and its two neighbours
+    for (int i = 0; i < NUM_FILTERS; i++) write_filter(i, '0);
+    for (int i = 0; i < NUM_FILTERS; i++) begin
+      bit [4:0] opcode;
+      trace_filter_t f;
+      opcode = 5'(4 * i + 1 + i / 8);
+      f = filter_all(2'b11);
+      f.opmask = 32'h1 << opcode;
+      write_filter(i, f);
+      if (i > 0) write_filter(i - 1, '0);
+      commit();
+      pool_op.delete();
+      pool_op.push_back(opcode - 5'd1);
+      pool_op.push_back(opcode);
+      pool_op.push_back(opcode + 5'd1);
+      quiet = 0;
+      density = 50;
+      wait_ch(60);
+      drain();
+    end
+    check_quiet_registers();
   endtask
 
   task automatic run_seq();
@@ -999,8 +1063,36 @@ module mtc_channel_tb;
       f.enable = 1;
       write_filter(i, f);
     end
-    for (int round = 0; round < 4; round++) begin
-      for (int n = 0; n < 4; n++) write_seq(n, seq_random());
+    // filters 4 and up each match one opcode, so their events rarely coincide
+    for (int i = 4; i < NUM_FILTERS; i++) begin
+      trace_filter_t f;
+      f = filter_all(2'b11);
+      f.opmask = 32'h1 << i;
+      write_filter(i, f);
+    end
+    pool_op.delete();
+    for (int round = 0; round < 7; round++) begin
+      // Rounds 1 to 3 put every filter event from 4 to 27 into each sequencer's MASK_A once, and
+      // rounds 4 to 6 into its MASK_B. The other stage counts trig_down, which is held high, and
+      // the up action shows every fire, so a lost event moves a trig_up pulse.
+      for (int n = 0; n < 4; n++) begin
+        seq_cfg_t s;
+        bit [31:0] spread;
+        s = seq_random();
+        if (round > 0) begin
+          spread = '0;
+          for (int k = 0; k < 8; k++) spread[4 + ((round - 1) % 3 + 3 * k + n) % 24] = 1'b1;
+          if (round < 4) begin
+            s.mask_a = spread;
+            s.mask_b = 32'h2000_0000;
+          end else begin
+            s.mask_a = 32'h2000_0000;
+            s.mask_b = spread;
+          end
+          s.action |= 5'b11000;
+        end
+        write_seq(n, s);
+      end
       if (round == 0) begin
         // start and stop fired for the same cycle by one sequencer
         write_seq(0, '{mask_a: 32'h1000_0000, count_a: 2, mask_b: 32'h1000_0000, count_b: 1, action: 5'b10111});
@@ -1012,7 +1104,7 @@ module mtc_channel_tb;
       traffic = TR_POOL;
       density = 25;
       xtrig_percent = 15;
-      down_percent = 15;
+      down_percent = round > 0 ? 100 : 15;
       wait_ch(500);
       xtrig_percent = 0;
       down_percent = 0;
@@ -1026,8 +1118,11 @@ module mtc_channel_tb;
     write_filter(0, filter_all(2'b11));
     write_ctrl(1);
     commit();
-    same_cmd[0] = make_cmd(5'd4, 6'h15, 18'h1000, 0, 16'h1111, 0);
-    same_cmd[1] = make_cmd(5'd5, 6'h2a, 18'h3ff00, 0, 16'h2222, 8'h80);
+    // Both rows swing between 0x3ff00 and 0x00080, so they cross between the top and the bottom
+    // rows in both directions.
+    same_cmd[0] = make_cmd(5'd4, 6'h15, 18'h00030, 0, 16'h1111, 0);
+    same_cmd[1] = make_cmd(5'd5, 6'h2a, 18'h00050, 0, 16'h2222, 8'h80);
+    walk_down = 2'b11;
     traffic = TR_SAMEBANK;
     for (int phase = 0; phase < 4; phase++) begin
       pop_percent = phase == 0 ? 100 : phase == 1 ? 2 : phase == 2 ? 30 : 0;
@@ -1099,18 +1194,25 @@ module mtc_channel_tb;
   endtask
 
 
+  // lnk_idle in each cycle of the last top reset
+  bit reset_idle[$];
+  int lost_rounds;
+
   // the top in reset: lnk_ready low and the timestamp held at 0
   task automatic top_reset(int cycles);
     @(negedge ch_clk);
     top_in_reset = 1;
     lnk_ready <= 0;
-    ts <= 0;
     amb_until = cyc + 24;
     held_until = cyc + cycles + 4;
     ambiguous += expected.size();
     count_exact = 0;
     restart_stream();
-    wait_ch(cycles);
+    reset_idle.delete();
+    for (int k = 0; k < cycles; k++) begin
+      @(negedge ch_clk);
+      reset_idle.push_back(lnk_idle === 1'b1);
+    end
     top_in_reset = 0;
     lnk_ready <= 1;
   endtask
@@ -1129,6 +1231,51 @@ module mtc_channel_tb;
       top_reset(RESET_CYCLES + $urandom_range(0, 20));
       wait_ch(200);
     end
+
+    // top resets that start while a lone marker passes the compressor and packer, one offset a round
+    write_seq(0, '{mask_a: 32'h2000_0000, count_a: 1, mask_b: 32'h2000_0000, count_b: 1, action: 5'b10010});
+    write_seq(1, '{mask_a: 32'h2000_0000, count_a: 1, mask_b: 32'h2000_0000, count_b: 1, action: 5'b10001});
+    commit();
+    lost_rounds = 0;
+    for (int offset = 0; offset < 10; offset++) begin
+      int unsigned lone_before;
+      bit lost;
+      pop_percent = 100;
+      quiet = 0;
+      wait_ch(100);
+      // commands refused in this reset leave a count that no record takes out
+      fork
+        top_reset(RESET_CYCLES);
+        begin
+          wait_ch(RESET_CYCLES - 12);
+          quiet = 1;
+        end
+      join
+      wait_ch(60);
+      @(negedge ch_clk);
+      trig_down_force = 4'b0001;
+      wait_ch(2);
+      trig_down_force = 0;
+      wait_ch(offset);
+      lone_before = lone_markers;
+      top_reset(RESET_CYCLES);
+      wait_ch(100);
+      // A marker that left the compressor before the flush is lost with the pipeline, and then
+      // lnk_idle must rise at the third cycle of the reset. One still counted comes out afterwards.
+      lost = lone_markers == lone_before;
+      lost_rounds += lost;
+      for (int k = 2; k < reset_idle.size(); k++)
+        if (reset_idle[k] != lost) begin
+          trace_fail($sformatf("lnk_idle %b in cycle %0d of a top reset at offset %0d, marker %s", reset_idle[k], k,
+                               offset, lost ? "lost" : "kept"));
+          break;
+        end
+      @(negedge ch_clk);
+      trig_down_force = 4'b0010;
+      wait_ch(2);
+      trig_down_force = 0;
+    end
+    if (lost_rounds == 0 || lost_rounds == 10) trace_fail($sformatf("lone marker lost in %0d of 10 top resets", lost_rounds));
     drain();
     check_quiet_registers();
   endtask

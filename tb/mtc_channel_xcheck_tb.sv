@@ -3,7 +3,7 @@
 // Four-state reset check of the partition
 module mtc_channel_xcheck_tb;
 
-  localparam int NUM_FILTERS = 24;
+  localparam int NUM_FILTERS = 28;
   localparam real RESET_NS = 40.0;
   localparam int QUEUE_DEPTH = 8;
   localparam int ERROR_LIMIT = 10;
@@ -43,7 +43,7 @@ module mtc_channel_xcheck_tb;
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
 
-  mtc_channel #(.NUM_FILTERS(NUM_FILTERS)) dut (.*);
+  mtc_channel dut (.*);
 
   int errors = 0;
   int seed = 1;
