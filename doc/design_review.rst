@@ -70,7 +70,8 @@ named as ``LEVEL:test=NAME``; the runs are listed in ``tb/README.rst``.
      - Closing a word whenever no record follows wastes the merge: about 25% of records drop at
        light load on four channels.
      - minor
-     - A partial word closes when its first record has waited 3 cycles.
+     - A partial word closes when its first record has waited 3 cycles, taking the records of tap
+       cycles t to t+3; a lone record then meets the 16-cycle limit exactly.
      - ``mtc_top:test=overflow`` (light load: no markers, at least 1.5 records a word); ``mtc_top:test=latency`` stays at or under 16
    * - DR-10
      - A 52 um readout slot between P1 and P2 broke the 12 um channel target, and a 12 um slot

@@ -295,8 +295,9 @@ Words and the link
 Records may straddle words. A word's timestamp is that of the record holding its payload bit 0.
 A null word is ``{2'b00, 7'd126, 119'b0}``; only the ring writes it and a decoder skips it.
 
-The packer emits a word as soon as its payload is full, or when the first record in it has waited
-3 cycles, whichever comes first; a word closed early is padded.
+The packer emits a word as soon as its payload is full, or once the first record in it has waited
+3 cycles, whichever comes first: a word opened by a record of tap cycle t takes records of tap
+cycles t to t+3 and closes with the last of them. A word closed early is padded.
 
 Partition link ports (north edge, every signal registered on its own side):
 

@@ -79,7 +79,9 @@ value through a bypass, so consecutive commands to one bank are coded as the dec
 them. Admission is decided in the coding stage, before the table is written: a refused command
 never becomes a base. The packer shifts the cycle's marker and records into a bit accumulator and
 emits a 128-bit word as soon as 119 payload bits are filled, or after its first record has waited
-3 cycles. The skid queue sends one word a cycle while it holds a credit, and an idle marker
+3 cycles, so a record that comes three cycles after the first still joins it. At one record every
+third cycle a word then carries about two records, and the lone record that the latency limit is
+about reaches its SRAM exactly at t+16. The skid queue sends one word a cycle while it holds a credit, and an idle marker
 otherwise.
 
 At the top, each link lands in an ingress register and an 8-word queue. The merge compares the
@@ -104,11 +106,11 @@ Latency budget, in cycles from the edge that registers a command at the tap:
    * - table read, code and admission
      - t+4, t+5
    * - packer (including up to 3 cycles of waiting), skid queue, link register
-     - up to t+11
+     - up to t+12
    * - top ingress register, merge pick (pop registered), merge output register
-     - t+12, t+13, t+14
+     - t+13, t+14, t+15
    * - falling-edge SRAM input register, SRAM write
-     - t+14.5, t+15
+     - t+15.5, t+16
    * - limit
      - t+16
 
