@@ -32,8 +32,8 @@ CI_OUT := $(BUILD)/ci
 ci: ci-bench ci-flow ci-early xcheck scan-channel
 
 ci-bench:
-	$(SIGNOFF) run signoff/mtc_channel.toml --only lock,design,bench --out $(CI_OUT)/bench-channel
-	$(SIGNOFF) run signoff/mtc_top.toml --only lock,design,bench --out $(CI_OUT)/bench-top
+	$(SIGNOFF) run signoff/mtc_channel.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/bench-channel
+	$(SIGNOFF) run signoff/mtc_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/bench-top
 
 ci-early: ci-flow
 	$(SIGNOFF) run signoff/mtc_channel.toml --early $(CH_BUILD)/place/placed.def
