@@ -34,7 +34,8 @@ proc partition_pin {block inst_name bterm} {
                 set x [expr {([$rect xMin] + [$rect xMax]) / 2}]
                 set y [expr {([$rect yMin] + [$rect yMax]) / 2}]
                 set width [expr {$side in {west east} ? [$rect dy] : [$rect dx]}]
-                return [list $side $layer $x $y $width]
+                set depth [expr {$side in {west east} ? [$rect dx] : [$rect dy]}]
+                return [list $side $layer $x $y $width $depth]
             }
         }
     }
@@ -47,9 +48,14 @@ proc pin_at_partition {block name inst_name want_side die_w} {
     if {$found eq {} || [lindex $found 0] ne $want_side} {
         error "port $name has no pin on the $want_side edge of $inst_name"
     }
-    lassign $found side layer x y width
+    lassign $found side layer x y width pin_depth
     set width [ord::dbu_to_microns $width]
     set depth $::pin_depth
+    # The partitions stand on the south edge, so a port there takes the partition pin's own
+    # shape: a deeper one would reach into the partition's obstruction and short.
+    if {$side eq "south"} {
+        set depth [ord::dbu_to_microns $pin_depth]
+    }
     switch $side {
         south { set at [list [ord::dbu_to_microns $x] [expr {$depth / 2}]]; set size [list $width $depth] }
         west { set at [list [expr {$depth / 2}] [ord::dbu_to_microns $y]]; set size [list $depth $width] }
@@ -87,12 +93,19 @@ foreach name [lsort $north] {
     set x [expr {$x + 0.48}]
 }
 
-# readout: every third M5 track and every second M7 track in the channel between P1 and P2,
-# then M7 tracks over their inner edges, outward from the channel and clear of the M7 straps
+# readout: every third M5 and M7 track in the channel between P1 and P2, then M7 tracks over
+# their inner edges, outward from the channel and clear of the M7 straps and of the
+# partitions' edges. Over the partitions the pins leave only upward on M7, and with every
+# second track taken there the global router overflowed.
+set m7_step 0.192
 set channel_lo [ord::dbu_to_microns [[[$block findInst u_ch1] getBBox] xMax]]
 set channel_hi [ord::dbu_to_microns [[[$block findInst u_ch2] getBBox] xMin]]
-set margin 0.3
+set margin 0.6
 proc free_of_straps {x} {
+    # nor on the partitions' edges, where the pin's vias would reach into the partition
+    if {abs($x - $::channel_lo) < $::margin || abs($x - $::channel_hi) < $::margin} {
+        return 0
+    }
     set clear [expr {$::m7_strap_width / 2 + 0.3}]
     set phase [expr {fmod($x - $::m7_strap_offset - $::m7_strap_width / 2, $::m7_strap_pitch / 2)}]
     if {$phase < 0} { set phase [expr {$phase + $::m7_strap_pitch / 2}] }
@@ -102,20 +115,20 @@ set slots {}
 for {set k [expr {int(ceil(($channel_lo + $margin - 0.012) / 0.144))}]} {0.012 + $k * 0.144 < $channel_hi - $margin} {incr k} {
     lappend slots [list [expr {0.012 + $k * 0.144}] M5 0.024]
 }
-set m7_lo [expr {int(ceil(($channel_lo + $margin - 0.016) / 0.128))}]
-set m7_hi [expr {int(floor(($channel_hi - $margin - 0.016) / 0.128))}]
+set m7_lo [expr {int(ceil(($channel_lo + $margin - 0.016) / $m7_step))}]
+set m7_hi [expr {int(floor(($channel_hi - $margin - 0.016) / $m7_step))}]
 for {set k $m7_lo} {$k <= $m7_hi} {incr k} {
-    set x [expr {0.016 + $k * 0.128}]
+    set x [expr {0.016 + $k * $m7_step}]
     if {[free_of_straps $x]} { lappend slots [list $x M7 0.032] }
 }
 while {[llength $slots] < [llength $readout]} {
-    if {$channel_lo - (0.016 + $m7_lo * 0.128) > 20} {
+    if {$channel_lo - (0.016 + $m7_lo * $m7_step) > 20} {
         error "the readout pins reach over 20 um into P1 and P2"
     }
     incr m7_lo -1
     incr m7_hi
     foreach k [list $m7_lo $m7_hi] {
-        set x [expr {0.016 + $k * 0.128}]
+        set x [expr {0.016 + $k * $m7_step}]
         if {[free_of_straps $x]} { lappend slots [list $x M7 0.032] }
     }
 }

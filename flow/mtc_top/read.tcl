@@ -6,8 +6,25 @@ if {![info exists corner]} {
 }
 set skip_lef [info exists design_db]
 source [file dirname [info script]]/../common/kit.tcl
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
-read_liberty $::env(CHANNEL_VIEWS)/mtc_channel_[string tolower $corner].lib
+
+proc top_libs {corner} {
+    global platform
+    concat [kit_libs $corner] [list $platform/lib/NLDM/fakeram_256x128.lib \
+        $::env(CHANNEL_VIEWS)/mtc_channel_[string tolower $corner].lib]
+}
+
+# With all_scenes set, both modes are timed at every corner: func_SS to shift_FF.
+set scene_corners [list $corner]
+if {[info exists all_scenes]} {
+    set scene_corners {SS TT FF}
+}
+foreach scene_corner $scene_corners {
+    foreach lib [top_libs $scene_corner] {
+        if {$scene_corner ne $corner || ![string match *asap7sc7p5t_* $lib]} {
+            read_liberty $lib
+        }
+    }
+}
 
 if {[info exists design_db]} {
     read_db $design_db
@@ -19,11 +36,31 @@ if {[info exists design_db]} {
 }
 set block [ord::get_db_block]
 
-read_sdc $::env(SDC)
-if {![info exists scan_en_held]} {
-    # The flow leaves scan_en free, so that the shift paths get hold repair too.
-    unset_case_analysis [get_ports scan_en]
+if {[info exists all_scenes]} {
+    foreach mode {func shift} {
+        set_mode $mode
+        foreach scene_corner $scene_corners {
+            define_scene ${mode}_$scene_corner -mode $mode -liberty [top_libs $scene_corner]
+        }
+    }
 }
+
+# Constraints of every mode in the session. Behind the tree they are read again once the
+# parasitics are in, so that the port budgets count from the registers' real mean arrival.
+proc read_constraints {} {
+    if {[info exists ::all_scenes]} {
+        read_sdc -mode shift $::env(SDC_SHIFT)
+        read_sdc -mode func $::env(SDC)
+        set_mode func
+    } else {
+        read_sdc $::env(SDC)
+    }
+    if {![info exists ::scan_en_held]} {
+        # The flow leaves scan_en free, so that the shift paths get hold repair in func too.
+        unset_case_analysis [get_ports scan_en]
+    }
+}
+read_constraints
 source $platform/setRC.tcl
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* SDF* ICG* DHL* DLL*}

@@ -86,6 +86,14 @@ for {set k 0} {$k < $chains} {incr k} {
     set last_clock ch_clk1
     foreach part [lindex $chain_flops $k] {
         lassign $part clock edge flops
+        # No segment ends on a synchronizer flop, which may feed only its next stage: the
+        # last other flop of the segment moves to its end.
+        for {set last [expr {[llength $flops] - 1}]} {$last >= 0} {incr last -1} {
+            if {![string match "*_sync.stage*" [[lindex $flops $last] getName]]} break
+        }
+        if {$last >= 0 && $last < [llength $flops] - 1} {
+            set flops [concat [lreplace $flops $last $last] [list [lindex $flops $last]]]
+        }
         if {$clock ne $last_clock && $last_clock ne "ch_clk1"} {
             set master [expr {$last_edge eq "rise" ? $latch_low : $latch_high}]
             set net [lockup $block $master "lockup_top_${k}_$latches" $clock_net $net [inst_center [lindex $flops 0]]]

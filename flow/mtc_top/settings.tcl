@@ -20,3 +20,4 @@ set track_step 0.576
 set m7_strap_width 0.544
 set m7_strap_pitch 10.8
 set m7_strap_offset 2.0
+

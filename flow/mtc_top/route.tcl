@@ -1,0 +1,67 @@
+# mtc_top global routing, repair on the global routes, and detailed routing
+# Environment: SDC, SDC_SHIFT, CHANNEL_VIEWS, IN, OUT, NUM_THREADS
+
+set flow_dir [file dirname [info script]]
+set design_db $::env(IN)/mtc_top.odb
+set all_scenes 1
+set ::clock_tree_built 1
+source $flow_dir/read.tcl
+source $flow_dir/settings.tcl
+source $flow_dir/stages.tcl
+source $flow_dir/reports.tcl
+
+# M1 carries only the cells' own pins and rails, and nothing may go above M7.
+set_routing_layers -signal M2-M7 -clock M4-M7
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# A via on the first M5 track beside a partition reaches into the partition's obstruction,
+# so thin blockages on M5 and M6 keep the tracks along its side edges free.
+set tech [[ord::get_db] getTech]
+set strip [expr {round(0.05 * [$block getDbUnitsPerMicron])}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "mtc_channel"} continue
+    set box [$inst getBBox]
+    foreach layer {M5 M6} {
+        foreach x [list [expr {[$box xMin] - $strip}] [$box xMax]] {
+            odb::dbObstruction_create $block [$tech findLayer $layer] \
+                $x [$box yMin] [expr {$x + $strip}] [$box yMax]
+        }
+    }
+}
+
+global_route -congestion_iterations 100 -congestion_report_file $::env(OUT)/congestion.rpt
+
+estimate_parasitics -global_routing
+read_constraints
+report_slack_table $::env(OUT)/slack_groute_first.rpt
+
+# repair on the global routes; the nets it touches are routed again at the end
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
+detailed_placement
+global_connect
+check_placement
+global_route -end_incremental -congestion_report_file $::env(OUT)/congestion_repair.rpt
+
+estimate_parasitics -global_routing
+report_slack_table $::env(OUT)/slack_groute.rpt
+
+detailed_route -output_drc $::env(OUT)/drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 \
+    -verbose 1
+detailed_route -check_only -output_drc $::env(OUT)/drc_final.rpt
+set stream [open $::env(OUT)/drc_final.rpt]
+set violations [regexp -all -line {^violation type:} [read $stream]]
+close $stream
+puts "router violations: $violations"
+
+# A layout with violations is kept apart, so that the next stage can't take it.
+if {$violations != 0} {
+    write_db $::env(OUT)/mtc_top_violations.odb
+    error "$violations router violations left, in $::env(OUT)/drc_final.rpt"
+}
+write_db $::env(OUT)/mtc_top.odb
+write_def $::env(OUT)/mtc_top.def
