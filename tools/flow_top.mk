@@ -60,6 +60,56 @@ $(TOP_BUILD)/timing/timing_ss.rpt: $(TOP_BUILD)/timing/inputs.sha256
 	  IN=$(TOP_BUILD)/place OUT=$(@D) NUM_THREADS=$(THREADS) $(LAYPNR) -exit $(TOP_FLOW)/timing.tcl)
 	@grep -E '^(wns|tns|worst slack)' $(@D)/logs/timing.log
 
+# clock trees and repair, at every corner in both modes
+TOP_SDC_SHIFT := constraints/mtc_top_shift.sdc
+TOP_SCENES := SDC=$(TOP_SDC) SDC_SHIFT=$(TOP_SDC_SHIFT) CHANNEL_VIEWS=$(TOP_CHANNEL_VIEWS)
+TOP_ALL_VIEWS := $(TOP_VIEWS) $(TOP_CHANNEL_VIEWS)/mtc_channel_tt.lib $(TOP_CHANNEL_VIEWS)/mtc_channel_ff.lib
+TOP_CTS_TCL := $(addprefix $(TOP_FLOW)/,cts.tcl settings.tcl stages.tcl straight.tcl reports.tcl) $(TOP_READ_TCL)
+
+$(TOP_BUILD)/cts/inputs.sha256: $(TOP_BUILD)/place/mtc_top.odb $(TOP_SDC) $(TOP_SDC_SHIFT) \
+  $(TOP_ALL_VIEWS) $(TOP_CTS_TCL) FORCE
+	$(call stamp)
+
+$(TOP_BUILD)/cts/mtc_top.odb: $(TOP_BUILD)/cts/inputs.sha256
+	$(call run,cts,env $(TOP_SCENES) IN=$(TOP_BUILD)/place OUT=$(@D) NUM_THREADS=$(THREADS) \
+	  $(LAYPNR) -exit $(TOP_FLOW)/cts.tcl)
+
+# global and detailed routing
+TOP_ROUTE_THREADS ?= 8
+TOP_ROUTE_TCL := $(addprefix $(TOP_FLOW)/,route.tcl settings.tcl stages.tcl reports.tcl) $(TOP_READ_TCL)
+
+$(TOP_BUILD)/route/inputs.sha256: $(TOP_BUILD)/cts/mtc_top.odb $(TOP_SDC) $(TOP_SDC_SHIFT) \
+  $(TOP_ALL_VIEWS) $(TOP_ROUTE_TCL) FORCE
+	$(call stamp)
+
+$(TOP_BUILD)/route/mtc_top.odb: $(TOP_BUILD)/route/inputs.sha256
+	$(call run,route,env $(TOP_SCENES) IN=$(TOP_BUILD)/cts OUT=$(@D) NUM_THREADS=$(TOP_ROUTE_THREADS) \
+	  $(LAYPNR) -exit $(TOP_FLOW)/route.tcl)
+
+# fill, final timing and the hand-off views
+TOP_FINISH_TCL := $(addprefix $(TOP_FLOW)/,finish.tcl settings.tcl stages.tcl reports.tcl) $(TOP_READ_TCL)
+
+$(TOP_BUILD)/final/inputs.sha256: $(TOP_BUILD)/route/mtc_top.odb $(TOP_SDC) $(TOP_SDC_SHIFT) \
+  $(TOP_ALL_VIEWS) $(TOP_FINISH_TCL) FORCE
+	$(call stamp)
+
+$(TOP_BUILD)/final/mtc_top.odb: $(TOP_BUILD)/final/inputs.sha256
+	$(call run,finish,env $(TOP_SCENES) IN=$(TOP_BUILD)/route OUT=$(@D) NUM_THREADS=$(THREADS) \
+	  $(LAYPNR) -exit $(TOP_FLOW)/finish.tcl)
+
+# GDS with the kit's cells and the partition's layout, by KLayout. The kit has no layout of
+# the SRAM, which stays an empty cell.
+TOP_GDS_CELLS := $(sort $(wildcard $(TOP_PLATFORM)/gds/asap7sc7p5t_28_*_220121a.gds)) \
+  $(TOP_CHANNEL_VIEWS)/mtc_channel.gds
+TOP_LEFS := $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(TOP_PLATFORM)/lef/fakeram_256x128.lef $(TOP_CHANNEL_VIEWS)/mtc_channel.lef
+
+$(TOP_BUILD)/final/mtc_top.gds: $(TOP_BUILD)/final/mtc_top.odb $(TOP_FLOW)/gds.py $(TOP_GDS_CELLS)
+	$(call run,gds,klayout -b -zz -r $(TOP_FLOW)/gds.py -rd def_file=$(TOP_BUILD)/final/mtc_top.def \
+	  -rd lyt=$(TOP_PLATFORM)/KLayout/asap7.lyt -rd "lefs=$(TOP_LEFS)" -rd "cells=$(TOP_GDS_CELLS)" \
+	  -rd empty=fakeram_256x128 -rd out=$@)
+
 $(TOP_BUILD)/place/mtc_top.png: $(TOP_BUILD)/place/mtc_top.odb $(TOP_FLOW)/picture.tcl
 	@rm -f $@
 	$(call run,picture,env QT_QPA_PLATFORM=offscreen DEF=$(TOP_BUILD)/place/mtc_top.def PNG=$@ \
@@ -86,4 +136,11 @@ check-channel: $(CH_BUILD)/place/placed.odb
 	$(TOP_CHECK) --level channel --def $(CH_BUILD)/place/placed.def --flow-dir flow/mtc_channel \
 	  --chains 16 --skip-utilization
 
-top: timing-top picture-top check-top check-channel
+.PHONY: cts-top route-top final-top layout-top
+cts-top: $(TOP_BUILD)/cts/mtc_top.odb
+route-top: $(TOP_BUILD)/route/mtc_top.odb
+final-top: $(TOP_BUILD)/final/mtc_top.odb
+layout-top: $(TOP_BUILD)/final/mtc_top.gds
+
+# The partition is checked here only when the top takes its views from this build.
+top: timing-top picture-top check-top $(if $(filter $(CH_VIEWS),$(TOP_CHANNEL_VIEWS)),check-channel)
