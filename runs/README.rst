@@ -69,3 +69,15 @@ the paths, the diagnosis and the fix.
      - 34,138 placed
      - 5,931 (top cells)
      - ``r04_top_placement.rst``
+   * - r05
+     - mtc_top (stand-in partition views)
+     - c3d7e31
+     - detailed route
+     - -361.2
+     - -46,107
+     - -458.4
+     - 0
+     - 0
+     -
+     -
+     - ``r05_top_route_standin.rst``
