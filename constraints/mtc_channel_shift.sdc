@@ -15,7 +15,7 @@ set_case_analysis 1 [get_ports scan_en]
 
 # loads and drivers
 set_load 4 [all_outputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [delete_from_list [all_inputs] [get_ports {ch_clk ring_clk}]]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 
 source /opt/signoff/sdc.tcl
 

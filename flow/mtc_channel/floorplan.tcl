@@ -43,14 +43,15 @@ set_io_pin_constraint -region top:* -pin_names [port_names {lnk_* ts* trig_up* t
 set_io_pin_constraint -region left:* -pin_names [port_names {ring_clk ring_rst_n ring_in_* scan_en}]
 set_io_pin_constraint -region right:* -pin_names [port_names {ring_out_*}]
 
-# The controller's pins run west to east as taps, cross-triggers, clock and reset, and the
-# top keeps 10 um clear of the south corners.
+# The controller's pins run west to east as taps, cross-triggers, clock and reset. They keep
+# 21 um clear of both south corners, because the top's readout pins reach up to 18 um over the
+# inner edges of P1 and P2 and the controller's order puts them between the two partitions.
 set die [$block getDieArea]
 set width [expr {double([$die dx]) / $dbu}]
-set_io_pin_constraint -region bottom:10-[expr {$width - 18}] -pin_names [port_names tap_*]
-set_io_pin_constraint -region bottom:[expr {$width - 17}]-[expr {$width - 15}] -pin_names [port_names xtrig_*]
-set_io_pin_constraint -region bottom:[expr {$width - 14}]-[expr {$width - 13}] -pin_names [port_names ch_clk]
-set_io_pin_constraint -region bottom:[expr {$width - 12}]-[expr {$width - 11}] -pin_names [port_names ch_rst_n]
+set_io_pin_constraint -region bottom:21-[expr {$width - 29}] -pin_names [port_names tap_*]
+set_io_pin_constraint -region bottom:[expr {$width - 28}]-[expr {$width - 26}] -pin_names [port_names xtrig_*]
+set_io_pin_constraint -region bottom:[expr {$width - 25}]-[expr {$width - 24}] -pin_names [port_names ch_clk]
+set_io_pin_constraint -region bottom:[expr {$width - 23}]-[expr {$width - 22}] -pin_names [port_names ch_rst_n]
 
 # Scan pins sit one to a sixteenth of the height, bottom up, so that chain k runs in band k
 # and meets the neighbouring partition's pin of the same chain straight across the channel.

@@ -23,6 +23,9 @@ set scan_clock_order {ch_clk ring_clk}
 source [file dirname [info script]]/../common/scan_stitch.tcl
 global_connect
 
+# a buffer on every port, so that the top sees one small cell behind each pin
+buffer_ports -inputs -outputs
+
 # repair and legalize
 estimate_parasitics -placement
 repair_design

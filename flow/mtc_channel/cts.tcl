@@ -1,0 +1,89 @@
+# mtc_channel clock trees, scan order by leaf, setup and hold repair in both modes (IN, OUT)
+
+set design_db $::env(IN)/placed.odb
+source [file dirname [info script]]/read.tcl
+read_constraints
+source $platform/setRC.tcl
+set_dont_use $kit_dont_use
+set_routing_layers -signal M2-M6 -clock M4-M6
+
+# The platform prices clock wires at 51 ohm/um, but the trunks run on M5 with 19.
+set_wire_rc -clock -layer M5
+
+# LVT tree cells put ch_clk at about 280 ps at SS, which the top matches with cap_clk. The
+# builder spends skew on timing unless -max_skew bounds it.
+clock_tree_synthesis -max_skew 30 -root_buf BUFx24_ASAP7_75t_L \
+  -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set ::clock_tree_built 1
+estimate_parasitics -placement
+
+# Shift mode times ring_clk against ch_clk, and the ring's shadow registers feed some 4,000
+# live registers of ch_clk. The ring tree is about 100 ps shorter, so we put buffers at its
+# root until its mean arrival is some 20 ps after ch_clk's at the slow corner. Balanced, each
+# of those paths would still miss hold by a few ps under the derates; the few status bits
+# that cross the other way take the hold buffers instead.
+proc ring_gap {} {
+  expr {[mean_clock_arrival ch_clk func_SS] - [mean_clock_arrival ring_clk func_SS]}
+}
+set ring_pin [[ord::get_db_block] findBTerm ring_clk]
+set pin_box [$ring_pin getBBox]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set pin_xy [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu + 2}] \
+  [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]]
+set ring_delays 0
+while {[ring_gap] > -20 && $ring_delays < 10} {
+  set root [get_full_name [get_nets -of_objects [get_ports ring_clk]]]
+  set cell [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net $root -location $pin_xy \
+    -buffer_name ring_clk_delay -net_name ring_clk_delay]
+  set_dont_touch $cell
+  incr ring_delays
+  estimate_parasitics -placement
+}
+puts [format "ring_clk: %d root buffers, %.1f ps after ch_clk at SS" $ring_delays [expr {-[ring_gap]}]]
+
+set scan_head_clock ch_clk
+set scan_head_scenes {func_SS func_FF}
+source [file dirname [info script]]/../common/scan_reorder.tcl
+
+# constraints again, now with the port budgets against the tree's mean arrival
+read_constraints
+estimate_parasitics -placement
+puts "after the tree\n[scene_slacks]"
+
+repair_design
+repair_timing -setup -skip_pin_swap
+
+# Hold cells are SLVT: the window of the inputs from the top (-120 ps at FF, 250 ps at SS)
+# leaves room only for cells whose delay grows least from FF to SS.
+set_dont_use {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}
+unset_dont_use {HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL}
+repair_timing -hold -skip_pin_swap -hold_margin 3
+set_dont_use $kit_dont_use
+unset_dont_use {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}
+
+detailed_placement
+check_placement -verbose
+
+# reports
+estimate_parasitics -placement
+set stream [open $::env(OUT)/summary.txt w]
+puts $stream [scene_slacks]
+foreach clock {ch_clk ring_clk} {
+  puts $stream [format "%-8s mean arrival SS %.1f ps, TT %.1f ps, FF %.1f ps" $clock \
+    [mean_clock_arrival $clock func_SS] [mean_clock_arrival $clock func_TT] \
+    [mean_clock_arrival $clock func_FF]]
+}
+puts $stream [format "ring_clk root buffers %d, utilization %.1f%%" $ring_delays [expr {100 * [rsz::utilization]}]]
+close $stream
+report_clock_skew > $::env(OUT)/clock_skew.txt
+report_clock_skew -hold >> $::env(OUT)/clock_skew.txt
+report_clock_latency >> $::env(OUT)/clock_skew.txt
+report_checks -path_delay max -group_path_count 5 -fields {fanout slew} -scenes func_SS > $::env(OUT)/setup_paths.txt
+report_checks -path_delay min -group_path_count 5 -scenes {func_FF shift_FF} > $::env(OUT)/hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(OUT)/limits.txt
+
+write_db $::env(OUT)/cts.odb
+write_def $::env(OUT)/cts.def
+
+set report_file $::env(OUT)/cells.txt
+source [file dirname [info script]]/../common/cell_report.tcl
