@@ -1,4 +1,5 @@
-# Synthesis and the partition flow up to placement: every tool command line of these steps.
+# Synthesis and the partition flow to a routed layout and its views: every tool command line of
+# these steps.
 # A step runs again only when the content of its inputs changes. Each step's inputs are hashed
 # into a stamp file whose date moves only when the hash does, so make's date rule follows
 # content.
@@ -10,6 +11,7 @@ BUILD ?= build
 GATESYN ?= gatesyn
 LAYPNR ?= laypnr
 OPENROAD ?= openroad
+KLAYOUT ?= klayout
 
 TOOL_VERSIONS := $(shell $(GATESYN) --version 2>&1 | head -1; $(LAYPNR) -version 2>&1 | head -1)
 
@@ -81,10 +83,52 @@ $(CH_BUILD)/place/placed.png: $(CH_BUILD)/place/placed.odb flow/common/picture.t
 	$(call run,picture,env QT_QPA_PLATFORM=offscreen DEF=$(CH_BUILD)/place/placed.def PNG=$@ \
 	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/common/picture.tcl)
 
-# Abstract and timing views from the placed database, a session for each corner, from the
-# constraints less set_driving_cell, which would count the driver into every arc.
-$(CH_VIEWS)/inputs.sha256: $(CH_BUILD)/place/placed.odb $(CH_SDC) flow/mtc_channel/views.tcl \
-  flow/common/kit.tcl FORCE
+# clock trees, scan order by leaf, setup and hold repair in both modes
+CH_READ_TCL := flow/mtc_channel/read.tcl flow/common/kit.tcl
+CH_CTS_TCL := flow/mtc_channel/cts.tcl flow/common/scan_reorder.tcl flow/common/cell_report.tcl \
+  $(CH_READ_TCL)
+
+$(CH_BUILD)/cts/inputs.sha256: $(CH_BUILD)/place/placed.odb $(CH_SDC) $(CH_SDC_SHIFT) $(CH_CTS_TCL) FORCE
+	$(call stamp)
+
+$(CH_BUILD)/cts/cts.odb: $(CH_BUILD)/cts/inputs.sha256
+	$(call run,cts,env SDC=$(CH_SDC) SDC_SHIFT=$(CH_SDC_SHIFT) IN=$(CH_BUILD)/place OUT=$(@D) \
+	  NUM_THREADS=$(THREADS) $(LAYPNR) -exit flow/mtc_channel/cts.tcl)
+
+# global and detailed routing, fillers; the router takes more threads
+ROUTE_THREADS ?= 8
+
+$(CH_BUILD)/route/inputs.sha256: $(CH_BUILD)/cts/cts.odb $(CH_SDC) $(CH_SDC_SHIFT) \
+  flow/mtc_channel/route.tcl $(CH_READ_TCL) FORCE
+	$(call stamp)
+
+$(CH_BUILD)/route/route.odb: $(CH_BUILD)/route/inputs.sha256
+	$(call run,route,env SDC=$(CH_SDC) SDC_SHIFT=$(CH_SDC_SHIFT) IN=$(CH_BUILD)/cts OUT=$(@D) \
+	  NUM_THREADS=$(ROUTE_THREADS) $(LAYPNR) -exit flow/mtc_channel/route.tcl)
+
+# extraction and timing of every scene; netlist, parasitics and constraints for the top
+$(CH_BUILD)/final/inputs.sha256: $(CH_BUILD)/route/route.odb $(CH_SDC) $(CH_SDC_SHIFT) \
+  flow/mtc_channel/finish.tcl flow/common/cell_report.tcl $(CH_READ_TCL) FORCE
+	$(call stamp)
+
+$(CH_BUILD)/final/mtc_channel.def: $(CH_BUILD)/final/inputs.sha256
+	@mkdir -p $(CH_VIEWS)
+	$(call run,finish,env SDC=$(CH_SDC) SDC_SHIFT=$(CH_SDC_SHIFT) IN=$(CH_BUILD)/route OUT=$(@D) \
+	  VIEWS=$(CH_VIEWS) NUM_THREADS=$(THREADS) $(LAYPNR) -exit flow/mtc_channel/finish.tcl)
+
+$(CH_VIEWS)/mtc_channel.v: $(CH_BUILD)/final/mtc_channel.def
+	@test -f $@ || { echo "$@ missing: remove $< and run again"; exit 1; }
+
+# the layout with the kit's cells, in KLayout
+$(CH_GDS): $(CH_BUILD)/final/mtc_channel.def flow/common/stream_gds.py
+	$(call run,gds,$(KLAYOUT) -zz -rd layout_def=$< -rd top=mtc_channel -rd gds=$@ \
+	  -r flow/common/stream_gds.py)
+
+# Abstract and timing views from the routed database and its parasitics, a session for each
+# corner, from the constraints less set_driving_cell, which would count the driver into every
+# arc.
+$(CH_VIEWS)/inputs.sha256: $(CH_BUILD)/route/route.odb $(CH_BUILD)/final/mtc_channel.def $(CH_SDC) \
+  flow/mtc_channel/views.tcl flow/common/kit.tcl FORCE
 	$(call stamp)
 
 $(CH_VIEWS)/views.sdc: $(CH_SDC) FORCE
@@ -94,16 +138,40 @@ $(CH_VIEWS)/views.sdc: $(CH_SDC) FORCE
 
 $(CH_VIEWS)/mtc_channel_%.lib: $(CH_VIEWS)/inputs.sha256 $(CH_VIEWS)/views.sdc
 	$(call run,views_$*,env CORNER=$(shell echo $* | tr a-z A-Z) SDC=$(CH_VIEWS)/views.sdc \
-	  IN=$(CH_BUILD)/place OUT=$(@D) NUM_THREADS=$(THREADS) $(LAYPNR) -exit flow/mtc_channel/views.tcl)
+	  IN=$(CH_BUILD)/route SPEF=$(CH_VIEWS)/mtc_channel_$*.spef OUT=$(@D) NUM_THREADS=$(THREADS) \
+	  $(LAYPNR) -exit flow/mtc_channel/views.tcl)
 
 # the slow corner's session writes the abstract too
 $(CH_LEF): $(CH_LIB_SS)
 	@test -f $@ || { echo "$@ missing: remove $(CH_LIB_SS) and run again"; exit 1; }
 
-.PHONY: synth-channel floorplan-channel place-channel views-channel picture-channel channel
+$(CH_BUILD)/final/mtc_channel.png: $(CH_BUILD)/final/mtc_channel.def flow/common/picture.tcl
+	$(call run,picture_final,env QT_QPA_PLATFORM=offscreen DEF=$< PNG=$@ \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/common/picture.tcl)
+
+# hold-buffer and SLVT shares of the routed level
+$(CH_BUILD)/final/shares.txt: $(CH_BUILD)/final/mtc_channel.def scripts/check_shares.py
+	python3 scripts/check_shares.py --def $< > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+
+# the whole sign-off of the partition, some 30 minutes
+SIGNOFF ?= signoff
+CH_SIGNOFF_OUT ?= $(BUILD)/signoff/mtc_channel
+
+.PHONY: signoff-channel
+signoff-channel: channel
+	$(SIGNOFF) run signoff/mtc_channel.toml -D build=$(BUILD) --out $(CH_SIGNOFF_OUT)
+
+.PHONY: synth-channel floorplan-channel place-channel cts-channel route-channel finish-channel \
+  gds-channel views-channel picture-channel shares-channel channel
 synth-channel: $(CH_BUILD)/synth/mtc_channel.v
 floorplan-channel: $(CH_BUILD)/floorplan/floorplan.odb
 place-channel: $(CH_BUILD)/place/placed.odb
+cts-channel: $(CH_BUILD)/cts/cts.odb
+route-channel: $(CH_BUILD)/route/route.odb
+finish-channel: $(CH_BUILD)/final/mtc_channel.def
+gds-channel: $(CH_GDS)
 views-channel: $(CH_LIBS) $(CH_LEF)
-picture-channel: $(CH_BUILD)/place/placed.png
-channel: views-channel picture-channel
+picture-channel: $(CH_BUILD)/place/placed.png $(CH_BUILD)/final/mtc_channel.png
+shares-channel: $(CH_BUILD)/final/shares.txt
+channel: views-channel gds-channel picture-channel shares-channel
