@@ -35,7 +35,8 @@ FORCE:
 
 # partition
 CH_BUILD := $(BUILD)/mtc_channel
-CH_RTL ?= rtl/mtc_pkg.sv $(filter-out rtl/mtc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# the partition's own files, in the order that its design description gives
+CH_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/mtc_channel.json"))["files"]))')
 CH_PARAMS ?=
 CH_SDC := constraints/mtc_channel_func.sdc
 CH_SDC_SHIFT := constraints/mtc_channel_shift.sdc

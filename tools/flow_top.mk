@@ -5,7 +5,7 @@
 ALL_TARGETS += top
 
 TOP_BUILD := $(BUILD)/mtc_top
-TOP_RTL ?= rtl/mtc_pkg.sv $(filter-out rtl/mtc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+TOP_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/mtc_top.json"))["files"]))')
 TOP_SDC := constraints/mtc_top_func.sdc
 TOP_FLOW := flow/mtc_top
 TOP_CHANNEL_VIEWS ?= $(CH_VIEWS)
