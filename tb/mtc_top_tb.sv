@@ -99,6 +99,8 @@ module mtc_top_tb;
   localparam int M_RAND = 5;
   localparam int M_LOCK = 6;
   localparam int M_SC0 = 7;
+  localparam int M_PROBE = 8;
+  localparam int M_KEYS = 9;
 
   bit batch_req = 0;
   bit [17:0] ring_script[$];
@@ -329,6 +331,7 @@ module mtc_top_tb;
       x.cmd = c;
       x.epoch = epoch[n];
       x.vanish = e < vanish_until[n];
+      if (e == cap_rise_e + 1) rise_traced[n] = 1;
       expq[n].push_back(x);
       traced_since_reset[n]++;
       if (start_fuzzy[n]) fuzzy_e[n].push_back(e);
@@ -409,6 +412,7 @@ module mtc_top_tb;
             break;
           end
       end
+      if (rise_first[n]) check_first_credit(n, e);
       if (mk_pend[n]) settle_marker(n, r.ts, 1, e);
       skip_before(n, e, r.sc, must, all);
       if (must > 0)
@@ -432,6 +436,22 @@ module mtc_top_tb;
       if (watch_e[n] >= 0 && first_e[n] < 0 && e > watch_e[n]) first_e[n] = e;
       void'(expq[n].pop_front());
       if (e >= ch_fall_e[n]) matched_since_reset[n]++;
+    endfunction
+
+    // After cap_rst_n rises at edge R the top acts from edge R + 2 and sends the first credit after edge R + 3.
+    // The partition registers it at edge R + 4 and admits from the next decision on, at edge t + 5 for
+    // tap cycle t. So commands up to tap cycle R are refused, and a command of R + 1 is the first admitted.
+    bit rise_first [NCH];
+    bit rise_traced [NCH];
+
+    function void check_first_credit(int n, longint e);
+      rise_first[n] = 0;
+      if (e <= cap_rise_e)
+        trace_fail($sformatf("ch%0d command of tap cycle %0d admitted before the first credit after cap_rst_n rose at %0d",
+                             n, e, cap_rise_e));
+      else if (rise_traced[n] && e != cap_rise_e + 1)
+        trace_fail($sformatf("ch%0d first record after cap_rst_n rose at %0d is from tap cycle %0d, not %0d", n, cap_rise_e,
+                             e, cap_rise_e + 1));
     endfunction
 
     // the first record after a preset fixes the timestamp offset
@@ -758,6 +778,53 @@ module mtc_top_tb;
       return c;
     endfunction
 
+    // Probes walk the filters in turn, each with one field at or just past a bound of that filter.
+    // Kind 9 uses a subchannel that the filter leaves disabled when there is one.
+    int unsigned probe_k [NCH];
+
+    function bit [63:0] gen_probe(int n, output bit sc);
+      int i = probe_k[n] % num_filters;
+      int kind = (probe_k[n] / num_filters) % 12;
+      trace_filter_t f = flt_lv[n][i];
+      bit [34:0] addr;
+      bit [15:0] tag;
+      bit [4:0] opcode;
+      bit [7:0] flags;
+      probe_k[n]++;
+      addr = f.addr_lo + 35'(urange(n, 32'(f.addr_hi - f.addr_lo) + 1));
+      tag = f.tag_lo + 16'(urange(n, 32'(f.tag_hi - f.tag_lo) + 1));
+      opcode = 5'(urange(n, 32));
+      for (int k = 0; k < 64 && !f.opmask[opcode]; k++) opcode = 5'(urange(n, 32));
+      flags = 8'(rnd(n));
+      sc = kind % 2;
+      if (!f.sc_enable[sc]) sc = !sc;
+      case (kind)
+        0: addr = f.addr_lo;
+        1: addr = f.addr_hi;
+        2: addr = f.addr_lo - 1;
+        3: addr = f.addr_hi + 1;
+        4: tag = f.tag_lo;
+        5: tag = f.tag_hi;
+        6: tag = f.tag_lo - 1;
+        7: tag = f.tag_hi + 1;
+        8: for (int k = 0; k < 64 && f.opmask[opcode]; k++) opcode = 5'(urange(n, 32));
+        9: if (f.sc_enable != 2'b11) sc = !f.sc_enable[0] ? 0 : 1;
+        default: ;
+      endcase
+      return {opcode, addr, tag, flags};
+    endfunction
+
+    // Every bank key of one subchannel in turn on one row, so that each key is coded against its own entry
+    // 128 cycles back. One subchannel at a time keeps the first, absolute pass within the link's rate.
+    bit keys_sc = 0;
+
+    function bit [63:0] gen_keys(int n, longint e);
+      bit [5:0] ba = 6'(e / 2);
+      bit [4:0] opcode = 5'(1 + urange(n, 31));
+      bit [10:0] col = 11'(rnd(n));
+      return make_cmd(opcode, ba, gen_row[n][0], col, gen_tag[n][0], 8'h00);
+    endfunction
+
     function void gen_cycle(int n, longint e, output bit v0, output bit [63:0] c0, output bit v1,
                                       output bit [63:0] c1);
       v0 = 0;
@@ -801,6 +868,26 @@ module mtc_top_tb;
           v0 = 1;
           c0 = gen_near(n, n, 0);
         end
+        M_PROBE: if (e % 3 == 0) begin
+          bit sc;
+          bit [63:0] c = gen_probe(n, sc);
+          if (sc) begin
+            v1 = 1;
+            c1 = c;
+          end else begin
+            v0 = 1;
+            c0 = c;
+          end
+        end
+        M_KEYS: if (e % 2 == 0) begin
+          if (keys_sc) begin
+            v1 = 1;
+            c1 = gen_keys(n, e);
+          end else begin
+            v0 = 1;
+            c0 = gen_keys(n, e);
+          end
+        end
         default: ;
       endcase
       if (lone_req[n]) begin
@@ -821,7 +908,7 @@ module mtc_top_tb;
       bit fire_stop = 0;
       bit [3:0] td = td_sched[n].exists(e) ? td_sched[n][e] : 4'b0;
       if (td_sched[n].exists(e)) td_sched[n].delete(e);
-      for (int i = 0; i < int'(num_filters) && i < 28; i++) begin
+      for (int i = 0; i < int'(num_filters) && i < 28 && (v0 || v1); i++) begin
         bit m0 = v0 && filter_match(flt_lv[n][i], 0, c0);
         bit m1 = v1 && filter_match(flt_lv[n][i], 1, c1);
         ev[i] = m0 | m1;
@@ -942,6 +1029,8 @@ module mtc_top_tb;
       end else if (cap_rst_req && !pin_cap_rst) begin
         pin_cap_rst = 1'b1;
         cap_rise_e = e;
+        rise_first = '{default: 1'b1};
+        rise_traced = '{default: 1'b0};
         $display("cycle %0d: cap_rst_n rises", e);
         sync_end_e = e + 1;
         ts_off = -64'(sync_end_e + 1);
@@ -999,6 +1088,10 @@ module mtc_top_tb;
     bit [15:0] batch_read[$];
     bit batch_ack[$];
 
+    // Reads in the filter sweep send the inverse of the expected value as their data flit, so that a shadow
+    // register that loads a flit meant for another address reads back wrong.
+    bit read_flit_inverse = 0;
+
     function void q_access(int node, bit read, bit raw, int addr, bit [15:0] data, bit [15:0] mask);
       access_t a;
       a.node = node;
@@ -1008,7 +1101,8 @@ module mtc_top_tb;
       a.data = data;
       a.mask = mask;
       batch.push_back(a);
-      ring_queue(3'(hop_of(node)), read, 10'(addr), read && !raw ? 16'(rnd(RNG_CTRL)) : data);
+      if (read && !raw) data = read_flit_inverse ? ~data : 16'(rnd(RNG_CTRL));
+      ring_queue(3'(hop_of(node)), read, 10'(addr), data);
     endfunction
 
     function void q_wr(int node, int addr, bit [15:0] data);
@@ -1177,6 +1271,97 @@ module mtc_top_tb;
         end
       run_batch();
       commit({1'b0, chans});
+    endtask
+
+    // Every filter of the listed partitions on its own address window (filter i below 2^30 * (i + 1)), random
+    // sequencer settings with no action, and every one of these registers read back after all the writes.
+    // Then probes at the bounds of each filter with capture on, and the usual settings again.
+    task filter_sweep(bit [3:0] chans);
+      for (int n = 0; n < NCH; n++) begin
+        if (!chans[n]) continue;
+        for (int i = 0; i < int'(num_filters); i++) begin
+          bit [34:0] lo = 35'(i) << 30;
+          bit [34:0] hi;
+          bit [15:0] tag_lo = 16'(1 + urange(RNG_CTRL, 'h8000));
+          bit [15:0] tag_hi = tag_lo;
+          bit [31:0] opmask = rnd(RNG_CTRL);
+          lo += 35'(1 + urange(RNG_CTRL, 1 << 28));
+          hi = lo + 35'(1 + urange(RNG_CTRL, 1 << 20));
+          tag_hi += 16'(1 + urange(RNG_CTRL, 'h4000));
+          opmask[urange(RNG_CTRL, 32)] = 1'b0;
+          opmask[urange(RNG_CTRL, 32)] = 1'b1;
+          q_filter(n, i, 1, 2'(1 + (i + n) % 3), opmask, lo, hi, tag_lo, tag_hi);
+        end
+        for (int j = 0; j < 4; j++) begin
+          bit [31:0] mask_a = rnd(RNG_CTRL);
+          bit [31:0] mask_b = rnd(RNG_CTRL);
+          bit [15:0] count_a = 16'(rnd(RNG_CTRL));
+          bit [15:0] count_b = 16'(rnd(RNG_CTRL));
+          q_seq(n, j, mask_a, count_a, mask_b, count_b, 5'b0);
+        end
+      end
+      run_batch();
+      read_flit_inverse = 1;
+      for (int n = 0; n < NCH; n++) begin
+        if (!chans[n]) continue;
+        for (int i = 0; i < int'(num_filters); i++)
+          for (int k = 0; k < 11; k++) q_rd(n, 'h100 + 16 * i + k, shadow_value(n, 'h100 + 16 * i + k));
+        for (int j = 0; j < 4; j++)
+          for (int k = 0; k < 7; k++) q_rd(n, 'h40 + 8 * j + k, shadow_value(n, 'h40 + 8 * j + k));
+      end
+      read_flit_inverse = 0;
+      run_batch();
+      commit({1'b0, chans});
+      for (int n = 0; n < NCH; n++) if (chans[n]) mode[n] = M_PROBE;
+      wait_cyc(3 * 12 * num_filters + 60);
+      for (int n = 0; n < NCH; n++) if (chans[n]) mode[n] = M_IDLE;
+      wait_cyc(60);
+      for (int n = 0; n < NCH; n++) begin
+        if (!chans[n]) continue;
+        for (int i = 2; i < int'(num_filters); i++)
+          q_filter(n, i, 0, 2'b00, flt_sh[n][i].opmask, flt_sh[n][i].addr_lo, flt_sh[n][i].addr_hi, flt_sh[n][i].tag_lo,
+                   flt_sh[n][i].tag_hi);
+        q_default_filters(n);
+        for (int j = 0; j < 4; j++) q_seq(n, j, 0, 0, 0, 0, 0);
+      end
+      run_batch();
+      commit({1'b0, chans});
+    endtask
+
+    // Sequencer j of every partition counts xtrig_in and trig_down and fires up and pulse. Each round maps
+    // trig_up[j] of channel s to channel (s + r + j) % 4 only, so over four rounds every route is used once
+    // for each sequencer and the other twelve are checked to stay quiet.
+    task xhub_sweep();
+      for (int n = 0; n < NCH; n++)
+        for (int j = 0; j < 4; j++) q_seq(n, j, 32'h3000_0000, 1, 32'h3000_0000, 16'(1 + j % 2), 5'b11100);
+      run_batch();
+      commit(5'b01111);
+      for (int r = 0; r < 4; r++) begin
+        for (int j = 0; j < 4; j++) begin
+          bit [15:0] map = '0;
+          for (int s = 0; s < NCH; s++) map[4 * ((s + r + j) % 4) + s] = 1'b1;
+          q_wr(TOP, 'h10 + j, map);
+        end
+        run_batch();
+        commit(5'b10000);
+        for (int s = 0; s < NCH; s++)
+          for (int k = 0; k < 3; k++) begin
+            xt_req[s] = 1;
+            wait_cyc(k == 2 ? 40 : 10);
+          end
+        wait_ring(10);
+        for (int n = 0; n < NCH; n++)
+          for (int j = 0; j < 4; j++) q_rd(n, 'h47 + 8 * j, shadow_value(n, 'h47 + 8 * j), 16'h0003);
+        run_batch();
+      end
+      for (int j = 0; j < 4; j++) q_wr(TOP, 'h10 + j, 0);
+      run_batch();
+      commit(5'b10000);
+      wait_cyc(20);
+      for (int n = 0; n < NCH; n++)
+        for (int j = 0; j < 4; j++) q_seq(n, j, 0, 0, 0, 0, 0);
+      run_batch();
+      commit(5'b01111);
     endtask
 
     // two flits into the ring with no wait for their return, and the ring reset from step reset_at on
@@ -1414,6 +1599,17 @@ module mtc_top_tb;
         $display("FIGURE merge_words_per_cycle %0.4f", rate);
         if (rate < 0.99) trace_fail($sformatf("merge writes %0.4f words a cycle under saturation", rate));
       end
+      // every bank key of every channel
+      set_modes(M_IDLE);
+      wait_cyc(300);
+      for (int n = 0; n < NCH; n++)
+        for (int sc = 0; sc < 2; sc++) begin
+          keys_sc = sc;
+          mode[n] = M_KEYS;
+          wait_cyc(300);
+          mode[n] = M_IDLE;
+          wait_cyc(20);
+        end
       finish_checks();
     endtask
 
@@ -1421,6 +1617,7 @@ module mtc_top_tb;
     task run_latency();
       bring_up();
       rd_mode = RD_READY;
+      filter_sweep(4'b0011);
       wait_cyc(200);
       // lone commands, one word each
       lat_on = 1;
@@ -1515,6 +1712,8 @@ module mtc_top_tb;
     task run_stall();
       bit [15:0] fill, status;
       bring_up();
+      rd_mode = RD_READY;
+      filter_sweep(4'b1100);
       rd_mode = RD_BURSTY;
       set_modes(M_RAND);
       wait_cyc(1500);
@@ -1569,6 +1768,7 @@ module mtc_top_tb;
       bring_up();
       rd_mode = RD_READY;
       wait_cyc(100);
+      xhub_sweep();
       // sequencers: ch0 pulses and raises trig_up on every second xtrig, ch2 fires on every second trig_down
       q_seq(0, 0, 32'h1000_0000, 1, 32'h1000_0000, 1, 5'b11100);
       q_seq(2, 0, 32'h2000_0000, 1, 32'h2000_0000, 1, 5'b00100);
@@ -1769,8 +1969,8 @@ module mtc_top_tb;
         wait_idle(4'hf);
         wait_ring_empty();
         order_have_last = 0;
+        preset_write_e = cyc;
       end
-      preset_write_e = cyc;
       // the two writes right behind TS_LOAD find the preset in flight
       q_wr(TOP, 8, 16'h0001);
       q_access(TOP, 0, 1, 'h4, ~value[15:0], '0);
@@ -1809,7 +2009,7 @@ module mtc_top_tb;
     endtask
 
     task run_preset();
-      int deferred = 0;
+      int deferred [NCH] = '{default: 0};
       bring_up(4'h0);
       rd_mode = RD_READY;
       preset_to(64'h0000_7fff_ffff_f800, 1);
@@ -1826,6 +2026,15 @@ module mtc_top_tb;
         high = {batch_read[2], batch_read[1], batch_read[0]};
         $display("TS_NOW low word %h, upper words %h after the carry", low, high);
         if (high != 48'h0000_7fff_ffff) trace_fail($sformatf("TS_NOW upper words %h, the copy held 0000_7fff_ffff", high));
+      end
+      // each channel alone captures with no traffic, so it is not idle and a preset is refused
+      for (int n = 0; n < NCH; n++) begin
+        capture(4'(1 << n), 1);
+        wait_ring(10);
+        for (int c = 0; c < NCH; c++) q_rd(c, 3, c == n ? 16'h0002 : 16'h0004, 16'h0006);
+        run_batch();
+        preset_to(64'h0000_0000_0000_0040 + 64'(n), 0);
+        capture(4'(1 << n), 0);
       end
       capture(4'hf, 1);
       set_modes(M_RAND);
@@ -1847,24 +2056,24 @@ module mtc_top_tb;
       wait_cyc(1500);
       set_modes(M_IDLE);
       capture(4'hf, 0);
-      // a start fired by a sequencer during a preset waits for it
-      q_seq(0, 0, 32'h1000_0000, 1, 32'h1000_0000, 1, 5'b00001);
+      // a start fired by a sequencer during a preset waits for it, on every channel
+      for (int n = 0; n < NCH; n++) q_seq(n, 0, 32'h1000_0000, 1, 32'h1000_0000, 1, 5'b00001);
       run_batch();
       for (int k = 0; k < 4; k++) begin
         bit [15:0] st;
         bit [63:0] value = 64'h7fff_ffff_ffff_f900 + 64'(k + 1) * 64'h1_0000;
         longint fire_e;
-        commit(5'b00001);
+        commit(5'b01111);
         wait_idle(4'hf);
         wait_ring_empty();
         order_have_last = 0;
-        mode[0] = M_SC0;
-        xt_req[0] = 1;
+        set_modes(M_SC0);
+        xt_req = '{default: 1'b1};
         wait_cyc(4);
         for (int i = 0; i < 4; i++) q_wr(TOP, 4 + i, value[16 * i +: 16]);
         run_batch();
         rd_mode = RD_STALL;
-        start_fuzzy[0] = 1;
+        start_fuzzy = '{default: 1'b1};
         preset_write_e = cyc;
         fork
           begin
@@ -1874,14 +2083,16 @@ module mtc_top_tb;
           begin
             wait_ring(4);
             wait_cyc(9 + 4 * k);
-            xt_req[0] = 1;
+            xt_req = '{default: 1'b1};
           end
         join
         wait_ring(6);
         reg_read(TOP, 3, st);
         fire_e = xt_e[0];
-        watch_e[0] = fire_e;
-        first_e[0] = -1;
+        for (int n = 0; n < NCH; n++) begin
+          watch_e[n] = fire_e;
+          first_e[n] = -1;
+        end
         if (st[3]) begin
           settle_lone_markers();
           ts_off_known = 0;
@@ -1889,22 +2100,27 @@ module mtc_top_tb;
           preset_value = value;
         end
         rd_mode = RD_READY;
-        wait_cyc(200);
-        $display("preset attempt %0d: start fired at cycle %0d, STATUS %h, first record at cycle %0d", k, fire_e, st,
-                 first_e[0]);
-        foreach (fuzzy_e[0][i]) if (fuzzy_e[0][i] < first_e[0]) traced_since_reset[0]--;
-        fuzzy_e[0].delete();
-        if (first_e[0] < 0) trace_fail("no record after a capture start");
-        else if (!st[3] && first_e[0] > fire_e + 3)
-          trace_fail($sformatf("capture start at cycle %0d began at %0d with the preset refused", fire_e, first_e[0]));
-        else if (st[3] && first_e[0] > fire_e + 3) deferred++;
-        watch_e[0] = -1;
-        mode[0] = M_IDLE;
-        force_capture(4'b0001, 0);
-        start_fuzzy[0] = 0;
+        wait_cyc(300);
+        for (int n = 0; n < NCH; n++) begin
+          $display("preset attempt %0d: ch%0d start fired at cycle %0d, STATUS %h, first record at cycle %0d", k, n,
+                   fire_e, st, first_e[n]);
+          foreach (fuzzy_e[n][i]) if (fuzzy_e[n][i] < first_e[n]) traced_since_reset[n]--;
+          fuzzy_e[n].delete();
+          if (first_e[n] < 0) trace_fail($sformatf("ch%0d no record after a capture start", n));
+          else if (!st[3] && first_e[n] > fire_e + 3)
+            trace_fail($sformatf("ch%0d capture start at cycle %0d began at %0d with the preset refused", n, fire_e,
+                                 first_e[n]));
+          else if (st[3] && first_e[n] > fire_e + 3) deferred[n]++;
+          watch_e[n] = -1;
+        end
+        set_modes(M_IDLE);
+        force_capture(4'hf, 0);
+        start_fuzzy = '{default: 1'b0};
       end
-      $display("FIGURE deferred_starts %0d", deferred);
-      if (deferred == 0) trace_fail("no capture start was seen waiting for a preset");
+      for (int n = 0; n < NCH; n++) begin
+        $display("FIGURE deferred_starts_ch%0d %0d", n, deferred[n]);
+        if (deferred[n] == 0) trace_fail($sformatf("ch%0d: no capture start was seen waiting for a preset", n));
+      end
       finish_checks();
     endtask
 
