@@ -81,3 +81,39 @@ the paths, the diagnosis and the fix.
      -
      -
      - ``r05_top_route_standin.rst``
+   * - r06
+     - mtc_channel
+     - 4e1cc8b (before port buffers and pin move)
+     - routed, whole sign-off
+     - +0.2
+     - 0
+     - -6.0 (FF)
+     - 0
+     - 0
+     - 77,266 placed
+     - 15,806
+     - ``r06_channel_route.rst``
+   * - r07
+     - mtc_channel
+     - 4e1cc8b
+     - routed (flow's report)
+     - -2.8
+     - -25.5
+     - -3.2 (FF)
+     - 0
+     - 0
+     - 77,791 placed
+     -
+     - ``r06_channel_route.rst``
+   * - r08
+     - mtc_top (routed partition views)
+     - 5013f7a
+     - placement
+     - -109.2
+     - -1,859
+     - -72.4
+     -
+     -
+     -
+     -
+     - ``r08_top_placement.rst``
