@@ -17,8 +17,8 @@ model:
 
 sim: sim-channel sim-top
 
-# what CI builds and checks of the flow
-ci-flow: $(ALL_TARGETS)
+# what CI builds and checks of the flow: both levels through detailed routing
+ci-flow: $(ALL_TARGETS) final-top
 
 clean-channel:
 	rm -rf $(CH_BUILD)

@@ -117,3 +117,15 @@ the paths, the diagnosis and the fix.
      -
      -
      - ``r08_top_placement.rst``
+   * - r09
+     - mtc_top (routed partition views)
+     - 27bc4a9
+     - detailed route
+     - -282.6
+     - -2,879
+     - -377.6
+     - 0
+     - 0
+     - 58,102 logic
+     - 8,711
+     - ``r09_top_route.rst``
