@@ -38,3 +38,16 @@ ci-bench:
 ci-early: ci-flow
 	$(SIGNOFF) run signoff/mtc_channel.toml --early $(CH_BUILD)/place/placed.def
 	$(SIGNOFF) run signoff/mtc_top.toml --early $(TOP_BUILD)/place/mtc_top.def
+
+# flat timing of the top with its four routed partitions, one corner a session (outside CI,
+# about 12 minutes a corner); it fails on any negative slack
+FLAT_OUT := $(BUILD)/flat
+FLAT_CORNERS := SS TT FF
+.PHONY: flat-timing
+flat-timing: $(TOP_BUILD)/final/mtc_top.odb
+	@mkdir -p $(FLAT_OUT)
+	@status=0; for corner in $(FLAT_CORNERS); do \
+	  CORNER=$$corner MODE=func OUT=$(FLAT_OUT)/func_$$corner.txt sta -exit scripts/flat_timing.tcl \
+	    > $(FLAT_OUT)/func_$$corner.log 2>&1 || status=1; \
+	  tail -n 1 $(FLAT_OUT)/func_$$corner.log; \
+	done; exit $$status

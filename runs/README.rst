@@ -129,3 +129,15 @@ the paths, the diagnosis and the fix.
      - 58,102 logic
      - 8,711
      - ``r09_top_route.rst``
+   * - r10
+     - flat, top with partitions
+     - 643b4e5
+     - flat timing, func
+     - -106.7 (SS)
+     -
+     - -143.0 (FF)
+     -
+     -
+     -
+     -
+     - ``r10_flat_timing.rst``

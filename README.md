@@ -34,7 +34,8 @@ from the runs named in the last column.
 | outline | 1.6:1 | 498.96 x 311.85 um | r04 |
 | skew within a domain | 60 ps | partition 33.8 ps; top `cap_clk` 28 ps | r06, r05 |
 | insertion within a level | 380 ps | partition 298.6 ps (`ring_clk`), `ch_clk` 277.8 ps | r06 |
-| insertion from the block's pins | 650 ps | not measured (no flat timing yet) | |
+| flat timing across the levels | 0 | setup -106.7 ps (SS), hold -143.0 ps (FF) | r10 |
+| insertion from the block's pins | 650 ps | not measured | |
 | hold buffers | under 7% of cell area | partition 2.0%; top **10.8%** (9.2% on scan) | r06, r09 |
 | SLVT share | at most 35% of instances | partition 20.7%, top 22.9% | r06, r09 |
 | static IR drop | 1% partition, 2% top | partition 0.44%; top not measured | r06 |
@@ -53,7 +54,7 @@ Open (see `signoff/pending` and the run records): partition hold at FF on inputs
 the top's setup at placement (-109 ps, the merge's pick across the band) and after routing;
 hold at the top's ports that are wired straight into a partition, where the port budget counts
 from the ideal edge because the top has no register on `ch_clkN`; the top's hold-buffer share;
-a whole sign-off of the top; flat timing across the levels; `make eqcheck-channel`, which ends
+a whole sign-off of the top; flat timing (r10: the window's hold on the tap ports, the reset pins' bound); `make eqcheck-channel`, which ends
 without an answer (sign-off's own equivalence and RTL checks proved the routed partition); the
 top's equivalence run; hand-off views of the top; RTL freeze has not been declared.
 
@@ -73,6 +74,7 @@ a `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make sim` | both benches in the simulator |
 | `make xcheck`, `make scan-channel` | the four-state reset checks and the partition's scan shift |
 | `make signoff-channel` | a whole sign-off run of the partition |
+| `make flat-timing` | flat timing of the top with its four routed partitions, SS, TT and FF (outside CI) |
 | `make model` | the Murphi models of the link, the merge and the compressor pipeline (outside CI) |
 
 `.ci/run` installs what the checks need and runs `make ci`. Build products go to `build/`,
