@@ -69,7 +69,7 @@ a `SIGNOFF PASS` from `signoff` counts as signed off.
 | command | what it does |
 |---|---|
 | `make` | both levels: the partition to GDS and views, the top to placement (`make final-top` routes it) |
-| `make ci` | the test command: benches, coverage and mutants through `signoff --only`, the flow at full size, `signoff --early` on each placed level, the floorplan checks, the four-state reset checks and the scan shift simulation (about 45 minutes on 15 cores) |
+| `make ci` | the test command: benches, coverage and mutants through `signoff --only`, the flow at full size, `signoff --early` on each placed level, the floorplan checks, the four-state reset checks and the scan shift simulation (32 minutes on 15 cores from a clean checkout of commit 6bdffc5) |
 | `make final-top` | the top's clock tree, routing and fill |
 | `make sim` | both benches in the simulator |
 | `make xcheck`, `make scan-channel` | the four-state reset checks and the partition's scan shift |
