@@ -54,7 +54,7 @@ Open (see `signoff/pending` and the run records): partition hold at FF on inputs
 the top's setup at placement (-109 ps, the merge's pick across the band) and after routing;
 hold at the top's ports that are wired straight into a partition, where the port budget counts
 from the ideal edge because the top has no register on `ch_clkN`; the top's hold-buffer share;
-a whole sign-off of the top; flat timing (r10: the window's hold on the tap ports, the reset pins' bound); `make eqcheck-channel`, which ends
+a whole sign-off of the top; flat timing (r10: the window's hold on the tap ports, the reset pins' bound); the equivalence checker's run on the partition (tools/), which ends
 without an answer (sign-off's own equivalence and RTL checks proved the routed partition); the
 top's equivalence run; hand-off views of the top; RTL freeze has not been declared.
 
