@@ -78,3 +78,15 @@ max = 16
 [[goal]]
 figure = "bench_merge_words_per_cycle"
 min = 0.99
+
+# Outline at RTL freeze: four partitions at 66% start utilization, three 12 um channels and
+# the SRAM band, 1.6:1 (498.96 x 311.85 um, with rounding to the placement grid)
+[[goal]]
+figure = "die_area_um2"
+max = 155700
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.59
+max = 1.61
