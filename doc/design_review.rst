@@ -130,3 +130,126 @@ named as ``LEVEL:test=NAME``; the runs are listed in ``tb/README.rst``.
      - Every reset lasts at least 40 ns (four ``ring_clk`` periods, 57 fast cycles), derived in
        the plan.
      - ``mtc_channel:test=resets``, ``mtc_top:test=xfer``
+
+Faults found in the first layouts
+---------------------------------
+
+The first placed and routed layouts of both levels (r04 to r09) and the flat timing of the top
+with its partitions (r10) showed the faults DR-19 to DR-27. The plan's sections on clocks, ports,
+floorplan and clock trees were changed to fix them, and DR-28 to DR-32 were then found in the
+changed plan, checked by hand against the first layouts' figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-19
+     - The window was set as source latency on each ``ch_clkN``, so a tap launched by the
+       controller on a ``ch_clk0`` edge was timed with its launch on time and its capture 150 ps
+       late. Every tap and cross-trigger bit then needed 150 ps of hold delay that the silicon
+       never needs (-143 ps flat at FF, r10).
+     - serious
+     - The window is carried only between ``cap_clk`` and ``ch_clkN`` (inter-clock uncertainty,
+       both ends checked) and never on a path from a channel clock to itself.
+     - flat timing of the tap and cross-trigger ports at SS, TT and FF; sign-off slack at the top
+   * - DR-20
+     - A top port wired straight into a partition counted its budget from the ideal edge,
+       because the top has no register of its own behind it. Hold at the partition's tap
+       registers then had to cover the partition's whole tree as well (-377.6 ps against the
+       views, r09).
+     - serious
+     - The budget counts from the clock arrival at the partition's port registers, the
+       partition's tree included, and the top's constraints give that reference.
+     - sign-off slack of the tap, cross-trigger, ring and scan ports at the top; flat timing of
+       the same ports
+   * - DR-21
+     - The top's timing against the partition's views (-282.6 ps, r09) and flat timing of the
+       same layouts (-34 ps on the merge, r10) disagreed by about 250 ps.
+     - serious
+     - Boundary paths are compared pin by pin and the wrong side corrected; ``cap_clk`` at the
+       top's boundary registers is balanced to the partition's ``ch_clk`` insertion.
+     - view-against-flat comparison at every partition pin, failing above 10 ps
+   * - DR-22
+     - One timestamp bus ran from the center of the band to all four partitions. The partition
+       had to build about 130 ps of hold delay at FF, which grows about threefold at SS, while
+       the top took 250 ps of the same paths, so hold missed by 6 ps at FF (r06).
+     - serious
+     - Each partition gets its own copy of every top register that drives it, placed at its
+       north edge; the split of the period is derived in the plan.
+     - partition sign-off hold at FF; top sign-off setup on the paths into the partitions
+   * - DR-23
+     - The band had rows only in the readout channel: 598 top ports met a partition pin with no
+       buffer, 536 port nets had no wire, and ring data between partitions reached 0.394 ns of
+       slew against 0.239 ns (r05).
+     - serious
+     - Rows in a strip under the partitions, in every channel and in both side margins; a top
+       buffer at every switching port; repeaters between partitions.
+     - sign-off electrical and parasitics at the top; floorplan check
+   * - DR-24
+     - The top's chains were not re-ordered by clock leaf, so hops between leaves took 9.2% of
+       cell area in hold buffers, over the 7% budget on their own (r09).
+     - serious
+     - The top's chains are re-ordered by leaf after the tree, as the partition's are.
+     - hold-buffer report of the top by class
+   * - DR-25
+     - The credit grant and the queue count took the unregistered pop, so the pick's compares
+       ran on into two more loads (-109 ps at placement, r08).
+     - serious
+     - Both take the registered pop; the 8-word queue covers the longer round trip.
+     - top placement timing; ``mtc_top:test=resets``; model ``link_merge``
+   * - DR-26
+     - The reset pins' bounds (714 ps in the partition, 1.4 ns at the top) had no derivation,
+       and flat timing read 700 ps across the die (-106.7 ps, r10).
+     - minor
+     - Each bound is derived from the minimum reset length and the handshakes that it clears,
+       with one split across the levels.
+     - flat timing setup; sign-off exceptions
+   * - DR-27
+     - The partition bounded its ``ring_clk`` to ``ch_clk`` crossings at one ``ring_clk``
+       period, but held data launched on the same edge as its toggle can still be settling when
+       the toggle leaves a two-stage synchronizer about 1.4 ns later.
+     - serious
+     - Each bound states the launch order that makes it safe, or is the fast side's
+       synchronizer latency.
+     - sign-off crossings; the bounds' comments in the constraints
+   * - DR-28
+     - Moving the head and key registers beside the merge could add a register, so a lone
+       command would be written in cycle 17 and the credit loop would reach 8 cycles with no
+       margin.
+     - serious
+     - The move adds no stage: an empty queue loads its head straight from the receive
+       register; latency stays at 16 and the credit round trip at most 8.
+     - ``mtc_top:test=latency``; ``mtc_top:test=solo`` (one channel alone at full rate, never
+       throttled by credits)
+   * - DR-29
+     - A port reference in the top's constraints shifts the view-based and the flat analysis
+       alike, so it cannot close a gap that comes from the views, and derates applied inside a
+       view and again on the instance add about 14 ps on the partition's tree alone.
+     - serious
+     - Views are written from the partition's final constraints, propagated, without the
+       window, the derates or the uncertainty; the two analyses are compared at every pin.
+     - view-against-flat comparison at every partition pin
+   * - DR-30
+     - The top's scan hold share stays unless the hops between levels are handled, since in
+       shift the window still separates ``cap_clk`` and ``ch_clkN``.
+     - serious
+     - A lockup latch at every change of clock, the hops between levels included, and the
+       chains re-ordered by leaf.
+     - hold-buffer report of the top by class; scan shift simulation of the top
+   * - DR-31
+     - The copies of DR-22 do not cover ``scan_in``, which enters from the neighbouring
+       partition, so the 6 ps hold miss at FF on scan inputs would return in every instance.
+     - serious
+     - Scan inputs carry data only while ``scan_en`` is high, so only shift mode times them.
+     - partition sign-off hold at FF in both modes
+   * - DR-32
+     - The south strip and the side-margin rows may not fit the 498.96 x 311.85 um outline.
+     - minor
+     - The floorplan script derives the die with the strip; if the outline grows, the figures
+       and the reason are recorded.
+     - floorplan check; sign-off goal on die area
