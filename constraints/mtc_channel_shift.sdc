@@ -20,6 +20,7 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 source /opt/signoff/sdc.tcl
 
 # ch_clk: the tester drives every pin with a 4 ns budget
+# The scan inputs are timed here only, because they carry data only while scan_en is high.
 set outside [at_mean_arrival ch_clk]
 set ch_inputs [get_ports {tap_* xtrig_in ts* lnk_ready lnk_credit trig_down* ch_rst_n scan_in* scan_en}]
 set_input_delay {*}$outside -max 4000 $ch_inputs

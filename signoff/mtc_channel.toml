@@ -39,11 +39,12 @@ name = ["lnk_valid", "lnk_word*", "lnk_ts*", "lnk_online", "lnk_idle", "trig_up*
 modes = ["func"]
 output_ns = [0.0, 0.30]
 
-# Launched at the top on cap_clk, up to 150 ps before ch_clk reaches the partition
+# Launched by the top's copies at the north edge on cap_clk, up to 150 ps before ch_clk reaches
+# the partition. The scan inputs are held in func and timed in shift only.
 [[timing.port]]
-name = ["ts*", "lnk_ready", "lnk_credit", "trig_down*", "scan_in*"]
+name = ["ts*", "lnk_ready", "lnk_credit", "trig_down*"]
 modes = ["func"]
-input_ns = [-0.12, 0.25]
+input_ns = [-0.12, 0.15]
 
 [[timing.port]]
 name = ["ring_in_*"]
