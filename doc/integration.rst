@@ -1,0 +1,345 @@
+Kleinia-MTC integration notes
+=============================
+
+Kleinia-MTC is placed in the chip as one hard block, ``mtc_top``, once for each four-channel
+controller. It contains four copies of the hardened partition ``mtc_channel`` (``u_ch0`` to
+``u_ch3``) along its south edge and a row of 16 ``fakeram_256x128`` SRAMs above them. These notes
+give what the chip needs to place, route, power, time and test the block. The behaviour at the
+ports is specified in the Kleinia-MTC interface, and the sizes and budgets are derived in the
+Kleinia-MTC plan.
+
+The block is not signed off. The figures below come from the routed top of run r09 and the routed
+partition of run r07 (see ``runs/``), and they will change with the final layout.
+
+Hand-off views
+--------------
+
+``make handoff`` copies each level's views from its final routed database into
+``build/handoff/mtc_top`` and ``build/handoff/mtc_channel`` and writes
+``build/handoff/MANIFEST.txt``. The manifest gives every file's size, sha256 and source commit, and
+the verdict of the sign-off run that judged that layout, if there was one. A view that could not be
+built is listed there as missing, with its cause, and the target then fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - ``mtc_top``
+     - ``mtc_channel``
+   * - routed database
+     - ``mtc_top.odb``
+     - ``route.odb``
+   * - GDS
+     - ``mtc_top.gds``, with the partitions' layouts merged in
+     - ``mtc_channel.gds``
+   * - abstract
+     - ``mtc_top.lef``
+     - ``mtc_channel.lef``
+   * - timing views
+     - ``mtc_top_ss.lib``, ``_tt``, ``_ff``
+     - ``mtc_channel_ss.lib``, ``_tt``, ``_ff``
+   * - netlist
+     - ``mtc_top.v`` (partitions and SRAMs as cells)
+     - ``mtc_channel.v``
+   * - parasitics
+     - ``mtc_top_ss.spef``, ``_tt``, ``_ff``
+     - ``mtc_channel_ss.spef``, ``_tt``, ``_ff``
+   * - constraints
+     - ``mtc_top_func.sdc``, ``mtc_top_shift.sdc``
+     - ``mtc_channel_func.sdc``, ``mtc_channel_shift.sdc``
+
+The chip needs the ``mtc_top`` views. The partition's views are handed over as well because a flat
+timing run of the block links the partition's netlist and parasitics into each copy.
+
+Each timing view is written in a session that holds only its own corner, because with several
+corners loaded every view took the slow corner's clock-to-output. The views are written from the
+functional constraints less the driving cell, the derates, the clock uncertainty and the clock
+window, so the chip applies each of these once on the instance. The PDK has one set of extraction
+rules, so the three SPEF files of a level hold the same values. The PDK has no layout of the SRAM,
+which is therefore an empty cell in the GDS. The view writer leaves out exceptions that name an
+endpoint or a point along the path, such as the bounds on the ``ring_clk`` crossings, so the arcs
+that they cover are tighter in the views than in the constraints. The constraint files are the ones that the timer wrote from
+the committed SDC of each mode, so they need no script of ours to be read.
+
+Outline and pins
+----------------
+
+The routed top of r09 is 510.62 x 319.14 um. The specification bounds the outline at 155,700 um2
+with an aspect ratio of 1.59 to 1.61, which r09 exceeds (162,960 um2). The planned outline is
+498.96 x 311.85 um (r04), so the final figures will differ from the table below by a few microns.
+Each partition is 117.18 x 193.59 um. The partitions are placed at x = 2.88, 131.90, 260.93 and
+389.95 um, with 11.84 um channels between them.
+
+The south edge holds the controller's pins in its frozen order, from west to east. Each channel's
+group sits under its own partition and runs tap commands, cross-triggers, clock and reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - position (um)
+     - layer
+   * - ``tap0_*``, ``xtrig0_in``, ``xtrig0_out``, ``ch_clk0``, ``ch_rst_n0``
+     - south
+     - x 23.90 to 97.08
+     - M5
+   * - ``tap1_*``, ``xtrig1_*``, ``ch_clk1``, ``ch_rst_n1``
+     - south
+     - x 152.93 to 226.10
+     - M5
+   * - ``rd_ready``, ``rd_valid``, ``rd_data[255:0]``
+     - south
+     - x 231.36 to 278.43
+     - M5 in the channel between P1 and P2 (74 pins), M7 over the inner edges of P1 and P2
+   * - ``tap2_*``, ``xtrig2_*``, ``ch_clk2``, ``ch_rst_n2``
+     - south
+     - x 281.95 to 355.13
+     - M5
+   * - ``tap3_*``, ``xtrig3_*``, ``ch_clk3``, ``ch_rst_n3``
+     - south
+     - x 410.98 to 484.15
+     - M5
+   * - ``cap_clk``, ``cap_rst_n``
+     - north
+     - x 255.17 and 255.65
+     - M5
+   * - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data[15:0]``, ``scan_en``
+     - west
+     - y 37.82 to 60.89
+     - M4
+   * - ``scan_in[15:0]``
+     - west
+     - y 7.06 to 186.55
+     - M4
+   * - ``ring_out_valid``, ``ring_out_data[15:0]``
+     - east
+     - y 53.38 to 55.70
+     - M4
+   * - ``scan_out[15:0]``
+     - east
+     - y 7.06 to 186.55
+     - M4
+
+Routing layers and blockages
+----------------------------
+
+The top routes on M1 to M7 and the partitions on M1 to M6. No shape of the block lies above M7,
+which we checked on the merged GDS of r09. The abstract blocks M1 to M7 over the whole outline, so
+the chip may route over the block on M8 and M9 only.
+
+Supply
+------
+
+``VDD`` and ``VSS`` are pins on M7. They are upright straps, 0.544 um wide, across the whole height
+of the block, with ``VDD`` and ``VSS`` alternating every 5.4 um (each net on a 10.8 um pitch).
+The chip's grid should drop onto every strap from M8. Inside the block the grid runs through M1 and
+M2 rails, M5 and M6 straps on a 5.4 um pitch and the M7 straps, which also land on the partitions'
+own M6 supply pins. The SRAMs' M4 supply pins are joined by M5 straps of their own.
+
+The static drop budget of 3% a rail is shared, 1% inside a partition and 2% at the top, because
+the drops of the two levels add. The partition reads 0.44% (r06) and 21.0 mW on the bench's
+workload (r06). The top's drop has not been measured. Each SRAM is counted at 4 mW, which is an
+estimate (see below).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - func
+     - shift
+     - registers
+   * - ``cap_clk``
+     - north
+     - 714 ps
+     - 10 ns
+     - the top's logic and the SRAMs
+   * - ``ch_clk0`` to ``ch_clk3``
+     - south, under partition N
+     - 714 ps
+     - 10 ns
+     - partition N
+   * - ``ring_clk``
+     - west
+     - 10 ns
+     - 10 ns
+     - the register ring at both levels
+
+``ch_clkN`` comes from the PLL of ``cap_clk`` and must arrive 0 to 150 ps after ``cap_clk`` at the
+block's pins. ``ring_clk`` is asynchronous to both in functional mode. In shift mode every clock pin
+runs at 100 MHz and all clocks are timed together, because the scan chains cross every domain.
+
+In the committed constraints the top carries the window as source latency on each ``ch_clkN``
+(0 early, 150 ps late) in both modes, so both ends of the window are checked at every corner. The
+partition carries its share on the inputs that come from the top's registers, with a minimum input
+delay of -120 ps. Flat timing (r10) showed that source latency also lands on the tap and
+cross-trigger ports, where the controller launches and captures on the same ``ch_clkN`` edge. Moving
+the window to inter-clock uncertainty between ``cap_clk`` and ``ch_clkN`` only is open. The
+timing views carry no window, so the chip must apply it between the clocks that feed these pins.
+
+Insertion delay from the block's pins, as the timing views of r09 give it for a 20 ps slew at the
+pin (earliest to latest register, in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``cap_clk``
+     - 220 to 284
+     - 168 to 214
+     - 137 to 175
+   * - ``ch_clkN``
+     - 244 to 299
+     - 186 to 230
+     - 152 to 193
+   * - ``ring_clk``
+     - 245 to 555
+     - 195 to 447
+     - 164 to 385
+
+The target is 650 ps from the block's pins. The ``ring_clk`` spread is the feed from the west pin to
+P3, which is not balanced against the top's own ring registers. The ``ch_clkN`` pins drive the
+partitions' trees directly, so their insertion is the partition's own (277.8 ps mean at SS, r06).
+
+Ports
+-----
+
+Budgets count from the mean clock arrival at the registers behind the port. For a port wired
+straight into a partition (taps, cross-triggers, P0's ring and scan inputs, P3's outputs) these are
+the partition's port registers. Every input is timed with a ``BUFx4_ASAP7_75t_R`` driver and every
+output with a 4 fF load, at both levels and in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - clock
+     - func
+     - shift
+   * - controller taps
+     - ``tapN_*``
+     - ``ch_clkN``
+     - input 320 ps
+     - 4 ns
+   * - cross-triggers
+     - ``xtrigN_in``, ``xtrigN_out``
+     - ``ch_clkN``
+     - input and output 360 ps
+     - 4 ns
+   * - readout
+     - ``rd_ready``, ``rd_valid``, ``rd_data``
+     - ``cap_clk``
+     - input and output 390 ps
+     - 4 ns
+   * - register ring
+     - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 4 ns
+     - 4 ns
+   * - scan
+     - ``scan_in``, ``scan_out``
+     - ``ch_clk0``, ``ch_clk3``
+     - inputs held low, outputs 300 ps
+     - 4 ns
+   * - resets
+     - ``cap_rst_n``, ``ch_rst_nN``, ``ring_rst_n``
+     - own domain
+     - 1,400 ps to every synchronizer, no hold check
+     - 4 ns
+
+Every hold budget is 0 ps. The ports wired into a partition have no buffer of the top's own at the
+pin (598 ports, r05), which is one of the open sign-off items.
+
+Resets
+------
+
+Each domain has its own active-low reset, synchronized inside the block. Every reset must be held
+low for at least 40 ns, which is four ``ring_clk`` periods or 57 cycles of the fast clocks. Logic
+first acts at the third rising edge of its clock after the reset pin rises. The binding text is in
+the Kleinia-MTC interface, section Resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - effect
+   * - ``ch_rst_nN``
+     - Partition N clears its pipeline, table, live configuration and credits and goes offline. Its
+       words already at the top drain in order and it no longer holds the other channels back.
+       Software must commit its configuration again.
+   * - ``cap_rst_n``
+     - The top clears its queues, merge, ring, readout, timestamp and cross-trigger map and holds
+       ``rd_valid`` low. The partitions drop what they hold and refuse commands until credits
+       return, but keep their capture state and configuration.
+   * - ``ring_rst_n``
+     - Every ring node clears its shadow registers and handshakes and passes nothing
+       (``ring_out_valid`` low). Tracing goes on.
+
+Scan
+----
+
+Sixteen chains run from ``scan_in[k]`` on the west edge through P0, P1, the top, P2 and P3 to
+``scan_out[k]`` on the east edge. Inside a partition a chain holds its ``ch_clk`` flops and then its
+``ring_clk`` flops, 1,713 to 1,715 in all (r07 layout). At the top a chain holds the falling-edge
+``cap_clk`` flops first, then the rising-edge ``cap_clk`` flops, then the ``ring_clk`` flops, 719
+to 721 in all (r09 layout). A chain therefore has about 7,570 flops. A lockup latch follows every
+change of clock and ends each segment, 32 in each partition and 32 at the top. No chain ends on a
+synchronizer's first stage.
+
+``scan_en`` selects the scan input of every flop and is the test enable of every clock gate. It
+must be low in functional mode, where the constraints hold it low by case analysis, and high for
+the whole shift. The tester drives every clock pin at 100 MHz.
+
+Estimates
+---------
+
+The SRAM has only a typical timing view. Its paths are derated by 10% in the block's constraints,
+twice the cells' 5%, and the same typical view stands in at every corner. Because the hand-off views
+carry no derates, the SRAM's paths inside ``mtc_top_ss.lib`` and ``mtc_top_ff.lib`` are typical
+values. No port arc passes through an SRAM, since every port is registered. The 4 mW per SRAM in the
+drop budget is also an estimate, and the GDS has no SRAM layout, so the SRAMs are not in DRC or LVS.
+
+What was checked
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - result
+     - run
+   * - hand-off views of both levels
+     - all 24 files built by ``make handoff``, no sign-off run has judged these layouts
+     - r07, r09
+   * - top timing views
+     - written at SS, TT and FF, one corner a session
+     - r09
+   * - no shape above M7
+     - checked on the merged GDS
+     - r09
+   * - partition, whole sign-off
+     - failed on hold at FF (-6.0 ps), the rest passed
+     - r06
+   * - top, timing at the end of the flow
+     - setup -282.6 ps, hold -377.6 ps at SS
+     - r09
+   * - flat timing of the block
+     - setup -106.7 ps at SS, hold -143.0 ps at FF
+     - r10
+   * - top's view against flat timing (within 10 ps)
+     - not compared
+     -
+   * - top, whole sign-off, DRC, LVS and drop of the merged GDS
+     - not run
+     -
+   * - scan shift through the whole block
+     - not run, only the partition's chains are simulated
+     -
