@@ -101,6 +101,7 @@ module mtc_top_tb;
   localparam int M_SC0 = 7;
   localparam int M_PROBE = 8;
   localparam int M_KEYS = 9;
+  localparam int M_FULL = 10;
 
   bit batch_req = 0;
   bit [17:0] ring_script[$];
@@ -621,8 +622,23 @@ module mtc_top_tb;
                              rise, expect_rise));
     endfunction
 
+    // Ring writes of the solo run. With the reader idle, rd_valid rises 3 edges after the write of
+    // a line's last word, so consecutive lines that rise 4 cycles apart were written one word a cycle.
+    bit solo_on = 0;
+    longint solo_writes[$];
+    int unsigned solo_unseen = 0;
+    int unsigned solo_foreign = 0;
+
+    function void solo_line(longint rise);
+      for (int col = 0; col < 4; col++)
+        if (line_words[col][125:119] == 7'd126 || line_words[col][127:126] != 2'd0) solo_foreign++;
+      if (rise < 0) solo_unseen++;
+      else solo_writes.push_back(rise - 3);
+    endfunction
+
     function void take_line(longint rise);
       bit seen_null = 0;
+      if (solo_on) solo_line(rise);
       for (int col = 0; col < 4; col++) begin
         bit is_null = line_words[col][125:119] == 7'd126;
         if (is_null && col == 0) trace_fail("line begins with a null word");
@@ -878,6 +894,12 @@ module mtc_top_tb;
             v0 = 1;
             c0 = c;
           end
+        end
+        M_FULL: begin
+          v0 = 1;
+          v1 = 1;
+          c0 = chance(n, 75) ? gen_far(n) : gen_near(n, n, 0);
+          c1 = chance(n, 75) ? gen_far(n) : gen_near(n, n, 1);
         end
         M_KEYS: if (e % 2 == 0) begin
           if (keys_sc) begin
@@ -2124,6 +2146,84 @@ module mtc_top_tb;
       finish_checks();
     endtask
 
+    // Channel 0 alone at full rate, first with short records and then with records that need about
+    // twice what the link carries. Channels 1 and 2 stay online with capture off, and channel 3 is
+    // held in reset, so that it is offline.
+    task run_solo();
+      int unsigned drops_before, drops_after;
+      bring_up(4'b0001);
+      rd_mode = RD_READY;
+      ch_rst_req[3] = 0;
+      wait_cyc(100);
+
+      // short records: nothing is refused
+      mode[0] = M_SAT;
+      wait_cyc(300);
+      q_rd(0, 4, 0, 0);
+      q_rd(0, 5, 0, 0);
+      run_batch();
+      drops_before = {batch_read[1], batch_read[0]};
+      begin
+        int unsigned words0 = words_read;
+        int unsigned marks0 = markers_total[0];
+        longint t0 = cyc;
+        wait_cyc(2500);
+        begin
+          real rate = real'(words_read - words0) / real'(cyc - t0);
+          int unsigned marks = markers_total[0] - marks0;
+          $display("solo, short records: %0.4f link words a cycle over %0d cycles, %0d markers", rate, cyc - t0,
+                   marks);
+          if (marks != 0) trace_fail($sformatf("ch0 alone with short records: %0d overflow markers", marks));
+        end
+      end
+      q_rd(0, 4, 0, 0);
+      q_rd(0, 5, 0, 0);
+      run_batch();
+      drops_after = {batch_read[1], batch_read[0]};
+      if (drops_after != drops_before)
+        trace_fail($sformatf("ch0 alone with short records: DROPS went from %0d to %0d", drops_before, drops_after));
+
+      // Here the link is the limit, so the partition always has a word waiting, and a cycle in which
+      // the ring gets no word of channel 0 is a cycle in which the link sent none (to within the 8
+      // words that the top's queue holds). A credit loop longer than the 8 credits cover loses
+      // cycles in every round trip.
+      mode[0] = M_FULL;
+      wait_cyc(300);
+      solo_writes.delete();
+      solo_unseen = 0;
+      solo_foreign = 0;
+      solo_on = 1;
+      wait_cyc(2400);
+      solo_on = 0;
+      mode[0] = M_SAT;
+      wait_cyc(200);
+      mode[0] = M_IDLE;
+      begin
+        int unsigned throttled = 0;
+        int unsigned lines = solo_writes.size();
+        longint span = lines > 1 ? solo_writes[lines - 1] - solo_writes[0] : 0;
+        for (int k = 1; k < lines; k++) begin
+          longint gap = solo_writes[k] - solo_writes[k - 1];
+          if (gap < 4) trace_fail($sformatf("lines of ch0 written %0d cycles apart at edge %0d", gap, solo_writes[k]));
+          else throttled += gap - 4;
+        end
+        $display("solo, link limited: %0d lines of ch0 written over %0d cycles, from edge %0d", lines, span,
+                 lines > 0 ? solo_writes[0] : 0);
+        $display("FIGURE solo_link_words_per_cycle %0.4f", span > 0 ? 4.0 * real'(lines - 1) / real'(span) : 0.0);
+        $display("FIGURE solo_throttled_cycles %0d", throttled);
+        if (span < 2000) trace_fail($sformatf("ch0 alone: only %0d cycles of ring writes timed", span));
+        if (solo_unseen != 0)
+          trace_fail($sformatf("ch0 alone: %0d lines offered with no idle cycle before", solo_unseen));
+        if (solo_foreign != 0)
+          trace_fail($sformatf("ch0 alone: %0d null words or words of other channels", solo_foreign));
+        if (throttled != 0) trace_fail($sformatf("ch0 alone: %0d cycles with no word on the link", throttled));
+      end
+
+      ch_rst_req[3] = 1;
+      wait_cyc(20);
+      finish_checks();
+    endtask
+
     // resets in every cycle of a commit crossing into the fast domains
     task run_xfer();
       bring_up();
@@ -2283,6 +2383,7 @@ module mtc_top_tb;
       "ringfull": tb.run_ringfull();
       "preset": tb.run_preset();
       "xfer": tb.run_xfer();
+      "solo": tb.run_solo();
       default: trace_fail($sformatf("unknown test %s", test_name));
     endcase
     $display("cycles %0d, words %0d, nulls %0d, lines %0d", cyc, tb.words_read, tb.nulls_read, tb.lines_read);
