@@ -19,6 +19,7 @@
   "rtl/mtc_ring_sram.sv",
   "rtl/mtc_tsgen.sv",
   "rtl/mtc_ingress.sv",
+  "rtl/mtc_ingress_head.sv",
   "rtl/mtc_merge.sv",
   "rtl/mtc_ring.sv",
   "rtl/mtc_rdout.sv",
@@ -111,7 +112,8 @@
    "+test=resets +seed=5",
    "+test=ringfull +seed=6",
    "+test=preset +seed=7",
-   "+test=xfer +seed=8"
+   "+test=xfer +seed=8",
+   "+test=solo +seed=9"
   ]
  },
  "spec": "doc/interface.rst",

@@ -199,6 +199,7 @@ var
   send : boolean;
   credit_in : boolean;
   credits_next : 0..QUEUE_DEPTH + 1;
+  freeing : 0..1;
 begin
   event[0] := event0;
   event[1] := event1;
@@ -278,10 +279,13 @@ begin
       end;
     end;
 
-    -- credit grant, at most one a cycle
+    -- credit grant, at most one a cycle. The grant takes the pop from a register, so a word
+    -- popped in this cycle still holds its entry until the next one.
     for c : channel_t do
       ingress[c].down_out.ready := true;
-      if up_seen[c].online & ingress[c].outstanding + ingress[c].count < QUEUE_DEPTH then
+      freeing := 0;
+      if have_pick & pick_is_word & pick = c then freeing := 1; end;
+      if up_seen[c].online & ingress[c].outstanding + ingress[c].count + freeing < QUEUE_DEPTH then
         ingress[c].down_out.credit := true;
         ingress[c].outstanding := ingress[c].outstanding + 1;
       else

@@ -1,8 +1,8 @@
-// Link receiver of one channel. The link is registered at the top's edge, and words then wait
-// in an 8-word queue made of a head register and seven entries. The merge gets its keys and
-// candidate bits registered one cycle ahead in two versions, for a cycle in which the channel
-// holds and for one that follows its pop, and chooses with its own register of the pop. A copy
-// of the head, taken every cycle that the channel may pop, feeds the merge's output stage.
+// Link receiver of one channel, placed at its partition's north edge. The link is registered
+// here, and words wait in a head register beside the merge (mtc_ingress_head) and seven entries
+// here. The queue and the credits take the merge's registered pop, a cycle after the pick, so
+// a popped head stays counted for one more cycle. This block also holds the partition's own
+// copies of the top registers that drive it.
 module mtc_ingress
   import mtc_pkg::*;
 (
@@ -20,14 +20,22 @@ module mtc_ingress
   output logic                lnk_ready,
   output logic                lnk_credit,
 
+  input  logic [TS_W-1:0]     ts_next,
+  input  logic                ts_preset_next,
+  input  logic [3:0]          trig_down_next,
+  output logic [TS_W-1:0]     ts,
+  output logic                ts_preset,
+  output logic [3:0]          trig_down,
+
   input  logic                pop,
-  output logic                cand_hold,
-  output logic                cand_pop,
-  output logic                valid_hold,
-  output logic                valid_pop,
-  output logic [TS_W-1:0]     key_hold,
-  output logic [TS_W-1:0]     key_pop,
-  output logic [WORD_W-3:0]   held,
+  output logic                in_valid,
+  output logic [TS_W-1:0]     in_ts,
+  output logic [WORD_W-3:0]   in_word,
+  output logic                head_valid,
+  output logic                ram_any,
+  output logic                ram_many,
+  output logic [WORD_W+TS_W-3:0] ram_head,
+  output logic [TS_W-1:0]     ram_next_ts,
 
   output logic                online,
   output logic                idle,
@@ -42,13 +50,23 @@ module mtc_ingress
     return (slot == 3'(RAM_DEPTH - 1)) ? 3'd0 : slot + 3'd1;
   endfunction
 
+  // partition's copies
+  // Each copy takes the same next value as the top's own register, so every partition sees
+  // exactly the top's timestamp in every cycle.
+  always_ff @(posedge clk) begin
+    ts <= ts_next;
+    ts_preset <= ts_preset_next;
+    if (rst) begin
+      trig_down <= '0;
+    end else begin
+      trig_down <= trig_down_next;
+    end
+  end
+
   // ingress register
-  logic              in_valid;
-  logic              in_online;
-  logic              in_idle;
-  logic [TS_W-1:0]   in_ts;
-  logic [DATA_W-1:0] in_word;
-  logic              in_gclk;
+  logic in_online;
+  logic in_idle;
+  logic in_gclk;
 
   always_ff @(posedge clk) begin
     in_valid <= lnk_valid & ~rst;
@@ -70,48 +88,37 @@ module mtc_ingress
   end
 
   // queue state
-  logic               head_valid;
-  logic [ENTRY_W-1:0] head;
   logic [2:0]         ram_count;
   logic [2:0]         read_slot;
   logic [2:0]         write_slot;
+  logic [2:0]         read_slot_next;
   logic [ENTRY_W-1:0] ram [RAM_DEPTH];
-  logic               ram_any;
+  logic               drop;
   logic               ram_push;
   logic               ram_pop;
-  logic               head_load;
-  logic               head_next_valid;
-  logic [ENTRY_W-1:0] ram_head;
 
   assign ram_any = ram_count != 3'd0;
+  assign ram_many = ram_count > 3'd1;
+  assign read_slot_next = next_slot(read_slot);
 
-  // The slot never reaches RAM_DEPTH, so the read mux decodes only the slots that exist.
+  // The slots never reach RAM_DEPTH, so the read muxes decode only the slots that exist.
   always_comb begin
     ram_head = ram[0];
+    ram_next_ts = ram[0][TS_W-1:0];
     for (int i = 1; i < RAM_DEPTH; i++) begin
       if (read_slot == 3'(i)) ram_head = ram[i];
+      if (read_slot_next == 3'(i)) ram_next_ts = ram[i][TS_W-1:0];
     end
   end
 
-  // The pop comes late, so the count and the valid bit pick between values worked out without it.
-  logic push_hold;
-  logic push_pop;
-  logic pull;
-  logic drain;
-
-  assign push_hold = in_valid & head_valid;
-  assign push_pop = in_valid & head_valid & ram_any;
-  assign pull = head_valid & ram_any;
-  assign drain = pull & ~in_valid;
-  assign ram_push = pop ? push_pop : push_hold;
-  assign ram_pop = pop & pull;
-  assign head_load = head_valid ? pop : (in_valid & ~pop);
-  assign head_next_valid = pop ? (head_valid & (ram_any | in_valid)) : (head_valid | in_valid);
+  // A pop always takes the head, and a popped head is dropped here in the cycle after.
+  assign drop = pop & head_valid;
+  assign ram_push = in_valid & head_valid & (ram_any | ~drop);
+  assign ram_pop = drop & ram_any;
 
   // queue entries
-  // An entry is written whenever a word arrives behind a valid head, even when a pop sends the
-  // word to the head instead. Only the pointer waits for the pop, which keeps the late pop
-  // signal off the clock gate enables.
+  // An entry is written whenever a word arrives behind a valid head, even when the word goes
+  // to the head instead. Only the pointer follows the drop.
   for (genvar i = 0; i < RAM_DEPTH; i++) begin : g_entry
     logic               entry_gclk;
     logic [ENTRY_W-1:0] entry;
@@ -130,20 +137,6 @@ module mtc_ingress
     assign ram[i] = entry;
   end
 
-  // head register
-  logic head_gclk;
-
-  mtc_clock_gate u_head_gate (
-    .clk    (clk),
-    .en     (head_load),
-    .test_en(scan_en),
-    .gclk   (head_gclk)
-  );
-
-  always_ff @(posedge head_gclk) begin
-    head <= (head_valid & ram_any) ? ram_head : {in_word, in_ts};
-  end
-
   always_ff @(posedge clk) begin
     if (rst) begin
       head_valid <= 1'b0;
@@ -151,73 +144,35 @@ module mtc_ingress
       read_slot <= '0;
       write_slot <= '0;
     end else begin
-      head_valid <= head_next_valid;
-      ram_count <= pop ? (ram_count - 3'(drain)) : (ram_count + 3'(push_hold));
+      head_valid <= drop ? (ram_any | in_valid) : (head_valid | in_valid);
+      ram_count <= ram_count + 3'(ram_push) - 3'(ram_pop);
       if (ram_push) write_slot <= next_slot(write_slot);
-      if (ram_pop) read_slot <= next_slot(read_slot);
+      if (ram_pop) read_slot <= read_slot_next;
     end
   end
 
-  // merge keys and candidates, one cycle ahead
-  logic next_hold;
-  logic next_pop;
-
-  assign next_hold = head_valid | in_valid | lnk_valid;
-  assign next_pop = (head_valid & (ram_any | in_valid)) | lnk_valid;
-
-  always_ff @(posedge clk) begin
-    key_pop <= (head_valid & ram_any) ? ram_head[TS_W-1:0] :
-               (head_valid & in_valid) ? in_ts : lnk_ts;
-    key_hold <= head_valid ? head[TS_W-1:0] : in_valid ? in_ts : lnk_ts;
-    cand_hold <= ~rst & next_hold;
-    cand_pop <= ~rst & next_pop;
-    valid_hold <= ~rst & (next_hold | lnk_online);
-    valid_pop <= ~rst & (next_pop | lnk_online);
-  end
-
-  // head copy for the merge's output stage
-  logic held_gclk;
-
-  mtc_clock_gate u_held_gate (
-    .clk    (clk),
-    .en     (head_valid | in_valid),
-    .test_en(scan_en),
-    .gclk   (held_gclk)
-  );
-
-  always_ff @(posedge held_gclk) begin
-    held <= head_valid ? head[ENTRY_W-1:TS_W] : in_word;
-  end
-
   // credits
-  // A pop frees an entry in the same cycle. Both outcomes of the pop are settled first, so the
-  // late pop only picks between two counts.
+  // The reserved count still holds a head popped in the last cycle, and the drop frees it.
   logic [3:0] outstanding;
   logic [3:0] reserved;
   logic       credit_open;
   logic       grant;
-  logic       grant_hold;
   logic [3:0] settled;
-  logic [3:0] outstanding_hold;
-  logic [3:0] outstanding_pop;
 
   assign reserved = outstanding + 4'(in_valid) + 4'(head_valid) + 4'(ram_count);
   assign credit_open = ~rst & lnk_ready & in_online;
-  assign grant_hold = credit_open & (reserved < 4'(QUEUE_DEPTH));
-  assign grant = pop ? credit_open : grant_hold;
+  assign grant = credit_open & (drop | (reserved < 4'(QUEUE_DEPTH)));
   assign settled = (rst | ~in_online) ? '0 : outstanding - 4'(lnk_valid);
-  assign outstanding_hold = grant_hold ? settled + 4'd1 : settled;
-  assign outstanding_pop = credit_open ? settled + 4'd1 : settled;
 
   always_ff @(posedge clk) begin
     lnk_ready <= ~rst;
     lnk_credit <= grant;
-    outstanding <= pop ? outstanding_pop : outstanding_hold;
+    outstanding <= settled + 4'(grant);
   end
 
   // status
   assign online = in_online;
   assign idle = in_idle;
-  assign empty = ~in_valid & ~head_valid;
+  assign empty = ~in_valid & ~(head_valid & (ram_any | ~pop));
 
 endmodule

@@ -1,8 +1,9 @@
 // Oldest-head merge: the channel whose (key, channel) pair is smallest pops when that pair belongs
-// to a head. Every channel offers its key and candidate bits in two registered versions, for a
-// hold and for the cycle after its own pop, and a register of last cycle's pop picks the right
-// compare results, so the pop never feeds a compare. The popped word is steered in the next
-// cycle from the channels' head copies into one output register for each ring column.
+// to a head. Every channel offers its keys and candidate bits registered in two versions, for a
+// hold and for the cycle after its own pop, and a register of last cycle's pop chooses between
+// them, so the pick feeds registers only. The popped word is steered in the next cycle from the
+// channels' head copies into one output register for each ring column, and the same register of
+// the pop goes back to the queues and the credits.
 module mtc_merge
   import mtc_pkg::*;
 (
@@ -41,6 +42,7 @@ module mtc_merge
     return lt[0];
   endfunction
 
+  logic [3:0] pick;
   logic [3:0] popped;
   logic [3:0] cand;
   logic [3:0] key_valid;
@@ -49,7 +51,7 @@ module mtc_merge
     if (rst) begin
       popped <= '0;
     end else begin
-      popped <= pop;
+      popped <= pick;
     end
   end
 
@@ -84,7 +86,7 @@ module mtc_merge
   // pick
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      pop[c] = cand[c] & (&first[c]) & ~stall;
+      pick[c] = cand[c] & (&first[c]) & ~stall;
     end
   end
 
@@ -93,7 +95,7 @@ module mtc_merge
       take <= 1'b0;
       out_valid <= 1'b0;
     end else begin
-      take <= |pop;
+      take <= |pick;
       out_valid <= take;
     end
   end
@@ -101,8 +103,9 @@ module mtc_merge
   // output stage
   // Each ring column has its own output register next to its SRAMs, so the steering wires get a
   // full cycle and the falling-edge copies a short hop. The steering copy of the pop stays
-  // apart from the one in the pick. A column's register loads only when the ring writes that
-  // column, and without a pop it takes a null word.
+  // apart from the one in the pick, and it is also the pop that goes back to the queues. A
+  // column's register loads only when the ring writes that column, and without a pop it takes
+  // a null word.
   logic [3:0]        steer;
   logic [WORD_W-3:0] picked;
   logic [WORD_W-3:0] filler;
@@ -112,9 +115,11 @@ module mtc_merge
     if (rst) begin
       steer <= '0;
     end else begin
-      steer <= pop;
+      steer <= pick;
     end
   end
+
+  assign pop = steer;
 
   always_comb begin
     picked = '0;

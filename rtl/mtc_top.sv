@@ -105,8 +105,8 @@ module mtc_top
   logic [3:0]              lnk_credit;
   logic [3:0][3:0]         trig_up;
   logic [3:0][3:0]         trig_down;
-  logic [TS_W-1:0]         ts;
-  logic                    ts_preset;
+  logic [3:0][TS_W-1:0]    ts;
+  logic [3:0]              ts_preset;
 
   // register ring and scan order: P0, P1, top, P2, P3
   logic              ring_valid_p0;
@@ -142,8 +142,8 @@ module mtc_top
     .lnk_idle      (lnk_idle[0]),
     .lnk_ready     (lnk_ready[0]),
     .lnk_credit    (lnk_credit[0]),
-    .ts            (ts),
-    .ts_preset     (ts_preset),
+    .ts            (ts[0]),
+    .ts_preset     (ts_preset[0]),
     .trig_up       (trig_up[0]),
     .trig_down     (trig_down[0]),
     .ring_clk      (ring_clk),
@@ -173,8 +173,8 @@ module mtc_top
     .lnk_idle      (lnk_idle[1]),
     .lnk_ready     (lnk_ready[1]),
     .lnk_credit    (lnk_credit[1]),
-    .ts            (ts),
-    .ts_preset     (ts_preset),
+    .ts            (ts[1]),
+    .ts_preset     (ts_preset[1]),
     .trig_up       (trig_up[1]),
     .trig_down     (trig_down[1]),
     .ring_clk      (ring_clk),
@@ -204,8 +204,8 @@ module mtc_top
     .lnk_idle      (lnk_idle[2]),
     .lnk_ready     (lnk_ready[2]),
     .lnk_credit    (lnk_credit[2]),
-    .ts            (ts),
-    .ts_preset     (ts_preset),
+    .ts            (ts[2]),
+    .ts_preset     (ts_preset[2]),
     .trig_up       (trig_up[2]),
     .trig_down     (trig_down[2]),
     .ring_clk      (ring_clk),
@@ -235,8 +235,8 @@ module mtc_top
     .lnk_idle      (lnk_idle[3]),
     .lnk_ready     (lnk_ready[3]),
     .lnk_credit    (lnk_credit[3]),
-    .ts            (ts),
-    .ts_preset     (ts_preset),
+    .ts            (ts[3]),
+    .ts_preset     (ts_preset[3]),
     .trig_up       (trig_up[3]),
     .trig_down     (trig_down[3]),
     .ring_clk      (ring_clk),
@@ -250,7 +250,7 @@ module mtc_top
     .scan_out      (scan_out)
   );
 
-  // link receivers
+  // link receivers at the partitions' edges, queue heads beside the merge
   logic [3:0]               cand_hold;
   logic [3:0]               cand_pop;
   logic [3:0]               valid_hold;
@@ -262,30 +262,77 @@ module mtc_top
   logic [3:0]               channel_online;
   logic [3:0]               channel_idle;
   logic [3:0]               channel_empty;
+  logic [TS_W-1:0]          ts_now;
+  logic [TS_W-1:0]          ts_next;
+  logic                     ts_preset_next;
+  logic [3:0][3:0]          trig_down_next;
 
   for (genvar c = 0; c < 4; c++) begin : g_ingress
+    logic                     in_valid;
+    logic [TS_W-1:0]          in_ts;
+    logic [WORD_W-3:0]        in_word;
+    logic                     head_valid;
+    logic                     ram_any;
+    logic                     ram_many;
+    logic [WORD_W+TS_W-3:0]   ram_head;
+    logic [TS_W-1:0]          ram_next_ts;
+
     mtc_ingress u_ingress (
-      .clk       (cap_clk),
-      .rst       (cap_rst),
-      .scan_en   (scan_en),
-      .lnk_valid (lnk_valid[c]),
-      .lnk_word  (lnk_word[c]),
-      .lnk_ts    (lnk_ts[c]),
-      .lnk_online(lnk_online[c]),
-      .lnk_idle  (lnk_idle[c]),
-      .lnk_ready (lnk_ready[c]),
-      .lnk_credit(lnk_credit[c]),
-      .pop       (pop[c]),
-      .cand_hold (cand_hold[c]),
-      .cand_pop  (cand_pop[c]),
-      .valid_hold(valid_hold[c]),
-      .valid_pop (valid_pop[c]),
-      .key_hold  (key_hold[c]),
-      .key_pop   (key_pop[c]),
-      .held      (held[c]),
-      .online    (channel_online[c]),
-      .idle      (channel_idle[c]),
-      .empty     (channel_empty[c])
+      .clk           (cap_clk),
+      .rst           (cap_rst),
+      .scan_en       (scan_en),
+      .lnk_valid     (lnk_valid[c]),
+      .lnk_word      (lnk_word[c]),
+      .lnk_ts        (lnk_ts[c]),
+      .lnk_online    (lnk_online[c]),
+      .lnk_idle      (lnk_idle[c]),
+      .lnk_ready     (lnk_ready[c]),
+      .lnk_credit    (lnk_credit[c]),
+      .ts_next       (ts_next),
+      .ts_preset_next(ts_preset_next),
+      .trig_down_next(trig_down_next[c]),
+      .ts            (ts[c]),
+      .ts_preset     (ts_preset[c]),
+      .trig_down     (trig_down[c]),
+      .pop           (pop[c]),
+      .in_valid      (in_valid),
+      .in_ts         (in_ts),
+      .in_word       (in_word),
+      .head_valid    (head_valid),
+      .ram_any       (ram_any),
+      .ram_many      (ram_many),
+      .ram_head      (ram_head),
+      .ram_next_ts   (ram_next_ts),
+      .online        (channel_online[c]),
+      .idle          (channel_idle[c]),
+      .empty         (channel_empty[c])
+    );
+
+    // The keys take the link straight from the partition, like the ingress register, so
+    // moving them beside the merge adds no stage.
+    mtc_ingress_head u_head (
+      .clk        (cap_clk),
+      .rst        (cap_rst),
+      .scan_en    (scan_en),
+      .lnk_valid  (lnk_valid[c]),
+      .lnk_ts     (lnk_ts[c]),
+      .lnk_online (lnk_online[c]),
+      .pop        (pop[c]),
+      .in_valid   (in_valid),
+      .in_ts      (in_ts),
+      .in_word    (in_word),
+      .head_valid (head_valid),
+      .ram_any    (ram_any),
+      .ram_many   (ram_many),
+      .ram_head   (ram_head),
+      .ram_next_ts(ram_next_ts),
+      .cand_hold  (cand_hold[c]),
+      .cand_pop   (cand_pop[c]),
+      .valid_hold (valid_hold[c]),
+      .valid_pop  (valid_pop[c]),
+      .key_hold   (key_hold[c]),
+      .key_pop    (key_pop[c]),
+      .held       (held[c])
     );
   end
 
@@ -373,19 +420,20 @@ module mtc_top
     .channel_idle  (channel_idle),
     .channel_empty (channel_empty),
     .merge_empty   (~merge_take & ~merge_valid),
-    .ts            (ts),
-    .ts_preset     (ts_preset)
+    .ts            (ts_now),
+    .ts_next       (ts_next),
+    .ts_preset_next(ts_preset_next)
   );
 
   // cross-channel triggers
   logic [3:0][15:0] xhub_map;
 
   mtc_xhub u_xhub (
-    .clk      (cap_clk),
-    .rst      (cap_rst),
-    .trig_up  (trig_up),
-    .map      (xhub_map),
-    .trig_down(trig_down)
+    .clk           (cap_clk),
+    .rst           (cap_rst),
+    .trig_up       (trig_up),
+    .map           (xhub_map),
+    .trig_down_next(trig_down_next)
   );
 
   // top register node
@@ -436,7 +484,7 @@ module mtc_top
     .preset_value   (preset_value),
     .preset_finish  (preset_finish),
     .preset_refused (preset_refused),
-    .ts             (ts),
+    .ts             (ts_now),
     .fill           (fill),
     .ring_full      (ring_full)
   );

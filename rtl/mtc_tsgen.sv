@@ -1,7 +1,8 @@
 // Timestamp counter and preset. The counter runs from 0 after reset. A preset raises
 // ts_preset, waits for the partitions' lnk_idle to answer, and loads the new value only when
 // every online channel is idle and the queues and the merge are empty. It then keeps ts_preset
-// high until the new value has reached every tap, or drops it at once when it refuses.
+// high until the new value has reached every tap, or drops it at once when it refuses. The
+// partitions' own copies of ts and ts_preset load the same next values as the registers here.
 module mtc_tsgen
   import mtc_pkg::*;
 (
@@ -20,7 +21,8 @@ module mtc_tsgen
   input  logic            merge_empty,
 
   output logic [TS_W-1:0] ts,
-  output logic            ts_preset
+  output logic [TS_W-1:0] ts_next,
+  output logic            ts_preset_next
 );
 
   // A start fired just before a partition sees ts_preset shows in its lnk_idle about six
@@ -39,20 +41,46 @@ module mtc_tsgen
   state_t     state;
   logic [4:0] cycles;
   logic       quiet;
+  logic       wait_done;
+  logic       hold_done;
   logic       load;
+  logic       ts_preset;
 
   assign quiet = &(~channel_online | channel_idle) & (&channel_empty) & merge_empty;
-  assign load = (state == WAIT) & (cycles == 5'(WAIT_CYCLES - 1)) & quiet;
+  assign wait_done = (state == WAIT) & (cycles == 5'(WAIT_CYCLES - 1));
+  assign hold_done = (state == HOLD) & (cycles == 5'(HOLD_CYCLES - 1));
+  assign load = wait_done & quiet;
 
   // counter
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (rst) begin
-      ts <= '0;
+      ts_next = '0;
     end else if (load) begin
-      ts <= preset_value;
+      ts_next = preset_value;
     end else begin
-      ts <= ts + 1'b1;
+      ts_next = ts + 1'b1;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    ts <= ts_next;
+  end
+
+  // preset flag
+  always_comb begin
+    if (rst | abort) begin
+      ts_preset_next = 1'b0;
+    end else if ((state == IDLE) & start) begin
+      ts_preset_next = 1'b1;
+    end else if ((wait_done & ~quiet) | hold_done) begin
+      ts_preset_next = 1'b0;
+    end else begin
+      ts_preset_next = ts_preset;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ts_preset <= ts_preset_next;
   end
 
   // preset sequence
@@ -60,7 +88,6 @@ module mtc_tsgen
     if (rst | abort) begin
       state <= IDLE;
       cycles <= '0;
-      ts_preset <= 1'b0;
       finish <= 1'b0;
     end else begin
       finish <= 1'b0;
@@ -71,7 +98,6 @@ module mtc_tsgen
           if (start) begin
             state <= WAIT;
             cycles <= '0;
-            ts_preset <= 1'b1;
           end
         end
 
@@ -82,7 +108,6 @@ module mtc_tsgen
               cycles <= '0;
             end else begin
               state <= IDLE;
-              ts_preset <= 1'b0;
               finish <= 1'b1;
             end
           end
@@ -91,7 +116,6 @@ module mtc_tsgen
         HOLD: begin
           if (cycles == 5'(HOLD_CYCLES - 1)) begin
             state <= IDLE;
-            ts_preset <= 1'b0;
             finish <= 1'b1;
           end
         end
@@ -107,7 +131,7 @@ module mtc_tsgen
   always_ff @(posedge clk) begin
     if (rst) begin
       refused <= 1'b0;
-    end else if ((state == WAIT) && (cycles == 5'(WAIT_CYCLES - 1))) begin
+    end else if (wait_done) begin
       refused <= ~quiet;
     end
   end
