@@ -2,7 +2,9 @@
 // ts_preset, waits for the partitions' lnk_idle to answer, and loads the new value only when
 // every online channel is idle and the queues and the merge are empty. It then keeps ts_preset
 // high until the new value has reached every tap, or drops it at once when it refuses. The
-// partitions' own copies of ts and ts_preset load the same next values as the registers here.
+// partitions' own copies of ts and ts_preset load the same next values as the registers here,
+// so those values are worked out from registers of this block alone: the quiet test is
+// registered a cycle before the load.
 module mtc_tsgen
   import mtc_pkg::*;
 (
@@ -41,15 +43,21 @@ module mtc_tsgen
   state_t     state;
   logic [4:0] cycles;
   logic       quiet;
+  logic       passed;
   logic       wait_done;
   logic       hold_done;
   logic       load;
   logic       ts_preset;
 
   assign quiet = &(~channel_online | channel_idle) & (&channel_empty) & merge_empty;
-  assign wait_done = (state == WAIT) & (cycles == 5'(WAIT_CYCLES - 1));
+  assign wait_done = (state == WAIT) & (cycles == 5'(WAIT_CYCLES));
   assign hold_done = (state == HOLD) & (cycles == 5'(HOLD_CYCLES - 1));
-  assign load = wait_done & quiet;
+  assign load = wait_done & passed;
+
+  // The status comes from all over the band, so it is sampled a cycle ahead of the decision.
+  always_ff @(posedge clk) begin
+    passed <= quiet;
+  end
 
   // counter
   always_comb begin
@@ -72,7 +80,7 @@ module mtc_tsgen
       ts_preset_next = 1'b0;
     end else if ((state == IDLE) & start) begin
       ts_preset_next = 1'b1;
-    end else if ((wait_done & ~quiet) | hold_done) begin
+    end else if ((wait_done & ~passed) | hold_done) begin
       ts_preset_next = 1'b0;
     end else begin
       ts_preset_next = ts_preset;
@@ -102,8 +110,8 @@ module mtc_tsgen
         end
 
         WAIT: begin
-          if (cycles == 5'(WAIT_CYCLES - 1)) begin
-            if (quiet) begin
+          if (cycles == 5'(WAIT_CYCLES)) begin
+            if (passed) begin
               state <= HOLD;
               cycles <= '0;
             end else begin
@@ -132,7 +140,7 @@ module mtc_tsgen
     if (rst) begin
       refused <= 1'b0;
     end else if (wait_done) begin
-      refused <= ~quiet;
+      refused <= ~passed;
     end
   end
 
