@@ -9,6 +9,7 @@ from pathlib import Path
 
 CHANNEL_MAX_UM = 12.0
 ASPECT = 1.6
+ASPECT_RANGE = (1.59, 1.61)
 START_UTILIZATION = 0.66
 PIN_ORDER = ("tap", "xtrig", "ch_clk", "ch_rst_n")
 # The top's readout pins sit on M7 over the inner edges of P1 and P2 for up to this far.
@@ -355,10 +356,13 @@ def standard_cells(design, macros):
             yield name, component
 
 
-def check_keepouts(report, design, macros, halo):
+def check_keepouts(report, design, macros, halo, partition_halo=None):
     units = design["units"]
-    boxes = [box_of(design, macros, name) for name, c in design["components"].items()
-             if macros[c["master"]]["class"].startswith("BLOCK")]
+    boxes = []
+    for name, c in design["components"].items():
+        if macros[c["master"]]["class"].startswith("BLOCK"):
+            own = partition_halo if c["master"] == "mtc_channel" and partition_halo is not None else halo
+            boxes.append((box_of(design, macros, name), own))
     for name, component in standard_cells(design, macros):
         if component["x"] is None:
             report.check(False, f"cell {name} is not placed")
@@ -366,17 +370,19 @@ def check_keepouts(report, design, macros, halo):
         width, height = macros[component["master"]]["size"]
         x0, y0 = component["x"] / units, component["y"] / units
         x1, y1 = x0 + width, y0 + height
-        inside = [b for b in boxes if x0 < b[2] + halo - 1e-6 and x1 > b[0] - halo + 1e-6
-                  and y0 < b[3] + halo - 1e-6 and y1 > b[1] - halo + 1e-6]
-        report.check(not inside, f"cell {name} lies within {halo} um of a macro")
+        inside = [(b, h) for b, h in boxes if x0 < b[2] + h - 1e-6 and x1 > b[0] - h + 1e-6
+                  and y0 < b[3] + h - 1e-6 and y1 > b[1] - h + 1e-6]
+        report.check(not inside, f"cell {name} lies within {inside[0][1] if inside else halo} um of a macro")
 
 
 def check_top(report, design, macros, settings):
     units = design["units"]
     dx0, dy0, dx1, dy1 = (v / units for v in design["die"])
     width, height = dx1 - dx0, dy1 - dy0
-    report.check(abs(width / height - ASPECT) <= 0.01 * ASPECT,
-                 f"die aspect {width / height:.3f}, not {ASPECT}:1")
+    report.check(ASPECT_RANGE[0] <= width / height <= ASPECT_RANGE[1],
+                 f"die aspect {width / height:.3f}, outside {ASPECT_RANGE[0]} to {ASPECT_RANGE[1]}")
+    area_limit = settings.get("die_area_max", 0)
+    report.check(width * height <= area_limit, f"die area {width * height:.0f} um2, over {area_limit:.0f} um2")
 
     # partitions
     partitions = {n: c for n, c in design["components"].items() if c["master"] == "mtc_channel"}
@@ -385,13 +391,26 @@ def check_top(report, design, macros, settings):
     if sorted(partitions) != names:
         return
     boxes = [box_of(design, macros, name) for name in names]
+    strip = settings.get("south_strip", 0.0)
     for name, box in zip(names, boxes):
         report.check(partitions[name]["status"] in ("PLACED", "FIXED"), f"{name} is not placed")
-        report.check(abs(box[1] - dy0) < 0.001, f"{name} is not flush with the south edge")
+        report.check(abs(box[1] - dy0 - strip) < 0.001, f"{name} does not stand on the {strip} um strip")
     report.check([b[0] for b in boxes] == sorted(b[0] for b in boxes), "partitions are not in channel order")
     for left, right, box_a, box_b in zip(names, names[1:], boxes, boxes[1:]):
         gap = box_b[0] - box_a[2]
         report.check(0 < gap <= CHANNEL_MAX_UM + 1e-6, f"channel between {left} and {right} is {gap:.3f} um")
+
+    # rows in the strip under each partition, in every channel and in both side margins
+    row_height = 0.27
+    spans = [("strip under " + name, box[0], box[2], dy0, box[1]) for name, box in zip(names, boxes)]
+    spans += [(f"channel between {a} and {b}", box_a[2], box_b[0], box_a[1], box_a[3])
+              for a, b, box_a, box_b in zip(names, names[1:], boxes, boxes[1:])]
+    spans += [("west margin", dx0, boxes[0][0], boxes[0][1], boxes[0][3]),
+              ("east margin", boxes[-1][2], dx1, boxes[-1][1], boxes[-1][3])]
+    for label, x0, x1, y0, y1 in spans:
+        found = [r for r in design["rows"] if y0 - 1e-6 <= r[1] / units and r[1] / units + row_height <= y1 + 1e-6
+                 and r[0] / units < x1 and r[2] / units > x0]
+        report.check(bool(found), f"no rows in the {label}")
 
     # SRAMs: one row, four groups of four, mirrored pairs facing across a pin channel
     srams = sorted(((box_of(design, macros, n), c["orient"], n) for n, c in design["components"].items()
@@ -412,11 +431,7 @@ def check_top(report, design, macros, settings):
             group_center = (members[0][0][0] + members[3][0][2]) / 2
             report.check((group_center < center) == (group < 2), f"SRAM group {group} is on the wrong side of the center")
 
-    check_keepouts(report, design, macros, settings.get("macro_halo", 0.0))
-    for name, component in standard_cells(design, macros):
-        x, y = component["x"] / units, component["y"] / units
-        if y < boxes[0][3]:
-            report.check(boxes[1][2] <= x <= boxes[2][0], f"cell {name} is in the partition band outside the readout channel")
+    check_keepouts(report, design, macros, settings.get("macro_halo", 0.0), settings.get("partition_halo"))
 
     # pins
     groups = {}
@@ -461,6 +476,7 @@ def check_top(report, design, macros, settings):
 
     report.check(settings.get("channel_width", 99) <= CHANNEL_MAX_UM, "channel_width setting over 12 um")
     report.check(settings.get("aspect_ratio") == ASPECT, "aspect_ratio setting is not 1.6")
+    report.check(settings.get("south_strip", 0) > 0, "no south strip setting")
     report.check(settings.get("macro_halo", 0) > 0, "no macro halo setting")
 
 

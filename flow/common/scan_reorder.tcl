@@ -15,8 +15,14 @@ proc scan_next {net {depth 0} {inverted 0}} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "OUTPUT"} { return [list port $bterm] }
     }
+    # a hardened block's input ends the chain as a port does
+    foreach iterm [$net getITerms] {
+      if {[string match BLOCK* [[[$iterm getInst] getMaster] getType]] && [$iterm isInputSignal]} {
+        return [list port $iterm]
+      }
+    }
   }
-  if {$depth < 8} {
+  if {$depth < 32} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] ne "A" || ![regexp {^(BUF|INV)} [[$inst getMaster] getName] -> kind]} continue
@@ -159,12 +165,23 @@ proc shared_leaves {flops} {
   return $shared
 }
 
+# chains start at the scan_in ports, or at the nets in scan_chain_entries
+if {[info exists scan_chain_entries]} {
+  set entries $scan_chain_entries
+} else {
+  set entries {}
+  for {set k 0} {[set scan_in [$block findBTerm "scan_in\[$k\]"]] ne "NULL"} {incr k} {
+    lappend entries [$scan_in getNet]
+  }
+}
+
 set loose {}
 set links 0
 set before 0
 set after 0
-for {set k 0} {[set scan_in [$block findBTerm "scan_in\[$k\]"]] ne "NULL"} {incr k} {
-  set net [$scan_in getNet]
+set k 0
+foreach entry $entries {
+  set net $entry
   set steps 0
   while 1 {
     # one segment: the flops between two latches, or between the port and a latch
@@ -182,7 +199,7 @@ for {set k 0} {[set scan_in [$block findBTerm "scan_in\[$k\]"]] ne "NULL"} {incr
     if {[llength $flops] > 1} {
       incr links [expr {[llength $flops] - 1}]
       incr before [shared_leaves $flops]
-      set flops [leaf_order $flops [expr {$head eq [$scan_in getNet]}]]
+      set flops [leaf_order $flops [expr {$head eq $entry}]]
       incr after [shared_leaves $flops]
       set net $head
       foreach item [concat [lmap flop $flops { list flop $flop }] [list [list $kind $tail]]] {
@@ -199,6 +216,7 @@ for {set k 0} {[set scan_in [$block findBTerm "scan_in\[$k\]"]] ne "NULL"} {incr
     if {$kind eq "port"} break
     set net [[$tail findITerm Q] getNet]
   }
+  incr k
 }
 if {$k == 0} { error "scan reorder: no scan_in port" }
 drop_unloaded $loose

@@ -1,4 +1,5 @@
-# mtc_top clock trees, the SRAMs' clock pins on the cap_clk register tree, and repair
+# mtc_top clock trees, the SRAMs' clock pins on the cap_clk register tree, scan order by
+# leaf, and repair
 # Environment: SDC, SDC_SHIFT, CHANNEL_VIEWS, IN, OUT, NUM_THREADS
 
 set flow_dir [file dirname [info script]]
@@ -115,11 +116,63 @@ global_connect
 detailed_placement
 puts "SRAM clock pins on the register tree: $hung, partition ring_clk pins on their own buffers: [llength $partition_clocks]"
 
+# scan chains in clock-leaf order, between P1's scan outputs and P2's scan inputs
+set p1 [$block findInst u_ch1]
+set scan_chain_entries {}
+for {set k 0} {[set iterm [$p1 findITerm "scan_out\[$k\]"]] ne "NULL"} {incr k} {
+    lappend scan_chain_entries [$iterm getNet]
+}
+source $flow_dir/../common/scan_reorder.tcl
+detailed_placement
+
 # timing behind the tree
 set ::clock_tree_built 1
 estimate_parasitics -placement
 read_constraints
 report_clock_figures $::env(OUT)/clocks_cts.rpt
+report_clock_balance $::env(OUT)/balance_tree.rpt $block
+
+# The top's registers that talk to a partition see cap_clk later than the partition's own
+# registers see ch_clkN, so each channel clock pin gets a buffer in the strip whose delay
+# takes up the gap at the slow corner. The faster corners follow, since both sides are cells.
+set dbu [$block getDbUnitsPerMicron]
+foreach n {0 1 2 3} {
+    set pin [[$block findInst u_ch$n] findITerm ch_clk]
+    set net [$pin getNet]
+    set box [$pin getBBox]
+    set gap [report_clock_balance $::env(OUT)/balance_$n.rpt $block $n]
+    if {$gap < $balance_tolerance} continue
+    $net setDoNotTouch 0
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $balance_buffers 0]] clkbuf_balance_$n]
+    set feed [odb::dbNet_create $block clkbuf_balance_${n}_net]
+    $feed setSigType CLOCK
+    $pin disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $feed
+    $pin connect $feed
+    $buffer setLocation [$box xMin] [expr {[$box yMin] - round(2.0 * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    set best [list none $gap]
+    foreach master $balance_buffers {
+        $buffer swapMaster [[ord::get_db] findMaster $master]
+        estimate_parasitics -placement
+        set gap [report_clock_balance $::env(OUT)/balance_$n.rpt $block $n]
+        if {abs($gap) < abs([lindex $best 1])} { set best [list $master $gap] }
+    }
+    if {[lindex $best 0] eq "none"} {
+        $pin disconnect
+        $pin connect $net
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $feed
+    } else {
+        $buffer swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    }
+    $net setDoNotTouch 1
+    puts "ch_clk$n behind [lindex $best 0], gap [format %.1f [lindex $best 1]] ps at SS"
+}
+detailed_placement
+estimate_parasitics -placement
+report_clock_balance $::env(OUT)/balance.rpt $block
 
 repair_design
 repair_timing -setup -skip_pin_swap

@@ -10,14 +10,14 @@ proc macros_of {block cell} {
     return [lsort -dictionary $found]
 }
 
-# partitions, flush with the south edge in channel order
+# partitions in channel order, on the strip along the south edge
 set partitions [macros_of $block mtc_channel]
 if {$partitions ne {u_ch0 u_ch1 u_ch2 u_ch3}} {
     error "expected partitions u_ch0 to u_ch3, found: $partitions"
 }
 foreach name $partitions {
     set n [string index $name end]
-    place_macro -macro_name $name -location [list [expr {$side + $n * $step}] 0] -orientation R0 -exact
+    place_macro -macro_name $name -location [list [expr {$side + $n * $step}] $south_strip] -orientation R0 -exact
 }
 
 # SRAMs: four column groups of four, in name order. In each group two mirrored pairs face

@@ -1,78 +1,108 @@
-# mtc_top placement: global placement, scan chains, repair and legal placement
-# Environment: SDC, CHANNEL_VIEWS, IN, OUT, NUM_THREADS
+# mtc_top placement: port buffers, regions, global placement, scan chains, repair and legal placement
+# Environment: SDC, CHANNEL_VIEWS, IN, OUT, NUM_THREADS; HEAD_GROUP (required or optional)
 
 set flow_dir [file dirname [info script]]
 set design_db $::env(IN)/floorplan.odb
 source $flow_dir/read.tcl
+source $flow_dir/settings.tcl
+source $flow_dir/stages.tcl
+source $flow_dir/rows.tcl
+source $flow_dir/reports.tcl
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_wire_rc -clock -layer M5
 
-source $flow_dir/straight.tcl
-set straight [straight_nets $block]
-set_dont_touch [get_nets $straight]
-buffer_ports -inputs -outputs
-unset_dont_touch [get_nets $straight]
-
-# Readout pins over the inner edges of P1 and P2 can leave the edge only upward on M7, so
-# their port buffers stand in the band straight above them, staggered over four rows, and
-# stay there with their pin nets untouched.
-set dbu [$block getDbUnitsPerMicron]
-set channel_lo [[[$block findInst u_ch1] getBBox] xMax]
-set channel_hi [[[$block findInst u_ch2] getBBox] xMin]
-set band_rows {}
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box xMin] <= $channel_lo - 20 * $dbu && [$box xMax] >= $channel_hi + 20 * $dbu} {
-        lappend band_rows [list [$box yMin] $row]
-    }
-}
-set band_rows [lrange [lsort -integer -index 0 $band_rows] 0 3]
-set taken {}
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    if {[$inst isPlaced] && [$box xMax] > $channel_lo - 30 * $dbu && [$box xMin] < $channel_hi + 30 * $dbu} {
-        dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
-    }
-}
-set raised 0
+# port buffers
+# buffer_ports leaves out the inputs under case analysis (scan_in in func), so those get theirs
+# by hand. Clock pins get none.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+set clock_ports {cap_clk ring_clk ch_clk0 ch_clk1 ch_clk2 ch_clk3}
+set port_buffers {}
 foreach bterm [$block getBTerms] {
-    if {![string match rd_* [$bterm getName]]} continue
-    set box [$bterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    if {$x > $channel_lo && $x < $channel_hi} continue
+    set name [$bterm getName]
     set net [$bterm getNet]
+    if {$name in $clock_ports || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     set buffer {}
+    set others 0
     foreach iterm [$net getITerms] {
-        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} { set buffer [$iterm getInst] }
-    }
-    if {$buffer eq {}} { error "readout port [$bterm getName] has no buffer" }
-    lassign [lindex $band_rows [expr {$raised % 4}]] y row
-    set site [[$row getSite] getWidth]
-    set origin [[$row getBBox] xMin]
-    set width [[$buffer getMaster] getWidth]
-    set left [expr {$origin + ($x - $width / 2 - $origin) / $site * $site}]
-    # step right past taps and buffers already there, one site apart
-    set moved 1
-    while {$moved} {
-        set moved 0
-        foreach span [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}] {
-            lassign $span lo hi
-            if {$left < $hi + $site && $left + $width + $site > $lo} {
-                set left [expr {$hi + $site}]
-                set moved 1
-            }
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set buffer [$iterm getInst]
+        } else {
+            incr others
         }
     }
-    dict lappend taken $y [list $left [expr {$left + $width}]]
-    $buffer setOrient [$row getOrient]
-    $buffer setLocation $left $y
-    $buffer setPlacementStatus LOCKED
-    # Repairs would split the long wire with a repeater, which can only stand in the channel.
-    $net setDoNotTouch 1
+    if {$buffer eq {} || $others} {
+        if {[$bterm getIoType] ne "INPUT"} {
+            error "output port $name has no buffer of its own"
+        }
+        insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects [get_ports $name]] \
+            -buffer_name port_buffer
+        set buffer {}
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} { set buffer [$iterm getInst] }
+        }
+        if {$buffer eq {} || [llength [[$bterm getNet] getITerms]] != 1} {
+            error "input port $name got no buffer of its own"
+        }
+    }
+    lappend port_buffers [list $bterm $buffer]
+}
+
+# Each port buffer stands in the rows nearest its pin, in the strip under the partitions, a
+# side margin or the north edge of the band. It stays locked there, since repair fills the
+# strip with repeaters that would push it away.
+set map [row_map $block]
+set die [$block getDieArea]
+foreach item $port_buffers {
+    lassign $item bterm buffer
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    place_near map $buffer $x $y
+}
+puts "port buffers beside their pins: [llength $port_buffers]"
+
+# The readout's wires cross the partitions on M7, where no repeater can stand. Each gets a
+# strong driver at the foot of the band straight above its pin, and the wire between it and
+# the port buffer is left to the router whole.
+set dbu [$block getDbUnitsPerMicron]
+set foot [expr {[[[$block findInst u_ch0] getBBox] yMax] + round(($partition_halo + 0.3) * $dbu)}]
+set raised 0
+foreach item $port_buffers {
+    lassign $item bterm buffer
+    if {![string match rd_* [$bterm getName]]} continue
+    set inner [expr {[$bterm getIoType] eq "INPUT" ? "Y" : "A"}]
+    set net [[$buffer findITerm $inner] getNet]
+    set before [lmap iterm [$net getITerms] { $iterm getInst }]
+    insert_buffer -buffer_cell $band_driver -net [get_nets [$net getName]] -buffer_name band_driver
+    set driver {}
+    foreach iterm [concat [$net getITerms] [[[$buffer findITerm $inner] getNet] getITerms]] {
+        set inst [$iterm getInst]
+        if {$inst ni $before && [[$inst getMaster] getName] eq $band_driver} { set driver $inst }
+    }
+    if {$driver eq {}} {
+        error "no band driver for [$bterm getName]"
+    }
+    set box [$bterm getBBox]
+    place_near map $driver [expr {([$box xMin] + [$box xMax]) / 2}] $foot
+    $driver setDoNotTouch 1
+    [[$buffer findITerm $inner] getNet] setDoNotTouch 1
     incr raised
 }
-puts "readout port buffers above P1 and P2: $raised"
+puts "readout wires with a band driver: $raised"
+foreach item $port_buffers {
+    [lindex $item 1] setDoNotTouch 1
+}
+
+# Soft blockages keep the logic out of the strip, the channels and the margins, which hold the
+# port buffers and the repeaters that repair puts in.
+set partition_top [expr {[[[$block findInst u_ch0] getBBox] yMax] + round($partition_halo * [$block getDbUnitsPerMicron])}]
+set core [$block getCoreArea]
+set blockage [odb::dbBlockage_create $block [$core xMin] [$core yMin] [$core xMax] $partition_top]
+$blockage setSoft
+
+set head_group [expr {[info exists ::env(HEAD_GROUP)] ? $::env(HEAD_GROUP) : "required"}]
+source $flow_dir/regions.tcl
 
 global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
 source $flow_dir/scan_stitch.tcl

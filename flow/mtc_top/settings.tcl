@@ -1,11 +1,19 @@
 # Floorplan and grid figures that several stages of mtc_top read
 
-# partitions
-set channel_width 12.0
+# outline: the largest die of this aspect within the area bound
 set aspect_ratio 1.6
-set side_margin_min 3.0
+set die_area_max 155700.0
+
+# partitions: above a strip of rows for the port buffers, with rows in the channels between
+# them and in both side margins
+set south_strip 4.32
+set strip_clear 1.08
+set channel_width 12.0
+set channel_width_min 6.0
+set side_margin_min 2.5
+set partition_halo 0.54
 # band above the partitions: the SRAM row and a strip of logic under it
-set band_height_min 116.0
+set band_height_min 108.0
 set macro_halo 2.0
 
 # SRAM row: the groups close in on the center, which holds the merge, ring control and readout
@@ -21,3 +29,11 @@ set m7_strap_width 0.544
 set m7_strap_pitch 10.8
 set m7_strap_offset 2.0
 
+# M5 straps of the core grid, which the south pins keep clear of
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 5.4
+set m5_strap_offset 0.3
+
+# placement regions: sized for their members at this density
+set region_density 0.55

@@ -1,9 +1,16 @@
-# Settings of the stages behind placement, by stage
+# Settings of the stages from placement on, by stage
+
+# port buffers
+set port_buffer BUFx4_ASAP7_75t_SL
+set band_driver BUFx12f_ASAP7_75t_SL
 
 # clock trees
 set clock_skew_target 40
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# channel clock feeds: buffers tried, and the gap at SS that needs none
+set balance_buffers {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_L}
+set balance_tolerance 10
 
 # hold repair
 set hold_margin 5

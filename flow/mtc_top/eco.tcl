@@ -1,0 +1,79 @@
+# mtc_top ECO on the routed database: the last setup and hold misses, then the touched nets
+# routed again
+# Environment: SDC, SDC_SHIFT, CHANNEL_VIEWS, IN, OUT, NUM_THREADS
+
+set flow_dir [file dirname [info script]]
+set design_db $::env(IN)/mtc_top.odb
+set all_scenes 1
+set ::clock_tree_built 1
+source $flow_dir/read.tcl
+source $flow_dir/settings.tcl
+source $flow_dir/stages.tcl
+source $flow_dir/reports.tcl
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# timing of the routed wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(OUT)/routed.spef
+read_spef $::env(OUT)/routed.spef
+read_constraints
+report_slack_table $::env(OUT)/slack_before.rpt
+
+# Placed cells are locked, so that only new and resized ones move.
+set before {}
+set locked {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+
+global_route -start_incremental
+repair_timing -setup -skip_pin_swap -skip_buffer_removal -skip_gate_cloning
+repair_timing -hold -skip_pin_swap -skip_buffer_removal -hold_margin $hold_margin
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+global_connect
+
+# The wires of every net on a new, resized or moved cell go, and the router lays them again.
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] new cells, [dict size $touched] nets routed again"
+global_route -end_incremental -congestion_report_file $::env(OUT)/congestion.rpt
+
+detailed_route -output_drc $::env(OUT)/drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+detailed_route -check_only -output_drc $::env(OUT)/drc_final.rpt
+set stream [open $::env(OUT)/drc_final.rpt]
+set violations [regexp -all -line {^violation type:} [read $stream]]
+close $stream
+puts "router violations: $violations"
+if {$violations != 0} {
+    write_db $::env(OUT)/mtc_top_violations.odb
+    error "$violations router violations left, in $::env(OUT)/drc_final.rpt"
+}
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(OUT)/routed.spef
+read_spef $::env(OUT)/routed.spef
+report_slack_table $::env(OUT)/slack.rpt
+
+write_db $::env(OUT)/mtc_top.odb
+write_def $::env(OUT)/mtc_top.def
