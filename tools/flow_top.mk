@@ -39,15 +39,18 @@ $(TOP_BUILD)/floorplan/floorplan.odb: $(TOP_BUILD)/floorplan/inputs.sha256
 	  CHANNEL_VIEWS=$(TOP_CHANNEL_VIEWS) OUT=$(@D) NUM_THREADS=$(THREADS) \
 	  $(LAYPNR) -exit $(TOP_FLOW)/floorplan.tcl)
 
-# placement, scan chains and repair
-TOP_PLACE_TCL := $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan_stitch.tcl $(TOP_READ_TCL)
+# port buffers, regions, placement, scan chains and repair. The merge's region takes the
+# queues' head registers; TOP_HEAD_GROUP=optional lets it go without them.
+TOP_HEAD_GROUP ?= required
+TOP_PLACE_TCL := $(addprefix $(TOP_FLOW)/,place.tcl settings.tcl stages.tcl rows.tcl regions.tcl \
+  scan_stitch.tcl) $(TOP_READ_TCL)
 
 $(TOP_BUILD)/place/inputs.sha256: $(TOP_BUILD)/floorplan/floorplan.odb $(TOP_SDC) $(TOP_VIEWS) \
   $(TOP_PLACE_TCL) FORCE
-	$(call stamp)
+	$(call stamp,$(TOP_HEAD_GROUP))
 
 $(TOP_BUILD)/place/mtc_top.odb: $(TOP_BUILD)/place/inputs.sha256
-	$(call run,place,env SDC=$(TOP_SDC) CHANNEL_VIEWS=$(TOP_CHANNEL_VIEWS) \
+	$(call run,place,env SDC=$(TOP_SDC) CHANNEL_VIEWS=$(TOP_CHANNEL_VIEWS) HEAD_GROUP=$(TOP_HEAD_GROUP) \
 	  IN=$(TOP_BUILD)/floorplan OUT=$(@D) NUM_THREADS=$(THREADS) $(LAYPNR) -exit $(TOP_FLOW)/place.tcl)
 
 # timing at the slow corner, against the partition's slow view
@@ -64,7 +67,8 @@ $(TOP_BUILD)/timing/timing_ss.rpt: $(TOP_BUILD)/timing/inputs.sha256
 TOP_SDC_SHIFT := constraints/mtc_top_shift.sdc
 TOP_SCENES := SDC=$(TOP_SDC) SDC_SHIFT=$(TOP_SDC_SHIFT) CHANNEL_VIEWS=$(TOP_CHANNEL_VIEWS)
 TOP_ALL_VIEWS := $(TOP_VIEWS) $(TOP_CHANNEL_VIEWS)/mtc_channel_tt.lib $(TOP_CHANNEL_VIEWS)/mtc_channel_ff.lib
-TOP_CTS_TCL := $(addprefix $(TOP_FLOW)/,cts.tcl settings.tcl stages.tcl straight.tcl reports.tcl) $(TOP_READ_TCL)
+TOP_CTS_TCL := $(addprefix $(TOP_FLOW)/,cts.tcl settings.tcl stages.tcl straight.tcl reports.tcl) \
+  flow/common/scan_reorder.tcl $(TOP_READ_TCL)
 
 $(TOP_BUILD)/cts/inputs.sha256: $(TOP_BUILD)/place/mtc_top.odb $(TOP_SDC) $(TOP_SDC_SHIFT) \
   $(TOP_ALL_VIEWS) $(TOP_CTS_TCL) FORCE
@@ -86,15 +90,26 @@ $(TOP_BUILD)/route/mtc_top.odb: $(TOP_BUILD)/route/inputs.sha256
 	$(call run,route,env $(TOP_SCENES) IN=$(TOP_BUILD)/cts OUT=$(@D) NUM_THREADS=$(TOP_ROUTE_THREADS) \
 	  $(LAYPNR) -exit $(TOP_FLOW)/route.tcl)
 
+# ECO on the routed database: repair with the routed wires, the touched nets routed again
+TOP_ECO_TCL := $(addprefix $(TOP_FLOW)/,eco.tcl settings.tcl stages.tcl reports.tcl) $(TOP_READ_TCL)
+
+$(TOP_BUILD)/eco/inputs.sha256: $(TOP_BUILD)/route/mtc_top.odb $(TOP_SDC) $(TOP_SDC_SHIFT) \
+  $(TOP_ALL_VIEWS) $(TOP_ECO_TCL) FORCE
+	$(call stamp)
+
+$(TOP_BUILD)/eco/mtc_top.odb: $(TOP_BUILD)/eco/inputs.sha256
+	$(call run,eco,env $(TOP_SCENES) IN=$(TOP_BUILD)/route OUT=$(@D) NUM_THREADS=$(TOP_ROUTE_THREADS) \
+	  $(LAYPNR) -exit $(TOP_FLOW)/eco.tcl)
+
 # fill, final timing and the hand-off views
 TOP_FINISH_TCL := $(addprefix $(TOP_FLOW)/,finish.tcl settings.tcl stages.tcl reports.tcl) $(TOP_READ_TCL)
 
-$(TOP_BUILD)/final/inputs.sha256: $(TOP_BUILD)/route/mtc_top.odb $(TOP_SDC) $(TOP_SDC_SHIFT) \
+$(TOP_BUILD)/final/inputs.sha256: $(TOP_BUILD)/eco/mtc_top.odb $(TOP_SDC) $(TOP_SDC_SHIFT) \
   $(TOP_ALL_VIEWS) $(TOP_FINISH_TCL) FORCE
 	$(call stamp)
 
 $(TOP_BUILD)/final/mtc_top.odb: $(TOP_BUILD)/final/inputs.sha256
-	$(call run,finish,env $(TOP_SCENES) IN=$(TOP_BUILD)/route OUT=$(@D) NUM_THREADS=$(THREADS) \
+	$(call run,finish,env $(TOP_SCENES) IN=$(TOP_BUILD)/eco OUT=$(@D) NUM_THREADS=$(THREADS) \
 	  $(LAYPNR) -exit $(TOP_FLOW)/finish.tcl)
 
 # GDS with the kit's cells and the partition's layout, by KLayout. The kit has no layout of
@@ -136,9 +151,10 @@ check-channel: $(CH_BUILD)/place/placed.odb
 	$(TOP_CHECK) --level channel --def $(CH_BUILD)/place/placed.def --flow-dir flow/mtc_channel \
 	  --chains 16 --skip-utilization
 
-.PHONY: cts-top route-top final-top layout-top
+.PHONY: cts-top route-top eco-top final-top layout-top
 cts-top: $(TOP_BUILD)/cts/mtc_top.odb
 route-top: $(TOP_BUILD)/route/mtc_top.odb
+eco-top: $(TOP_BUILD)/eco/mtc_top.odb
 final-top: $(TOP_BUILD)/final/mtc_top.odb
 layout-top: $(TOP_BUILD)/final/mtc_top.gds
 
