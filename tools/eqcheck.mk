@@ -94,3 +94,8 @@ eqcheck-top: $(EQ_TOP_NETLIST) tools/eqcheck_top.yaml
 	$(call eq_seq_libs,$(EQ_TOP_DIR))
 	@sed -e "s|@LIBS@|$(eq_lib_list)|" tools/eqcheck_top.yaml > $(EQ_TOP_DIR)/in/job.yaml
 	$(call eq_run,top,$(EQ_TOP_DIR))
+
+# the step's names outside tools/
+.PHONY: equivalence-channel equivalence-top
+equivalence-channel: eqcheck-channel
+equivalence-top: eqcheck-top
