@@ -263,10 +263,11 @@ the top, P2 and P3 to ``scan_out`` on the east edge. A lockup latch sits at ever
 along a chain, falling-edge flops come first in their segment, and no chain ends on a
 synchronizer's first stage. Clock gates are ICG cells with their test enable on ``scan_en``.
 
-Port budgets
-------------
+Timing budgets
+--------------
 
-The top's budgets are the specification's, against the mean clock arrival at the registers:
+The top's port budgets are the specification's, against the mean clock arrival at the registers
+behind the port:
 
 .. list-table::
    :header-rows: 1
@@ -292,19 +293,174 @@ The top's budgets are the specification's, against the mean clock arrival at the
      - 4 ns
      - 4 ns
 
-The partition's budgets are derived from these. The tap and cross-trigger pins of the top run
-straight down to the partition's south edge, which sits flush with the die's, so we allow 20 ps
-of top wire: 340 ps for the taps and 380 ps for the cross-triggers.
+Most of these ports are wired straight into a partition: the taps and cross-triggers of each
+channel, P0's ring and scan inputs, and P3's ring and scan outputs. Their registers are the
+partition's port registers, so the budget counts from the clock arrival there, which includes the
+partition's own tree. The top's view-based timing can't see those registers, so the top's
+constraints take the arrival where the clock enters the partition and add the partition's mean
+arrival from its routed layout. The partition's views step writes that mean for each corner
+(266.7 ps for ``ch_clk`` at SS, 202.3 at TT and 166.1 at FF on the previous layout). Flat timing
+uses the same reference, so the two analyses can be compared pin by pin.
 
-On the north edge the partition talks to the top's registers across the clock window. A
-partition output launched by ``ch_clk`` can be 150 ps late against the ``cap_clk`` edge that
-captures it, and the top needs about 150 ps for its wire, setup and uncertainty, so the
-partition gets an output budget of 300 ps. An input from the top (``ts``, ``ts_preset``,
-``lnk_ready``, ``lnk_credit``, ``trig_down``) leaves a ``cap_clk`` register and can arrive about
-250 ps after the edge. For hold, the partition's capturing edge can be 150 ps after the launching
-edge, and the top's shortest path is about 30 ps, so the minimum input delay is -120 ps. That
-puts the window's hold delay inside the partition, where it sits next to the registers that need
-it, and not along the top's crowded south band.
+Window between the clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ch_clkN`` reaches its pin 0 to 150 ps after ``cap_clk``. We carry that window as uncertainty
+between the two clocks, and only on the late end of each check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - setup uncertainty
+     - hold uncertainty
+   * - ``cap_clk`` to ``ch_clkN``
+     - 25 ps
+     - 160 ps
+   * - ``ch_clkN`` to ``cap_clk``
+     - 175 ps
+     - 10 ps
+   * - ``ch_clkN`` to ``ch_clkM`` (shift only)
+     - 175 ps
+     - 160 ps
+   * - within one clock
+     - 25 ps
+     - 10 ps
+
+A path from ``ch_clkN`` to ``ch_clkN`` never sees the window, because the controller launches its
+taps and cross-triggers on the same edge that captures them. A source latency on ``ch_clkN``
+would put the window on those paths as well, and hold would then need 150 ps of delay that the
+silicon never needs. In shift every clock runs at 100 MHz and the chains run from one channel
+clock to another, so the window also lies between two channel clocks.
+
+Partition inputs from the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ts``, ``ts_preset``, ``lnk_ready``, ``lnk_credit`` and ``trig_down`` leave ``cap_clk``
+registers. Each partition has its own copy of these registers at its north edge, so the top's part
+of the path is short. The hold delay for the window is built inside the partition, next to its
+registers, and it grows about threefold from FF to SS. The split of the 714 ps period at SS is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - copy register, clock to output at SS
+     - 60
+   * - port buffer and 15 to 30 um of wire
+     - 90
+   * - top's share, the partition's maximum input delay
+     - 150
+   * - setup uncertainty
+     - 25
+   * - register setup at SS
+     - 25
+   * - left for the partition's path from its pin
+     - 514
+
+For hold, ``ch_clk`` can reach the partition 150 ps after the ``cap_clk`` edge that launched the
+data. The top's shortest part at FF is about 30 ps (clock to output and a short wire), so the
+minimum input delay is 30 - 150 = -120 ps. With 10 ps of hold uncertainty and about 5 ps of hold
+time, the partition's path must take at least 135 ps at FF, or 142 ps before the 5% early derate.
+The same delay cells take about 3 x 142 = 426 ps at SS, and 447 ps with the 5% late derate. That
+leaves 514 - 447 = 67 ps at SS for the input buffer and any logic in front of the register, which
+the port registers, placed at the pins, don't need.
+
+The first split gave the top 250 ps, which left 414 ps at SS, less than the 447 ps that the hold
+delay takes there. That was the 6 ps hold miss at FF.
+
+The partition's outputs to the top (``lnk_*``, ``trig_up``) leave on ``ch_clk``, which can be
+150 ps late against the ``cap_clk`` edge that captures them. The top needs about 150 ps for its
+wire, setup and uncertainty, so the partition's output budget is 714 - 150 - 150 - 114 = 300 ps,
+where 114 ps stays with the top's receive registers for margin.
+
+The partition's tap and cross-trigger pins sit on the die's south edge, below the top's pins,
+and we allow 20 ps of top wire and buffer. That gives the partition 340 ps for the taps and
+380 ps for the cross-triggers, against ``ch_clk`` and without the window. The scan inputs carry
+data only while ``scan_en`` is high, so functional mode holds them and only shift mode times
+them, with the tester's 4 ns.
+
+Resets
+~~~~~~
+
+Each reset pin is asynchronous and reaches only the first stage of its synchronizers. The pin's
+bound covers the trip from the top's pin to every first stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - bound
+   * - top's pin to the partition's pin, through the port buffer and repeaters
+     - 714 ps
+   * - partition's pin to its first stage
+     - 714 ps
+   * - top's pin to any first stage, the top's own included
+     - 1,428 ps
+
+Assertion is not what sets the number. A reset lasts at least 40 ns, and the slowest clearing
+order takes about 33 ns (see Resets), so the reset could reach one side of a crossing up to 7 ns
+after the other and still clear both halves. Release sets it. With the pin taken as released at
+an edge of its own clock, a bound of two fast cycles means every first stage takes the release
+at the first or the second edge after it. So all synchronizers of one pin leave reset within one
+edge of each other, which is the same spread that an asynchronous release has at a single first
+stage anyway. For ``ring_rst_n`` the two cycles are a small part of a 10 ns period, and a flit
+takes one ``ring_clk`` cycle for each node, so a node that leaves reset one edge later still sees
+the first flit. On the previous layouts at SS, flat timing read 959 ps from ``ring_rst_n`` to the
+far partition's first stage, inside the 1,428 ps total, but 843 ps of it on the top's side, so
+the top's repeaters on that net have to get faster.
+
+The top's constraints carry the total and the top's share, and the partition's carry its own
+share. Against the partition's view, the check at the partition's reset pin also takes the view's
+arc, which counts from the partition's clock pin (about -140 to -170 ps at SS), so flat timing
+checks the top's share at the pin exactly.
+
+Crossings of ``ring_clk``
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Data crosses between ``ring_clk`` and a fast clock held behind a toggle handshake:
+
+.. list-table::
+   :header-rows: 1
+
+   * - direction
+     - launch order
+     - capture
+     - bound
+   * - ``ring_clk`` to ``ch_clk`` or ``cap_clk``
+     - shadow words at least two ``ring_clk`` edges before the commit or preset toggle
+     - two fast edges after the toggle's first stage
+     - 1,428 ps
+   * - ``ch_clk`` or ``cap_clk`` to ``ring_clk``
+     - the status snapshot on the same edge as its toggle
+     - two ``ring_clk`` edges after the toggle's first stage
+     - 10 ns
+
+A shadow word and the commit that applies it are written by separate packets, and a node refuses
+writes while a commit or preset is in flight, so the data is always launched well before its
+toggle. We still bound these paths by the fast side's synchronizer latency, two fast cycles,
+which is safe even if data were launched with its toggle. The only case where both change on one
+edge is the clearing by ``ring_rst_n``, and the fast side is already held in reset by then, since
+its copy of the reset arrives one ``ring_clk`` period earlier. In the other direction the
+snapshot is launched with its toggle, and the ring side copies it at least two ``ring_clk``
+periods later, so one period leaves one spare. Every crossing has no hold check.
+
+Timing views
+~~~~~~~~~~~~
+
+The partition's views are written one corner a session, from its final constraints with
+propagated clocks, without the window, the driving cell and the clock uncertainty. The derates
+stay. The model writer applies them to the input setup and hold checks only, and the top applies
+its own derates to the view's delay arcs, so each delay is derated exactly once. With the derates
+left out, the view's input checks came out 17 to 31 ps optimistic at SS against flat timing, while
+the clock-to-output arcs did not change.
+
+The top's timing against the views and flat timing are compared at every partition pin and must
+agree within 10 ps. On the previous layouts at SS the outputs agreed within 1 ps and the inputs
+within 1 ps, except on the hop from P0 to P1 (``ring_out`` to ``ring_in``, and ``scan_out``). That
+hop crosses the channel without a repeater, and the view's input checks are single values that
+don't follow the slow slew there.
 
 Floorplan
 ---------

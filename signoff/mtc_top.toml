@@ -32,6 +32,13 @@ lib = { slow = "$views/mtc_channel_ss.lib", typical = "$views/mtc_channel_tt.lib
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
+# Scan outputs leave P3's ring_clk registers; the chains shift only in shift, so functional mode
+# gives them the ring's budget.
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 4.0]
+
 [[timing.port]]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
