@@ -132,10 +132,12 @@ $(CH_VIEWS)/inputs.sha256: $(CH_BUILD)/route/route.odb $(CH_BUILD)/final/mtc_cha
   flow/mtc_channel/views.tcl flow/common/kit.tcl FORCE
 	$(call stamp)
 
-# The top applies derates and clock uncertainty once on the instance, so the view has none.
+# The model writer puts the derates into the input checks only, which the top doesn't derate
+# again, and the top derates the delay arcs once on the instance, so the derates stay. The top
+# applies its own clock uncertainty.
 $(CH_VIEWS)/views.sdc: $(CH_SDC) FORCE
 	@mkdir -p $(@D)
-	@grep -v -E '^[[:space:]]*(set_driving_cell|set_timing_derate|set_clock_uncertainty)[[:space:]]' $< > $@.new
+	@grep -v -E '^[[:space:]]*(set_driving_cell|set_clock_uncertainty)[[:space:]]' $< > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(CH_VIEWS)/mtc_channel_%.lib: $(CH_VIEWS)/inputs.sha256 $(CH_VIEWS)/views.sdc
