@@ -6,12 +6,13 @@ HANDOFF := $(BUILD)/handoff
 TOP_HANDOFF_VIEWS := $(TOP_BUILD)/views
 
 # The views SDC of the top, made like the partition's: no driving cell, which the view would
-# count into every arc, and no derates, uncertainty or clock window, which the chip adds on the
-# instance. Continued lines are joined first so that a removed command leaves no stray tail.
+# count into every arc, and no clock uncertainty, which the chip adds on the instance. The
+# derates stay, as in the partition's views. Continued lines are joined first so that a
+# removed command leaves no stray tail.
 $(TOP_HANDOFF_VIEWS)/views.sdc: $(TOP_SDC) FORCE
 	@mkdir -p $(@D)
 	@awk '{ line = line $$0 } /\\$$/ { sub(/\\$$/, "", line); next } { print line; line = "" }' $< \
-	  | grep -v -E '^[[:space:]]*(set_driving_cell|set_timing_derate|set_clock_uncertainty|set_clock_latency.*-source)' \
+	  | grep -v -E '^[[:space:]]*(set_driving_cell|set_clock_uncertainty)' \
 	  > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
