@@ -137,3 +137,15 @@ signoff:
 	SUBMAKE="$(SIGNOFF_MAKE)" SIGNOFF="$(SIGNOFF)" BUILD="$(BUILD)" SIGNOFF_DIR="$(SIGNOFF_DIR)" \
 	  FRESH="$(SIGNOFF_FRESH)" OWN_CHECKS="$(OWN_CHECKS)" CH_VIEWS="$(CH_VIEWS)" \
 	  sh scripts/signoff_all.sh
+
+# the top's timing against the partition's views, compared with flat timing at every partition
+# pin; it fails where the two differ by more than 10 ps
+COMPARE_CORNER ?= SS
+COMPARE_OUT := $(BUILD)/compare
+.PHONY: compare-views
+compare-views: $(CH_LIBS) $(CH_VIEWS)/mtc_channel.v $(TOP_BUILD)/final/mtc_top.odb scripts/compare_views.tcl \
+  constraints/mtc_top_func.sdc
+	@mkdir -p $(COMPARE_OUT)
+	SIDE=view CORNER=$(COMPARE_CORNER) OUT=$(COMPARE_OUT) sta -no_init -no_splash -threads $(THREADS) -exit scripts/compare_views.tcl
+	SIDE=flat CORNER=$(COMPARE_CORNER) OUT=$(COMPARE_OUT) sta -no_init -no_splash -threads $(THREADS) -exit scripts/compare_views.tcl
+	SIDE=compare CORNER=$(COMPARE_CORNER) OUT=$(COMPARE_OUT) tclsh scripts/compare_views.tcl
