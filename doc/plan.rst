@@ -107,7 +107,8 @@ Latency budget, in cycles from the edge that registers a command at the tap:
      - t+4, t+5
    * - packer (including up to 3 cycles of waiting), skid queue, link register
      - up to t+12
-   * - top ingress register, merge pick (pop registered), merge output register
+   * - top ingress register (with the merge's key and candidate registers), merge pick
+       (pop registered), merge output register
      - t+13, t+14, t+15
    * - falling-edge SRAM input register, SRAM write
      - t+15.5, t+16
@@ -150,8 +151,18 @@ The link is registered on both sides. Each cycle carries a word or an idle marke
 the timestamp of the oldest record still in the partition. The top grants one credit for each
 free entry of a channel's queue, only while it sees the channel online, and forgets the
 outstanding credits when the channel goes offline. The partition's credits are cleared while it
-is in reset or while ``lnk_ready`` is low. The round trip of a credit is about six cycles, so the
-8-word queue keeps a busy channel streaming.
+is in reset or while ``lnk_ready`` is low. The grant and the queue count take the pop from the
+merge's register, a cycle after the pick, so the pick's compares end at that register. A credit
+then goes round in six cycles: the pop register at edge E, ``lnk_credit`` at E+1, the partition's
+credit input register at E+2 and its count at E+3, the link register at E+4, the ingress register
+at E+5 and the earliest pop of that word at E+6. The 8-word queue covers that with two entries
+to spare, so one channel alone streams a word every cycle (``mtc_top:test=solo``).
+
+The queue is split across the band. The receive register, the seven entries, the pointers and the
+credits sit at the partition's north edge, together with that partition's own copies of the
+timestamp, ``ts_preset`` and ``trig_down``. The head and key registers that the pick compares sit
+beside the merge at the center. The keys load from the link in the receive register's cycle and
+an empty queue loads its head straight from the receive register, so the split adds no stage.
 
 The merge pops the smallest (timestamp, channel) pair among the heads, provided no online
 channel's bound is smaller. Comparing pairs, not timestamps alone, settles ties: at equal
@@ -224,12 +235,13 @@ Clocks and modes
      - 10 ns
      - ring nodes at both levels
 
-``ch_clkN`` comes from the same PLL as ``cap_clk`` and arrives 0 to 150 ps after it. We time it
-against ``cap_clk`` with a source latency of 0 (early) and 150 ps (late), so both ends of the
-window are checked at every corner. ``ring_clk`` is asynchronous in ``func``; its crossings are
-bounded with a maximum delay of one ``ring_clk`` period and have no hold check. In ``shift``
-every clock pin runs at 100 MHz and all clocks are timed together, because the chains cross
-every domain.
+``ch_clkN`` comes from the same PLL as ``cap_clk`` and arrives 0 to 150 ps after it. The window
+lies only between ``cap_clk`` and ``ch_clkN``, so the constraints carry it as uncertainty between
+those two clocks, with both ends checked at every corner (see "Window between the clocks"). A path
+from ``ch_clkN`` to itself never sees it. ``ring_clk`` is asynchronous in ``func``; its crossings
+are bounded as derived in "Crossings of ``ring_clk``" and have no hold check. In ``shift`` every
+clock pin runs at 100 MHz and all clocks are timed together, because the chains cross every
+domain.
 
 Each level builds its own trees. We balance insertion so that only the 150 ps window separates
 ``ch_clk`` from ``cap_clk`` at the registers. The SRAM clock pins hang on the ``cap_clk`` register
