@@ -53,8 +53,9 @@ timing run of the block links the partition's netlist and parasitics into each c
 
 Each timing view is written in a session that holds only its own corner, because with several
 corners loaded every view took the slow corner's clock-to-output. The views are written from the
-functional constraints less the driving cell, the derates, the clock uncertainty and the clock
-window, so the chip applies each of these once on the instance. The PDK has one set of extraction
+functional constraints less the driving cell and the clock uncertainty, which also carries the
+window. The derates stay: the model writer puts them into the input checks only, and the chip
+derates the delay arcs once on the instance. The PDK has one set of extraction
 rules, so the three SPEF files of a level hold the same values. The PDK has no layout of the SRAM,
 which is therefore an empty cell in the GDS. The view writer leaves out exceptions that name an
 endpoint or a point along the path, such as the bounds on the ``ring_clk`` crossings, so the arcs
@@ -173,13 +174,13 @@ Clocks
 block's pins. ``ring_clk`` is asynchronous to both in functional mode. In shift mode every clock pin
 runs at 100 MHz and all clocks are timed together, because the scan chains cross every domain.
 
-In the committed constraints the top carries the window as source latency on each ``ch_clkN``
-(0 early, 150 ps late) in both modes, so both ends of the window are checked at every corner. The
-partition carries its share on the inputs that come from the top's registers, with a minimum input
-delay of -120 ps. Flat timing (r10) showed that source latency also lands on the tap and
-cross-trigger ports, where the controller launches and captures on the same ``ch_clkN`` edge. Moving
-the window to inter-clock uncertainty between ``cap_clk`` and ``ch_clkN`` only is open. The
-timing views carry no window, so the chip must apply it between the clocks that feed these pins.
+The constraints carry the window as clock uncertainty between ``cap_clk`` and each ``ch_clkN``
+only: 150 ps more on ``cap_clk`` to ``ch_clkN`` hold and on ``ch_clkN`` to ``cap_clk`` setup, none on
+the other two checks, and between two channel clocks in shift mode. A path from ``ch_clkN`` to
+itself, such as a tap that the controller launches and captures on the same edge, never sees it.
+The partition carries its share on the inputs from the top's copies at its north edge, with input
+delays of -120 ps and 150 ps. The timing views carry no window, so the chip must apply it between
+the clocks that feed these pins.
 
 Insertion delay from the block's pins, as the timing views of r09 give it for a 20 ps slew at the
 pin (earliest to latest register, in ps):
@@ -302,9 +303,8 @@ Estimates
 ---------
 
 The SRAM has only a typical timing view. Its paths are derated by 10% in the block's constraints,
-twice the cells' 5%, and the same typical view stands in at every corner. Because the hand-off views
-carry no derates, the SRAM's paths inside ``mtc_top_ss.lib`` and ``mtc_top_ff.lib`` are typical
-values. No port arc passes through an SRAM, since every port is registered. The 4 mW per SRAM in the
+twice the cells' 5%, and the same typical view stands in at every corner. The hand-off views keep the
+derates in their input checks, so the SRAM's paths there carry the 10%. No port arc passes through an SRAM, since every port is registered. The 4 mW per SRAM in the
 drop budget is also an estimate, and the GDS has no SRAM layout, so the SRAMs are not in DRC or LVS.
 
 What was checked
