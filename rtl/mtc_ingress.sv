@@ -20,7 +20,8 @@ module mtc_ingress
   output logic                lnk_ready,
   output logic                lnk_credit,
 
-  input  logic [TS_W-1:0]     ts_next,
+  input  logic                ts_load,
+  input  logic [TS_W-1:0]     ts_value,
   input  logic                ts_preset_next,
   input  logic [3:0]          trig_down_next,
   output logic [TS_W-1:0]     ts,
@@ -29,13 +30,11 @@ module mtc_ingress
 
   input  logic                pop,
   output logic                in_valid,
-  output logic [TS_W-1:0]     in_ts,
-  output logic [WORD_W-3:0]   in_word,
   output logic                head_valid,
   output logic                ram_any,
   output logic                ram_many,
-  output logic [WORD_W+TS_W-3:0] ram_head,
-  output logic [TS_W-1:0]     ram_next_ts,
+  output logic [WORD_W+TS_W-3:0] source,
+  output logic [TS_W-1:0]     source_next_ts,
 
   output logic                online,
   output logic                idle,
@@ -51,10 +50,19 @@ module mtc_ingress
   endfunction
 
   // partition's copies
-  // Each copy takes the same next value as the top's own register, so every partition sees
-  // exactly the top's timestamp in every cycle.
+  // The timestamp copy counts from the same reset, load and preset value as the top's own
+  // counter, so every partition sees exactly the top's timestamp in every cycle.
   always_ff @(posedge clk) begin
-    ts <= ts_next;
+    if (rst) begin
+      ts <= '0;
+    end else if (ts_load) begin
+      ts <= ts_value;
+    end else begin
+      ts <= ts + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     ts_preset <= ts_preset_next;
     if (rst) begin
       trig_down <= '0;
@@ -64,9 +72,11 @@ module mtc_ingress
   end
 
   // ingress register
-  logic in_online;
-  logic in_idle;
-  logic in_gclk;
+  logic              in_online;
+  logic              in_idle;
+  logic              in_gclk;
+  logic [TS_W-1:0]   in_ts;
+  logic [DATA_W-1:0] in_word;
 
   always_ff @(posedge clk) begin
     in_valid <= lnk_valid & ~rst;
@@ -93,6 +103,8 @@ module mtc_ingress
   logic [2:0]         write_slot;
   logic [2:0]         read_slot_next;
   logic [ENTRY_W-1:0] ram [RAM_DEPTH];
+  logic [ENTRY_W-1:0] ram_head;
+  logic [TS_W-1:0]    ram_next_ts;
   logic               drop;
   logic               ram_push;
   logic               ram_pop;
@@ -110,6 +122,11 @@ module mtc_ingress
       if (read_slot_next == 3'(i)) ram_next_ts = ram[i][TS_W-1:0];
     end
   end
+
+  // Words for the head registers beside the merge, chosen here so that one word and one
+  // timestamp cross the band rather than every source.
+  assign source = (head_valid & ram_any) ? ram_head : {in_word, in_ts};
+  assign source_next_ts = ram_many ? ram_next_ts : in_ts;
 
   // A pop always takes the head, and a popped head is dropped here in the cycle after.
   assign drop = pop & head_valid;

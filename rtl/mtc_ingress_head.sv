@@ -16,13 +16,11 @@ module mtc_ingress_head
 
   input  logic                pop,
   input  logic                in_valid,
-  input  logic [TS_W-1:0]     in_ts,
-  input  logic [WORD_W-3:0]   in_word,
   input  logic                head_valid,
   input  logic                ram_any,
   input  logic                ram_many,
-  input  logic [WORD_W+TS_W-3:0] ram_head,
-  input  logic [TS_W-1:0]     ram_next_ts,
+  input  logic [WORD_W+TS_W-3:0] source,
+  input  logic [TS_W-1:0]     source_next_ts,
 
   output logic                cand_hold,
   output logic                cand_pop,
@@ -51,7 +49,7 @@ module mtc_ingress_head
   );
 
   always_ff @(posedge head_gclk) begin
-    head <= (head_valid & ram_any) ? ram_head : {in_word, in_ts};
+    head <= source;
   end
 
   // queue order
@@ -66,13 +64,16 @@ module mtc_ingress_head
   assign queued_one = drop ? (ram_any | in_valid) : (head_valid | in_valid);
   assign queued_two = drop ? (ram_many | (ram_any & in_valid)) : (head_valid & (ram_any | in_valid));
 
+  // The queue sends the word that the head loads next (the first entry, or the ingress register
+  // when no entry waits) and the timestamp after it. A second word only counts while the head is
+  // valid, so the source serves for it as well.
   always_comb begin
     if (drop) begin
-      first_ts = ram_any ? ram_head[TS_W-1:0] : in_ts;
-      second_ts = ram_many ? ram_next_ts : in_ts;
+      first_ts = source[TS_W-1:0];
+      second_ts = source_next_ts;
     end else begin
-      first_ts = head_valid ? head[TS_W-1:0] : in_ts;
-      second_ts = ram_any ? ram_head[TS_W-1:0] : in_ts;
+      first_ts = head_valid ? head[TS_W-1:0] : source[TS_W-1:0];
+      second_ts = source[TS_W-1:0];
     end
   end
 
@@ -104,8 +105,7 @@ module mtc_ingress_head
   );
 
   always_ff @(posedge held_gclk) begin
-    if (drop) held <= ram_any ? ram_head[ENTRY_W-1:TS_W] : in_word;
-    else held <= head_valid ? head[ENTRY_W-1:TS_W] : in_word;
+    held <= (drop | ~head_valid) ? source[ENTRY_W-1:TS_W] : head[ENTRY_W-1:TS_W];
   end
 
 endmodule

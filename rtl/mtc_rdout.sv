@@ -87,7 +87,6 @@ module mtc_rdout
   logic                out_high;
   logic                out_free;
   logic                out_load;
-  logic                out_gclk;
 
   assign out_free = ~rd_valid | rd_ready;
   assign out_load = out_free & (spare_valid | send);
@@ -105,16 +104,13 @@ module mtc_rdout
     spare_high <= half;
   end
 
-  mtc_clock_gate u_out_gate (
-    .clk    (clk),
-    .en     (out_load),
-    .test_en(scan_en),
-    .gclk   (out_gclk)
-  );
-
-  always_ff @(posedge out_gclk) begin
-    rd_data <= spare_valid ? spare : beat;
-    out_high <= spare_valid ? spare_high : half;
+  // rd_ready decides this load in the same cycle. A clock gate would take its enable a tree
+  // level early, so the output register keeps its own enable.
+  always_ff @(posedge clk) begin
+    if (out_load) begin
+      rd_data <= spare_valid ? spare : beat;
+      out_high <= spare_valid ? spare_high : half;
+    end
   end
 
   // rd_ready is registered at the pin. The spare entry fills when the beat register was held

@@ -263,19 +263,18 @@ module mtc_top
   logic [3:0]               channel_idle;
   logic [3:0]               channel_empty;
   logic [TS_W-1:0]          ts_now;
-  logic [TS_W-1:0]          ts_next;
+  logic                     ts_load;
+  logic [TS_W-1:0]          preset_value;
   logic                     ts_preset_next;
   logic [3:0][3:0]          trig_down_next;
 
   for (genvar c = 0; c < 4; c++) begin : g_ingress
     logic                     in_valid;
-    logic [TS_W-1:0]          in_ts;
-    logic [WORD_W-3:0]        in_word;
     logic                     head_valid;
     logic                     ram_any;
     logic                     ram_many;
-    logic [WORD_W+TS_W-3:0]   ram_head;
-    logic [TS_W-1:0]          ram_next_ts;
+    logic [WORD_W+TS_W-3:0]   source;
+    logic [TS_W-1:0]          source_next_ts;
 
     mtc_ingress u_ingress (
       .clk           (cap_clk),
@@ -288,7 +287,8 @@ module mtc_top
       .lnk_idle      (lnk_idle[c]),
       .lnk_ready     (lnk_ready[c]),
       .lnk_credit    (lnk_credit[c]),
-      .ts_next       (ts_next),
+      .ts_load       (ts_load),
+      .ts_value      (preset_value),
       .ts_preset_next(ts_preset_next),
       .trig_down_next(trig_down_next[c]),
       .ts            (ts[c]),
@@ -296,13 +296,11 @@ module mtc_top
       .trig_down     (trig_down[c]),
       .pop           (pop[c]),
       .in_valid      (in_valid),
-      .in_ts         (in_ts),
-      .in_word       (in_word),
       .head_valid    (head_valid),
       .ram_any       (ram_any),
       .ram_many      (ram_many),
-      .ram_head      (ram_head),
-      .ram_next_ts   (ram_next_ts),
+      .source        (source),
+      .source_next_ts(source_next_ts),
       .online        (channel_online[c]),
       .idle          (channel_idle[c]),
       .empty         (channel_empty[c])
@@ -318,14 +316,12 @@ module mtc_top
       .lnk_ts     (lnk_ts[c]),
       .lnk_online (lnk_online[c]),
       .pop        (pop[c]),
-      .in_valid   (in_valid),
-      .in_ts      (in_ts),
-      .in_word    (in_word),
-      .head_valid (head_valid),
-      .ram_any    (ram_any),
-      .ram_many   (ram_many),
-      .ram_head   (ram_head),
-      .ram_next_ts(ram_next_ts),
+      .in_valid      (in_valid),
+      .head_valid    (head_valid),
+      .ram_any       (ram_any),
+      .ram_many      (ram_many),
+      .source        (source),
+      .source_next_ts(source_next_ts),
       .cand_hold  (cand_hold[c]),
       .cand_pop   (cand_pop[c]),
       .valid_hold (valid_hold[c]),
@@ -404,7 +400,6 @@ module mtc_top
 
   // timestamp
   logic            preset_start;
-  logic [TS_W-1:0] preset_value;
   logic            preset_finish;
   logic            preset_refused;
 
@@ -421,7 +416,7 @@ module mtc_top
     .channel_empty (channel_empty),
     .merge_empty   (~merge_take & ~merge_valid),
     .ts            (ts_now),
-    .ts_next       (ts_next),
+    .ts_load       (ts_load),
     .ts_preset_next(ts_preset_next)
   );
 

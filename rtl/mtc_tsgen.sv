@@ -2,9 +2,9 @@
 // ts_preset, waits for the partitions' lnk_idle to answer, and loads the new value only when
 // every online channel is idle and the queues and the merge are empty. It then keeps ts_preset
 // high until the new value has reached every tap, or drops it at once when it refuses. The
-// partitions' own copies of ts and ts_preset load the same next values as the registers here,
-// so those values are worked out from registers of this block alone: the quiet test is
-// registered a cycle before the load.
+// partitions' own copies count alongside from the same reset, load and preset value, so they
+// hold the top's value in every cycle. The quiet test is registered a cycle before the load, so
+// the load leaves a register of this block.
 module mtc_tsgen
   import mtc_pkg::*;
 (
@@ -23,7 +23,7 @@ module mtc_tsgen
   input  logic            merge_empty,
 
   output logic [TS_W-1:0] ts,
-  output logic [TS_W-1:0] ts_next,
+  output logic            ts_load,
   output logic            ts_preset_next
 );
 
@@ -60,18 +60,16 @@ module mtc_tsgen
   end
 
   // counter
-  always_comb begin
-    if (rst) begin
-      ts_next = '0;
-    end else if (load) begin
-      ts_next = preset_value;
-    end else begin
-      ts_next = ts + 1'b1;
-    end
-  end
+  assign ts_load = load;
 
   always_ff @(posedge clk) begin
-    ts <= ts_next;
+    if (rst) begin
+      ts <= '0;
+    end else if (load) begin
+      ts <= preset_value;
+    end else begin
+      ts <= ts + 1'b1;
+    end
   end
 
   // preset flag
