@@ -55,7 +55,11 @@ if {![llength $merge_side]} {
     error "no instance matches u_merge.*"
 }
 set heads [members $block "g_ingress\[*\].u_head.*"]
-if {![llength $heads]} {
+if {$head_group eq "free"} {
+    # The heads go where the placer puts them; see the setting in the make include.
+    puts "heads: [llength $heads] instances left out of the merge's region"
+    set heads {}
+} elseif {![llength $heads]} {
     if {$head_group eq "required"} {
         error "no instance matches g_ingress\[*\].u_head.*"
     }
