@@ -123,13 +123,23 @@ module mtc_ingress
     end
   end
 
-  // Words for the head registers beside the merge, chosen here so that one word and one
-  // timestamp cross the band rather than every source.
-  assign source = (head_valid & ram_any) ? ram_head : {in_word, in_ts};
-  assign source_next_ts = ram_many ? ram_next_ts : in_ts;
-
   // A pop always takes the head, and a popped head is dropped here in the cycle after.
   assign drop = pop & head_valid;
+
+  // from_ram is head_valid & ram_any as a register of its own, because it selects between two
+  // 190-bit sources.
+  logic       from_ram;
+  logic       head_next_valid;
+  logic [2:0] ram_count_next;
+
+  assign head_next_valid = drop ? (ram_any | in_valid) : (head_valid | in_valid);
+  assign ram_count_next = ram_count + 3'(ram_push) - 3'(ram_pop);
+
+  // Words for the head registers beside the merge, chosen here so that one word and one
+  // timestamp cross the band rather than every source.
+  assign source = from_ram ? ram_head : {in_word, in_ts};
+  assign source_next_ts = ram_many ? ram_next_ts : in_ts;
+
   assign ram_push = in_valid & head_valid & (ram_any | ~drop);
   assign ram_pop = drop & ram_any;
 
@@ -158,11 +168,13 @@ module mtc_ingress
     if (rst) begin
       head_valid <= 1'b0;
       ram_count <= '0;
+      from_ram <= 1'b0;
       read_slot <= '0;
       write_slot <= '0;
     end else begin
-      head_valid <= drop ? (ram_any | in_valid) : (head_valid | in_valid);
-      ram_count <= ram_count + 3'(ram_push) - 3'(ram_pop);
+      head_valid <= head_next_valid;
+      ram_count <= ram_count_next;
+      from_ram <= head_next_valid & (ram_count_next != 3'd0);
       if (ram_push) write_slot <= next_slot(write_slot);
       if (ram_pop) read_slot <= read_slot_next;
     end

@@ -143,8 +143,13 @@ while {[llength $slots] < [llength $readout]} {
     }
 }
 set slots [lsort -real -index 0 $slots]
-set readout [concat [lsort [lsearch -all -inline -not $readout rd_data*]] \
-    [lsort -dictionary [lsearch -all -inline $readout rd_data*]]]
+# rd_valid and rd_ready take the middle of the group, which is the channel's M5, so that their
+# wires get repeaters in the channel's rows. rd_ready decides the output register's load in the
+# same cycle.
+set data [lsort -dictionary [lsearch -all -inline $readout rd_data*]]
+set half [expr {[llength $data] / 2}]
+set readout [concat [lrange $data 0 [expr {$half - 1}]] \
+    [lsort [lsearch -all -inline -not $readout rd_data*]] [lrange $data $half end]]
 set first [expr {([llength $slots] - [llength $readout]) / 2}]
 set last [expr {$first + [llength $readout] - 1}]
 foreach name $readout slot [lrange $slots $first $last] {

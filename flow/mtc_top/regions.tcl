@@ -16,14 +16,15 @@ proc make_region {block name box insts} {
 set dbu [$block getDbUnitsPerMicron]
 set band_y [expr {[[[$block findInst u_ch0] getBBox] yMax] + round($partition_halo * $dbu)}]
 
-# height of a region of the given width that holds the instances at the region density
-proc region_height {insts width} {
+# height of a region of the given width that holds the instances at the given density
+proc region_height {insts width {density {}}} {
+    if {$density eq {}} { set density $::region_density }
     set area 0
     foreach inst $insts {
         set master [$inst getMaster]
         set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
     }
-    set rows [expr {int(ceil($area / $::region_density / $width / $::row_dbu))}]
+    set rows [expr {int(ceil($area / $density / $width / $::row_dbu))}]
     expr {max($rows, 4) * $::row_dbu}
 }
 set row_dbu [[lindex [$block getRows] 0] getBBox]
@@ -67,7 +68,7 @@ if {$head_group eq "free"} {
 }
 set insts [concat $merge_side $heads]
 make_region $block merge [list $column_lo $band_y $column_hi \
-    [expr {$band_y + [region_height $insts [expr {$column_hi - $column_lo}]]}]] $insts
+    [expr {$band_y + [region_height $insts [expr {$column_hi - $column_lo}] $merge_region_density]}]] $insts
 
 # queue storage and the per-partition copies, right above partition N and clear of the column
 foreach n {0 1 2 3} {

@@ -37,3 +37,6 @@ set m5_strap_offset 0.3
 
 # placement regions: sized for their members at this density
 set region_density 0.55
+# The merge's region takes every channel's wires at the foot of the center column, so it is
+# sized for a lower density and reaches up the column.
+set merge_region_density 0.3
