@@ -64,13 +64,18 @@ puts "port buffers beside their pins: [llength $port_buffers]"
 
 # The readout's wires cross the partitions on M7, where no repeater can stand. Each gets a
 # strong driver at the foot of the band straight above its pin, and the wire between it and
-# the port buffer is left to the router whole.
+# the port buffer is left to the router whole. Pins in the channel have rows beside their wire
+# and are buffered there like any other net.
 set dbu [$block getDbUnitsPerMicron]
 set foot [expr {[[[$block findInst u_ch0] getBBox] yMax] + round(($partition_halo + 0.3) * $dbu)}]
+set channel_lo [[[$block findInst u_ch1] getBBox] xMax]
+set channel_hi [[[$block findInst u_ch2] getBBox] xMin]
 set raised 0
 foreach item $port_buffers {
     lassign $item bterm buffer
     if {![string match rd_* [$bterm getName]]} continue
+    set pin_x [expr {([[$bterm getBBox] xMin] + [[$bterm getBBox] xMax]) / 2}]
+    if {$pin_x > $channel_lo && $pin_x < $channel_hi} continue
     set inner [expr {[$bterm getIoType] eq "INPUT" ? "Y" : "A"}]
     set net [[$buffer findITerm $inner] getNet]
     set before [lmap iterm [$net getITerms] { $iterm getInst }]

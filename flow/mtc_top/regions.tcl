@@ -40,6 +40,11 @@ foreach inst [$block getInsts] {
     if {[$box xMax] <= $center} { set lo [expr {max($lo, [$box xMax])}] }
     if {[$box xMin] >= $center} { set hi [expr {min($hi, [$box xMin])}] }
 }
+set sram_bottom [[$block getDieArea] yMax]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+    set sram_bottom [expr {min($sram_bottom, [[$inst getBBox] yMin])}]
+}
 set halo [expr {round($macro_halo * $dbu)}]
 set column_lo [expr {$lo + $halo}]
 set column_hi [expr {$hi - $halo}]
@@ -67,8 +72,11 @@ if {$head_group eq "free"} {
     puts "WARNING: no instance matches g_ingress\[*\].u_head.*, so the merge's region holds the merge alone"
 }
 set insts [concat $merge_side $heads]
-make_region $block merge [list $column_lo $band_y $column_hi \
-    [expr {$band_y + [region_height $insts [expr {$column_hi - $column_lo}] $merge_region_density]}]] $insts
+# The region starts at the SRAM row's foot, so that the strip below stays free for the wires
+# that run along it and down the channel to the readout pins.
+set merge_y [expr {$merge_region_lifted ? $sram_bottom : $band_y}]
+make_region $block merge [list $column_lo $merge_y $column_hi \
+    [expr {$merge_y + [region_height $insts [expr {$column_hi - $column_lo}] $merge_region_density]}]] $insts
 
 # queue storage and the per-partition copies, right above partition N and clear of the column
 foreach n {0 1 2 3} {

@@ -40,3 +40,4 @@ set region_density 0.55
 # The merge's region takes every channel's wires at the foot of the center column, so it is
 # sized for a lower density and reaches up the column.
 set merge_region_density 0.3
+set merge_region_lifted 1
