@@ -132,15 +132,23 @@ $(TOP_BUILD)/place/mtc_top.png: $(TOP_BUILD)/place/mtc_top.odb $(TOP_FLOW)/pictu
 	  $(TOP_FLOW)/picture.tcl)
 	@test -s $@ || { echo "no picture in $@"; exit 1; }
 
+$(TOP_BUILD)/final/mtc_top.png: $(TOP_BUILD)/final/mtc_top.odb $(TOP_FLOW)/picture.tcl
+	@rm -f $@
+	$(call run,picture_final,env QT_QPA_PLATFORM=offscreen DEF=$(TOP_BUILD)/final/mtc_top.def PNG=$@ \
+	  CHANNEL_VIEWS=$(TOP_CHANNEL_VIEWS) $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	  $(TOP_FLOW)/picture.tcl)
+	@test -s $@ || { echo "no picture in $@"; exit 1; }
+
 # floorplan and scan targets of both levels
 TOP_CHECK := python3 scripts/check_floorplan.py
 
-.PHONY: synth-top floorplan-top place-top timing-top picture-top check-top check-channel top
+.PHONY: synth-top floorplan-top place-top timing-top picture-top picture-final-top check-top check-channel top
 synth-top: $(TOP_BUILD)/synth/mtc_top.v
 floorplan-top: $(TOP_BUILD)/floorplan/floorplan.odb
 place-top: $(TOP_BUILD)/place/mtc_top.odb
 timing-top: $(TOP_BUILD)/timing/timing_ss.rpt
 picture-top: $(TOP_BUILD)/place/mtc_top.png
+picture-final-top: $(TOP_BUILD)/final/mtc_top.png
 
 check-top: $(TOP_BUILD)/place/mtc_top.odb
 	$(TOP_CHECK) --level top --def $(TOP_BUILD)/place/mtc_top.def \
