@@ -52,9 +52,9 @@ reason = "lockup latches of the scan chains"
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_ch2/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan chains through the top's flops are stitched after placement, between P1's scan outputs and P2's scan inputs"
+reason = "the scan chains through the top's flops are stitched after placement, between P1's scan outputs and P2's scan inputs; P2's rewired scan inputs are macro pins, which this list cannot name"
 
 # Register handshakes between ring_clk and cap_clk, each a toggle through mtc_sync
 [[crossing]]
