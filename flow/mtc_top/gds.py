@@ -1,6 +1,7 @@
 # GDS of mtc_top: the final DEF with the cells' own layouts in place of their LEF abstracts
 # (KLayout, -rd def_file, lyt, lefs, cells, empty and out)
 
+import os
 import re
 import sys
 
@@ -23,8 +24,10 @@ if missing:
 technology = pya.Technology()
 technology.load(lyt)
 options = technology.load_layout_options
-options.lefdef_config.lef_files = lefs.split()
-options.lefdef_config.macro_layout_files = cells.split()
+# The reader takes relative paths from the DEF's folder, and a LEF it can't find only gives
+# a dummy macro with a warning, so every path goes in absolute.
+options.lefdef_config.lef_files = [os.path.abspath(path) for path in lefs.split()]
+options.lefdef_config.macro_layout_files = [os.path.abspath(path) for path in cells.split()]
 options.lefdef_config.macro_resolution_mode = 0
 
 layout = pya.Layout()
@@ -33,6 +36,12 @@ top = layout.top_cell()
 for cell in layout.each_cell():
     if re.fullmatch(empty, cell.name):
         cell.clear()
+
+# a hardened block must come out drawn, not as the reader's dummy
+for name in masters:
+    cell = layout.cell(name)
+    if cell is not None and not re.fullmatch(empty, name) and cell.bbox().empty():
+        sys.exit(f"{name} has no shapes in the merged layout")
 
 layout.write(out)
 print(f"wrote {out}: {len(masters)} masters, top {top.name}")
