@@ -1,13 +1,13 @@
 include = "signoff/mtc_top.limits.toml"
 design = "designs/mtc_top.json"
 
+# The channel clocks come from the cap_clk PLL, 0 to 150 ps behind it.
+related_clocks = [["cap_clk", "ch_clk0"], ["cap_clk", "ch_clk1"], ["cap_clk", "ch_clk2"], ["cap_clk", "ch_clk3"]]
+
 # build folder of the flow and the partition's views; others by -D build=FOLDER -D views=FOLDER
 [vars]
 build = "build"
 views = "build/mtc_channel/views"
-
-# The channel clocks come from the cap_clk PLL, 0 to 150 ps behind it.
-related_clocks = [["cap_clk", "ch_clk0"], ["cap_clk", "ch_clk1"], ["cap_clk", "ch_clk2"], ["cap_clk", "ch_clk3"]]
 
 [files]
 synth = "$build/mtc_top/synth/mtc_top.v"
@@ -75,3 +75,37 @@ from = ["ring_rst_n"]
 to = ["u_ring_rst_sync.stage", "u_ring_rst_cap_sync.stage"]
 modes = ["func"]
 reason = "asynchronous reset pin, released through a synchronizer in each domain that it clears"
+
+# Reset pins wired straight to the partitions, whose own checks cover their synchronizers
+[[crossing]]
+scheme = "other"
+from = ["ch_rst_n*", "ring_rst_n"]
+to = ["u_ch*.ch_rst_n", "u_ch*.ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins into the partitions' reset pins, each of which feeds only its own synchronizer, as the partition's reset entries prove"
+
+# Shadows held while cap_clk applies them on a synchronized toggle
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.g_shadow[*].map_word"]
+to = ["u_regs.xhub_map"]
+reason = "the live map loads only on a synchronized commit request, and the node refuses writes until the commit has been acknowledged"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.g_shadow[*].preset_word"]
+to = ["g_ingress[*].u_ingress.ts", "u_tsgen.ts"]
+reason = "the counters load the preset at least 16 cycles after the synchronized TS_LOAD request, and the node refuses writes until the preset has been acknowledged"
+
+# Status held while ring_clk copies it after the synchronized acknowledge
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.ts_snap", "u_regs.fill_snap", "u_regs.full_snap"]
+to = ["u_regs.ts_copy", "u_regs.fill_copy", "u_regs.full_copy"]
+reason = "the snapshot loads with its acknowledge toggle and holds until the next request, and the ring side copies it only once that acknowledge has been synchronized"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tsgen.refused"]
+to = ["u_regs.last_done", "u_regs.last_refused"]
+reason = "the preset result settles before TS_LOAD is acknowledged and holds until the next request, and the ring side takes it when the synchronized acknowledge arrives"
