@@ -141,3 +141,39 @@ the paths, the diagnosis and the fix.
      -
      -
      - ``r10_flat_timing.rst``
+   * - r11
+     - mtc_channel
+     - 871efaa
+     - routed, whole sign-off
+     - +11.9 (sign-off +17.1)
+     - 0
+     - +5.2 (FF; sign-off +2.9)
+     - 0
+     - 0
+     - 74,912 logic
+     - 15,562
+     - ``r11_channel_closure.rst``
+   * - r12
+     - mtc_top, seven trial runs
+     - 20387b2 to adc8f64
+     - tree, global and detailed route
+     - -92.7 to -323.7
+     -
+     - met
+     - see record
+     - see record
+     -
+     -
+     - ``r12_top_floorplan.rst``
+   * - r13
+     - mtc_top
+     - 93a890c
+     - routed, ECO, whole sign-off
+     - -175.8
+     - -56,282
+     - +7.6 (FF)
+     - 0
+     - 0
+     - 66,819 logic
+     - 9,634
+     - ``r13_top_route.rst``
