@@ -7,75 +7,104 @@ into 128-bit words, and the top level `mtc_top` merges the four streams by times
 64 KB ring of 16 SRAMs that the debug fabric reads over a 256-bit valid/ready port. It is built
 in ASAP7 at 1.4 GHz (714 ps).
 
-![placed top level](runs/pictures/mtc_top_placed.png)
+![routed top level, r13](runs/pictures/mtc_top_routed.png)
 
 The specification is [doc/interface.rst](doc/interface.rst) (ports, formats, registers,
 resets) and [doc/plan.rst](doc/plan.rst) (units, pipeline, clocking, budgets and floorplan).
-The design review is in [doc/design_review.rst](doc/design_review.rst), the benches are listed
-in [tb/README.rst](tb/README.rst), the protocol models in [model/README.rst](model/README.rst)
-and the run records in [runs/](runs/README.rst).
+Chip integration is described in [doc/integration.rst](doc/integration.rst), the design review
+in [doc/design_review.rst](doc/design_review.rst), the benches in [tb/README.rst](tb/README.rst),
+the protocol models in [model/README.rst](model/README.rst) and the runs in
+[runs/](runs/README.rst).
 
 ## Status
 
-**Not signed off.** The partition is routed to GDS and has had one whole sign-off run, which
-failed on hold at FF and two items since fixed; the top is routed against the routed
-partition's views with no router violation, but its timing and its hold-buffer share are open. Every miss stands in `signoff/pending`. Figures are
-from the runs named in the last column.
+**Not signed off.** The partition `mtc_channel` has **SIGNOFF PASS** in a whole recorded run
+(r11, run at commit d845d1d). The top `mtc_top` is routed with no router violation and had one
+whole recorded run (r13, commit 93a890c), which ended **SIGNOFF FAIL**: setup at SS misses by
+169.7 ps on the link timestamps of the far partitions, the partitions' `ring_clk` feed breaks
+the slew limit at two buffers, and sign-off's reading of the port delays that count from the
+partitions' registers is listed as a tool limitation. Every open item stands in
+`signoff/pending` with its figure and cause. No release has been made.
 
-| target | limit | measured | source |
+**RTL freeze** is declared at commit adc8f64. Every later RTL change needs a reason from a
+report, a review or a failing test in its commit message.
+
+| target | limit | measured | run, commit |
 |---|---|---|---|
-| partition size | about 70,000 placed instances | 70,048 at placement, 77,266 routed (28 filters) | r03, r06 |
-| partition setup at SS, routed | 0 | +0.2 ps (sign-off); -2.8 ps after the pin move (flow) | r06, r07 |
-| partition hold at SS, TT, FF | 0 | +19.3, +11.1, **-6.0 ps** (FF, inputs from the top) | r06 |
-| top setup at SS, placement | about -36 ps | **-109.2 ps** | r08 |
-| top setup and hold, routed | 0 | **-282.6 ps, -377.6 ps** | r09 |
-| partition start utilization | 66% | 66.0% | r03 |
-| channels between partitions | at most 12 um | 11.77 um | r04 |
-| outline | 1.6:1 | 498.96 x 311.85 um | r04 |
-| skew within a domain | 60 ps | partition 33.8 ps; top `cap_clk` 28 ps | r06, r05 |
-| insertion within a level | 380 ps | partition 298.6 ps (`ring_clk`), `ch_clk` 277.8 ps | r06 |
-| flat timing across the levels | 0 | setup -106.7 ps (SS), hold -143.0 ps (FF) | r10 |
-| insertion from the block's pins | 650 ps | not measured | |
-| hold buffers | under 7% of cell area | partition 2.0%; top **10.8%** (9.2% on scan) | r06, r09 |
-| SLVT share | at most 35% of instances | partition 20.7%, top 22.9% | r06, r09 |
-| static IR drop | 1% partition, 2% top | partition 0.44%; top not measured | r06 |
-| router DRC | 0 | partition 0, top 0 | r06, r09 |
-| `tap_commands_per_cycle` | at least 1.98 | 2.00 | `mtc_channel:test=workload` |
-| `tap_to_ring_cycles` | at most 16 | 16 | `mtc_top:test=latency` |
-| `merge_words_per_cycle` | at least 0.99 | 1.00 | `mtc_top:test=workload` |
-| coverage, lines and branches | 90% | partition 100% and 99.5%, top 99.8% and 99.4% | sign-off coverage |
-| mutants caught | 26 of 30, 14 of 20 | partition 27 of 30 and 19 of 20, all since; top 28 of 30 and 20 of 20 | sign-off mutants |
+| partition size | about 70,000 placed instances | 70,048 at placement (28 filters) | r03, 5d1aa0e |
+| partition sign-off | SIGNOFF PASS | **PASS**, 27 checks | r11, d845d1d |
+| partition setup / hold, sign-off | 0 | +17.1 ps / +2.9 ps (every corner, both modes) | r11, d845d1d |
+| top sign-off | SIGNOFF PASS | **FAIL** (17 passed) | r13, 93a890c |
+| top setup at SS, sign-off | 0 | **-169.7 ps** (944 ends, link timestamps into the merge's keys) | r13, 93a890c |
+| top setup at TT and FF, hold everywhere | 0 | TT +12.2, FF +60.8; hold at least +7.6 ps | r13, 93a890c |
+| flat timing, func | 0 | SS setup **-172.2**, hold +17.6; FF setup +69.8, hold +4.1 | r13, 64992e6 |
+| outline | at most 155,700 um2, 1.59 to 1.61 | 498.96 x 311.85 um, 155,600 um2, 1.600 | r13, 93a890c |
+| channels between partitions | at most 12 um | 7.81 um | r13, 93a890c |
+| partition start utilization | 66% | 66.0% | r03, 5d1aa0e |
+| skew within a domain | 60 ps | partition `ch_clk` 50.0, `ring_clk` 25.5 (SS); top `cap_clk` 54.9, `ch_clkN` 50.0; **`ring_clk` 261 ps** | r13, 64992e6 |
+| insertion within a level | 380 ps | partition 327 ps; top `cap_clk` 351 ps; **`ring_clk` 406 ps** at SS | r13, 64992e6 |
+| insertion from the block's pins | 650 ps | `ch_clkN` 359 ps, `ring_clk` 624 ps at SS | r13, 64992e6 |
+| hold buffers | under 7% of cell area | partition 1.20%, top 3.05% (scan 0.39%) | r11, r13 |
+| SLVT share | at most 35% of instances | partition 11.5%, top 32.9% | r11, r13 |
+| static IR drop | 1% partition, 2% top | partition and top pass in sign-off | r11, r13 |
+| router DRC | 0 | partition 0, top 0 | r11, r13 |
+| `tap_commands_per_cycle` | at least 1.98 | 2.00 | `mtc_channel:test=workload`, r11 |
+| `tap_to_ring_cycles` | at most 16 | 16 | `mtc_top:test=latency`, r13 |
+| `merge_words_per_cycle` | at least 0.99 | 1.00 | `mtc_top:test=workload`, r13 |
+| one channel alone at full rate | never throttled by credits | 1.00 words a cycle, 0 throttled cycles | `mtc_top:test=solo`, r13 |
+| equivalence, own run | proof | partition and top proved | `make equivalence-channel`, `make equivalence-top`, CI |
+| scan shift, own run | every bit of every chain | partition 16 chains, top 16 chains through all four partitions | `make scan-channel`, `make scan-top`, CI |
+| four-state reset check | pass | both levels | `make xcheck`, CI |
 
-Closed: the specification, models and both benches; RTL at full size with 28 filters; both
-levels placed and routed by scripts; coverage and mutants at both levels; the partition's
-equivalence, RTL, gate-level, crossing, DRC, LVS and IR checks in a whole sign-off run.
+The partition's figures come from its whole sign-off; the top's skew, insertion and flat timing
+from the project's own scripts on the r13 layout (`make clock-tree-top`, `make flat-timing`).
+The top's TT and shift flat timing and the view-against-flat comparison (`make compare-views`)
+were not run on r13.
 
-Open (see `signoff/pending` and the run records): partition hold at FF on inputs from the top;
-the top's setup at placement (-109 ps, the merge's pick across the band) and after routing;
-hold at the top's ports that are wired straight into a partition, where the port budget counts
-from the ideal edge because the top has no register on `ch_clkN`; the top's hold-buffer share;
-a whole sign-off of the top; flat timing (r10: the window's hold on the tap ports, the reset pins' bound); the equivalence checker's run on the partition (tools/), which ends
-without an answer (sign-off's own equivalence and RTL checks proved the routed partition); the
-top's equivalence run; hand-off views of the top; RTL freeze has not been declared.
+Closed: the specification, models and benches; RTL at full size, frozen; the partition,
+signed off; the top's floorplan within the outline bound, its port buffers, regions, clock
+balance (hold met at every corner, where r09 missed by 377.6 ps), scan re-ordered by leaf (hold
+buffers 10.8% to 3.05%), crossings listed, power and IR drop; equivalence with a proof at both
+levels, the scan shift through every chain at both levels, and the hand-off views by `make
+handoff`.
+
+Open (see `signoff/pending`): the top's setup at SS on the link timestamps from the far
+partitions into the key registers beside the merge; `xtrig3_out` at SS (-0.1 ps); the
+partitions' `ring_clk` feed (slew, skew and insertion); the top's DRC and LVS on the merged GDS
+after the merge fix (the r13 run read a GDS with empty partitions); sign-off's equivalence of the
+16 rewired scan inputs of P2 and its reading of partition-referenced port delays, both listed
+with a 'tool:' reason; TT and shift flat timing of the top; the view-against-flat comparison on
+the final layouts; release 1.0.
 
 ## Using it
 
 The tools that the project needs are the ones on the design machine: synthesis, place and
 route, the simulator and the equivalence checker named in [tools/README.rst](tools/README.rst),
-OpenROAD and KLayout for pictures and the GDS, the Murphi model checker `rumur` (Debian
-package) for `make model`, and `signoff`, the sign-off command, which judges every level. Only
-a `SIGNOFF PASS` from `signoff` counts as signed off.
+OpenROAD's `sta` and `openroad` for flat timing, clock-tree figures and pictures, KLayout for the
+GDS, the Murphi model checker `rumur` (Debian package) for `make model`, and `signoff`, the
+sign-off command, which judges every level. Only a `SIGNOFF PASS` from `signoff` counts as
+signed off.
 
 | command | what it does |
 |---|---|
 | `make` | both levels: the partition to GDS and views, the top to placement (`make final-top` routes it) |
-| `make ci` | the test command: benches, coverage and mutants through `signoff --only`, the flow at full size, `signoff --early` on each placed level, the floorplan checks, the four-state reset checks and the scan shift simulation (32 minutes on 15 cores from a clean checkout of commit 6bdffc5) |
-| `make final-top` | the top's clock tree, routing and fill |
-| `make sim` | both benches in the simulator |
-| `make xcheck`, `make scan-channel` | the four-state reset checks and the partition's scan shift |
-| `make signoff-channel` | a whole sign-off run of the partition |
-| `make flat-timing` | flat timing of the top with its four routed partitions, SS, TT and FF (outside CI) |
-| `make model` | the Murphi models of the link, the merge and the compressor pipeline (outside CI) |
+| `make ci` | the test command: benches, coverage and mutants through `signoff --only`, the flow of both levels at full size with the slack gate against `signoff/pending`, `signoff --early` on each placed level, the floorplan checks, the four-state reset checks, the scan shift of both levels and both equivalence runs |
+| `make signoff` | every level rebuilt to GDS, a whole recorded sign-off of the partition and then the top, and the project's own checks, each judged against `signoff/pending` (needs the machine alone) |
+| `make final-top`, `make layout-top` | the top's clock tree, routing, ECO stage and finish; its GDS with the partitions merged in |
+| `make sim`, `make xcheck` | both benches in the simulator; the four-state reset checks |
+| `make scan-channel`, `make scan-top` | scan shift through all 16 chains of each level's netlist |
+| `make equivalence-channel`, `make equivalence-top` | equivalence of each routed level and its RTL |
+| `make flat-timing` | flat timing of the top with its four routed partitions, both modes, SS, TT and FF |
+| `make clock-tree-channel`, `make clock-tree-top` | skew, insertion and clock slew of each level's final layout |
+| `make hold-report-channel`, `make hold-report-top` | hold buffers by crossings, SRAM pins and scan, and the SLVT share |
+| `make compare-views` | the top's timing against the partition's views, compared with flat timing pin by pin |
+| `make handoff` | the hand-off views of both levels and their manifest |
+| `make model` | the Murphi models of the link, the merge and the compressor pipeline |
 
 `.ci/run` installs what the checks need and runs `make ci`. Build products go to `build/`,
 which may be a link to a cache folder.
+
+## Release
+
+Release 1.0 has not been made. It needs a `make signoff` from a fresh clone with SIGNOFF PASS at
+both levels, and the top does not pass yet.
