@@ -8,8 +8,9 @@ give what the chip needs to place, route, power, time and test the block. The be
 ports is specified in the Kleinia-MTC interface, and the sizes and budgets are derived in the
 Kleinia-MTC plan.
 
-The block is not signed off. The figures below come from the routed top of run r09 and the routed
-partition of run r07 (see ``runs/``), and they will change with the final layout.
+The block is not signed off. The partition has passed sign-off (r11); the top has not (r13, setup
+at SS on the links from the far partitions). The figures below come from those two layouts (see
+``runs/``) unless a row names another run.
 
 Hand-off views
 --------------
@@ -65,11 +66,10 @@ the committed SDC of each mode, so they need no script of ours to be read.
 Outline and pins
 ----------------
 
-The routed top of r09 is 510.62 x 319.14 um. The specification bounds the outline at 155,700 um2
-with an aspect ratio of 1.59 to 1.61, which r09 exceeds (162,960 um2). The planned outline is
-498.96 x 311.85 um (r04), so the final figures will differ from the table below by a few microns.
-Each partition is 117.18 x 193.59 um. The partitions are placed at x = 2.88, 131.90, 260.93 and
-389.95 um, with 11.84 um channels between them.
+The routed top of r13 is 498.96 x 311.85 um (155,600 um2, 1.600:1), within the specification's
+bound of 155,700 um2 and 1.59 to 1.61. The partitions stand on a 4.32 um strip of the top's rows
+along the south edge, with 7.81 um channels between them. Pin positions in the table below were
+read on r09 and move by a few microns with the new outline.
 
 The south edge holds the controller's pins in its frozen order, from west to east. Each channel's
 group sits under its own partition and runs tap commands, cross-triggers, clock and reset.
@@ -182,8 +182,8 @@ The partition carries its share on the inputs from the top's copies at its north
 delays of -120 ps and 150 ps. The timing views carry no window, so the chip must apply it between
 the clocks that feed these pins.
 
-Insertion delay from the block's pins, as the timing views of r09 give it for a 20 ps slew at the
-pin (earliest to latest register, in ps):
+Insertion delay from the block's pins to the registers of both levels, read flat on r13 with
+the partitions' netlists and parasitics (``make clock-tree-top``, latest register, in ps):
 
 .. list-table::
    :header-rows: 1
@@ -193,21 +193,23 @@ pin (earliest to latest register, in ps):
      - TT
      - FF
    * - ``cap_clk``
-     - 220 to 284
-     - 168 to 214
-     - 137 to 175
+     - 351.0
+     - 265.3
+     - 218.8
    * - ``ch_clkN``
-     - 244 to 299
-     - 186 to 230
-     - 152 to 193
+     - 358.9
+     - 272.1
+     - 223.8
    * - ``ring_clk``
-     - 245 to 555
-     - 195 to 447
-     - 164 to 385
+     - 623.7
+     - 501.1
+     - 431.4
 
-The target is 650 ps from the block's pins. The ``ring_clk`` spread is the feed from the west pin to
-P3, which is not balanced against the top's own ring registers. The ``ch_clkN`` pins drive the
-partitions' trees directly, so their insertion is the partition's own (277.8 ps mean at SS, r06).
+The target is 650 ps from the block's pins. ``ring_clk`` reaches the partitions through a feed
+from its west pin that is not balanced against the top's own ring registers, so its skew (212 to
+261 ps) misses the 60 ps target and its insertion within the top (406 ps at SS) the 380 ps target.
+``cap_clk`` at the top's boundary registers is balanced to the partitions' ``ch_clk`` insertion,
+so only the window separates the two there.
 
 Ports
 -----
@@ -317,29 +319,29 @@ What was checked
      - result
      - run
    * - hand-off views of both levels
-     - all 24 files built by ``make handoff``, no sign-off run has judged these layouts
-     - r07, r09
+     - built by ``make handoff`` from the final databases, with the manifest
+     - r11, r13
    * - top timing views
      - written at SS, TT and FF, one corner a session
-     - r09
-   * - no shape above M7
-     - checked on the merged GDS
-     - r09
+     - r13
    * - partition, whole sign-off
-     - failed on hold at FF (-6.0 ps), the rest passed
-     - r06
-   * - top, timing at the end of the flow
-     - setup -282.6 ps, hold -377.6 ps at SS
-     - r09
+     - SIGNOFF PASS
+     - r11
+   * - top, whole sign-off
+     - SIGNOFF FAIL: setup at SS (-169.7 ps), ``ring_clk`` feed slew; hold, power and IR drop pass
+     - r13
    * - flat timing of the block
-     - setup -106.7 ps at SS, hold -143.0 ps at FF
-     - r10
+     - func SS setup -172.2 ps, hold +17.6 ps; func FF setup +69.8 ps, hold +4.1 ps; TT and shift
+       not run
+     - r13
    * - top's view against flat timing (within 10 ps)
-     - not compared
-     -
-   * - top, whole sign-off, DRC, LVS and drop of the merged GDS
-     - not run
-     -
+     - worst setup path -169.7 ps against the views and -172.2 ps flat; the pin-by-pin comparison
+       was not run on r13
+     - r13
+   * - DRC and LVS of the merged GDS
+     - the r13 run read a GDS with empty partitions; the merge is fixed, and the checks of the
+       fixed GDS are in the r13 record if they finished
+     - r13
    * - scan shift through the whole block
-     - not run, only the partition's chains are simulated
-     -
+     - all 16 chains through the four partitions and the top (``make scan-top``)
+     - r13

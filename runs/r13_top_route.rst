@@ -62,7 +62,10 @@ did power, IR drop and parasitics. What failed, and what was done:
 
 - ``slack setup/func/SS``: -169.7 ps, 944 ends, from ``u_ch0/lnk_ts`` to the key registers
   beside the merge. The partition's view gives 578 ps from its clock pin to ``lnk_ts``, the
-  window and uncertainty take 175 ps, and the band 350 ps. Open.
+  window and uncertainty take 175 ps, and the band 350 ps. Read on the same database with
+  estimated wires, three more classes miss by 100 to 150 ps: the merge's pick (-144 ps), the heads'
+  held copies (-102 ps) and the readout's load by ``rd_ready`` (-128 ps). All are wires across the
+  band, so no single change closes SS. Open.
 - ``slack output_setup/func/SS``: -0.1 ps on ``xtrig3_out``. Open.
 - ``electrical slew``: the partitions' ``ring_clk`` feed from one driver in the west margin,
   0.362 ns at P3's buffer against 0.32 ns. Open.
