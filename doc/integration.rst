@@ -339,8 +339,8 @@ What was checked
        was not run on r13
      - r13
    * - DRC and LVS of the merged GDS
-     - LVS passes on the merged GDS with the partitions drawn (a run of those checks alone); the
-       whole r13 run had read a GDS with empty partitions
+     - DRC and LVS pass on the merged GDS with the partitions drawn (a run of those checks
+       alone); the whole r13 run had read a GDS with empty partitions
      - r13
    * - scan shift through the whole block
      - all 16 chains through the four partitions and the top (``make scan-top``)

@@ -78,7 +78,9 @@ did power, IR drop and parasitics. What failed, and what was done:
 - ``drc`` and ``lvs``: the GDS merge had drawn the partitions as empty dummy macros (a LEF path
   relative to the DEF's folder); fixed in the merge script. A run of ``rtl``, ``equiv``,
   ``crossings``, ``drc``, ``lvs`` and ``levels`` alone on the merged GDS of the same layout then
-  passed LVS (7 of 8 items, the eighth a pending row that it closed) and crossings (10 of 10).
+  passed DRC (3 of 4 items) and LVS (7 of 8 items), the last item of each a pending row that the
+  run closed, and crossings (10 of 10), in 26 minutes (excerpt in
+  ``runs/signoff/mtc_top_r13_checks.txt``).
   ``rtl`` and ``equiv`` fail only on the 16 rewired scan inputs of P2, listed with a 'tool:'
   reason.
 - ``levels``, ``power``, ``ir``, ``parasitics``, ``record``: failed only on pending rows that the

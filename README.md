@@ -48,6 +48,7 @@ report, a review or a failing test in its commit message.
 | SLVT share | at most 35% of instances | partition 11.5%, top 32.9% | r11, r13 |
 | static IR drop | 1% partition, 2% top | partition and top pass in sign-off | r11, r13 |
 | router DRC | 0 | partition 0, top 0 | r11, r13 |
+| DRC and LVS of the GDS | pass | partition in its whole run; top on the merged GDS in a run of those checks alone | r11, r13 |
 | `tap_commands_per_cycle` | at least 1.98 | 2.00 | `mtc_channel:test=workload`, r11 |
 | `tap_to_ring_cycles` | at most 16 | 16 | `mtc_top:test=latency`, r13 |
 | `merge_words_per_cycle` | at least 0.99 | 1.00 | `mtc_top:test=workload`, r13 |
@@ -64,14 +65,13 @@ were not run on r13.
 Closed: the specification, models and benches; RTL at full size, frozen; the partition,
 signed off; the top's floorplan within the outline bound, its port buffers, regions, clock
 balance (hold met at every corner, where r09 missed by 377.6 ps), scan re-ordered by leaf (hold
-buffers 10.8% to 3.05%), crossings listed, power and IR drop; equivalence with a proof at both
+buffers 10.8% to 3.05%), crossings listed, power and IR drop, DRC and LVS of the merged GDS; equivalence with a proof at both
 levels, the scan shift through every chain at both levels, and the hand-off views by `make
 handoff`.
 
 Open (see `signoff/pending`): the top's setup at SS on the link timestamps from the far
 partitions into the key registers beside the merge; `xtrig3_out` at SS (-0.1 ps); the
-partitions' `ring_clk` feed (slew, skew and insertion); the top's DRC and LVS on the merged GDS
-after the merge fix (the r13 run read a GDS with empty partitions); sign-off's equivalence of the
+partitions' `ring_clk` feed (slew, skew and insertion); sign-off's equivalence of the
 16 rewired scan inputs of P2 and its reading of partition-referenced port delays, both listed
 with a 'tool:' reason; TT and shift flat timing of the top; the view-against-flat comparison on
 the final layouts; release 1.0.
