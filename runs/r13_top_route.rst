@@ -89,3 +89,9 @@ did power, IR drop and parasitics. What failed, and what was done:
 Flat timing of the same layout with the four partitions (``make flat-timing``, func SS): setup
 -172.2 ps on the same link paths, within 3 ps of the view-based figure, hold +17.6 ps, the top's
 reset share +287 ps.
+
+The per-pin comparison of the top's timing against the views with flat timing (``make
+compare-views``, func SS) agrees within 0.6 ps at every ``cap_clk`` and ``ch_clkN`` pin of the
+partitions, the 20 worst each way included, where r09 and r10 differed by about 250 ps. It still
+fails on 68 of 3,520 checks, all on ``ring_clk`` pins, where the view is 10 to 70 ps tighter on
+paths with 180 ps or more of slack: the model writer leaves out exceptions that name an endpoint.

@@ -59,8 +59,9 @@ report, a review or a failing test in its commit message.
 
 The partition's figures come from its whole sign-off; the top's skew, insertion and flat timing
 from the project's own scripts on the r13 layout (`make clock-tree-top`, `make flat-timing`).
-The top's TT and shift flat timing and the view-against-flat comparison (`make compare-views`)
-were not run on r13.
+The view-against-flat comparison (`make compare-views`, func SS) agrees within 0.6 ps at every
+`cap_clk` and `ch_clkN` pin and differs by up to 70 ps on 68 `ring_clk` pins (listed). The top's
+TT and shift flat timing were not run on r13.
 
 Closed: the specification, models and benches; RTL at full size, frozen; the partition,
 signed off; the top's floorplan within the outline bound, its port buffers, regions, clock
@@ -73,8 +74,8 @@ Open (see `signoff/pending`): the top's setup at SS on the link timestamps from 
 partitions into the key registers beside the merge; `xtrig3_out` at SS (-0.1 ps); the
 partitions' `ring_clk` feed (slew, skew and insertion); sign-off's equivalence of the
 16 rewired scan inputs of P2 and its reading of partition-referenced port delays, both listed
-with a 'tool:' reason; TT and shift flat timing of the top; the view-against-flat comparison on
-the final layouts; release 1.0.
+with a 'tool:' reason; TT and shift flat timing of the top; the view-against-flat comparison on the `ring_clk`
+pins; release 1.0.
 
 ## Using it
 
