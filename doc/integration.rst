@@ -335,8 +335,8 @@ What was checked
        not run
      - r13
    * - top's view against flat timing (within 10 ps)
-     - worst setup path -169.7 ps against the views and -172.2 ps flat; the pin-by-pin comparison
-       was not run on r13
+     - within 0.6 ps at every ``cap_clk`` and ``ch_clkN`` pin; up to 70 ps on 68 ``ring_clk``
+       pins, where the views leave out exceptions and read tighter
      - r13
    * - DRC and LVS of the merged GDS
      - DRC and LVS pass on the merged GDS with the partitions drawn (a run of those checks
