@@ -477,17 +477,29 @@ don't follow the slow slew there.
 Floorplan
 ---------
 
-The outline is a 1.6:1 rectangle with the four partitions flush with the south edge in channel
-order, 12 um apart. Data flows north through each partition: taps on the south edge, then
-filters and sequencers, the compressor, the packer and the skid queue at the north edge. Each
-ingress queue sits above its partition. The merge, the ring control and the readout sit at the
-center of the band above the partitions. The SRAMs stand upright in one row as four column
+The outline is a 1.6:1 rectangle with the four partitions in channel order along the south
+edge. They stand on a strip of the top's rows, 4.32 um high, that holds the port buffers beside
+their pins, and every channel between them and both side margins also have rows for the
+repeaters of the ring, scan and clock feeds. Data flows north through each partition: taps on
+the south edge, then filters and sequencers, the compressor, the packer and the skid queue at
+the north edge. Each ingress queue's storage and that partition's copies of the top registers
+that drive it sit right above the partition. The heads and keys that the pick compares sit with
+the merge in the column between the two inner SRAM groups, starting at the SRAM row's foot so
+that the strip below stays free for the wires along it, and the ring control and the readout sit
+at the foot of that column. The SRAMs stand upright in one row as four column
 groups of four, two groups on each side of the center; mirrored pairs face each other across a
 shared pin channel, where the falling-edge input registers sit.
 
 The readout's 258 signal pins would not fit in a 12 um channel on one layer, so they sit on M5
 and M7 in the channel between P1 and P2 and, where that runs out of tracks, on M7 over the inner
 edges of P1 and P2. The controller's pin order is kept.
+
+The floorplan script derives the die from the partition's size, the strip and the area bound of
+the specification at 1.6:1. At 28 filters this gives 498.96 x 311.85 um (155,600 um2), a
+partition of 117.13 x 193.32 um, channels of 7.81 um and a band of 113.94 um above the strip
+(r13). The strip between the partitions and the SRAM row is about 30 um high, and its horizontal
+tracks are only M2, M4 and M6, because the partitions take M1 to M6 and the SRAMs M1 to M4. The
+wires from the queues to the heads run there, which decided the head placement (r12).
 
 First estimate of the sizes (replaced by the figures of the first synthesis in ``runs/``):
 
