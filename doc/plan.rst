@@ -485,8 +485,8 @@ the south edge, then filters and sequencers, the compressor, the packer and the 
 the north edge. Each ingress queue's storage and that partition's copies of the top registers
 that drive it sit right above the partition. The heads and keys that the pick compares sit with
 the merge in the column between the two inner SRAM groups, starting at the SRAM row's foot so
-that the strip below stays free for the wires along it, and the ring control and the readout sit
-at the foot of that column. The SRAMs stand upright in one row as four column
+that the strip below stays free for the wires along it. The ring control and the readout are
+left to the placer. The SRAMs stand upright in one row as four column
 groups of four, two groups on each side of the center; mirrored pairs face each other across a
 shared pin channel, where the falling-edge input registers sit.
 
