@@ -108,4 +108,6 @@ which may be a link to a cache folder.
 ## Release
 
 Release 1.0 has not been made. It needs a `make signoff` from a fresh clone with SIGNOFF PASS at
-both levels, and the top does not pass yet.
+both levels, and the top does not pass yet. `signoff run --release` gave SIGNOFF PASS on the
+partition r11 (`runs/signoff/mtc_channel_r11_release.txt`); it was not run on the top, whose
+whole run fails.
