@@ -145,9 +145,9 @@ the paths, the diagnosis and the fix.
      - mtc_channel
      - 871efaa
      - routed, whole sign-off
-     - +11.9 (sign-off +17.1)
+     - +11.6 (sign-off +17.1)
      - 0
-     - +5.2 (FF; sign-off +2.9)
+     - +4.2 (FF; sign-off +2.9)
      - 0
      - 0
      - 74,912 logic

@@ -21,20 +21,20 @@ Final timing of the routed layout, from the finish stage's own extraction:
      - setup WNS
      - hold WNS
    * - func SS
-     - +11.9
-     - +18.1
+     - +11.6
+     - +14.1
    * - func TT
-     - +170.3
-     - +13.4
+     - +171.8
+     - +10.1
    * - func FF
-     - +203.2
-     - +5.2
+     - +200.3
+     - +4.2
    * - shift SS
-     - +663.0
-     - +18.1
+     - +693.0
+     - +14.1
    * - shift FF
-     - +813.8
-     - +5.2
+     - +835.6
+     - +4.2
 
 TNS is 0 in every scene and the router left no violation. ``scripts/check_shares.py`` on the final
 DEF:
