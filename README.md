@@ -37,13 +37,13 @@ report, a review or a failing test in its commit message.
 | top sign-off | SIGNOFF PASS | **FAIL** (17 passed) | r13, 93a890c |
 | top setup at SS, sign-off | 0 | **-169.7 ps** (944 ends, link timestamps into the merge's keys) | r13, 93a890c |
 | top setup at TT and FF, hold everywhere | 0 | TT +12.2, FF +60.8; hold at least +7.6 ps | r13, 93a890c |
-| flat timing | 0 | func SS setup **-172.2**, hold +17.6; TT +7.4, +10.1; FF +69.8, +4.1; shift TT hold **-200.5** (late `ring_clk` feed) | r13, 64992e6 |
+| flat timing | 0 | func SS setup **-172.2**, hold +17.6; TT +7.4, +10.1; FF +69.8, +4.1; shift TT hold **-200.5** (late `ring_clk` feed) | r13, 93a890c |
 | outline | at most 155,700 um2, 1.59 to 1.61 | 498.96 x 311.85 um, 155,600 um2, 1.600 | r13, 93a890c |
 | channels between partitions | at most 12 um | 7.81 um | r13, 93a890c |
 | partition start utilization | 66% | 66.0% | r03, 5d1aa0e |
-| skew within a domain | 60 ps | partition `ch_clk` 50.0, `ring_clk` 25.5 (SS); top `cap_clk` 54.9, `ch_clkN` 50.0; **`ring_clk` 261 ps** | r13, 64992e6 |
-| insertion within a level | 380 ps | partition 327 ps; top `cap_clk` 351 ps; **`ring_clk` 406 ps** at SS | r13, 64992e6 |
-| insertion from the block's pins | 650 ps | `ch_clkN` 359 ps, `ring_clk` 624 ps at SS | r13, 64992e6 |
+| skew within a domain | 60 ps | partition `ch_clk` 50.0, `ring_clk` 25.5 (SS); top `cap_clk` 54.9, `ch_clkN` 50.0; **`ring_clk` 261 ps** | r13, 93a890c |
+| insertion within a level | 380 ps | partition 327 ps; top `cap_clk` 351 ps; **`ring_clk` 406 ps** at SS | r13, 93a890c |
+| insertion from the block's pins | 650 ps | `ch_clkN` 359 ps, `ring_clk` 624 ps at SS | r13, 93a890c |
 | hold buffers | under 7% of cell area | partition 1.20%, top 3.05% (scan 0.39%) | r11, r13 |
 | SLVT share | at most 35% of instances | partition 11.5%, top 32.9% | r11, r13 |
 | static IR drop | 1% partition, 2% top | partition and top pass in sign-off | r11, r13 |
@@ -58,7 +58,8 @@ report, a review or a failing test in its commit message.
 | four-state reset check | pass | both levels | `make xcheck`, CI |
 
 The partition's figures come from its whole sign-off; the top's skew, insertion and flat timing
-from the project's own scripts on the r13 layout (`make clock-tree-top`, `make flat-timing`).
+from the project's own scripts on the r13 layout (`make clock-tree-top`, `make flat-timing`),
+run at later commits that leave that layout unchanged.
 The view-against-flat comparison (`make compare-views`, func SS) agrees within 0.6 ps at every
 `cap_clk` and `ch_clkN` pin and differs by up to 70 ps on 68 `ring_clk` pins (listed). Flat timing in shift mode ran at TT
 only.
