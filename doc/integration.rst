@@ -331,8 +331,8 @@ What was checked
      - SIGNOFF FAIL: setup at SS (-169.7 ps), ``ring_clk`` feed slew; hold, power and IR drop pass
      - r13
    * - flat timing of the block
-     - func SS setup -172.2 ps, hold +17.6 ps; func FF setup +69.8 ps, hold +4.1 ps; TT and shift
-       not run
+     - func SS setup -172.2 ps, hold +17.6 ps; TT and FF pass; shift hold -224.2 ps at SS into
+       P2's and P3's ``ring_clk`` synchronizers (late ``ring_clk`` feed)
      - r13
    * - top's view against flat timing (within 10 ps)
      - within 0.6 ps at every ``cap_clk`` and ``ch_clkN`` pin; up to 70 ps on 68 ``ring_clk``

@@ -95,3 +95,10 @@ compare-views``, func SS) agrees within 0.6 ps at every ``cap_clk`` and ``ch_clk
 partitions, the 20 worst each way included, where r09 and r10 differed by about 250 ps. It still
 fails on 68 of 3,520 checks, all on ``ring_clk`` pins, where the view is 10 to 70 ps tighter on
 paths with 180 ps or more of slack: the model writer leaves out exceptions that name an endpoint.
+
+Flat timing in every mode and corner (``make flat-timing``): func TT setup +7.4, hold +10.1 ps; func FF
+setup +69.8, hold +4.1 ps; shift setup passes, but shift hold misses by 224.2 (SS), 200.5 (TT) and
+186.7 ps (FF) from ``commit_ack`` into the ``ring_clk`` synchronizer of P2 and P3. Those partitions'
+``ring_clk`` comes about 300 ps late through the feed from the west margin, the same cause as the
+feed's slew and the ``ring_clk`` skew. The view-based timing can't see these paths, since both ends
+lie inside a partition.

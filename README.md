@@ -37,7 +37,7 @@ report, a review or a failing test in its commit message.
 | top sign-off | SIGNOFF PASS | **FAIL** (17 passed) | r13, 93a890c |
 | top setup at SS, sign-off | 0 | **-169.7 ps** (944 ends, link timestamps into the merge's keys) | r13, 93a890c |
 | top setup at TT and FF, hold everywhere | 0 | TT +12.2, FF +60.8; hold at least +7.6 ps | r13, 93a890c |
-| flat timing | 0 | func SS setup **-172.2**, hold +17.6; TT +7.4, +10.1; FF +69.8, +4.1; shift TT hold **-200.5** (late `ring_clk` feed) | r13, 93a890c |
+| flat timing | 0 | func SS setup **-172.2**, hold +17.6; TT +7.4, +10.1; FF +69.8, +4.1; shift hold **-224.2** (SS) to -186.7 (FF) (late `ring_clk` feed) | r13, 93a890c |
 | outline | at most 155,700 um2, 1.59 to 1.61 | 498.96 x 311.85 um, 155,600 um2, 1.600 | r13, 93a890c |
 | channels between partitions | at most 12 um | 7.81 um | r13, 93a890c |
 | partition start utilization | 66% | 66.0% | r03, 5d1aa0e |
@@ -61,8 +61,7 @@ The partition's figures come from its whole sign-off; the top's skew, insertion 
 from the project's own scripts on the r13 layout (`make clock-tree-top`, `make flat-timing`),
 run at later commits that leave that layout unchanged.
 The view-against-flat comparison (`make compare-views`, func SS) agrees within 0.6 ps at every
-`cap_clk` and `ch_clkN` pin and differs by up to 70 ps on 68 `ring_clk` pins (listed). Flat timing in shift mode ran at TT
-only.
+`cap_clk` and `ch_clkN` pin and differs by up to 70 ps on 68 `ring_clk` pins (listed).
 
 Closed: the specification, models and benches; RTL at full size, frozen; the partition,
 signed off; the top's floorplan within the outline bound, its port buffers, regions, clock
@@ -75,7 +74,7 @@ Open (see `signoff/pending`): the top's setup at SS on the link timestamps from 
 partitions into the key registers beside the merge; `xtrig3_out` at SS (-0.1 ps); the
 partitions' `ring_clk` feed (slew, skew and insertion); sign-off's equivalence of the
 16 rewired scan inputs of P2 and its reading of partition-referenced port delays, both listed
-with a 'tool:' reason; flat timing of the top in shift mode (hold at TT, from the late `ring_clk` feed; SS and FF not run); the view-against-flat comparison on the `ring_clk`
+with a 'tool:' reason; flat timing of the top in shift mode (hold at every corner, from the late `ring_clk` feed); the view-against-flat comparison on the `ring_clk`
 pins; release 1.0.
 
 ## Using it
