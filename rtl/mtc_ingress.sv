@@ -1,8 +1,8 @@
 // Link receiver of one channel, placed at its partition's north edge. The link is registered
 // here, and words wait in a head register beside the merge (mtc_ingress_head) and seven entries
-// here. The queue and the credits take the merge's registered pop, a cycle after the pick, so
-// a popped head stays counted for one more cycle. This block also holds the partition's own
-// copies of the top registers that drive it.
+// here, which send the heads and keys only register outputs across the band. The queue and the
+// credits take the merge's registered pop, a cycle after the pick, so a popped head stays
+// counted for one more cycle. The partition's own copies of the top registers also sit here.
 module mtc_ingress
   import mtc_pkg::*;
 (
@@ -30,13 +30,12 @@ module mtc_ingress
 
   input  logic                pop,
   output logic                in_valid,
-  output logic                head_valid,
-  output logic                ram_any,
-  output logic                ram_many,
-  output logic [WORD_W+TS_W-3:0] source,
-  output logic [TS_W-1:0]     source_next_ts,
+  output logic                in_online,
+  output logic [TS_W-1:0]     in_ts,
+  output logic [WORD_W-3:0]   in_word,
+  output logic [WORD_W+TS_W-3:0] first,
+  output logic [TS_W-1:0]     second_ts,
 
-  output logic                online,
   output logic                idle,
   output logic                empty
 );
@@ -44,10 +43,6 @@ module mtc_ingress
   localparam int DATA_W = WORD_W - 2;
   localparam int ENTRY_W = DATA_W + TS_W;
   localparam int RAM_DEPTH = QUEUE_DEPTH - 1;
-
-  function automatic logic [2:0] next_slot(logic [2:0] slot);
-    return (slot == 3'(RAM_DEPTH - 1)) ? 3'd0 : slot + 3'd1;
-  endfunction
 
   // partition's copies
   // The timestamp copy counts from the same reset, load and preset value as the top's own
@@ -72,11 +67,8 @@ module mtc_ingress
   end
 
   // ingress register
-  logic              in_online;
   logic              in_idle;
   logic              in_gclk;
-  logic [TS_W-1:0]   in_ts;
-  logic [DATA_W-1:0] in_word;
 
   always_ff @(posedge clk) begin
     in_valid <= lnk_valid & ~rst;
@@ -98,87 +90,67 @@ module mtc_ingress
   end
 
   // queue state
+  // The entries shift toward entry 0 on a pop, so the next two words behind the head always
+  // sit in entries 0 and 1 and cross the band straight from their registers. head_valid and
+  // ram_count have twins beside the merge that follow the same inputs.
+  logic               head_valid;
   logic [2:0]         ram_count;
-  logic [2:0]         read_slot;
-  logic [2:0]         write_slot;
-  logic [2:0]         read_slot_next;
   logic [ENTRY_W-1:0] ram [RAM_DEPTH];
-  logic [ENTRY_W-1:0] ram_head;
-  logic [TS_W-1:0]    ram_next_ts;
   logic               drop;
+  logic               ram_any;
   logic               ram_push;
   logic               ram_pop;
+  logic               head_next_valid;
 
   assign ram_any = ram_count != 3'd0;
-  assign ram_many = ram_count > 3'd1;
-  assign read_slot_next = next_slot(read_slot);
-
-  // The slots never reach RAM_DEPTH, so the read muxes decode only the slots that exist.
-  always_comb begin
-    ram_head = ram[0];
-    ram_next_ts = ram[0][TS_W-1:0];
-    for (int i = 1; i < RAM_DEPTH; i++) begin
-      if (read_slot == 3'(i)) ram_head = ram[i];
-      if (read_slot_next == 3'(i)) ram_next_ts = ram[i][TS_W-1:0];
-    end
-  end
-
-  // A pop always takes the head, and a popped head is dropped here in the cycle after.
   assign drop = pop & head_valid;
-
-  // from_ram is head_valid & ram_any as a register of its own, because it selects between two
-  // 190-bit sources.
-  logic       from_ram;
-  logic       head_next_valid;
-  logic [2:0] ram_count_next;
-
-  assign head_next_valid = drop ? (ram_any | in_valid) : (head_valid | in_valid);
-  assign ram_count_next = ram_count + 3'(ram_push) - 3'(ram_pop);
-
-  // Words for the head registers beside the merge, chosen here so that one word and one
-  // timestamp cross the band rather than every source.
-  assign source = from_ram ? ram_head : {in_word, in_ts};
-  assign source_next_ts = ram_many ? ram_next_ts : in_ts;
-
   assign ram_push = in_valid & head_valid & (ram_any | ~drop);
   assign ram_pop = drop & ram_any;
-
-  // queue entries
-  // An entry is written whenever a word arrives behind a valid head, even when the word goes
-  // to the head instead. Only the pointer follows the drop.
-  for (genvar i = 0; i < RAM_DEPTH; i++) begin : g_entry
-    logic               entry_gclk;
-    logic [ENTRY_W-1:0] entry;
-
-    mtc_clock_gate u_gate (
-      .clk    (clk),
-      .en     (in_valid & head_valid & (write_slot == 3'(i))),
-      .test_en(scan_en),
-      .gclk   (entry_gclk)
-    );
-
-    always_ff @(posedge entry_gclk) begin
-      entry <= {in_word, in_ts};
-    end
-
-    assign ram[i] = entry;
-  end
+  assign head_next_valid = drop ? (ram_any | in_valid) : (head_valid | in_valid);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       head_valid <= 1'b0;
       ram_count <= '0;
-      from_ram <= 1'b0;
-      read_slot <= '0;
-      write_slot <= '0;
     end else begin
       head_valid <= head_next_valid;
-      ram_count <= ram_count_next;
-      from_ram <= head_next_valid & (ram_count_next != 3'd0);
-      if (ram_push) write_slot <= next_slot(write_slot);
-      if (ram_pop) read_slot <= read_slot_next;
+      ram_count <= ram_count + 3'(ram_push) - 3'(ram_pop);
     end
   end
+
+  // queue entries
+  // The arriving word lands behind the last entry, one place lower when the entries shift.
+  for (genvar i = 0; i < RAM_DEPTH; i++) begin : g_entry
+    logic               entry_gclk;
+    logic               landing;
+    logic               load;
+    logic [ENTRY_W-1:0] entry;
+
+    assign landing = ram_pop ? (ram_count == 3'(i + 1)) : (ram_count == 3'(i));
+    assign load = (ram_pop & (ram_count > 3'(i))) | (ram_push & landing);
+
+    mtc_clock_gate u_gate (
+      .clk    (clk),
+      .en     (load),
+      .test_en(scan_en),
+      .gclk   (entry_gclk)
+    );
+
+    if (i == RAM_DEPTH - 1) begin : g_last
+      always_ff @(posedge entry_gclk) begin
+        entry <= {in_word, in_ts};
+      end
+    end else begin : g_inner
+      always_ff @(posedge entry_gclk) begin
+        entry <= landing ? {in_word, in_ts} : ram[i + 1];
+      end
+    end
+
+    assign ram[i] = entry;
+  end
+
+  assign first = ram[0];
+  assign second_ts = ram[1][TS_W-1:0];
 
   // credits
   // The reserved count still holds a head popped in the last cycle, and the drop frees it.
@@ -200,7 +172,6 @@ module mtc_ingress
   end
 
   // status
-  assign online = in_online;
   assign idle = in_idle;
   assign empty = ~in_valid & ~(head_valid & (ram_any | ~pop));
 

@@ -1,8 +1,9 @@
 // Head and key registers of one channel's queue, placed beside the merge. The merge gets its
 // keys and candidate bits one cycle ahead in two versions, for a cycle in which the channel
-// holds and for one that follows its pop. The queue applies a pop a cycle after the pick, so
-// a head that was just popped still sits in the head register for that cycle and the keys
-// skip over it. A copy of the word that may pop feeds the merge's output stage.
+// holds and for one that follows its pop. Each register here holds or loads from the receive
+// register or the first two queue entries, with selects from local twins of the queue's state.
+// Past the last queued word a key takes the receive register's timestamp (a word's own, or the
+// idle bound), and no later word of the channel is older.
 module mtc_ingress_head
   import mtc_pkg::*;
 (
@@ -10,17 +11,13 @@ module mtc_ingress_head
   input  logic                rst,
   input  logic                scan_en,
 
-  input  logic                lnk_valid,
-  input  logic [TS_W-1:0]     lnk_ts,
-  input  logic                lnk_online,
-
   input  logic                pop,
   input  logic                in_valid,
-  input  logic                head_valid,
-  input  logic                ram_any,
-  input  logic                ram_many,
-  input  logic [WORD_W+TS_W-3:0] source,
-  input  logic [TS_W-1:0]     source_next_ts,
+  input  logic                in_online,
+  input  logic [TS_W-1:0]     in_ts,
+  input  logic [WORD_W-3:0]   in_word,
+  input  logic [WORD_W+TS_W-3:0] first,
+  input  logic [TS_W-1:0]     second_ts,
 
   output logic                cand_hold,
   output logic                cand_pop,
@@ -31,81 +28,90 @@ module mtc_ingress_head
   output logic [WORD_W-3:0]   held
 );
 
-  localparam int ENTRY_W = WORD_W - 2 + TS_W;
-
-  logic drop;
+  // queue twins
+  logic       head_valid;
+  logic [2:0] ram_count;
+  logic       ram_any;
+  logic       ram_many;
+  logic       drop;
+  logic       ram_push;
+  logic       ram_pop;
+  logic       queued_one;
+  logic       queued_two;
+  logic [2:0] ram_count_next;
 
   assign drop = pop & head_valid;
+  assign ram_push = in_valid & head_valid & (ram_any | ~drop);
+  assign ram_pop = drop & ram_any;
+  assign ram_count_next = ram_count + 3'(ram_push) - 3'(ram_pop);
 
-  // head register
-  logic               head_gclk;
-  logic [ENTRY_W-1:0] head;
-
-  mtc_clock_gate u_head_gate (
-    .clk    (clk),
-    .en     (drop | (~head_valid & in_valid)),
-    .test_en(scan_en),
-    .gclk   (head_gclk)
-  );
-
-  always_ff @(posedge head_gclk) begin
-    head <= source;
-  end
-
-  // queue order
-  // queued_one and queued_two tell whether at least one or two words wait after the drop, up to
-  // the ingress register. The link's timestamp is chosen last, because it comes from the
-  // partition's edge within the cycle.
-  logic            queued_one;
-  logic            queued_two;
-  logic [TS_W-1:0] first_ts;
-  logic [TS_W-1:0] second_ts;
-
+  // at least one or two words after the drop, up to the receive register
   assign queued_one = drop ? (ram_any | in_valid) : (head_valid | in_valid);
   assign queued_two = drop ? (ram_many | (ram_any & in_valid)) : (head_valid & (ram_any | in_valid));
 
-  // The queue sends the word that the head loads next (the first entry, or the ingress register
-  // when no entry waits) and the timestamp after it. A second word only counts while the head is
-  // valid, so the source serves for it as well.
-  always_comb begin
-    if (drop) begin
-      first_ts = source[TS_W-1:0];
-      second_ts = source_next_ts;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid <= 1'b0;
+      ram_count <= '0;
+      ram_any <= 1'b0;
+      ram_many <= 1'b0;
     end else begin
-      first_ts = head_valid ? head[TS_W-1:0] : source[TS_W-1:0];
-      second_ts = source[TS_W-1:0];
+      head_valid <= queued_one;
+      ram_count <= ram_count_next;
+      ram_any <= ram_count_next != 3'd0;
+      ram_many <= ram_count_next > 3'd1;
     end
   end
 
-  // merge keys and candidates, one cycle ahead
-  // Past the last queued word a key takes the link's timestamp, a word's or the bound.
-  logic next_hold;
-  logic next_pop;
+  // keys
+  // key_hold is the head's timestamp while the head stays, and key_pop is the first entry's
+  // while the head stays and an entry waits. Otherwise each loads the word that moves up, or
+  // the receive register's timestamp.
+  logic hold_gclk;
+  logic pop_gclk;
 
-  assign next_hold = queued_one | lnk_valid;
-  assign next_pop = queued_two | (queued_one & lnk_valid);
+  mtc_clock_gate u_hold_gate (
+    .clk    (clk),
+    .en     (pop | ~head_valid),
+    .test_en(scan_en),
+    .gclk   (hold_gclk)
+  );
 
-  always_ff @(posedge clk) begin
-    key_hold <= queued_one ? first_ts : lnk_ts;
-    key_pop <= queued_two ? second_ts : lnk_ts;
-    cand_hold <= ~rst & next_hold;
-    cand_pop <= ~rst & next_pop;
-    valid_hold <= ~rst & (next_hold | lnk_online);
-    valid_pop <= ~rst & (next_pop | lnk_online);
+  mtc_clock_gate u_pop_gate (
+    .clk    (clk),
+    .en     (pop | ~ram_any),
+    .test_en(scan_en),
+    .gclk   (pop_gclk)
+  );
+
+  always_ff @(posedge hold_gclk) begin
+    key_hold <= ram_any ? first[TS_W-1:0] : in_ts;
   end
 
-  // word that may pop, for the merge's output stage
+  always_ff @(posedge pop_gclk) begin
+    key_pop <= ram_many ? second_ts : in_ts;
+  end
+
+  // candidates
+  always_ff @(posedge clk) begin
+    cand_hold <= ~rst & queued_one;
+    cand_pop <= ~rst & queued_two;
+    valid_hold <= ~rst & (queued_one | in_online);
+    valid_pop <= ~rst & (queued_two | in_online);
+  end
+
+  // head word, for the merge's output stage
   logic held_gclk;
 
   mtc_clock_gate u_held_gate (
     .clk    (clk),
-    .en     (head_valid | in_valid),
+    .en     (drop | (~head_valid & in_valid)),
     .test_en(scan_en),
     .gclk   (held_gclk)
   );
 
   always_ff @(posedge held_gclk) begin
-    held <= (drop | ~head_valid) ? source[ENTRY_W-1:TS_W] : head[ENTRY_W-1:TS_W];
+    held <= ram_any ? first[WORD_W+TS_W-3:TS_W] : in_word;
   end
 
 endmodule

@@ -1,9 +1,11 @@
 // Skid queue and link transmitter
 //
 // Completed words are written into a 16-word queue, up to four a cycle, and leave over
-// the link one a cycle while the partition holds a credit. Every cycle without a word
-// carries an idle marker whose bound is the timestamp of the oldest word or record still
-// inside the partition. The whole queue is dropped while the top is in reset.
+// the link one a cycle while the partition holds a credit. When the queue is empty and a
+// credit is free, the packer's first word of the cycle goes straight into the link register
+// and only the rest are queued. Every cycle without a word carries an idle marker whose
+// bound is the timestamp of the oldest word or record still inside the partition. The whole
+// queue is dropped while the top is in reset.
 module mtc_skid
   import mtc_pkg::*;
 (
@@ -50,6 +52,7 @@ module mtc_skid
   logic [63:0] slot_ts [DEPTH];
   logic holding;
   logic send;
+  logic bypass;
   logic [63:0] bound;
 
   // link inputs
@@ -88,7 +91,7 @@ module mtc_skid
     logic entry_clk;
 
     assign distance = 4'(entry) - tail[3:0];
-    assign load = link_ready && 5'(distance) < 5'(word_count);
+    assign load = link_ready && 5'(distance) < 5'(word_count) && !(bypass && distance == 4'd0);
 
     mtc_clock_gate u_gate (
       .clk(clk),
@@ -113,8 +116,11 @@ module mtc_skid
   end
 
   // pointers
+  // A bypassed word still takes entry tail in the pointers, and the head steps over it in the
+  // same cycle, so free_words stays the exact count of free entries.
   assign holding = tail != head;
-  assign send = link_ready && holding && credits != 4'd0;
+  assign send = link_ready && credits != 4'd0 && (holding || word_count != 3'd0);
+  assign bypass = send && !holding;
   assign free_words = 5'(DEPTH) - (tail - head);
 
   always_ff @(posedge clk) begin
@@ -134,6 +140,8 @@ module mtc_skid
   end
 
   // link outputs
+  // While the packer completes a word, pack_bound is that word's timestamp, so it also serves
+  // as the timestamp of a bypassed word.
   always_comb begin
     if (holding) bound = slot_ts[head[3:0]];
     else if (!pack_idle) bound = pack_bound;
@@ -149,7 +157,8 @@ module mtc_skid
       lnk_idle <= 1'b0;
     end else begin
       lnk_valid <= send;
-      if (send) lnk_word <= {2'b00, slot_offset[head[3:0]], slot_payload[head[3:0]]};
+      if (send && holding) lnk_word <= {2'b00, slot_offset[head[3:0]], slot_payload[head[3:0]]};
+      else if (send) lnk_word <= {2'b00, word_offset[0], word_payload[0]};
       lnk_ts <= bound;
       lnk_online <= 1'b1;
       lnk_idle <= dcmp_idle && pack_idle && !holding;

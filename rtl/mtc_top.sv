@@ -270,11 +270,10 @@ module mtc_top
 
   for (genvar c = 0; c < 4; c++) begin : g_ingress
     logic                     in_valid;
-    logic                     head_valid;
-    logic                     ram_any;
-    logic                     ram_many;
-    logic [WORD_W+TS_W-3:0]   source;
-    logic [TS_W-1:0]          source_next_ts;
+    logic [TS_W-1:0]          in_ts;
+    logic [WORD_W-3:0]        in_word;
+    logic [WORD_W+TS_W-3:0]   first;
+    logic [TS_W-1:0]          second_ts;
 
     mtc_ingress u_ingress (
       .clk           (cap_clk),
@@ -296,39 +295,35 @@ module mtc_top
       .trig_down     (trig_down[c]),
       .pop           (pop[c]),
       .in_valid      (in_valid),
-      .head_valid    (head_valid),
-      .ram_any       (ram_any),
-      .ram_many      (ram_many),
-      .source        (source),
-      .source_next_ts(source_next_ts),
-      .online        (channel_online[c]),
+      .in_online     (channel_online[c]),
+      .in_ts         (in_ts),
+      .in_word       (in_word),
+      .first         (first),
+      .second_ts     (second_ts),
       .idle          (channel_idle[c]),
       .empty         (channel_empty[c])
     );
 
-    // The keys take the link straight from the partition, like the ingress register, so
-    // moving them beside the merge adds no stage.
+    // The heads and keys load only from the receive register and the queue entries, never from
+    // the link pins, so every path to them starts at a register across the band.
     mtc_ingress_head u_head (
-      .clk        (cap_clk),
-      .rst        (cap_rst),
-      .scan_en    (scan_en),
-      .lnk_valid  (lnk_valid[c]),
-      .lnk_ts     (lnk_ts[c]),
-      .lnk_online (lnk_online[c]),
-      .pop        (pop[c]),
-      .in_valid      (in_valid),
-      .head_valid    (head_valid),
-      .ram_any       (ram_any),
-      .ram_many      (ram_many),
-      .source        (source),
-      .source_next_ts(source_next_ts),
-      .cand_hold  (cand_hold[c]),
-      .cand_pop   (cand_pop[c]),
-      .valid_hold (valid_hold[c]),
-      .valid_pop  (valid_pop[c]),
-      .key_hold   (key_hold[c]),
-      .key_pop    (key_pop[c]),
-      .held       (held[c])
+      .clk       (cap_clk),
+      .rst       (cap_rst),
+      .scan_en   (scan_en),
+      .pop       (pop[c]),
+      .in_valid  (in_valid),
+      .in_online (channel_online[c]),
+      .in_ts     (in_ts),
+      .in_word   (in_word),
+      .first     (first),
+      .second_ts (second_ts),
+      .cand_hold (cand_hold[c]),
+      .cand_pop  (cand_pop[c]),
+      .valid_hold(valid_hold[c]),
+      .valid_pop (valid_pop[c]),
+      .key_hold  (key_hold[c]),
+      .key_pop   (key_pop[c]),
+      .held      (held[c])
     );
   end
 
