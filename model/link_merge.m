@@ -46,6 +46,7 @@ type
     count : 0..QUEUE_DEPTH;
     outstanding : 0..QUEUE_DEPTH;
     bound : ts_t;
+    pick_online : boolean;     -- the merge's copy of the ingress register's online bit
   end;
 
 var
@@ -74,11 +75,6 @@ end;
 function partition_view(c : channel_t) : down_t;
 begin
   if RECEIVER_REGISTERS then return part[c].down_in; else return ingress[c].down_out; end;
-end;
-
-function top_sees_online(c : channel_t) : boolean;
-begin
-  if RECEIVER_REGISTERS then return ingress[c].up_in.online; else return part[c].up_out.online; end;
 end;
 
 function partition_sees_ready(c : channel_t) : boolean;
@@ -115,7 +111,7 @@ begin
           assert before(ts, c, ingress[d].queue[i], d) "pop ahead of a queued word";
         end;
       end;
-      if top_sees_online(d) then
+      if ingress[d].pick_online then
         if ingress[d].up_in.valid then
           assert before(ts, c, ingress[d].up_in.ts, d) "pop ahead of a word at the ingress register";
         end;
@@ -162,6 +158,7 @@ begin
     ingress[c].count := 0;
     ingress[c].outstanding := 0;
     ingress[c].bound := 0;
+    ingress[c].pick_online := false;
 
     owed[c] := 0;
   end;
@@ -197,6 +194,7 @@ var
   have_pick : boolean;
   pick_is_word : boolean;
   send : boolean;
+  bypass : boolean;
   credit_in : boolean;
   credits_next : 0..QUEUE_DEPTH + 1;
   freeing : 0..1;
@@ -225,6 +223,7 @@ begin
       ingress[c].down_out.credit := false;
       ingress[c].outstanding := 0;
       ingress[c].bound := 0;
+      ingress[c].pick_online := false;
     end;
   else
     -- merge pick on (timestamp, channel) pairs
@@ -238,7 +237,7 @@ begin
           pick_ts := ingress[c].queue[0];
           pick_is_word := true;
         end;
-      elsif up_seen[c].online then
+      elsif ingress[c].pick_online then
         if !have_pick | before(ingress[c].bound, c, pick_ts, pick) then
           have_pick := true;
           pick := c;
@@ -277,6 +276,7 @@ begin
         assert !up_seen[c].valid "word from an offline channel";
         ingress[c].outstanding := 0;
       end;
+      ingress[c].pick_online := up_seen[c].online;
     end;
 
     -- credit grant, at most one a cycle. The grant takes the pop from a register, so a word
@@ -311,8 +311,16 @@ begin
         part[c].credits := 0;
         idle_up(part[c].up_out, true, now);
       else
+        -- a word made with nothing held and a credit in hand skips the skid queue
         send := part[c].credits > 0 & part[c].held_count > 0;
-        if send then
+        bypass := part[c].credits > 0 & part[c].held_count = 0 & event[c] = MAKE;
+        if bypass then
+          part[c].up_out.online := true;
+          part[c].up_out.valid := true;
+          part[c].up_out.ts := now;
+          owed[c] := owed[c] + 1;
+          part[c].made := part[c].made + 1;
+        elsif send then
           part[c].up_out.online := true;
           part[c].up_out.valid := true;
           part[c].up_out.ts := part[c].held[0];
@@ -329,12 +337,12 @@ begin
         end;
 
         credits_next := part[c].credits;
-        if send then credits_next := credits_next - 1; end;
+        if send | bypass then credits_next := credits_next - 1; end;
         if credit_in then credits_next := credits_next + 1; end;
         assert credits_next <= QUEUE_DEPTH "credits beyond the queue depth";
         part[c].credits := credits_next;
 
-        if event[c] = MAKE & part[c].held_count < HELD_MAX then
+        if event[c] = MAKE & !bypass & part[c].held_count < HELD_MAX then
           part[c].held[part[c].held_count] := now;
           part[c].held_count := part[c].held_count + 1;
           part[c].made := part[c].made + 1;
