@@ -26,14 +26,21 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival ch_clk]
 set_input_delay {*}$outside -max 340 [get_ports {tap_sc0_* tap_sc1_*}]
 set_input_delay {*}$outside -min 0 [get_ports {tap_sc0_* tap_sc1_*}]
-set_input_delay {*}$outside -max 380 [get_ports xtrig_in]
+# The top's 360 ps and its port buffer and strip wire (40 ps) leave us 314 ps each way.
+set_input_delay {*}$outside -max 400 [get_ports xtrig_in]
 set_input_delay {*}$outside -min 0 [get_ports xtrig_in]
-set_output_delay {*}$outside -max 380 [get_ports xtrig_out]
+set_output_delay {*}$outside -max 400 [get_ports xtrig_out]
 set_output_delay {*}$outside -min 0 [get_ports xtrig_out]
 
 # ch_clk: link to the top on the north edge
-set_output_delay {*}$outside -max 300 [get_ports {lnk_valid lnk_word* lnk_ts* lnk_online lnk_idle trig_up*}]
-set_output_delay {*}$outside -min 0 [get_ports {lnk_valid lnk_word* lnk_ts* lnk_online lnk_idle trig_up*}]
+# Each link output leaves its register at the north edge with about 100 ps to the pin, so the
+# top's receive register beside the pin keeps the window and the rest of the cycle. The 30 ps
+# beyond that cover the derates on the tree, since the reference is the mean arrival.
+set link [get_ports {lnk_valid lnk_word* lnk_ts* lnk_online lnk_idle}]
+set_output_delay {*}$outside -max 560 $link
+set_output_delay {*}$outside -min 0 $link
+set_output_delay {*}$outside -max 300 [get_ports trig_up*]
+set_output_delay {*}$outside -min 0 [get_ports trig_up*]
 
 # ch_clk: inputs from the top's copies at our north edge
 # They leave cap_clk registers, and ch_clk can reach us up to 150 ps after cap_clk. The

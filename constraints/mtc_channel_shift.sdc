@@ -37,3 +37,14 @@ set_input_delay {*}$outside -min 0 $ring_inputs
 set ring_outputs [get_ports {ring_out_* scan_out*}]
 set_output_delay {*}$outside -max 4000 $ring_outputs
 set_output_delay {*}$outside -min 0 $ring_outputs
+
+# ch_clk into the ring_clk synchronizers
+# With scan_en high every scan flop takes its scan input, so nothing is captured at these
+# D pins. The scan cell's Liberty still carries a setup and a hold check on D with no condition
+# beside the ones that need scan_en low, so the timer keeps checking them under the case
+# analysis. At the top ring_clk reaches P2 and P3 some 300 ps after their ch_clk, and these
+# checks would take hold buffers for a capture that never happens. Only hold is left out, so the
+# setup bound stays, and the scan hops into the same flops keep their checks.
+set ring_sync_inputs [get_pins {u_ch_rst_ring_sync.stage\[0\]*/D u_regs.u_commit_ack_sync.stage\[0\]*/D
+  u_regs.u_snap_req_sync.stage\[0\]*/D}]
+set_false_path -hold -to $ring_sync_inputs

@@ -27,15 +27,20 @@ input_ns = [0.0, 0.34]
 [[timing.port]]
 name = ["xtrig_in"]
 modes = ["func"]
-input_ns = [0.0, 0.38]
+input_ns = [0.0, 0.40]
 
 [[timing.port]]
 name = ["xtrig_out"]
 modes = ["func"]
-output_ns = [0.0, 0.38]
+output_ns = [0.0, 0.40]
 
 [[timing.port]]
-name = ["lnk_valid", "lnk_word*", "lnk_ts*", "lnk_online", "lnk_idle", "trig_up*"]
+name = ["lnk_valid", "lnk_word*", "lnk_ts*", "lnk_online", "lnk_idle"]
+modes = ["func"]
+output_ns = [0.0, 0.56]
+
+[[timing.port]]
+name = ["trig_up*"]
 modes = ["func"]
 output_ns = [0.0, 0.30]
 

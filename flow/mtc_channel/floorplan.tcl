@@ -64,6 +64,10 @@ for {set k 0} {$k < 16} {incr k} {
   place_pin -pin_name "scan_out\[$k\]" -layer M4 -location [list [expr {double([$die xMax]) / $dbu}] $y] \
     -force_to_die_boundary
 }
+# ring_clk enters at the foot of the west edge, where the top's tree reaches it from the
+# south strip.
+place_pin -pin_name ring_clk -layer M4 -location [list [expr {double([$die xMin]) / $dbu}] 2.0] \
+  -force_to_die_boundary
 place_pins -hor_layers M4 -ver_layers M5
 
 # taps

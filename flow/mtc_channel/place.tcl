@@ -14,6 +14,47 @@ source $platform/setRC.tcl
 set_dont_use $kit_dont_use
 set_routing_layers -signal M2-M6 -clock M4-M6
 
+# link registers along the north edge, found as the drivers of the link pins
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set link_registers {}
+set link_area 0.0
+foreach bterm [$block getBTerms] {
+  if {![string match lnk_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} continue
+  # The scan flops have QN only, so an inverter may stand between the register and the pin.
+  set driver [[$bterm getNet] getFirstOutput]
+  set insts {}
+  while {$driver ne "NULL" && ![[[$driver getInst] getMaster] isSequential]
+         && [llength $insts] < 2 && [regexp {^(INV|BUF)} [[[$driver getInst] getMaster] getName]]} {
+    lappend insts [$driver getInst]
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isSequential]} {
+    error "[$bterm getName] is not driven by a register"
+  }
+  lappend insts [$driver getInst]
+  foreach inst $insts {
+    lappend link_registers $inst
+    set master [$inst getMaster]
+    set link_area [expr {$link_area + double([$master getWidth]) * [$master getHeight]}]
+  }
+}
+set link_registers [lsort -unique $link_registers]
+if {[llength $link_registers] < 190} {
+  error "only [llength $link_registers] link registers found"
+}
+# At 40% the band leaves room for the select in front of each register.
+set core [$block getCoreArea]
+set row_height [[lindex [$block getRows] 0] getBBox]
+set row_height [$row_height dy]
+set rows [expr {max(4, int(ceil($link_area / 0.40 / [$core dx] / $row_height)))}]
+set region [odb::dbRegion_create $block link]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [$core xMin] [expr {[$core yMax] - $rows * $row_height}] [$core xMax] [$core yMax]
+set group [odb::dbGroup_create $region link]
+foreach inst $link_registers { $group addInst $inst }
+puts [format "link registers and their inverters: %d in the top %d rows" [llength $link_registers] $rows]
+
 # first global placement, with the scan inputs still open
 global_placement -timing_driven -density 0.72
 
