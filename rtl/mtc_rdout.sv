@@ -85,11 +85,17 @@ module mtc_rdout
   logic [2*WORD_W-1:0] spare;
   logic                spare_gclk;
   logic                out_high;
-  logic                out_free;
-  logic                out_load;
+  logic                offer;
+  logic [2*WORD_W-1:0] offer_data;
+  logic                offer_high;
+  logic [2*WORD_W-1:0] data_if_ready;
+  logic [2*WORD_W-1:0] data_if_waiting;
+  logic                high_if_ready;
+  logic                high_if_waiting;
 
-  assign out_free = ~rd_valid | rd_ready;
-  assign out_load = out_free & (spare_valid | send);
+  assign offer = spare_valid | send;
+  assign offer_data = spare_valid ? spare : beat;
+  assign offer_high = spare_valid ? spare_high : half;
 
   // The spare entry copies every beat that leaves; it only counts when the beat register is held.
   mtc_clock_gate u_spare_gate (
@@ -104,13 +110,17 @@ module mtc_rdout
     spare_high <= half;
   end
 
-  // rd_ready decides this load in the same cycle. A clock gate would take its enable a tree
-  // level early, so the output register keeps its own enable.
+  // rd_ready comes late from the fabric, so both next values are formed from registers and
+  // rd_ready picks one at the last select in front of each register. A clock gate would take
+  // its enable a tree level early, so the output register keeps its own enable.
+  assign data_if_ready = offer ? offer_data : rd_data;
+  assign data_if_waiting = (offer & ~rd_valid) ? offer_data : rd_data;
+  assign high_if_ready = offer ? offer_high : out_high;
+  assign high_if_waiting = (offer & ~rd_valid) ? offer_high : out_high;
+
   always_ff @(posedge clk) begin
-    if (out_load) begin
-      rd_data <= spare_valid ? spare : beat;
-      out_high <= spare_valid ? spare_high : half;
-    end
+    rd_data <= rd_ready ? data_if_ready : data_if_waiting;
+    out_high <= rd_ready ? high_if_ready : high_if_waiting;
   end
 
   // rd_ready is registered at the pin. The spare entry fills when the beat register was held
@@ -129,8 +139,8 @@ module mtc_rdout
       spare_pending <= 1'b0;
       high_offered <= 1'b0;
     end else begin
-      rd_valid <= (rd_valid & ~rd_ready) | spare_valid | send;
-      spare_pending <= rd_valid & (spare_valid | send);
+      rd_valid <= rd_ready ? offer : (rd_valid | offer);
+      spare_pending <= rd_valid & offer;
       high_offered <= rd_valid & out_high;
     end
   end
