@@ -71,6 +71,9 @@ module mtc_ring
   // test needs only whether the next fill exceeds 0 to 3, which comes from the fill register
   // and this cycle's change without the adder.
   logic [3:0][9:0] read_line;
+  // read_line_after is always read_line + 1, kept in a register so that col_take, which comes
+  // from the readout stage at the pins, only selects the next read line.
+  logic [3:0][9:0] read_line_after;
   logic [3:0][9:0] read_next;
   logic [3:0][1:0] ahead_next;
   logic [3:0][1:0] read_ahead;
@@ -79,47 +82,65 @@ module mtc_ring
   logic [3:0][3:0] read_here;
   logic [3:0]      read_stage;
   logic [10:0]     fill_next;
+  logic [10:0]     fill_more;
+  logic [10:0]     fill_less;
   logic [5:0]      fill_over;
-  logic [3:0]      next_above;
   logic            fill_up;
   logic            fill_down;
 
-  assign fill_next = fill + 11'(line_written) - 11'(line_done);
+  // line_done comes from the readout stage at the pins, so the sums are formed from the
+  // register alone and line_done only selects among them.
+  assign fill_more = fill + 11'd1;
+  assign fill_less = fill - 11'd1;
   assign fill_up = line_written & ~line_done;
   assign fill_down = line_done & ~line_written;
+  assign fill_next = fill_up ? fill_more : fill_down ? fill_less : fill;
 
-  // fill_over[j]: the fill is at least j. next_above[a]: the next fill exceeds a.
+  // fill_over[j]: the fill is at least j. next_above_if[d][a]: the next fill exceeds a when
+  // line_done is d.
+  logic [1:0][3:0] next_above_if;
+
   always_comb begin
     for (int j = 0; j < 6; j++) begin
       fill_over[j] = fill >= 11'(j);
     end
-    for (int a = 0; a < 4; a++) begin
-      next_above[a] = fill_up ? fill_over[a] : fill_down ? fill_over[a + 2] : fill_over[a + 1];
+    for (int d = 0; d < 2; d++) begin
+      for (int a = 0; a < 4; a++) begin
+        next_above_if[d][a] = (line_written & (d == 0)) ? fill_over[a] :
+                              (~line_written & (d == 1)) ? fill_over[a + 2] : fill_over[a + 1];
+      end
     end
   end
 
+  // line_done and col_take both come from the readout stage at the pins, so each column works
+  // out its read start, bank and lines ahead for every value of the two first, and they only
+  // select at the end.
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      logic [1:0] ahead_stay;
-      logic [1:0] ahead_step;
-      logic [1:0] bank_stay;
-      logic [1:0] bank_step;
-      logic       start_stay;
-      logic       start_step;
-      ahead_stay = read_ahead[c] - 2'(line_done);
-      ahead_step = read_ahead[c] + 2'd1 - 2'(line_done);
+      logic [1:0][1:0] ahead_stay;
+      logic [1:0][1:0] ahead_step;
+      logic [1:0]      start_stay;
+      logic [1:0]      start_step;
+      logic [1:0]      bank_stay;
+      logic [1:0]      bank_step;
+      logic            stay_free;
+      logic            step_free;
       bank_stay = read_line[c][1:0];
       bank_step = read_line[c][1:0] + 2'd1;
-      start_stay = next_above[ahead_stay] & ~read_stage[c] &
-                   ~(col_load[c] & (line_next[1:0] == bank_stay));
-      start_step = next_above[ahead_step] & ~read_stage[c] &
-                   ~(col_load[c] & (line_next[1:0] == bank_step));
-      read_next[c] = col_take[c] ? read_line[c] + 10'd1 : read_line[c];
-      ahead_next[c] = col_take[c] ? ahead_step : ahead_stay;
-      read_start[c] = col_take[c] ? start_step : start_stay;
+      stay_free = ~read_stage[c] & ~(col_load[c] & (line_next[1:0] == bank_stay));
+      step_free = ~read_stage[c] & ~(col_load[c] & (line_next[1:0] == bank_step));
+      for (int d = 0; d < 2; d++) begin
+        ahead_stay[d] = read_ahead[c] - 2'(d);
+        ahead_step[d] = read_ahead[c] + 2'd1 - 2'(d);
+        start_stay[d] = next_above_if[d][ahead_stay[d]] & stay_free;
+        start_step[d] = next_above_if[d][ahead_step[d]] & step_free;
+      end
+      read_next[c] = col_take[c] ? read_line_after[c] : read_line[c];
+      ahead_next[c] = col_take[c] ? ahead_step[line_done] : ahead_stay[line_done];
+      read_start[c] = col_take[c] ? start_step[line_done] : start_stay[line_done];
       for (int b = 0; b < 4; b++) begin
-        read_here[c][b] = col_take[c] ? (start_step & (bank_step == 2'(b))) :
-                          (start_stay & (bank_stay == 2'(b)));
+        read_here[c][b] = col_take[c] ? (start_step[line_done] & (bank_step == 2'(b))) :
+                          (start_stay[line_done] & (bank_stay == 2'(b)));
       end
     end
   end
@@ -241,6 +262,7 @@ module mtc_ring
       stall_now <= 1'b0;
       stall_take <= 1'b0;
       read_line <= '0;
+      read_line_after <= {4{10'd1}};
       read_ahead <= '0;
     end else begin
       in_valid <= take;
@@ -254,6 +276,9 @@ module mtc_ring
       stall_take <= one_slot;
 
       read_line <= read_next;
+      for (int c = 0; c < 4; c++) begin
+        read_line_after[c] <= read_next[c] + 10'd1;
+      end
       read_ahead <= ahead_next;
     end
   end
