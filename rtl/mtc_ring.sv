@@ -96,51 +96,45 @@ module mtc_ring
   assign fill_down = line_done & ~line_written;
   assign fill_next = fill_up ? fill_more : fill_down ? fill_less : fill;
 
-  // fill_over[j]: the fill is at least j. next_above_if[d][a]: the next fill exceeds a when
-  // line_done is d.
-  logic [1:0][3:0] next_above_if;
+  // fill_over[j]: the fill is at least j. next_above[a]: the fill after this cycle's write
+  // exceeds a. A freed line lowers the fill and every column's lines ahead alike, so the read
+  // start is decided without line_done, which comes late from the readout stage at the pins.
+  // A column has read the line that is freed, so its lines ahead are at least 1 then.
+  logic [3:0] next_above;
 
   always_comb begin
     for (int j = 0; j < 6; j++) begin
       fill_over[j] = fill >= 11'(j);
     end
-    for (int d = 0; d < 2; d++) begin
-      for (int a = 0; a < 4; a++) begin
-        next_above_if[d][a] = (line_written & (d == 0)) ? fill_over[a] :
-                              (~line_written & (d == 1)) ? fill_over[a + 2] : fill_over[a + 1];
-      end
+    for (int a = 0; a < 4; a++) begin
+      next_above[a] = line_written ? fill_over[a] : fill_over[a + 1];
     end
   end
 
-  // line_done and col_take both come from the readout stage at the pins, so each column works
-  // out its read start, bank and lines ahead for every value of the two first, and they only
-  // select at the end.
+  // col_take also comes from the stage, so each column works out its read start and bank for
+  // both outcomes and the take only selects.
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      logic [1:0][1:0] ahead_stay;
-      logic [1:0][1:0] ahead_step;
-      logic [1:0]      start_stay;
-      logic [1:0]      start_step;
-      logic [1:0]      bank_stay;
-      logic [1:0]      bank_step;
-      logic            stay_free;
-      logic            step_free;
+      logic [1:0] ahead_stay;
+      logic [1:0] ahead_step;
+      logic [1:0] bank_stay;
+      logic [1:0] bank_step;
+      logic       start_stay;
+      logic       start_step;
+      ahead_stay = read_ahead[c] - 2'(line_done);
+      ahead_step = read_ahead[c] + 2'd1 - 2'(line_done);
       bank_stay = read_line[c][1:0];
       bank_step = read_line[c][1:0] + 2'd1;
-      stay_free = ~read_stage[c] & ~(col_load[c] & (line_next[1:0] == bank_stay));
-      step_free = ~read_stage[c] & ~(col_load[c] & (line_next[1:0] == bank_step));
-      for (int d = 0; d < 2; d++) begin
-        ahead_stay[d] = read_ahead[c] - 2'(d);
-        ahead_step[d] = read_ahead[c] + 2'd1 - 2'(d);
-        start_stay[d] = next_above_if[d][ahead_stay[d]] & stay_free;
-        start_step[d] = next_above_if[d][ahead_step[d]] & step_free;
-      end
+      start_stay = next_above[read_ahead[c]] & ~read_stage[c] &
+                   ~(col_load[c] & (line_next[1:0] == bank_stay));
+      start_step = next_above[read_ahead[c] + 2'd1] & ~read_stage[c] &
+                   ~(col_load[c] & (line_next[1:0] == bank_step));
       read_next[c] = col_take[c] ? read_line_after[c] : read_line[c];
-      ahead_next[c] = col_take[c] ? ahead_step[line_done] : ahead_stay[line_done];
-      read_start[c] = col_take[c] ? start_step[line_done] : start_stay[line_done];
+      ahead_next[c] = col_take[c] ? ahead_step : ahead_stay;
+      read_start[c] = col_take[c] ? start_step : start_stay;
       for (int b = 0; b < 4; b++) begin
-        read_here[c][b] = col_take[c] ? (start_step[line_done] & (bank_step == 2'(b))) :
-                          (start_stay[line_done] & (bank_stay == 2'(b)));
+        read_here[c][b] = col_take[c] ? (start_step & (bank_step == 2'(b))) :
+                          (start_stay & (bank_stay == 2'(b)));
       end
     end
   end
