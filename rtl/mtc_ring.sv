@@ -271,7 +271,7 @@ module mtc_ring
 
       read_line <= read_next;
       for (int c = 0; c < 4; c++) begin
-        read_line_after[c] <= read_next[c] + 10'd1;
+        read_line_after[c] <= col_take[c] ? read_line_after[c] + 10'd1 : read_line_after[c];
       end
       read_ahead <= ahead_next;
     end
