@@ -64,7 +64,8 @@
    "+test=commit +seed=8 +ring_ns=10.05",
    "+test=preset +seed=9",
    "+test=random +seed=1",
-   "+test=random +seed=2"
+   "+test=random +seed=2",
+   "+test=credits +seed=12"
   ]
  },
  "spec": "doc/interface.rst",

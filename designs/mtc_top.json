@@ -113,7 +113,9 @@
    "+test=ringfull +seed=6",
    "+test=preset +seed=7",
    "+test=xfer +seed=8",
-   "+test=solo +seed=9"
+   "+test=solo +seed=9",
+   "+test=lightload +seed=10",
+   "+test=readout +seed=11"
   ]
  },
  "spec": "doc/interface.rst",

@@ -188,7 +188,10 @@ module mtc_channel_tb;
   int queue_words = 0;
   int pop_percent = 100;
   bit credits_on = 1;
-  bit first_credit_with_ready = 1;
+  int credit_gap = 0;
+  int credit_wait = 0;
+  int ready_low = 0;
+  int unsigned words_sent = 0;
   bit last_online = 0;
   bit mono_valid = 0;
   bit [63:0] mono_ts;
@@ -593,10 +596,18 @@ module mtc_channel_tb;
         && lnk_ts !== ts_history[$ - 4])
       trace_fail($sformatf("idle bound %0d at cycle %0d, the tap had %0d four cycles back", lnk_ts, cyc, ts_history[$ - 4]));
 
+    // No credit is held in reset or while lnk_ready is seen low. The partition registers lnk_ready and
+    // lnk_valid, so a word may still leave in the two cycles after lnk_ready falls.
+    ready_low = lnk_ready === 1'b1 ? 0 : ready_low + 1;
+    if (lnk_valid === 1'b1 && ready_low > 2)
+      trace_fail($sformatf("word sent %0d cycles after lnk_ready fell", ready_low));
+    if (lnk_valid === 1'b1 && offline_due) trace_fail($sformatf("word sent in reset at cycle %0d", cyc));
+
     if (lnk_online !== 1'b1 || top_in_reset || !lnk_ready) return;
 
     // words and idle markers
     if (lnk_valid === 1'b1) begin
+      words_sent++;
       if (outstanding <= 0) trace_fail($sformatf("word sent with no credit at cycle %0d", cyc));
       outstanding--;
       queue_words++;
@@ -648,9 +659,11 @@ module mtc_channel_tb;
     end
     pop_draw = $urandom_range(1, 100);
     if (queue_words > 0 && pop_draw <= pop_percent) queue_words--;
-    if (credits_on && lnk_online === 1'b1 && outstanding + queue_words < 8) begin
+    if (credit_wait > 0) credit_wait--;
+    if (credits_on && credit_wait == 0 && lnk_online === 1'b1 && outstanding + queue_words < 8) begin
       lnk_credit <= 1;
       outstanding++;
+      credit_wait = credit_gap;
     end else lnk_credit <= 0;
   endfunction
 
@@ -1280,6 +1293,69 @@ module mtc_channel_tb;
     check_quiet_registers();
   endtask
 
+  // traffic with credits held back: only the credits still out may be used
+  task automatic hold_credits(int cycles, string after);
+    int unsigned sent = words_sent;
+    int allowed = outstanding;
+    credits_on = 0;
+    quiet = 0;
+    wait_ch(cycles);
+    $display("credits held back %s: %0d words sent on %0d credits", after, words_sent - sent, allowed);
+    if (words_sent - sent > allowed)
+      trace_fail($sformatf("%0d words sent on %0d credits held %s", words_sent - sent, allowed, after));
+    credits_on = 1;
+  endtask
+
+  // until the partition holds every credit that the top may grant
+  task automatic fill_credits();
+    quiet = 1;
+    for (int k = 0; k < 400 && (outstanding < 8 || lnk_idle !== 1'b1); k++) @(negedge ch_clk);
+    if (outstanding < 8) trace_fail($sformatf("bench: only %0d credits outstanding before a reset", outstanding));
+  endtask
+
+  // Credits at a trickle and held back with lnk_ready high, and credits granted before a reset of
+  // either side that must not be used after it
+  task automatic run_credits();
+    drops_allowed = 1;
+    make_pools(4);
+    write_filter(0, filter_all(2'b11));
+    write_ctrl(1);
+    commit();
+    traffic = TR_POOL;
+    density = 60;
+    quiet = 0;
+    wait_ch(200);
+
+    // one credit every sixth cycle
+    credit_gap = 5;
+    wait_ch(600);
+    credit_gap = 0;
+    wait_ch(200);
+    fill_credits();
+    hold_credits(300, "with lnk_ready high");
+    wait_ch(300);
+
+    // the top in reset with all credits out, and none granted for a while after it
+    fill_credits();
+    credits_on = 0;
+    top_reset(RESET_CYCLES);
+    hold_credits(200, "after a top reset");
+    wait_ch(300);
+
+    // the partition in reset with all credits out; its configuration is committed again before
+    // the top grants any
+    fill_credits();
+    credits_on = 0;
+    ch_reset(RESET_CYCLES);
+    wait_ch(8);
+    commit();
+    hold_credits(200, "after a partition reset");
+    wait_ch(300);
+    drain();
+    if (markers_seen == 0) trace_fail("no refusal while credits were held back");
+    check_quiet_registers();
+  endtask
+
   task automatic ch_reset(int cycles);
     @(negedge ch_clk);
     ch_rst_n <= 0;
@@ -1572,6 +1648,7 @@ module mtc_channel_tb;
       "commit": run_commit();
       "preset": run_preset();
       "random": run_random();
+      "credits": run_credits();
       default: trace_fail($sformatf("unknown test %s", test));
     endcase
     drain();

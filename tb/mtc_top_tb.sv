@@ -5,6 +5,9 @@ module mtc_top_tb;
   import mtc_trace_pkg::*;
 
   localparam int NCH = 4;
+  // send times of the preset sweep's last word, in cycles from its fixed point
+  localparam int SWEEP_LATE = 26;
+  localparam int SWEEP_EARLY = -15;
   localparam int TOP = 4;
   localparam int FAST_RESET_CYCLES = 57;
   localparam real RING_HALF_NS = 5.0;
@@ -91,6 +94,8 @@ module mtc_top_tb;
   localparam int RD_STALL = 1;
   localparam int RD_RANDOM = 2;
   localparam int RD_BURSTY = 3;
+  localparam int RD_TOGGLE = 4;
+  localparam int RD_COUNT = 5;
   localparam int M_IDLE = 0;
   localparam int M_SAT = 1;
   localparam int M_LIGHT = 2;
@@ -102,6 +107,7 @@ module mtc_top_tb;
   localparam int M_PROBE = 8;
   localparam int M_KEYS = 9;
   localparam int M_FULL = 10;
+  localparam int M_SHORT = 11;
 
   bit batch_req = 0;
   bit [17:0] ring_script[$];
@@ -508,7 +514,19 @@ module mtc_top_tb;
 
     int rd_mode = 0;
     int rd_burst = 0;
+    int rd_pct = 60;
+    int rd_phase = 0;
+    int rd_budget = 0;
     bit rd_checks = 0;
+    bit rd_ready_in_reset = 0;
+    int unsigned beats_dropped = 0;
+    int unsigned hold_cycles = 0;
+    int unsigned hold_max = 0;
+    bit drain_watch = 0;
+    int unsigned drain_len = 0;
+    longint first_beat_after_reset = -1;
+    longint col3_tap_e = -1;
+    longint col3_rise = -1;
     bit rd_hold = 0;
     bit [255:0] rd_hold_data;
     bit rd_prev_valid = 0;
@@ -651,6 +669,10 @@ module mtc_top_tb;
       for (int col = 0; col < 4; col++) begin
         longint tap_e = take_word(line_words[col], col, rise);
         bit next_null = col < 3 && line_words[col + 1][125:119] == 7'd126;
+        if (col == 3) begin
+          col3_tap_e = tap_e;
+          col3_rise = rise;
+        end
         if (next_null && line_words[col][125:119] != 7'd126) check_flush(col + 1, tap_e, rise);
       end
     endfunction
@@ -659,7 +681,9 @@ module mtc_top_tb;
       case (rd_mode)
         RD_READY: return 1;
         RD_STALL: return 0;
-        RD_RANDOM: return chance(RNG_READ, 60);
+        RD_RANDOM: return chance(RNG_READ, rd_pct);
+        RD_TOGGLE: return cyc % 2 == rd_phase;
+        RD_COUNT: return rd_budget > 0;
         default: begin
           if (rd_burst == 0) rd_burst = 1 + urange(RNG_READ, 40);
           rd_burst--;
@@ -680,6 +704,9 @@ module mtc_top_tb;
         if ($isunknown(v)) trace_fail("rd_valid unknown");
         if (cyc >= cap_fall_e + 3 && cyc <= cap_rise_e + 2 && v === 1'b1)
           trace_fail("rd_valid high while the top is in reset");
+        // the ring restarts empty, so no line can be readable this soon
+        if (cap_resetting && cyc > cap_rise_e + 2 && v === 1'b1)
+          trace_fail($sformatf("rd_valid high %0d cycles after cap_rst_n rose", cyc - cap_rise_e));
         if (rd_hold && !cap_resetting && (v !== 1'b1 || d !== rd_hold_data))
           trace_fail("readout beat changed while rd_ready was low");
         if (want_second && !cap_resetting && v !== 1'b1)
@@ -688,12 +715,25 @@ module mtc_top_tb;
       end
       if (v === 1'b1 && !rd_prev_valid) offer_start = cyc;
       rd_prev_valid = v === 1'b1;
-      pin_ready = !rd_checks || cap_resetting ? 1'b0 : choose_ready();
+      pin_ready = !rd_checks || cap_resetting && !rd_ready_in_reset ? 1'b0 : choose_ready();
       take = v === 1'b1 && pin_ready && rd_checks;
       rd_hold = v === 1'b1 && !pin_ready;
       rd_hold_data = d;
       want_second = 0;
+      if (rd_hold && !cap_resetting) begin
+        hold_cycles++;
+        if (hold_cycles > hold_max) hold_max = hold_cycles;
+      end else hold_cycles = 0;
+      if (drain_watch && !take) drain_watch = 0;
+      if (drain_watch) drain_len++;
       if (!take) return;
+      if (rd_mode == RD_COUNT) rd_budget--;
+      // a beat handed over while the reset reaches the readout belongs to the stream that it ended
+      if (cap_resetting) begin
+        beats_dropped++;
+        return;
+      end
+      if (first_beat_after_reset < 0) first_beat_after_reset = cyc + 1;
       beats_taken++;
       last_word_cyc = cyc;
       if (beat_parity == 0) begin
@@ -760,6 +800,17 @@ module mtc_top_tb;
       if (chance(s, 15)) gen_tag[n][key] = gen_tagval(s);
       opcode = gen_opcode(s);
       col = 11'(rnd(s));
+      return make_cmd(opcode, ba, gen_row[n][key], col, gen_tag[n][key], gen_flags(s, 12));
+    endfunction
+
+    // a command that codes as a delta record of at most 51 bits once its bank has a record: the tag
+    // stays and the row moves by at most 20
+    function bit [63:0] gen_short(int s, int n, bit sc);
+      bit [5:0] ba = bank_pool[n][sc][urange(s, 4)];
+      bit [6:0] key = {sc, ba};
+      bit [4:0] opcode = 5'(1 + urange(s, 31));
+      bit [10:0] col = 11'(rnd(s));
+      if (chance(s, 25)) gen_row[n][key] = gen_row[n][key] + 18'(int'(urange(s, 41)) - 20);
       return make_cmd(opcode, ba, gen_row[n][key], col, gen_tag[n][key], gen_flags(s, 12));
     endfunction
 
@@ -857,6 +908,15 @@ module mtc_top_tb;
         M_LIGHT: if (e % 3 == light_phase) begin
           v0 = 1;
           c0 = gen_near(n, n, 0);
+        end
+        M_SHORT: if (e % 3 == light_phase) begin
+          if ((e / 3) % 2 == 0) begin
+            v0 = 1;
+            c0 = gen_short(n, n, 0);
+          end else begin
+            v1 = 1;
+            c1 = gen_short(n, n, 1);
+          end
         end
         M_ABS: begin
           v0 = chance(n, 70);
@@ -2143,6 +2203,7 @@ module mtc_top_tb;
         $display("FIGURE deferred_starts_ch%0d %0d", n, deferred[n]);
         if (deferred[n] == 0) trace_fail($sformatf("ch%0d: no capture start was seen waiting for a preset", n));
       end
+      preset_merge_sweep();
       finish_checks();
     endtask
 
@@ -2222,6 +2283,263 @@ module mtc_top_tb;
       ch_rst_req[3] = 1;
       wait_cyc(20);
       finish_checks();
+    endtask
+
+    // TS_NOW is a copy renewed at least every eight ring_clk cycles (112.04 cap_clk cycles), so it lies
+    // between the counter 113 cycles before the read was sent and the counter once the read is back.
+    // A read that the node refuses because the top is still in reset is sent again. A window that
+    // reaches back before the end of the last top reset is not judged: the first reads after a top
+    // or ring reset return the copy taken before it, and no run here reads TS_NOW near a ring reset.
+    int unsigned ts_now_checks = 0;
+
+    task check_ts_now(string where);
+      bit [63:0] now;
+      bit [63:0] oldest;
+      bit [63:0] newest;
+      longint sent;
+      for (int tries = 0; tries < 8; tries++) begin
+        sent = cyc;
+        for (int k = 0; k < 4; k++) q_access(TOP, 1, 1, 'hc + k, 16'h0, '0);
+        run_batch();
+        if (batch_ack[0] && batch_ack[1] && batch_ack[2] && batch_ack[3]) break;
+        if (tries == 7) trace_fail($sformatf("TS_NOW never read %s", where));
+      end
+      if (!ts_off_known || sent - 113 < sync_end_e) return;
+      now = {batch_read[3], batch_read[2], batch_read[1], batch_read[0]};
+      oldest = 64'(sent - 113) + 64'd1 + ts_off;
+      newest = 64'(cyc) + 64'd1 + ts_off;
+      ts_now_checks++;
+      if (now < oldest || now > newest)
+        trace_fail($sformatf("TS_NOW reads %0d %s, the counter was %0d eight ring cycles before the read and %0d after it",
+                             now, where, oldest, newest));
+    endtask
+
+    // every channel with one short record every third cycle
+    task run_lightload();
+      real rate;
+      int unsigned marks = 0;
+      bring_up();
+      rd_mode = RD_READY;
+      set_modes(M_SHORT);
+      wait_cyc(400);
+      begin
+        int unsigned words0 = words_read;
+        longint t0 = cyc;
+        for (int k = 0; k < 4; k++) begin
+          wait_cyc(600);
+          check_ts_now("under light load");
+        end
+        wait_cyc(600);
+        rate = real'(words_read - words0) / real'(cyc - t0);
+      end
+      set_modes(M_IDLE);
+      wait_cyc(200);
+      for (int n = 0; n < NCH; n++) marks += markers_total[n];
+      $display("light load: %0d records and %0d markers decoded", records_total[0] + records_total[1] +
+               records_total[2] + records_total[3], marks);
+      $display("FIGURE lightload_words_per_cycle %0.4f", rate);
+      if (marks != 0) trace_fail($sformatf("%0d overflow markers under light load", marks));
+      if (rate >= 1.0) trace_fail($sformatf("light load takes %0.4f ring words a cycle, not below 1", rate));
+      if (rate < 0.5) trace_fail($sformatf("light load gives only %0.4f ring words a cycle", rate));
+      if (ts_now_checks != 4) trace_fail($sformatf("TS_NOW judged %0d times, not 4", ts_now_checks));
+      for (int n = 0; n < NCH; n++) begin
+        q_rd(n, 4, 0);
+        q_rd(n, 5, 0);
+      end
+      run_batch();
+      finish_checks();
+    endtask
+
+    // a top reset with the readout in the state the caller left; rd_ready follows rd_mode after it
+    task readout_reset(string what, int after_mode, int hold = FAST_RESET_CYCLES);
+      longint rise;
+      cap_reset(hold);
+      rise = cap_rise_e;
+      rd_mode = after_mode;
+      first_beat_after_reset = -1;
+      for (int k = 0; k < 300 && first_beat_after_reset < 0; k++) wait_cyc(1);
+      $display("top reset %s: cap_rst_n rose at edge %0d, first beat taken at edge %0d", what, rise,
+               first_beat_after_reset);
+      if (first_beat_after_reset < 0) trace_fail($sformatf("no beat within 300 cycles of a top reset %s", what));
+      wait_cyc(120);
+      check_ts_now($sformatf("after a top reset %s", what));
+    endtask
+
+    // readout: a backlog at one beat a cycle, a long stall, rd_ready toggling and at random, top resets
+    // during transfers
+    task run_readout();
+      bit [15:0] fill;
+      bring_up();
+      rd_mode = RD_READY;
+
+      // With the merge writing a word every cycle, a backlog of B lines drains at two words a cycle
+      // in 4 B cycles, with a beat taken in every one of them. FILL can be older than the backlog
+      // at release, never newer.
+      set_modes(M_SAT);
+      wait_cyc(300);
+      rd_mode = RD_STALL;
+      wait_cyc(700);
+      reg_read(TOP, 'h18, fill);
+      while (fill < 200) begin
+        wait_cyc(20);
+        reg_read(TOP, 'h18, fill);
+      end
+      drain_len = 0;
+      drain_watch = 1;
+      rd_mode = RD_READY;
+      for (int k = 0; k < 8 * 1024 && drain_watch; k++) wait_cyc(1);
+      $display("backlog of at least %0d lines: a beat in each of %0d cycles", fill, drain_len);
+      $display("FIGURE backlog_cycles_per_line %0.3f", real'(drain_len) / real'(fill));
+      if (drain_watch) trace_fail("backlog never drained");
+      else if (drain_len + 8 < 4 * fill || drain_len > 4 * (fill + 80))
+        trace_fail($sformatf("a backlog of at least %0d lines gave a beat every cycle for %0d cycles", fill, drain_len));
+
+      // rd_ready low for 3000 cycles with a beat offered, then high
+      set_modes(M_SHORT);
+      rd_mode = RD_STALL;
+      hold_max = 0;
+      wait_cyc(3000);
+      $display("FIGURE readout_hold_cycles %0d", hold_max);
+      if (hold_max < 2900) trace_fail($sformatf("the stall held a beat for only %0d cycles", hold_max));
+      rd_mode = RD_READY;
+      wait_cyc(1200);
+
+      // rd_ready toggling in both phases, then at random
+      set_modes(M_SAT);
+      rd_mode = RD_TOGGLE;
+      rd_phase = 0;
+      wait_cyc(700);
+      rd_phase = 1;
+      wait_cyc(700);
+      rd_mode = RD_RANDOM;
+      rd_pct = 25;
+      wait_cyc(700);
+      rd_pct = 85;
+      wait_cyc(700);
+      rd_pct = 60;
+      rd_mode = RD_READY;
+      wait_cyc(400);
+
+      // top resets: with a beat held, between the two beats of a line, at full rate with rd_ready high
+      // through the reset, and with rd_ready toggling through it
+      rd_mode = RD_STALL;
+      wait_cyc(100);
+      if (rd_valid !== 1'b1) trace_fail("bench: no beat offered before the reset");
+      readout_reset("with a beat held", RD_READY, 400);
+      wait_cyc(300);
+      rd_budget = beat_parity == 0 ? 1 : 2;
+      rd_mode = RD_COUNT;
+      wait_cyc(60);
+      if (beat_parity != 1 || rd_valid !== 1'b1) trace_fail("bench: the second beat of a line is not held");
+      readout_reset("between the beats of a line", RD_READY);
+      wait_cyc(300);
+      rd_ready_in_reset = 1;
+      readout_reset("with rd_ready high", RD_READY);
+      wait_cyc(300);
+      rd_mode = RD_TOGGLE;
+      readout_reset("with rd_ready toggling", RD_TOGGLE);
+      rd_ready_in_reset = 0;
+      rd_mode = RD_READY;
+      wait_cyc(300);
+      $display("%0d beats handed over while a reset reached the readout", beats_dropped);
+      finish_checks();
+    endtask
+
+    // A preset loads the counter only with the merge empty, so the last word of the old time base is
+    // written into the ring before the load edge. Each attempt ends capture on channel 0 with a word
+    // that completes a line, one cycle earlier than in the attempt before, so that the preset's quiet
+    // test meets the word at each stage on its way to the ring, until a preset is done. The line's
+    // rd_valid gives the word's write edge, and the first record after the preset the load edge.
+    task preset_merge_sweep();
+      bit done = 0;
+      int attempts = 0;
+      int refused = 0;
+      // an xtrig moves sequencer 0 of channel 0 to stage B, and the next command of filter 0 stops capture
+      q_seq(0, 0, 32'h1000_0000, 1, 32'h0000_0001, 1, 5'b10010);
+      run_batch();
+      commit(5'b00001);
+      rd_mode = RD_READY;
+      for (int d = SWEEP_LATE; d >= SWEEP_EARLY && !done; d--) begin
+        bit [15:0] st;
+        bit [63:0] value = 64'h8000_0100_0000_0000 + 64'(attempts) * 64'h1_0000_0000;
+        bit [17:0] row = 18'h2_0000 + 18'(attempts * 300);
+        longint test_e;
+        longint write_e;
+        attempts++;
+        force_capture(4'b0001, 1);
+        for (int k = 0; k < 4; k++) q_wr(TOP, 4 + k, value[16 * k +: 16]);
+        run_batch();
+        wait_cyc(100);
+        @(posedge ring_clk);
+        cap_align();
+        preset_write_e = cyc;
+        fork
+          begin
+            q_wr(TOP, 8, 16'h0001);
+            run_batch();
+          end
+          begin
+            // an absolute record in two words and a delta record fill columns 0 to 2
+            lone_cmd[0] = make_cmd(5'd6, 6'd11, row, 11'h001, 16'h0777, 8'h00);
+            lone_req[0] = 1;
+            wait_cyc(10);
+            lone_cmd[0] = make_cmd(5'd7, 6'd11, row, 11'h002, 16'h0777, 8'h00);
+            lone_req[0] = 1;
+            wait_cyc(10);
+            xt_req[0] = 1;
+            wait_cyc(20 + d);
+            lone_cmd[0] = make_cmd(5'd8, 6'd11, row, 11'h003, 16'h0777, 8'h00);
+            lone_req[0] = 1;
+            wait_cyc(2);
+            test_e = lone_e[0];
+          end
+        join
+        wait_ring(4);
+        reg_read(TOP, 3, st);
+        for (int k = 0; k < 8 && st[1]; k++) begin
+          wait_ring(2);
+          reg_read(TOP, 3, st);
+        end
+        write_e = col3_rise - 3;
+        if (col3_tap_e != test_e) begin
+          trace_fail($sformatf("bench: the word of tap edge %0d did not end a line", test_e));
+          break;
+        end
+        if (st[3:1] == 3'b010) begin
+          refused++;
+          continue;
+        end
+        if (st[3:1] != 3'b100) begin
+          trace_fail($sformatf("preset attempt %0d: STATUS %h", attempts, st));
+          break;
+        end
+        done = 1;
+        settle_lone_markers();
+        order_have_last = 0;
+        ts_off_known = 0;
+        preset_learn = 1;
+        preset_value = value;
+        force_capture(4'b0001, 1);
+        lone_cmd[0] = make_cmd(5'd9, 6'd12, row, 11'h004, 16'h0777, 8'h00);
+        lone_req[0] = 1;
+        wait_cyc(150);
+        if (!ts_off_known) trace_fail("no record after the preset");
+        else begin
+          // a command registered k cycles after the load carries value + k - 1
+          longint load_e = longint'(value - ts_off) - 1;
+          $display("preset sweep: done at attempt %0d after %0d refused, last word of the old time base (tap edge %0d) written at edge %0d, counter loaded at edge %0d",
+                   attempts, refused, test_e, write_e, load_e);
+          $display("FIGURE preset_load_after_last_write_cycles %0d", load_e - write_e);
+          if (write_e >= load_e)
+            trace_fail($sformatf("counter loaded at edge %0d while a word stayed in the merge until edge %0d", load_e,
+                                 write_e));
+        end
+      end
+      if (!done) trace_fail($sformatf("no preset of the sweep was done in %0d attempts", attempts));
+      if (refused == 0) trace_fail("the sweep began with a preset done");
+      q_seq(0, 0, 0, 0, 0, 0, 0);
+      run_batch();
+      commit(5'b00001);
     endtask
 
     // resets in every cycle of a commit crossing into the fast domains
@@ -2384,6 +2702,8 @@ module mtc_top_tb;
       "preset": tb.run_preset();
       "xfer": tb.run_xfer();
       "solo": tb.run_solo();
+      "lightload": tb.run_lightload();
+      "readout": tb.run_readout();
       default: trace_fail($sformatf("unknown test %s", test_name));
     endcase
     $display("cycles %0d, words %0d, nulls %0d, lines %0d", cyc, tb.words_read, tb.nulls_read, tb.lines_read);
