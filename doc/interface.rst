@@ -437,7 +437,10 @@ pass nothing and ``ring_out_valid`` is low.
 
 Writes go to shadow registers in the ring clock domain. A write to ``COMMIT`` copies every shadow
 register of that node into the live registers of its fast domain in one cycle of that domain. A
-status register reads a copy that the node renews at least every eight ``ring_clk`` cycles.
+status register reads a copy that the node renews at least every eight ``ring_clk`` cycles. After
+a reset of either domain the top's node leaves ack clear on a read of ``STATUS``, ``TS_NOW`` or
+``FILL`` until it has renewed its copy once, within eight ``ring_clk`` cycles of both domains
+leaving reset, so no read returns a value taken before the reset.
 
 Partition registers (reset value 0 unless given):
 

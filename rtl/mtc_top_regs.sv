@@ -82,8 +82,26 @@ module mtc_top_regs
   end
 
   // access check
+  // After a reset on either side the status copies still hold the snapshot taken before it, so
+  // a status read is refused until the first snapshot after the reset has been copied.
   logic read_mapped;
   logic write_mapped;
+  logic status_read;
+  logic copy_fresh;
+  logic snap_pending_last;
+
+  assign status_read = (reg_addr == ADDR_STATUS) || (reg_addr[9:2] == ADDR_TS_NOW[9:2]) ||
+                       (reg_addr == ADDR_FILL);
+
+  always_ff @(posedge ring_clk) begin
+    if (handshake_rst_ring) begin
+      copy_fresh <= 1'b0;
+      snap_pending_last <= 1'b0;
+    end else begin
+      copy_fresh <= copy_fresh | (snap_pending_last & ~snap_pending);
+      snap_pending_last <= snap_pending;
+    end
+  end
 
   always_comb begin
     read_mapped = (reg_addr == ADDR_ID) || (reg_addr == ADDR_STATUS) ||
@@ -91,7 +109,8 @@ module mtc_top_regs
                   (reg_addr[9:2] == ADDR_XHUB[9:2]) || (reg_addr == ADDR_FILL);
     write_mapped = (reg_addr == ADDR_COMMIT) || (reg_addr == ADDR_TS_LOAD) ||
                    (reg_addr[9:2] == ADDR_PRESET[9:2]) || (reg_addr[9:2] == ADDR_XHUB[9:2]);
-    reg_ok = ~cap_rst_in_ring & (reg_read ? read_mapped : (write_mapped & ~busy));
+    reg_ok = ~cap_rst_in_ring & (reg_read ? read_mapped & (copy_fresh | ~status_read) :
+                                            (write_mapped & ~busy));
   end
 
   // shadow registers
