@@ -132,6 +132,22 @@ proc leaf_order {flops {head 0}} {
     if {$head && $ordered eq {} && [info exists ::scan_head_clock]} {
       dict set position [head_leaf $run] 0
     }
+    # Where asked, a run that follows another starts on the leaf of its flop nearest the last
+    # flop before it, so the hop between the runs stays short.
+    if {$ordered ne {} && [info exists ::scan_join_nearest] && $::scan_join_nearest} {
+      lassign [[lindex $ordered end] getLocation] x0 y0
+      set best ""
+      set best_distance 1e18
+      foreach flop $run {
+        lassign [$flop getLocation] x y
+        set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+        if {$distance < $best_distance} {
+          set best [clock_net $flop]
+          set best_distance $distance
+        }
+      }
+      dict set position $best 0
+    }
     foreach item [lsort -real -index 0 $leaves] {
       if {![dict exists $position [lindex $item 1]]} { dict set position [lindex $item 1] [dict size $position] }
     }

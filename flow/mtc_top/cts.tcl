@@ -93,24 +93,56 @@ foreach sram $srams {
     incr hung
 }
 
-# ring_clk climbs the west margin from P0's pin to the band, where a driver beside the tree's
-# root feeds a buffer at the head of the channel or margin west of each partition.
-set band_y [expr {round(($part_h + $macro_halo + 1) * $dbu)}]
-set core_x [[$block getCoreArea] xMin]
+# ring_clk tree to the partitions, along the south strip under them
+# A buffer beside the west pin drives the root, which stands midway between the outer two
+# partition pins; a branch buffer midway between each pair drives the legs to their pins. The
+# partitions sit at an even pitch, so every path from the root has the same wire and the same
+# cells, which keeps the branches together at FF, where only the cells speed up.
 set ring_net [$block findNet ring_clk]
-set ring_master [[ord::get_db] findMaster [lindex $clock_buffers end]]
-set driver [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clkbuf_ring_partitions]
-set feed [odb::dbNet_create $block clkbuf_ring_partitions_net]
-$feed setSigType CLOCK
-[$driver findITerm A] connect $ring_net
-[$driver findITerm Y] connect $feed
-$driver setLocation [expr {$core_x + 2 * $dbu}] $band_y
-$driver setPlacementStatus PLACED
-foreach name $partition_clocks {
-    set x [expr {max($core_x, [[[$block findInst $name] getBBox] xMin] - 6 * $dbu)}]
-    hang_on_tree $block [[$block findInst $name] findITerm ring_clk] $feed $ring_master \
-        clkbuf_ring_$name [list $x $band_y]
+set part_y [[[$block findInst u_ch0] getBBox] yMin]
+set strip_row {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $part_y && ($strip_row eq {} || [$box yMin] > $strip_row)} {
+        set strip_row [$box yMin]
+    }
 }
+if {$strip_row eq {}} {
+    error "no row in the south strip"
+}
+set strip_y [expr {$strip_row - 2 * [[[lindex [$block getRows] 0] getBBox] dy]}]
+set strip_y [expr {max($strip_y, [[$block getCoreArea] yMin])}]
+set pin_x {}
+foreach name $partition_clocks {
+    lappend pin_x [[[$block findInst $name] findITerm ring_clk] getBBox]
+}
+set pin_x [lmap box $pin_x { $box xMin }]
+set west [expr {([lindex $pin_x 0] + [lindex $pin_x 1]) / 2}]
+set east [expr {([lindex $pin_x 2] + [lindex $pin_x 3]) / 2}]
+set root_x [expr {($west + $east) / 2}]
+set core_x [[$block findBTerm ring_clk] getBBox]
+set core_x [expr {max([[$block getCoreArea] xMin], [$core_x xMax])}]
+
+proc ring_buffer {block master name input at} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}[lmap value $at { expr {round($value)} }]
+    $buffer setPlacementStatus PLACED
+    return $net
+}
+set trunk [ring_buffer $block $clock_root_buffer clkbuf_ring_pin $ring_net [list $core_x $strip_y]]
+set root [ring_buffer $block $clock_root_buffer clkbuf_ring_root $trunk [list $root_x $strip_y]]
+set branch_w [ring_buffer $block $ring_branch_buffer clkbuf_ring_west $root [list $west $strip_y]]
+set branch_e [ring_buffer $block $ring_branch_buffer clkbuf_ring_east $root [list $east $strip_y]]
+foreach name $partition_clocks branch [list $branch_w $branch_w $branch_e $branch_e] {
+    [[$block findInst $name] findITerm ring_clk] connect $branch
+}
+puts [format "ring_clk tree: root at %.1f um, branches at %.1f and %.1f um, strip row at %.2f um" \
+    [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $west] [ord::dbu_to_microns $east] \
+    [ord::dbu_to_microns $strip_y]]
 
 global_connect
 detailed_placement
@@ -122,6 +154,7 @@ set scan_chain_entries {}
 for {set k 0} {[set iterm [$p1 findITerm "scan_out\[$k\]"]] ne "NULL"} {incr k} {
     lappend scan_chain_entries [$iterm getNet]
 }
+set scan_join_nearest 1
 source $flow_dir/../common/scan_reorder.tcl
 detailed_placement
 
@@ -141,38 +174,92 @@ foreach n {0 1 2 3} {
     set net [$pin getNet]
     set box [$pin getBBox]
     set gap [report_clock_balance $::env(OUT)/balance_$n.rpt $block $n]
-    if {$gap < $balance_tolerance} continue
+    set chosen {}
     $net setDoNotTouch 0
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $balance_buffers 0]] clkbuf_balance_$n]
-    set feed [odb::dbNet_create $block clkbuf_balance_${n}_net]
-    $feed setSigType CLOCK
-    $pin disconnect
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $feed
-    $pin connect $feed
-    $buffer setLocation [$box xMin] [expr {[$box yMin] - round(2.0 * $dbu)}]
-    $buffer setPlacementStatus PLACED
-    set best [list none $gap]
-    foreach master $balance_buffers {
-        $buffer swapMaster [[ord::get_db] findMaster $master]
-        estimate_parasitics -placement
-        set gap [report_clock_balance $::env(OUT)/balance_$n.rpt $block $n]
-        if {abs($gap) < abs([lindex $best 1])} { set best [list $master $gap] }
-    }
-    if {[lindex $best 0] eq "none"} {
+    # One buffer may not take up the whole gap, so up to balance_stages go in series.
+    for {set stage 0} {$stage < $balance_stages && $gap >= $balance_tolerance} {incr stage} {
+        set from [$pin getNet]
+        set name clkbuf_balance_${n}_$stage
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $balance_buffers 0]] $name]
+        set feed [odb::dbNet_create $block ${name}_net]
+        $feed setSigType CLOCK
         $pin disconnect
-        $pin connect $net
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $feed
-    } else {
+        [$buffer findITerm A] connect $from
+        [$buffer findITerm Y] connect $feed
+        $pin connect $feed
+        $buffer setLocation [expr {[$box xMin] + round($stage * 1.5 * $dbu)}] [expr {[$box yMin] - round(2.0 * $dbu)}]
+        $buffer setPlacementStatus PLACED
+        set best [list none $gap]
+        foreach master $balance_buffers {
+            $buffer swapMaster [[ord::get_db] findMaster $master]
+            estimate_parasitics -placement
+            set trial [report_clock_balance $::env(OUT)/balance_$n.rpt $block $n]
+            if {abs($trial) < abs([lindex $best 1])} { set best [list $master $trial] }
+        }
+        if {[lindex $best 0] eq "none"} {
+            $pin disconnect
+            $pin connect $from
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $feed
+            break
+        }
         $buffer swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+        lappend chosen [lindex $best 0]
+        set gap [lindex $best 1]
     }
     $net setDoNotTouch 1
-    puts "ch_clk$n behind [lindex $best 0], gap [format %.1f [lindex $best 1]] ps at SS"
+    puts "ch_clk$n behind [expr {[llength $chosen] ? [join $chosen { and }] : {no buffer}}], gap [format %.1f $gap] ps at SS"
 }
 detailed_placement
 estimate_parasitics -placement
 report_clock_balance $::env(OUT)/balance.rpt $block
+
+# The top's own ring_clk registers come out earlier than the partitions', which sit behind the
+# trunk and their own tree. Buffers in front of the top's ring_clk tree take up the gap at SS.
+proc ring_balance {block} {
+    set inside [view_insertion $::env(CHANNEL_VIEWS)/mtc_channel_ss.lib ring_clk]
+    set part {}
+    foreach n {0 1 2 3} {
+        lappend part [expr {[pin_arrival u_ch$n/ring_clk func_SS] + $inside}]
+    }
+    set times {}
+    foreach pin [get_pins -quiet [all_registers -clock ring_clk -clock_pins]] {
+        set name [get_full_name $pin]
+        if {[string match u_ch* $name]} continue
+        set at [pin_arrival $name func_SS]
+        if {$at ne {}} { lappend times $at }
+    }
+    if {![llength $times]} {
+        error "no top register on ring_clk"
+    }
+    set part [expr {[tcl::mathop::+ {*}$part] / 4.0}]
+    set top [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts [format "ring_clk at SS: partitions' registers %.1f ps, top's %d registers %.1f ps" \
+        $part [llength $times] $top]
+    expr {$part - $top}
+}
+set ring_delays 0
+while {[set gap [ring_balance $block]] > $balance_tolerance && $ring_delays < 16} {
+    set loads {}
+    foreach iterm [$ring_net getITerms] {
+        if {[[$iterm getInst] getName] ne "clkbuf_ring_pin"} { lappend loads $iterm }
+    }
+    set name clkbuf_ring_delay_$ring_delays
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $ring_delay_buffer] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    [$buffer findITerm A] connect $ring_net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}[[[lindex $loads 0] getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    incr ring_delays
+    estimate_parasitics -placement
+}
+puts [format "ring_clk: %d buffers in front of the top's tree, gap %.1f ps at SS" $ring_delays $gap]
 
 repair_design
 repair_timing -setup -skip_pin_swap

@@ -62,52 +62,27 @@ foreach item $port_buffers {
 }
 puts "port buffers beside their pins: [llength $port_buffers]"
 
-# The readout's wires cross the partitions on M7, where no repeater can stand. Each gets a
-# strong driver at the foot of the band straight above its pin, and the wire between it and
-# the port buffer is left to the router whole. Pins in the channel have rows beside their wire
-# and are buffered there like any other net.
-set dbu [$block getDbUnitsPerMicron]
-set foot [expr {[[[$block findInst u_ch0] getBBox] yMax] + round(($partition_halo + 0.3) * $dbu)}]
-set channel_lo [[[$block findInst u_ch1] getBBox] xMax]
-set channel_hi [[[$block findInst u_ch2] getBBox] xMin]
-set raised 0
-foreach item $port_buffers {
-    lassign $item bterm buffer
-    if {![string match rd_* [$bterm getName]]} continue
-    set pin_x [expr {([[$bterm getBBox] xMin] + [[$bterm getBBox] xMax]) / 2}]
-    if {$pin_x > $channel_lo && $pin_x < $channel_hi} continue
-    set inner [expr {[$bterm getIoType] eq "INPUT" ? "Y" : "A"}]
-    set net [[$buffer findITerm $inner] getNet]
-    set before [lmap iterm [$net getITerms] { $iterm getInst }]
-    insert_buffer -buffer_cell $band_driver -net [get_nets [$net getName]] -buffer_name band_driver
-    set driver {}
-    foreach iterm [concat [$net getITerms] [[[$buffer findITerm $inner] getNet] getITerms]] {
-        set inst [$iterm getInst]
-        if {$inst ni $before && [[$inst getMaster] getName] eq $band_driver} { set driver $inst }
-    }
-    if {$driver eq {}} {
-        error "no band driver for [$bterm getName]"
-    }
-    set box [$bterm getBBox]
-    place_near map $driver [expr {([$box xMin] + [$box xMax]) / 2}] $foot
-    $driver setDoNotTouch 1
-    [[$buffer findITerm $inner] getNet] setDoNotTouch 1
-    incr raised
-}
-puts "readout wires with a band driver: $raised"
 foreach item $port_buffers {
     [lindex $item 1] setDoNotTouch 1
 }
 
-# Soft blockages keep the logic out of the strip, the channels and the margins, which hold the
-# port buffers and the repeaters that repair puts in.
-set partition_top [expr {[[[$block findInst u_ch0] getBBox] yMax] + round($partition_halo * [$block getDbUnitsPerMicron])}]
-set core [$block getCoreArea]
-set blockage [odb::dbBlockage_create $block [$core xMin] [$core yMin] [$core xMax] $partition_top]
-$blockage setSoft
-
 set head_group [expr {[info exists ::env(HEAD_GROUP)] ? $::env(HEAD_GROUP) : "required"}]
 source $flow_dir/regions.tcl
+
+# Soft blockages keep the logic out of the strip, the channels and the margins, which hold the
+# port buffers and the repeaters that repair puts in. The readout stage's region is left open.
+set partition_top [expr {[[[$block findInst u_ch0] getBBox] yMax] + round($partition_halo * [$block getDbUnitsPerMicron])}]
+set core [$block getCoreArea]
+lassign $strip strip_x0 strip_y0 strip_x1 strip_y1
+set foot_top [expr {$strip_top + $height}]
+foreach box [list [list [$core xMin] [$core yMin] $strip_x0 $partition_top] \
+                  [list $strip_x1 [$core yMin] [$core xMax] $partition_top] \
+                  [list $strip_x0 $strip_top $channel_lo $partition_top] \
+                  [list $channel_hi $strip_top $strip_x1 $partition_top] \
+                  [list $channel_lo $foot_top $channel_hi $partition_top]] {
+    set blockage [odb::dbBlockage_create $block {*}$box]
+    $blockage setSoft
+}
 
 global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
 source $flow_dir/scan_stitch.tcl
@@ -116,7 +91,7 @@ global_placement -incremental -density 0.6 -pad_left 1 -pad_right 1
 
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin $place_setup_margin
 detailed_placement
 global_connect
 check_placement

@@ -27,6 +27,93 @@ proc region_height {insts width {density {}}} {
     set rows [expr {int(ceil($area / $density / $width / $::row_dbu))}]
     expr {max($rows, 4) * $::row_dbu}
 }
+# The scan flops have QN only, so each register's inverter and the select in front of it go
+# with it, or the placer may leave them across the band.
+proc with_neighbours {registers} {
+    set found $registers
+    foreach inst $registers {
+        set d_pin [[$inst getMaster] findMTerm D]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ([$iterm isInputSignal] && [$iterm getMTerm] ne $d_pin)} continue
+            if {[$iterm isOutputSignal]} {
+                foreach load [$net getITerms] {
+                    set cell [$load getInst]
+                    if {$cell ne $inst && [regexp {^(INV|BUF)} [[$cell getMaster] getName]]} { lappend found $cell }
+                }
+            } else {
+                set driver [$net getFirstOutput]
+                if {$driver ne "NULL" && ![[[$driver getInst] getMaster] isSequential]} {
+                    lappend found [$driver getInst]
+                }
+            }
+        }
+    }
+    lsort -unique $found
+}
+
+# The combinational cells in front of the registers, up to depth levels, that no register
+# matching stop feeds directly. Logic that a register across the band shares with the stage
+# would otherwise be placed on that side, and the stage's paths would cross the band twice.
+proc fanin_cone {registers depth stop} {
+    set found {}
+    set frontier {}
+    foreach inst $registers {
+        set d_pin [$inst findITerm D]
+        if {$d_pin ne "NULL"} { lappend frontier $d_pin }
+    }
+    for {set level 0} {$level < $depth && [llength $frontier]} {incr level} {
+        set next {}
+        foreach iterm $frontier {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} continue
+            set cell [$driver getInst]
+            if {[[$cell getMaster] isSequential] || [info exists seen($cell)]} continue
+            set seen($cell) 1
+            set inputs {}
+            set stopped 0
+            foreach input [$cell getITerms] {
+                if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+                set source [[$input getNet] getFirstOutput]
+                if {$source ne "NULL" && [string match $stop [string map {\\ {}} [[$source getInst] getName]]]} {
+                    set stopped 1
+                }
+                lappend inputs $input
+            }
+            if {$stopped} continue
+            lappend found $cell
+            lappend next {*}$inputs
+        }
+        set frontier $next
+    }
+    # Only the logic that feeds the registers alone stays: a cell with a load outside the cone
+    # (a reset or a select shared across the band) is left to the placer.
+    foreach inst $registers { set inside($inst) 1 }
+    foreach cell $found { set inside($cell) 1 }
+    set changed 1
+    while {$changed} {
+        set changed 0
+        set kept {}
+        foreach cell $found {
+            set private 1
+            foreach iterm [$cell getITerms] {
+                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+                foreach load [[$iterm getNet] getITerms] {
+                    if {[$load getInst] ne $cell && ![info exists inside([$load getInst])]} { set private 0 }
+                }
+            }
+            if {$private} {
+                lappend kept $cell
+            } else {
+                unset inside($cell)
+                set changed 1
+            }
+        }
+        set found $kept
+    }
+    return $found
+}
+
 set row_dbu [[lindex [$block getRows] 0] getBBox]
 set row_dbu [$row_dbu dy]
 
@@ -91,4 +178,83 @@ foreach n {0 1 2 3} {
     if {$x0 < $column_hi && $x1 > $column_hi} { set x0 $column_hi }
     make_region $block ingress_$n [list $x0 $band_y $x1 \
         [expr {$band_y + [region_height $insts [expr {$x1 - $x0}]]}]] $insts
+}
+
+# readout port stage at its pins: the foot of the channel between P1 and P2 and the strip under
+# the two partitions' inner edges
+set stage {}
+foreach pattern {u_rdout.rd_data* u_rdout.rd_valid* u_rdout.spare* u_rdout.ready* u_rdout.high_offered*
+                 u_rdout.out_high*} {
+    lappend stage {*}[members $block $pattern]
+}
+if {[llength $stage] < 516} {
+    error "only [llength $stage] instances of the readout stage found"
+}
+set stage [lsort -unique [concat [with_neighbours $stage] [fanin_cone $stage 6 {u_rdout.g_col*}]]]
+set p1 [[$block findInst u_ch1] getBBox]
+set p2 [[$block findInst u_ch2] getBBox]
+set core [$block getCoreArea]
+set strip_top [expr {[$p1 yMin] - round($partition_halo * $dbu)}]
+set reach [expr {round($readout_strip_reach * $dbu)}]
+set strip [list [expr {[$p1 xMax] - $reach}] [$core yMin] [expr {[$p2 xMin] + $reach}] $strip_top]
+set channel_lo [expr {[$p1 xMax] + round($partition_halo * $dbu)}]
+set channel_hi [expr {[$p2 xMin] - round($partition_halo * $dbu)}]
+set area 0
+foreach inst $stage {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+}
+# The port buffers and taps fill most of the strip, so the channel's foot alone is sized for the
+# whole stage.
+set height [expr {int(ceil($area / $readout_density / ($channel_hi - $channel_lo) / $row_dbu)) * $row_dbu}]
+set region [odb::dbRegion_create $block readout]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region {*}$strip
+odb::dbBox_create $region $channel_lo $strip_top $channel_hi [expr {$strip_top + $height}]
+set group [odb::dbGroup_create $region readout]
+foreach inst $stage {
+    $group addInst $inst
+}
+puts [format "region readout: %d instances, %.0f um2, strip to %.1f um each side, channel foot %.1f um high" \
+    [llength $stage] [expr {$area / $dbu / $dbu}] $readout_strip_reach [ord::dbu_to_microns $height]]
+
+# line buffer and its advance logic at the foot of the center column, straight above the
+# channel that leads down to the readout stage
+set buffer {}
+foreach pattern {u_rdout.g_col* u_rdout.half* u_rdout.beat_ready* u_rdout.line_valid*} {
+    lappend buffer {*}[members $block $pattern]
+}
+if {[llength $buffer] < 516} {
+    error "only [llength $buffer] instances of the line buffer found"
+}
+set buffer [with_neighbours $buffer]
+make_region $block line_buffer [list $column_lo $band_y $column_hi \
+    [expr {$band_y + [region_height $buffer [expr {$column_hi - $column_lo}] $readout_density]}]] $buffer
+
+# The ring's staging registers of each column, which the merge and the readout's take both
+# decide, stand between the center and their column group, at the foot of the SRAM row. Their
+# inputs then cross less of the band in the full cycle, and the falling-edge copies at the SRAM
+# pins take the rest in the half cycle.
+set center_x [expr {($column_lo + $column_hi) / 2}]
+foreach c {0 1 2 3} {
+    set staging [members $block "u_ring.g_col\[$c\].g_bank*.stage_*"]
+    if {[llength $staging] < 40} {
+        error "only [llength $staging] staging registers of column $c found"
+    }
+    set staging [lsort -unique [concat [with_neighbours $staging] [fanin_cone $staging 4 {u_rdout.*}]]]
+    set sum 0
+    set count 0
+    foreach inst [members $block "u_ring.g_col\[$c\].g_bank*.u_sram.u_mem"] {
+        set box [$inst getBBox]
+        set sum [expr {$sum + ([$box xMin] + [$box xMax]) / 2.0}]
+        incr count
+    }
+    if {$count != 4} {
+        error "column $c has $count SRAMs"
+    }
+    set x [expr {round($center_x + $staging_reach * ($sum / $count - $center_x))}]
+    set half [expr {round($staging_width / 2 * $dbu)}]
+    set top [expr {$sram_bottom - $halo}]
+    make_region $block ring_staging_$c [list [expr {$x - $half}] \
+        [expr {$top - [region_height $staging [expr {2 * $half}] $readout_density]}] [expr {$x + $half}] $top] $staging
 }

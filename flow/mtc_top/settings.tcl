@@ -41,3 +41,11 @@ set region_density 0.55
 # sized for a lower density and reaches up the column.
 set merge_region_density 0.3
 set merge_region_lifted 1
+# The readout stage's 516 registers take the strip under P1's and P2's inner edges up to this
+# reach, and the foot of the channel between them above it.
+set readout_strip_reach 40.0
+set readout_density 0.6
+# The ring's staging registers of a column stand this share of the way from the center to the
+# column group, in a region this wide (um).
+set staging_reach 0.45
+set staging_width 12.0

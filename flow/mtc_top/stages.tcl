@@ -7,10 +7,17 @@ set band_driver BUFx12f_ASAP7_75t_SL
 # clock trees
 set clock_skew_target 40
 set clock_root_buffer BUFx24_ASAP7_75t_L
+set ring_branch_buffer BUFx16f_ASAP7_75t_L
+set ring_delay_buffer BUFx4f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # channel clock feeds: buffers tried, and the gap at SS that needs none
 set balance_buffers {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_L}
 set balance_tolerance 10
+set balance_stages 3
+
+# Placement repairs to this margin, since its wires are estimates and the classes across
+# the band must show a positive slack there before routing.
+set place_setup_margin 20
 
 # hold repair
 set hold_margin 5
