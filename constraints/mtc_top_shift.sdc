@@ -110,3 +110,16 @@ set_output_delay {*}$outside -min 0 [get_ports {rd_valid rd_data*}]
 set outside [at_mean_arrival ring_clk]
 set_input_delay {*}$outside -max 4000 [get_ports ring_rst_n]
 set_input_delay {*}$outside -min 0 [get_ports ring_rst_n]
+
+# ch_clkN into the partitions' ring_clk synchronizers
+# Flat timing sees the partitions' own cells. Their shift constraints leave out the D pins of
+# the ring_clk synchronizers fed from ch_clk, because scan_en holds every scan flop on its scan
+# input and the scan cell's unconditioned D checks would otherwise still be timed. ring_clk
+# crosses the die to P2 and P3 while ch_clkN enters under each partition, so no balance can
+# close these checks. The same pins are left out here, and the scan hops keep their checks.
+if {[get_property [get_cells u_ch0] is_hierarchical]} {
+    foreach n {0 1 2 3} {
+        set_false_path -hold -to [get_pins [list u_ch$n/u_ch_rst_ring_sync.stage\\\[0\\\]*/D \
+            u_ch$n/u_regs.u_commit_ack_sync.stage\\\[0\\\]*/D u_ch$n/u_regs.u_snap_req_sync.stage\\\[0\\\]*/D]]
+    }
+}
