@@ -23,22 +23,120 @@ ci-flow: $(ALL_TARGETS) final-top
 clean-channel:
 	rm -rf $(CH_BUILD)
 
-# CI: the bench on the RTL at both levels, the flow at full size, the early sign-off on each
-# placed level, the floorplan checks, and the project's own reset and scan checks
+# CI: the bench, coverage and mutants of both levels, the flow of both levels at full size with
+# the slack gate against signoff/pending, the early sign-off and the floorplan checks of each
+# placed level, the four-state reset checks, and the scan shift and equivalence of both levels
 SIGNOFF ?= signoff
 CI_OUT := $(BUILD)/ci
+CI_LOGS := $(CI_OUT)/logs
 
-.PHONY: ci ci-bench ci-early
-ci: ci-bench ci-flow ci-early check-flow-channel check-flow-top xcheck scan-channel scan-top \
-  equivalence-channel equivalence-top
+# threads: the flow takes THREADS and ROUTE_THREADS, the top's bench CI_BENCH_CORES and the
+# checks CI_CHECK_CORES, which is also what the simulator and the equivalence checker are given
+CI_CORES ?= 15
+CI_BENCH_CORES ?= 3
+CI_CHECK_CORES := 4
+CI_BENCH_CHECKS := lock,design,bench,coverage,mutants
 
-ci-bench:
-	$(SIGNOFF) run signoff/mtc_channel.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/bench-channel
-	$(SIGNOFF) run signoff/mtc_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/bench-top
+.PHONY: ci-bench ci-bench-channel ci-bench-top ci-early ci-early-channel ci-early-top
+ci-bench: ci-bench-channel ci-bench-top
 
-ci-early: ci-flow
-	$(SIGNOFF) run signoff/mtc_channel.toml --early $(CH_BUILD)/place/placed.def
-	$(SIGNOFF) run signoff/mtc_top.toml --early $(TOP_BUILD)/place/mtc_top.def
+# the partition's bench runs in the checks lane of make ci
+ci-bench-channel: CI_BENCH_JOBS = $(CI_CHECK_CORES)
+ci-bench-top: CI_BENCH_JOBS = $(CI_BENCH_CORES)
+
+ci-bench-channel ci-bench-top: ci-bench-%:
+	$(SIGNOFF) run signoff/mtc_$*.toml -j $(CI_BENCH_JOBS) --only $(CI_BENCH_CHECKS) --out $(CI_OUT)/bench-$*
+
+ci-early: ci-early-channel ci-early-top
+
+ci-early-channel: $(CH_BUILD)/place/placed.odb
+	$(SIGNOFF) run signoff/mtc_channel.toml -j $(CI_CHECK_CORES) --early $(CH_BUILD)/place/placed.def
+
+# the top's early run reads the partition's abstract and all three of its timing views
+ci-early-top: $(TOP_BUILD)/place/mtc_top.odb $(CH_LIBS) $(CH_LEF)
+	$(SIGNOFF) run signoff/mtc_top.toml -j $(CI_CHECK_CORES) --early $(TOP_BUILD)/place/mtc_top.def
+
+# make ci runs the steps below in three lanes side by side, one step at a time in each lane. A
+# step is a make of its own, one job at a time, with its output in $(CI_LOGS)/STEP.log.
+# A step that reads the flow's files names them with -o, so that its make takes them as built
+# and never walks the flow's rules. The flow lane's make rewrites their stamp files meanwhile, and
+# two makes on one stamp can fail each other.
+CI_STEPS :=
+
+# $(call ci_step,step,steps before it,make goals,flow files that it reads)
+define ci_step
+CI_STEPS += $(1)
+ci-step-$(1): $(addprefix ci-step-,$(2))
+ci-step-$(1): CI_GOALS = $(3)
+ci-step-$(1): CI_READS = $(4)
+endef
+
+# flow lane
+$(eval $(call ci_step,flow-channel-place,,place-channel))
+$(eval $(call ci_step,flow-channel-route,flow-channel-place,finish-channel))
+$(eval $(call ci_step,flow-top-place,flow-channel-route,channel place-top))
+$(eval $(call ci_step,flow-top-route,flow-top-place,ci-flow))
+$(eval $(call ci_step,scan-top,flow-top-route,scan-top))
+$(eval $(call ci_step,check-flow-top,scan-top,check-flow-top,$(TOP_BUILD)/final/mtc_top.odb))
+
+# bench lane: the top's bench alone, which takes some 20 minutes
+$(eval $(call ci_step,bench-top,,ci-bench-top))
+
+# checks lane
+$(eval $(call ci_step,xcheck,,xcheck))
+$(eval $(call ci_step,early-channel,xcheck flow-channel-place,ci-early-channel,$(CH_BUILD)/place/placed.odb))
+$(eval $(call ci_step,scan-channel,early-channel flow-channel-place,scan-channel))
+$(eval $(call ci_step,bench-channel,scan-channel,ci-bench-channel))
+$(eval $(call ci_step,check-flow-channel,bench-channel flow-channel-route,check-flow-channel,\
+  $(CH_BUILD)/final/mtc_channel.def))
+$(eval $(call ci_step,equivalence-channel,check-flow-channel flow-channel-route,equivalence-channel,\
+  $(CH_VIEWS)/mtc_channel.v))
+$(eval $(call ci_step,early-top,equivalence-channel flow-top-place,ci-early-top,\
+  $(TOP_BUILD)/place/mtc_top.odb $(CH_LIBS) $(CH_LEF)))
+$(eval $(call ci_step,equivalence-top,early-top flow-top-route,equivalence-top,$(EQ_TOP_NETLIST)))
+
+# Sub-makes are named through other variables, so that make -n lists these recipes and does
+# not run them. A step's make gets the flags of make ci without its job server, which it would
+# otherwise reset with a warning. A step that runs past CI_STEP_TIMEOUT seconds is stopped and
+# fails.
+CI_MAKE = $(MAKE)
+CI_STEP_MAKE = $(MAKE)
+CI_STEP_FLAGS = $(filter-out --jobserver-auth=% --sync-mutex=%,$(MAKEFLAGS))
+CI_STEP_TIMEOUT ?= 3600
+
+.PHONY: ci ci-steps $(addprefix ci-step-,$(CI_STEPS))
+ci:
+	@flow=$$(printf '%s\n' $(THREADS) $(ROUTE_THREADS) $(TOP_ROUTE_THREADS) $(CI_CHECK_CORES) | sort -n | tail -n 1); \
+	total=$$(( flow + $(CI_BENCH_CORES) + $(CI_CHECK_CORES) )); \
+	echo "ci: $$total threads (flow $$flow, top's bench $(CI_BENCH_CORES), checks $(CI_CHECK_CORES)), logs in $(CI_LOGS)"; \
+	[ $$total -le $(CI_CORES) ] || { echo "ci: more than CI_CORES ($(CI_CORES)) threads"; exit 1; }
+	@rm -rf $(CI_LOGS) $(CI_OUT)/summary.txt
+	@start=$$(date +%s); rc=0; \
+	$(CI_MAKE) -j3 -Oline --no-print-directory ci-steps || rc=$$?; \
+	echo; failed=0; \
+	for step in $(CI_STEPS); do \
+	  grep "^$$step " $(CI_OUT)/summary.txt 2>/dev/null || echo "$$step not run"; \
+	  grep -q "^$$step  *pass " $(CI_OUT)/summary.txt 2>/dev/null || failed=$$((failed + 1)); \
+	done; \
+	minutes=$$(( ($$(date +%s) - start) / 60 )); \
+	if [ $$rc -eq 0 ] && [ $$failed -eq 0 ]; then \
+	  echo "CI PASS, $(words $(CI_STEPS)) steps in $$minutes min"; \
+	else \
+	  echo "CI FAIL, $$failed of $(words $(CI_STEPS)) steps failed or not run, after $$minutes min"; exit 1; \
+	fi
+
+ci-steps: $(addprefix ci-step-,$(CI_STEPS))
+
+$(addprefix ci-step-,$(CI_STEPS)): ci-step-%:
+	@echo "$* started"
+	@mkdir -p $(CI_LOGS); log=$(CI_LOGS)/$*.log; start=$$(date +%s); rc=0; \
+	MAKEFLAGS='$(CI_STEP_FLAGS)' timeout $(CI_STEP_TIMEOUT) $(CI_STEP_MAKE) -j1 -Onone --no-print-directory \
+	  $(addprefix -o ,$(CI_READS)) $(CI_GOALS) < /dev/null > $$log 2>&1 || rc=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	if [ $$rc -eq 0 ]; then verdict=pass; elif [ $$rc -eq 124 ]; then verdict=TIMEOUT; else verdict=FAIL; fi; \
+	last=$$(grep -v -e '^[[:space:]]*$$' -e '^make' $$log | tail -n 1 | cut -c1-80); \
+	printf '%-20s %-7s %5d s  %s\n' $* $$verdict $$seconds "$$last" | tee -a $(CI_OUT)/summary.txt; \
+	[ $$rc -eq 0 ] || { tail -n 25 $$log | sed 's/^/    /'; echo "$* failed (exit $$rc), log in $$log"; exit 1; }
 
 # flat timing of the top with its four routed partitions, one mode and corner a session (outside
 # CI, about 12 minutes each); it fails on any negative slack
