@@ -11,6 +11,7 @@ module mtc_top_tb;
   localparam int TOP = 4;
   localparam int FAST_RESET_CYCLES = 57;
   localparam real RING_HALF_NS = 5.0;
+  localparam real NEVER_NS = 1.0e30;
 
   // settings of the run
   string test_name = "workload";
@@ -110,6 +111,8 @@ module mtc_top_tb;
   localparam int M_SHORT = 11;
 
   bit batch_req = 0;
+  bit batch_live = 0;
+  real batch_entry_ns = -1.0;
   bit [17:0] ring_script[$];
   bit [17:0] ring_step;
   int retry_node;
@@ -478,10 +481,13 @@ module mtc_top_tb;
       trace_fail($sformatf("ch%0d first %s matches nothing traced", n, r.show()));
     endfunction
 
-    // the first record with a nonzero timestamp after a top reset
+    // The first record with a nonzero timestamp after a top reset. Commands traced before the reset
+    // can still fill the queue when the taps were quiet since, so the search starts after them.
     function void check_reset_ts(int n, trace_rec r);
+      int first = 0;
       ts_first = 0;
-      for (int i = 0; i < expq[n].size() && i < 256; i++)
+      while (first < expq[n].size() && expq[n][first].e < cap_fall_e) first++;
+      for (int i = first; i < expq[n].size() && i < first + 256; i++)
         if (expq[n][i].sc == r.sc && expq[n][i].cmd == r.cmd) begin
           longint k = expq[n][i].e - sync_end_e;
           $display("ch%0d tap edge %0d, %0d cycles after the top's synchronized reset ends at edge %0d, carries timestamp %0d",
@@ -1081,6 +1087,12 @@ module mtc_top_tb;
       end
     endfunction
 
+    // when each domain's logic first acts after its reset, and when the ring reset last began
+    real cap_rise_ns = 0.0;
+    real cap_free_ns = NEVER_NS;
+    real ring_free_ns = NEVER_NS;
+    longint ring_fall_e = 0;
+
     // reset requests from the test thread, applied with the taps
     bit cap_rst_req = 0;
     bit pin_cap_rst = 0;
@@ -1108,9 +1120,12 @@ module mtc_top_tb;
         end
         new_stream();
         ts_off_known = 0;
+        cap_free_ns = NEVER_NS;
       end else if (cap_rst_req && !pin_cap_rst) begin
         pin_cap_rst = 1'b1;
         cap_rise_e = e;
+        cap_rise_ns = $realtime;
+        cap_free_ns = $realtime + half_ns + 2.0 * period_ns;
         rise_first = '{default: 1'b1};
         rise_traced = '{default: 1'b0};
         $display("cycle %0d: cap_rst_n rises", e);
@@ -1485,8 +1500,9 @@ module mtc_top_tb;
       tsp_sh = '0;
     endfunction
 
+    // returns one ring cycle after the rise, so that a batch sent next enters at the third edge
     task ring_reset_pulse();
-      bit [17:0] steps[$] = '{18'h0, 18'h0, 18'h0, 18'h0, 18'h20000};
+      bit [17:0] steps[$] = '{18'h0, 18'h0, 18'h0, 18'h0, 18'h20000, 18'h20000};
       ring_monitor_on = 0;
       clear_all_shadows();
       play_ring(steps);
@@ -1535,14 +1551,6 @@ module mtc_top_tb;
       rd_checks = 1;
       wait_ring(3);
       ring_monitor_on = 1;
-    endtask
-
-    task cap_reset(int hold = FAST_RESET_CYCLES);
-      @(posedge cap_clk);
-      cap_rst_req = 0;
-      wait_cyc(hold);
-      cap_rst_req = 1;
-      wait_cyc(2);
     endtask
 
     task ch_reset(int n, int hold = FAST_RESET_CYCLES);
@@ -1965,8 +1973,7 @@ module mtc_top_tb;
       reconfigure(4'b0010);
       wait_cyc(400);
       // top alone
-      cap_reset();
-      wait_cyc(600);
+      top_reset_status("after a top reset alone");
       // ring alone, with the first access at the second edge
       ring_first_access();
       q_rd(2, 1, 0);
@@ -1974,15 +1981,21 @@ module mtc_top_tb;
       q_rd(3, 3, 16'h0002, 16'h0002);
       run_batch();
       wait_cyc(300);
-      // partition 2 and top together, the top ending 3 cycles later
+      // Partition 2 and top together, the top ending 3 or 4 cycles later. The top is released at the
+      // ring's falling edge that sends the first status read, about seven cycles after a rising edge.
       @(posedge cap_clk);
       cap_rst_req = 0;
       ch_rst_req[2] = 0;
       wait_cyc(FAST_RESET_CYCLES);
-      ch_rst_req[2] = 1;
-      wait_cyc(3);
-      cap_rst_req = 1;
-      wait_cyc(100);
+      @(posedge ring_clk);
+      cap_align();
+      fork
+        status_after_reset("after a top reset that ends after partition 2's", 1, 0, -1, 0);
+        begin
+          wait_cyc(3);
+          ch_rst_req[2] = 1;
+        end
+      join
       reconfigure(4'b0100);
       wait_cyc(400);
       // partition 0 and top, the partition ending 4 cycles later
@@ -1990,13 +2003,17 @@ module mtc_top_tb;
       cap_rst_req = 0;
       ch_rst_req[0] = 0;
       wait_cyc(FAST_RESET_CYCLES);
-      cap_rst_req = 1;
-      wait_cyc(4);
-      ch_rst_req[0] = 1;
-      wait_cyc(100);
+      fork
+        status_after_reset("after a top reset that ends before partition 0's", 1, 0, -1, 0);
+        begin
+          while (!cap_rst_req) wait_cyc(1);
+          wait_cyc(3);
+          ch_rst_req[0] = 1;
+        end
+      join
       reconfigure(4'b0001);
       wait_cyc(400);
-      // every reset together at its minimum length
+      // every reset together at its minimum length; no partition captures, so FILL stays 0
       @(posedge cap_clk);
       cap_rst_req = 0;
       ch_rst_req = '0;
@@ -2007,7 +2024,7 @@ module mtc_top_tb;
       @(posedge cap_clk);
       cap_rst_req = 1;
       ch_rst_req = '1;
-      wait_ring(3);
+      status_after_reset("after every reset together", 0, 0, 0, 0);
       ring_monitor_on = 1;
       reconfigure(4'hf);
       wait_cyc(500);
@@ -2029,15 +2046,17 @@ module mtc_top_tb;
       reconfigure(4'b1000);
       // ring alone while full
       ring_reset_pulse();
-      wait_ring(3);
+      status_after_reset("after a ring reset with the ring full", 0, 1024, 1024, 1);
       ring_monitor_on = 1;
-      q_rd(TOP, 'h18, 1024);
       q_rd(1, 3, 16'h0002, 16'h0002);
       run_batch();
-      // drain part of it, then the top alone with words of every bank in the ring
+      // The top alone while full, with words of every bank in the ring. The taps are quiet through the
+      // status reads, so FILL must read 0.
+      set_modes(M_IDLE);
+      wait_cyc(20);
+      top_reset_status("after a top reset with the ring full", FAST_RESET_CYCLES, 0);
+      set_modes(M_SAT);
       rd_mode = RD_READY;
-      wait_cyc(600);
-      cap_reset();
       wait_cyc(800);
       finish_checks();
     endtask
@@ -2287,31 +2306,151 @@ module mtc_top_tb;
 
     // TS_NOW is a copy renewed at least every eight ring_clk cycles (112.04 cap_clk cycles), so it lies
     // between the counter 113 cycles before the read was sent and the counter once the read is back.
-    // A read that the node refuses because the top is still in reset is sent again. A window that
-    // reaches back before the end of the last top reset is not judged: the first reads after a top
-    // or ring reset return the copy taken before it, and no run here reads TS_NOW near a ring reset.
+    // The lower end never reaches back past the last reset of either domain: the counter reads 0
+    // through a top reset, and a copy taken before a ring reset must not be returned after it.
     int unsigned ts_now_checks = 0;
 
-    task check_ts_now(string where);
-      bit [63:0] now;
+    function bit [63:0] counter_at(longint c);
+      return c <= sync_end_e ? 64'd0 : 64'(c) + 64'd1 + ts_off;
+    endfunction
+
+    function bit [63:0] ts_oldest(longint sent);
+      longint c = sent - 113;
+      if (c < ring_fall_e) c = ring_fall_e;
+      return counter_at(c);
+    endfunction
+
+    // a read of bits 15:0 alone is judged modulo 2^16, since the window is far shorter than that
+    function void judge_ts_now(bit [63:0] value, bit low_only, longint sent, string where);
       bit [63:0] oldest;
       bit [63:0] newest;
+      bit ok;
+      if (!ts_off_known) begin
+        trace_fail($sformatf("bench: TS_NOW read %s with the timestamp offset unknown", where));
+        return;
+      end
+      oldest = ts_oldest(sent);
+      newest = counter_at(cyc);
+      ok = low_only ? newest >= oldest && 64'(16'(value[15:0] - oldest[15:0])) <= newest - oldest
+                    : value >= oldest && value <= newest;
+      ts_now_checks++;
+      if (!ok && low_only)
+        trace_fail($sformatf("TS_NOW bits 15:0 read %0d %s, the counter ran from %0d to %0d over the read", value[15:0],
+                             where, oldest, newest));
+      else if (!ok)
+        trace_fail($sformatf("TS_NOW reads %0d %s, the counter ran from %0d to %0d over the read", value, where, oldest,
+                             newest));
+    endfunction
+
+    // A status read may be refused until eight ring cycles after both domains are out of reset. Read k
+    // of the last batch entered the ring 2 k cycles after its first flit and needs two more to reach
+    // the top, which is the transit allowed on top of the eight.
+    function void check_refusal(int k, int addr, string where);
+      real free = cap_free_ns > ring_free_ns ? cap_free_ns : ring_free_ns;
+      real entry = batch_entry_ns + 4.0 * RING_HALF_NS * k;
+      if (batch_entry_ns < 0.0) trace_fail("bench: the batch's first flit was not seen entering the ring");
+      else if (entry > free + 16.0 * RING_HALF_NS)
+        trace_fail($sformatf("top read of %03h %s refused, sent %0.1f ring cycles after both domains left reset", addr,
+                             where, (entry - free) / (2.0 * RING_HALF_NS)));
+    endfunction
+
+    task check_ts_now(string where);
       longint sent;
       for (int tries = 0; tries < 8; tries++) begin
+        int errors = trace_errors;
         sent = cyc;
         for (int k = 0; k < 4; k++) q_access(TOP, 1, 1, 'hc + k, 16'h0, '0);
         run_batch();
-        if (batch_ack[0] && batch_ack[1] && batch_ack[2] && batch_ack[3]) break;
-        if (tries == 7) trace_fail($sformatf("TS_NOW never read %s", where));
+        if (batch_ack[0] && batch_ack[1] && batch_ack[2] && batch_ack[3]) begin
+          judge_ts_now({batch_read[3], batch_read[2], batch_read[1], batch_read[0]}, 0, sent, where);
+          return;
+        end
+        for (int k = 0; k < 4; k++) if (!batch_ack[k]) check_refusal(k, 'hc + k, where);
+        if (trace_errors != errors) return;
       end
-      if (!ts_off_known || sent - 113 < sync_end_e) return;
-      now = {batch_read[3], batch_read[2], batch_read[1], batch_read[0]};
-      oldest = 64'(sent - 113) + 64'd1 + ts_off;
-      newest = 64'(cyc) + 64'd1 + ts_off;
-      ts_now_checks++;
-      if (now < oldest || now > newest)
-        trace_fail($sformatf("TS_NOW reads %0d %s, the counter was %0d eight ring cycles before the read and %0d after it",
-                             now, where, oldest, newest));
+      trace_fail($sformatf("TS_NOW never read %s", where));
+    endtask
+
+    // Status reads from the first ring cycle after a reset, through the cycles in which the node may
+    // refuse them and on until it must serve them. TS_NOW bits 15:0 are read every fourth ring cycle
+    // so that one read lands in the first cycles in which the node serves again. FILL must lie within
+    // fill_lo to fill_hi (fill_hi -1: the lines that can have been written since the top's reset
+    // ended, at one word a cycle), and STATUS bit 4 must equal full unless full is -1.
+    // With release_top the top is still held in reset and cap_rst_n rises just before the first flit
+    // goes in, so that the flit enters at the first ring edge after the rise. Otherwise the caller
+    // has just ended a ring reset, and the first flit enters at its third edge.
+    task status_after_reset(string where, bit release_top, int fill_lo, int fill_hi, int full);
+      int addrs[$];
+      int last;
+      longint sent;
+      for (int k = 0; k < 3; k++) begin
+        addrs.push_back('hc);
+        addrs.push_back('h18);
+        addrs.push_back('hc);
+        addrs.push_back('h3);
+      end
+      for (int k = 0; k < 4; k++) addrs.push_back('hc + k);
+      addrs.push_back('h18);
+      addrs.push_back('h3);
+      last = addrs.size() - 6;
+      for (int tries = 0; tries < 3; tries++) begin
+        int errors = trace_errors;
+        sent = cyc;
+        foreach (addrs[k]) q_access(TOP, 1, 1, addrs[k], 16'h0, '0);
+        if (release_top && tries == 0)
+          fork
+            run_batch();
+            begin
+              wait (ring_busy);
+              @(negedge ring_clk);
+              cap_rst_req = 1;
+            end
+          join
+        else run_batch();
+        if (tries == 0) begin
+          real lag = release_top ? batch_entry_ns - cap_rise_ns : batch_entry_ns - ring_free_ns;
+          real free = cap_free_ns > ring_free_ns ? cap_free_ns : ring_free_ns;
+          int refused = 0;
+          if (release_top ? lag <= 0.0 || lag > 2.0 * RING_HALF_NS : lag < -0.01 || lag > 0.01)
+            trace_fail($sformatf("bench: the first read %s entered the ring %0.2f ns after the reset ended", where, lag));
+          while (refused < addrs.size() && !batch_ack[refused]) refused++;
+          $display("status reads %s: %0d refused, the first served read entered %0.1f ring cycles after both domains left reset",
+                   where, refused, (batch_entry_ns + 4.0 * RING_HALF_NS * refused - free) / (2.0 * RING_HALF_NS));
+        end
+        foreach (addrs[k]) begin
+          bit [15:0] v = batch_read[k];
+          if (!batch_ack[k]) check_refusal(k, addrs[k], where);
+          else if (addrs[k] == 'hc && k < last) judge_ts_now({48'b0, v}, 1, sent, where);
+          else if (addrs[k] == 'h18) begin
+            int hi = fill_hi >= 0 ? fill_hi : int'((cyc - sync_end_e) / 4);
+            if (v < fill_lo || v > hi)
+              trace_fail($sformatf("FILL reads %0d %s, expected %0d to %0d", v, where, fill_lo, hi));
+          end else if (addrs[k] == 'h3 && full >= 0 && v[4] != full[0])
+            trace_fail($sformatf("STATUS reads %h %s, ring full expected %0d", v, where, full));
+        end
+        if (batch_ack[last] && batch_ack[last + 1] && batch_ack[last + 2] && batch_ack[last + 3]) begin
+          judge_ts_now({batch_read[last + 3], batch_read[last + 2], batch_read[last + 1], batch_read[last]}, 0, sent,
+                       where);
+          return;
+        end
+        if (trace_errors != errors) return;
+      end
+      trace_fail($sformatf("TS_NOW never read %s", where));
+    endtask
+
+    // a top reset held for hold cycles, with the status reads from the first ring cycle after it
+    task top_reset_status(string where, int hold = FAST_RESET_CYCLES, int fill_hi = -1);
+      @(posedge cap_clk);
+      cap_rst_req = 0;
+      wait_cyc(hold);
+      status_after_reset(where, 1, 0, fill_hi, 0);
+    endtask
+
+    // until cap_rst_n has fallen and risen again, and one edge more
+    task wait_top_reset_end();
+      while (pin_cap_rst) wait_cyc(1);
+      while (!pin_cap_rst) wait_cyc(1);
+      wait_cyc(1);
     endtask
 
     // every channel with one short record every third cycle
@@ -2352,17 +2491,18 @@ module mtc_top_tb;
 
     // a top reset with the readout in the state the caller left; rd_ready follows rd_mode after it
     task readout_reset(string what, int after_mode, int hold = FAST_RESET_CYCLES);
-      longint rise;
-      cap_reset(hold);
-      rise = cap_rise_e;
-      rd_mode = after_mode;
-      first_beat_after_reset = -1;
-      for (int k = 0; k < 300 && first_beat_after_reset < 0; k++) wait_cyc(1);
-      $display("top reset %s: cap_rst_n rose at edge %0d, first beat taken at edge %0d", what, rise,
-               first_beat_after_reset);
-      if (first_beat_after_reset < 0) trace_fail($sformatf("no beat within 300 cycles of a top reset %s", what));
-      wait_cyc(120);
-      check_ts_now($sformatf("after a top reset %s", what));
+      fork
+        top_reset_status($sformatf("after a top reset %s", what), hold);
+        begin
+          wait_top_reset_end();
+          rd_mode = after_mode;
+          first_beat_after_reset = -1;
+          for (int k = 0; k < 300 && first_beat_after_reset < 0; k++) wait_cyc(1);
+          $display("top reset %s: cap_rst_n rose at edge %0d, first beat taken at edge %0d", what, cap_rise_e,
+                   first_beat_after_reset);
+          if (first_beat_after_reset < 0) trace_fail($sformatf("no beat within 300 cycles of a top reset %s", what));
+        end
+      join
     endtask
 
     // readout: a backlog at one beat a cycle, a long stall, rd_ready toggling and at random, top resets
@@ -2638,7 +2778,10 @@ module mtc_top_tb;
   initial forever begin
     wait (batch_req);
     tb.begin_batch();
+    batch_entry_ns = -1.0;
+    batch_live = 1;
     ring_run();
+    batch_live = 0;
     tb.end_batch();
     while (tb.retry_node.size() > 0) begin
       retry_node = tb.retry_node.pop_front();
@@ -2650,9 +2793,19 @@ module mtc_top_tb;
     batch_req = 0;
   end
 
+  // the edge at which a batch's first flit enters the ring
+  always @(posedge ring_clk)
+    if (batch_live && batch_entry_ns < 0.0 && ring_in_valid === 1'b1) batch_entry_ns = $realtime;
+
+  // a ring node first acts at the third edge after ring_rst_n rises
   always @(negedge ring_clk)
     if (ring_script.size() > 0) begin
       ring_step = ring_script.pop_front();
+      if (ring_step[17] && ring_rst_n !== 1'b1) tb.ring_free_ns = $realtime + 5.0 * RING_HALF_NS;
+      if (!ring_step[17] && ring_rst_n === 1'b1) begin
+        tb.ring_free_ns = NEVER_NS;
+        tb.ring_fall_e = cyc;
+      end
       ring_rst_n = ring_step[17];
       ring_in_valid = ring_step[16];
       ring_in_data = ring_step[15:0];
