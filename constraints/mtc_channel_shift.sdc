@@ -45,6 +45,12 @@ set_output_delay {*}$outside -min 0 $ring_outputs
 # analysis. At the top ring_clk reaches P2 and P3 some 300 ps after their ch_clk, and these
 # checks would take hold buffers for a capture that never happens. Only hold is left out, so the
 # setup bound stays, and the scan hops into the same flops keep their checks.
-set ring_sync_inputs [get_pins {u_ch_rst_ring_sync.stage\[0\]*/D u_regs.u_commit_ack_sync.stage\[0\]*/D
-  u_regs.u_snap_req_sync.stage\[0\]*/D}]
+# The names carry their brackets with or without escapes, so each first stage is matched both ways.
+set ring_sync_inputs {}
+foreach sync {u_ch_rst_ring_sync u_regs.u_commit_ack_sync u_regs.u_snap_req_sync} {
+  lappend ring_sync_inputs {*}[get_pins -quiet [list $sync.stage?0?*/D $sync.stage??0??*/D]]
+}
+if {[llength $ring_sync_inputs] != 3} {
+  error "[llength $ring_sync_inputs] ring_clk synchronizer inputs found, not 3"
+}
 set_false_path -hold -to $ring_sync_inputs

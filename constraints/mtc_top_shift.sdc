@@ -118,8 +118,14 @@ set_input_delay {*}$outside -min 0 [get_ports ring_rst_n]
 # crosses the die to P2 and P3 while ch_clkN enters under each partition, so no balance can
 # close these checks. The same pins are left out here, and the scan hops keep their checks.
 if {[get_property [get_cells u_ch0] is_hierarchical]} {
+    set ring_sync_inputs {}
     foreach n {0 1 2 3} {
-        set_false_path -hold -to [get_pins [list u_ch$n/u_ch_rst_ring_sync.stage\\\[0\\\]*/D \
-            u_ch$n/u_regs.u_commit_ack_sync.stage\\\[0\\\]*/D u_ch$n/u_regs.u_snap_req_sync.stage\\\[0\\\]*/D]]
+        foreach sync {u_ch_rst_ring_sync u_regs.u_commit_ack_sync u_regs.u_snap_req_sync} {
+            lappend ring_sync_inputs {*}[get_pins -quiet [list u_ch$n/$sync.stage?0?*/D u_ch$n/$sync.stage??0??*/D]]
+        }
     }
+    if {[llength $ring_sync_inputs] != 12} {
+        error "[llength $ring_sync_inputs] ring_clk synchronizer inputs found in the partitions, not 12"
+    }
+    set_false_path -hold -to $ring_sync_inputs
 }
