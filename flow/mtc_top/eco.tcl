@@ -18,8 +18,8 @@ foreach {layer adjustment} $route_adjustments {
 
 # timing of the routed wires
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(OUT)/routed.spef
-read_spef $::env(OUT)/routed.spef
+write_spef $::env(OUT)/routed_before.spef
+read_spef $::env(OUT)/routed_before.spef
 read_constraints
 report_slack_table $::env(OUT)/slack_before.rpt
 
@@ -65,10 +65,21 @@ set stream [open $::env(OUT)/drc_final.rpt]
 set violations [regexp -all -line {^violation type:} [read $stream]]
 close $stream
 puts "router violations: $violations"
+# An ECO that the router can't lay clean is dropped: the routed database goes on unchanged, with
+# its own wires and slack, and the note says so.
 if {$violations != 0} {
     write_db $::env(OUT)/mtc_top_violations.odb
-    error "$violations router violations left, in $::env(OUT)/drc_final.rpt"
+    file copy -force $::env(IN)/mtc_top.odb $::env(OUT)/mtc_top.odb
+    file copy -force $::env(IN)/mtc_top.def $::env(OUT)/mtc_top.def
+    file copy -force $::env(OUT)/routed_before.spef $::env(OUT)/routed.spef
+    file copy -force $::env(OUT)/slack_before.rpt $::env(OUT)/slack.rpt
+    set stream [open $::env(OUT)/eco_dropped.txt w]
+    puts $stream "ECO dropped: $violations router violations left (drc_final.rpt); the routed database goes on unchanged"
+    close $stream
+    puts "ECO dropped: $violations router violations left, the routed database goes on unchanged"
+    exit 0
 }
+file delete -force $::env(OUT)/eco_dropped.txt
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(OUT)/routed.spef

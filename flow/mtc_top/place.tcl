@@ -74,12 +74,9 @@ source $flow_dir/regions.tcl
 set partition_top [expr {[[[$block findInst u_ch0] getBBox] yMax] + round($partition_halo * [$block getDbUnitsPerMicron])}]
 set core [$block getCoreArea]
 lassign $strip strip_x0 strip_y0 strip_x1 strip_y1
-set foot_top [expr {$strip_top + $height}]
 foreach box [list [list [$core xMin] [$core yMin] $strip_x0 $partition_top] \
                   [list $strip_x1 [$core yMin] [$core xMax] $partition_top] \
-                  [list $strip_x0 $strip_top $channel_lo $partition_top] \
-                  [list $channel_hi $strip_top $strip_x1 $partition_top] \
-                  [list $channel_lo $foot_top $channel_hi $partition_top]] {
+                  [list $strip_x0 $strip_top $strip_x1 $partition_top]] {
     set blockage [odb::dbBlockage_create $block {*}$box]
     $blockage setSoft
 }

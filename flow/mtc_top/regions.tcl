@@ -29,7 +29,7 @@ proc region_height {insts width {density {}}} {
 }
 # The scan flops have QN only, so each register's inverter and the select in front of it go
 # with it, or the placer may leave them across the band.
-proc with_neighbours {registers} {
+proc with_neighbours {registers {d_side 1}} {
     set found $registers
     foreach inst $registers {
         set d_pin [[$inst getMaster] findMTerm D]
@@ -41,7 +41,7 @@ proc with_neighbours {registers} {
                     set cell [$load getInst]
                     if {$cell ne $inst && [regexp {^(INV|BUF)} [[$cell getMaster] getName]]} { lappend found $cell }
                 }
-            } else {
+            } elseif {$d_side} {
                 set driver [$net getFirstOutput]
                 if {$driver ne "NULL" && ![[[$driver getInst] getMaster] isSequential]} {
                     lappend found [$driver getInst]
@@ -75,6 +75,11 @@ proc fanin_cone {registers depth stop} {
             foreach input [$cell getITerms] {
                 if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
                 set source [[$input getNet] getFirstOutput]
+                # a register's own inverter counts as the register
+                if {$source ne "NULL" && [regexp {^(INV|BUF)} [[[$source getInst] getMaster] getName]]} {
+                    set before [[[[$source getInst] findITerm A] getNet] getFirstOutput]
+                    if {$before ne "NULL" && [[[$before getInst] getMaster] isSequential]} { set source $before }
+                }
                 if {$source ne "NULL" && [string match $stop [string map {\\ {}} [[$source getInst] getName]]]} {
                     set stopped 1
                 }
@@ -180,8 +185,9 @@ foreach n {0 1 2 3} {
         [expr {$band_y + [region_height $insts [expr {$x1 - $x0}]]}]] $insts
 }
 
-# readout port stage at its pins: the foot of the channel between P1 and P2 and the strip under
-# the two partitions' inner edges
+# readout port stage at its pins, in the strip under the inner parts of P1 and P2. The channel
+# between them takes only the wires down from the band: its sides border the partitions, so
+# whatever stands in it is reached from its two ends alone.
 set stage {}
 foreach pattern {u_rdout.rd_data* u_rdout.rd_valid* u_rdout.spare* u_rdout.ready* u_rdout.high_offered*
                  u_rdout.out_high*} {
@@ -190,33 +196,28 @@ foreach pattern {u_rdout.rd_data* u_rdout.rd_valid* u_rdout.spare* u_rdout.ready
 if {[llength $stage] < 516} {
     error "only [llength $stage] instances of the readout stage found"
 }
-set stage [lsort -unique [concat [with_neighbours $stage] [fanin_cone $stage 6 {u_rdout.g_col*}]]]
+# The select in front comes with the fan-in cone, which leaves the beat select to the line buffer.
+set stage [lsort -unique [concat [with_neighbours $stage 0] [fanin_cone $stage 6 {u_rdout.g_col*}]]]
 set p1 [[$block findInst u_ch1] getBBox]
 set p2 [[$block findInst u_ch2] getBBox]
 set core [$block getCoreArea]
 set strip_top [expr {[$p1 yMin] - round($partition_halo * $dbu)}]
 set reach [expr {round($readout_strip_reach * $dbu)}]
 set strip [list [expr {[$p1 xMax] - $reach}] [$core yMin] [expr {[$p2 xMin] + $reach}] $strip_top]
-set channel_lo [expr {[$p1 xMax] + round($partition_halo * $dbu)}]
-set channel_hi [expr {[$p2 xMin] - round($partition_halo * $dbu)}]
 set area 0
 foreach inst $stage {
     set master [$inst getMaster]
     set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
 }
-# The port buffers and taps fill most of the strip, so the channel's foot alone is sized for the
-# whole stage.
-set height [expr {int(ceil($area / $readout_density / ($channel_hi - $channel_lo) / $row_dbu)) * $row_dbu}]
 set region [odb::dbRegion_create $block readout]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region {*}$strip
-odb::dbBox_create $region $channel_lo $strip_top $channel_hi [expr {$strip_top + $height}]
 set group [odb::dbGroup_create $region readout]
 foreach inst $stage {
     $group addInst $inst
 }
-puts [format "region readout: %d instances, %.0f um2, strip to %.1f um each side, channel foot %.1f um high" \
-    [llength $stage] [expr {$area / $dbu / $dbu}] $readout_strip_reach [ord::dbu_to_microns $height]]
+puts [format "region readout: %d instances, %.0f um2, in the strip %.1f um to each side of the channel" \
+    [llength $stage] [expr {$area / $dbu / $dbu}] $readout_strip_reach]
 
 # line buffer and its advance logic at the foot of the center column, straight above the
 # channel that leads down to the readout stage
@@ -227,7 +228,25 @@ foreach pattern {u_rdout.g_col* u_rdout.half* u_rdout.beat_ready* u_rdout.line_v
 if {[llength $buffer] < 516} {
     error "only [llength $buffer] instances of the line buffer found"
 }
+# The beat select takes two words of the line buffer for each bit, so it stays beside the
+# buffer and only the chosen half crosses the band. Behind a word's register it is the first
+# cell after the register's own inverter.
 set buffer [with_neighbours $buffer]
+set loads {}
+foreach inst $buffer {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![string match "u_rdout.g_col*word*" $name] && ![regexp {^(INV|BUF)} [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            set cell [$load getInst]
+            if {$cell ne $inst && ![[$cell getMaster] isSequential] && [lsearch -exact $stage $cell] < 0} {
+                lappend loads $cell
+            }
+        }
+    }
+}
+set buffer [lsort -unique [concat $buffer $loads]]
 make_region $block line_buffer [list $column_lo $band_y $column_hi \
     [expr {$band_y + [region_height $buffer [expr {$column_hi - $column_lo}] $readout_density]}]] $buffer
 

@@ -4,9 +4,11 @@
 set aspect_ratio 1.6
 set die_area_max 155700.0
 
-# partitions: above a strip of rows for the port buffers, with rows in the channels between
-# them and in both side margins
-set south_strip 4.32
+# partitions: above a strip of rows for the port buffers and the readout's port stage, with rows
+# in the channels between them and in both side margins. The strip takes what the band can give
+# above its minimum, since the stage can stand only there, in steps of 2.16 um, the common
+# multiple of the row height and the M4 pitch, so that the partitions' side pins stay on tracks.
+set south_strip 8.64
 set strip_clear 1.08
 set channel_width 12.0
 set channel_width_min 6.0
@@ -41,9 +43,10 @@ set region_density 0.55
 # sized for a lower density and reaches up the column.
 set merge_region_density 0.3
 set merge_region_lifted 1
-# The readout stage's 516 registers take the strip under P1's and P2's inner edges up to this
-# reach, and the foot of the channel between them above it.
-set readout_strip_reach 40.0
+# The readout stage's 516 registers take the strip under P1's and P2's inner parts up to this
+# reach from the channel. The line buffer and the ring's staging registers are sized for the
+# density below.
+set readout_strip_reach 50.0
 set readout_density 0.6
 # The ring's staging registers of a column stand this share of the way from the center to the
 # column group, in a region this wide (um).
