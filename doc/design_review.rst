@@ -253,3 +253,154 @@ changed plan, checked by hand against the first layouts' figures.
      - The floorplan script derives the die with the strip; if the outline grows, the figures
        and the reason are recorded.
      - floorplan check; sign-off goal on die area
+
+Faults found in the first top sign-off
+--------------------------------------
+
+The first whole sign-off of the routed top (r13), its flat timing and its placement with estimated
+wires showed the faults DR-33 to DR-37. The plan's sections on band paths, the readout's port
+stage and the ``ring_clk`` tree were changed to fix them, and DR-38 to DR-44 were then found in
+the changed sections, checked by hand against the same layout's figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-33
+     - Setup at SS failed on 944 ends (-169.7 ps, r13), from ``u_ch0/lnk_ts`` to the key
+       registers beside the merge. The partition's 300 ps output budget let ``lnk_ts`` reach its pin
+       578 ps after the partition's clock pin, the window and uncertainty took 175 ps, and the
+       keys took ``lnk_ts`` straight from the pin across about 250 um of band.
+     - serious
+     - Each link output leaves a register that the partition's placement script finds from the
+       pin and places in the region ``link`` at the north edge. The partition's output budget on
+       ``lnk_*`` is 560 ps against the mean clock arrival, which leaves about 100 ps from the
+       register's clock to the pin plus the tree's derates. Every link is received by the
+       existing ``cap_clk`` receive register at the partition's north edge, and the heads and
+       keys load only from it and from the first two queue entries (d8bb83d). The skid queue's
+       bypass takes the cycle back (DR-40).
+     - top placement slack by class at SS (``classes_ss.rpt`` of the timing stage after
+       placement); top sign-off setup at SS; ``mtc_top:test=latency``, ``solo``, ``workload``
+       and ``lightload``; ``mtc_channel:test=overflow`` and ``topreset``; model ``link_merge``
+   * - DR-34
+     - ``rd_ready`` keeps about 300 ps after its 390 ps budget, but its loads sat across the
+       band, and r13 read -128 ps on it with estimated wires.
+     - serious
+     - The RTL already had the two-entry stage at the pins (the output register and a spare
+       entry), and nothing behind ``rd_ready`` loads but that stage. The placer had put it in
+       the band. The stage's 516 registers, with their selects and inverters, are now placed
+       by query in the region ``readout``, the strip under the inner parts of P1 and P2 up to
+       50 um on each side of the channel between them. ``rd_ready`` is the last select in
+       front of each register of the stage, so its budget no longer covers the load logic.
+     - top sign-off on ``rd_ready`` and the readout outputs; ``mtc_top:test=stall`` and
+       ``readout``
+   * - DR-35
+     - The partitions' ``ring_clk`` was a feed from one driver in the west margin. It had
+       0.362 ns of slew at P3's buffer against 0.32 ns, 261 ps of skew and 406 ps of insertion
+       (r13).
+     - serious
+     - ``ring_clk`` is a tree. The partition's ``ring_clk`` pin sits at the foot of its west
+       edge. At the top a buffer beside the west pin drives a trunk along the south strip to a
+       root midway between the outer partition pins, the root drives a branch buffer midway
+       between each pair, and each branch drives two legs of equal length. The top's own
+       ``ring_clk`` registers are balanced to the partitions' registers by buffers in front of
+       their tree.
+     - top sign-off electrical; ``scripts/clock_tree.tcl`` at SS, TT and FF
+   * - DR-36
+     - The cross-trigger split gave the partition 380 ps and the top's port buffer and strip wire
+       20 ps, and ``xtrig3_out`` missed by 0.1 ps at SS (r13). A register at the edge alone does
+       not change the split.
+     - minor
+     - The partition's constraints give the cross-triggers 400 ps in and out, which leaves the
+       top 40 ps.
+     - top sign-off output setup; partition sign-off
+   * - DR-37
+     - The top placed 66,819 logic instances from 30,086 synthesized cells (r13), and the
+       36,733 added cells were not accounted for.
+     - minor
+     - ``scripts/instance_breakdown.py`` sorts the placed cells by kind for the run record. In
+       r13 there are 859 port buffers, 915 clock tree cells, 3,543 hold buffers, 21,298 cells
+       from timing repair, 9,898 repeaters for slew, load and length, 32 scan lockup latches,
+       and 30,274 synthesized cells with their resized copies (30,086 as synthesized).
+     - the top's next run record
+   * - DR-38
+     - A stage with a plain register on both crossings to the line buffer loses beats. If ready
+       falls at edge t, the line buffer stops at t+2 and three beats arrive for one free entry.
+       Run on credits instead, two entries pass two beats in four cycles, the write rate, so a
+       backlog never drains.
+     - serious
+     - In the RTL the stage's registered ready (``ready``) drives the line buffer's advance
+       directly, and a beat enters the output register through its select, so the stage passes
+       one beat a cycle.
+     - ``mtc_top:test=stall`` (a backlog of 64 lines drained at two words a cycle);
+       ``mtc_top:test=readout`` (``rd_ready`` toggling and at random, a long stall, top resets
+       during transfers)
+   * - DR-39
+     - Balancing ``ring_clk`` cannot close the shift hold into the ``ring_clk`` synchronizers of
+       P2 and P3 (-224.2 ps at SS in r13's flat timing). ``ring_clk`` runs about 377 um to P3
+       while each ``ch_clkN`` enters under its own partition, and balancing P0 and P1 to P3
+       moves the miss to them.
+     - serious
+     - In shift ``scan_en`` holds every scan flop on its scan input, so those D pins never
+       capture. The scan cell's Liberty (ASAP7 SDFH) carries an unconditioned setup and hold
+       check on D beside the ones conditioned on ``!SE``, so the timer keeps checking D with
+       ``scan_en`` held at 1. The shift constraints of both levels and flat timing leave out
+       the hold check at only the D pins of the first stage of the three ``ring_clk``
+       synchronizers fed from ``ch_clk`` (``u_ch_rst_ring_sync``, ``u_regs.u_commit_ack_sync``
+       and ``u_regs.u_snap_req_sync``), with that reason beside them. Their setup bound and the
+       scan hops keep their checks.
+     - flat shift timing at SS, TT and FF; sign-off in shift
+   * - DR-40
+     - With about 100 ps from the link register to the pin, a path from the pin straight to the
+       keys keeps only about +30 ps at SS. Taking the receive register's cycle from the packer's
+       wait (3 cycles to 2) brings DR-9 back. Four channels that each send one 60-bit record
+       every third cycle then get a word per record, 1.33 words a cycle against the merge's 1,
+       and about a quarter of the records are refused.
+     - serious
+     - The receive register stays, and the partition takes the cycle back. A word that completes
+       while the skid queue is empty and a credit is free goes straight into the link register.
+       The packer's wait stays at 3 cycles.
+     - ``mtc_top:test=latency`` (16 cycles); ``mtc_top:test=lightload`` (no refusals); the
+       credit runs ``mtc_top:test=solo``, ``resets`` and ``ringfull``; model ``link_merge``
+   * - DR-41
+     - The readout stage's 516 registers need about 290 um2 at 70%, and about 330 of its nets
+       share the roughly 284 vertical M5 and M7 tracks of the channel between P1 and P2, so the
+       stage does not fit the foot of a 7.81 um channel.
+     - minor
+     - The region of DR-34 puts the stage in the strip under P1 and P2 and none of it in the
+       channel, whose sides border the partitions. A trial with part of the stage in the
+       channel's foot sent 971 nets across the channel's outline against 968 tracks, and global
+       routing overflowed; one with the stage in the 4.32 um strip alone overflowed along the
+       strip under the channel. The strip is now 8.64 um high, taken from the band above its
+       108 um minimum, and the stage stands in it within 50 um of the channel. The channel was
+       not widened.
+     - top global routing overflow and router DRC; floorplan check
+   * - DR-42
+     - The kit has one parasitic set, so a branch made mostly of wire does not speed up at FF
+       while one padded with cells does. Branches matched at SS that way drift to about 73 ps
+       of skew at FF, with the east end late.
+     - minor
+     - In the tree of DR-35 every path from the root has the same wire and the same cells.
+     - ``scripts/clock_tree.tcl`` at SS, TT and FF
+   * - DR-43
+     - The rule of no logic in front of a band capture register cannot hold at the head and key
+       registers, which choose between the receive register and the queue and hold between
+       pops. A plain register in front of them would write a lone command in cycle 17.
+     - minor
+     - A two-way select and a hold are allowed in front of a band capture register and are
+       counted in the split. In the RTL each head and key register has one two-way select and
+       a hold by its clock gate.
+     - ``mtc_top:test=latency``
+   * - DR-44
+     - The plan's die width did not add up. Four 116 um partitions and three 11.8 um channels
+       make 499.4 um against the 498.96 um die.
+     - minor
+     - The plan gives the built figures. The die is 498.96 um wide, which is the west margin of
+       2.880 um, four partitions of 117.072 um, three channels of 7.920 um and the east margin
+       of 4.032 um (partition r14).
+     - floorplan check

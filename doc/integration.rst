@@ -66,10 +66,11 @@ the committed SDC of each mode, so they need no script of ours to be read.
 Outline and pins
 ----------------
 
-The routed top of r13 is 498.96 x 311.85 um (155,600 um2, 1.600:1), within the specification's
-bound of 155,700 um2 and 1.59 to 1.61. The partitions stand on a 4.32 um strip of the top's rows
-along the south edge, with 7.81 um channels between them. Pin positions in the table below were
-read on r09 and move by a few microns with the new outline.
+The routed top of r15 is 498.96 x 311.85 um (155,600 um2, 1.600:1), within the specification's
+bound of 155,700 um2 and 1.59 to 1.61. The partitions stand on an 8.64 um strip of the top's rows
+along the south edge, which also holds the readout's port stage, with 7.92 um channels between
+them. Pin positions in the table below were read on r09 and move by a few microns with the new
+outline and strip.
 
 The south edge holds the controller's pins in its frozen order, from west to east. Each channel's
 group sits under its own partition and runs tap commands, cross-triggers, clock and reset.
@@ -205,9 +206,13 @@ the partitions' netlists and parasitics (``make clock-tree-top``, latest registe
      - 501.1
      - 431.4
 
-The target is 650 ps from the block's pins. ``ring_clk`` reaches the partitions through a feed
-from its west pin that is not balanced against the top's own ring registers, so its skew (212 to
-261 ps) misses the 60 ps target and its insertion within the top (406 ps at SS) the 380 ps target.
+The target is 650 ps from the block's pins. The figures above are r13's, whose ``ring_clk`` came
+through a feed from its west pin, unbalanced against the top's own ring registers (skew 212 to
+261 ps). From r15 on, ``ring_clk`` is a tree along the south strip with legs of equal length to
+the partitions' pins at the foot of their west edges, and the top's own ``ring_clk`` registers are
+balanced to the partitions' (488 ps mean at SS in r15's tree stage); the script's figures on r15
+were not taken. Balanced so, the top's ``ring_clk`` registers cannot also stay within 380 ps of
+the pin (plan, ``ring_clk`` tree).
 ``cap_clk`` at the top's boundary registers is balanced to the partitions' ``ch_clk`` insertion,
 so only the window separates the two there.
 

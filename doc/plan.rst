@@ -81,12 +81,14 @@ never becomes a base. The packer shifts the cycle's marker and records into a bi
 emits a 128-bit word as soon as 119 payload bits are filled, or after its first record has waited
 3 cycles, so a record that comes three cycles after the first still joins it. At one record every
 third cycle a word then carries about two records, and the lone record that the latency limit is
-about reaches its SRAM exactly at t+16. The skid queue sends one word a cycle while it holds a credit, and an idle marker
-otherwise.
+about reaches its SRAM exactly at t+16. The skid queue sends one word a cycle while it holds a
+credit, and an idle marker otherwise. A word that completes while the queue is empty and a credit
+is free skips the queue and goes straight into the link register. That saves the cycle which the
+top's receive register costs.
 
-At the top, each link lands in an ingress register and an 8-word queue. The merge compares the
-four channels' (timestamp, channel) pairs in one cycle and registers which head pops. Each channel
-offers two keys, the one that holds if it doesn't pop and the one that follows if it does, so the
+At the top, each link lands in a receive register at its partition's north edge and then in an
+8-word queue. The merge compares the four channels' (timestamp, channel) pairs in one cycle and
+registers which head pops. Each channel offers two keys, the one that holds if it doesn't pop and the one that follows if it does, so the
 pop selects among compares that are already made and never feeds a compare itself. The popped word
 is steered in the next cycle, from a copy of the heads, into one output register per ring column.
 That keeps the 126-bit steering and its wires across the band out of the pick loop, for one cycle
@@ -105,11 +107,16 @@ Latency budget, in cycles from the edge that registers a command at the tap:
      - t+1 to t+3
    * - table read, code and admission
      - t+4, t+5
-   * - packer (including up to 3 cycles of waiting), skid queue, link register
-     - up to t+12
-   * - top ingress register (with the merge's key and candidate registers), merge pick
-       (pop registered), merge output register
-     - t+13, t+14, t+15
+   * - packer (including up to 3 cycles of waiting), skid queue or its bypass, link register
+     - up to t+11
+   * - receive register at the partition's north edge
+     - t+12
+   * - head, key and candidate registers beside the merge
+     - t+13
+   * - merge pick (pop registered)
+     - t+14
+   * - merge output register
+     - t+15
    * - falling-edge SRAM input register, SRAM write
      - t+15.5, t+16
    * - limit
@@ -153,16 +160,24 @@ free entry of a channel's queue, only while it sees the channel online, and forg
 outstanding credits when the channel goes offline. The partition's credits are cleared while it
 is in reset or while ``lnk_ready`` is low. The grant and the queue count take the pop from the
 merge's register, a cycle after the pick, so the pick's compares end at that register. A credit
-then goes round in six cycles: the pop register at edge E, ``lnk_credit`` at E+1, the partition's
-credit input register at E+2 and its count at E+3, the link register at E+4, the ingress register
-at E+5 and the earliest pop of that word at E+6. The 8-word queue covers that with two entries
-to spare, so one channel alone streams a word every cycle (``mtc_top:test=solo``).
+then goes round in seven cycles: the pop register at edge E, ``lnk_credit`` at E+1, the
+partition's credit input register at E+2 and its count at E+3, the link register at E+4, the
+receive register at E+5, the head and keys at E+6 and the earliest pop of that word at E+7. The
+8-word queue covers that with one entry to spare, so one channel alone streams a word every cycle
+(``mtc_top:test=solo``).
 
-The queue is split across the band. The receive register, the seven entries, the pointers and the
+The queue is split across the band. The receive register, seven entries, their count and the
 credits sit at the partition's north edge, together with that partition's own copies of the
-timestamp, ``ts_preset`` and ``trig_down``. The head and key registers that the pick compares sit
-beside the merge at the center. The keys load from the link in the receive register's cycle and
-an empty queue loads its head straight from the receive register, so the split adds no stage.
+timestamp, ``ts_preset`` and ``trig_down``. On a pop the entries shift toward the head, so the
+two words behind the head always sit in entries 0 and 1, and the queue keeps a count instead of
+pointers. The head and key registers that the pick compares sit beside the merge at the center.
+They load only from the receive register and those two entries, never from the link pins, so
+every path into them starts at a register across the band and has the whole period. Each has
+one two-way select and a hold by its clock gate, and the selects come from copies of the queue's
+count and head flag kept beside the merge. Past the last queued word a key takes the receive
+register's timestamp (a word's own or the idle bound), because no later word of the channel is
+older. An empty queue loads its head straight from the receive register, and the skid queue's
+bypass takes back the receive register's cycle, so the latency stays at 16.
 
 The merge pops the smallest (timestamp, channel) pair among the heads, provided no online
 channel's bound is smaller. Comparing pairs, not timestamps alone, settles ties: at equal
@@ -196,6 +211,12 @@ cycle is read in the next one, so a line is read within two cycles whatever the 
 line leaves as two beats, so the reader drains twice as fast as the merge can write and a backlog
 shrinks after a stall of the fabric. A line left partial for 64 idle cycles is closed with null
 words, so a quiet trace still reaches the fabric.
+
+The beats leave through a two-entry stage at the pins, made of the output register and a spare
+entry that keeps a beat the fabric refuses. Nothing but this stage loads ``rd_ready``. Its
+registered ready drives the line buffer's advance directly, and a beat enters the output register
+through its select, so the stage passes one beat a cycle. A plain register on either crossing
+between the two would cut the rate to the write rate or below, and a backlog would never drain.
 
 Register ring
 -------------
@@ -248,6 +269,31 @@ Each level builds its own trees. We balance insertion so that only the 150 ps wi
 tree. Targets: skew within a domain 60 ps, insertion 380 ps within a level and 650 ps from the
 block's pins.
 
+``ring_clk`` tree
+~~~~~~~~~~~~~~~~~
+
+``ring_clk`` reaches the partitions through a tree of the top's own. The partition's ``ring_clk``
+pin sits at the foot of its west edge. At the top a buffer beside the west pin drives a trunk
+along the south strip to a root midway between the outer two partition pins. The root drives a
+branch buffer midway between each pair of partitions, and each branch drives two legs of equal
+length to the pins. The partitions stand at an even pitch, so every path from the root has the
+same wire and the same cells. That keeps the branches together at FF, where the cells speed up
+and the wires don't, because the kit has one parasitic set. The top's own ``ring_clk`` registers
+are balanced to the partitions' registers by buffers in front of their tree.
+
+The insertion from the top's pin to any ``ring_clk`` register is then::
+
+   insertion = trunk + partition's ring_clk tree
+
+where the trunk is the delay from the top's pin to the partition's ``ring_clk`` pin (pin buffer,
+trunk, root, branch and leg). The partition's tree took 327 ps at SS in r11. It is set about
+20 ps after ``ch_clk`` inside the partition, because shift mode times the ring's shadow registers
+into some 4,000 ``ch_clk`` registers. The 650 ps from the pins leaves the trunk up to 323 ps.
+The balanced top registers see the same insertion, so they would come within 380 ps of the top's
+pin only with a trunk under 53 ps (380 - 327). For ``ring_clk`` the targets of 60 ps skew and
+380 ps within a level therefore conflict. We keep the skew and list the insertion within the
+level. The trunk and the insertion at each corner are in run record r14.
+
 Resets
 ------
 
@@ -274,6 +320,16 @@ Every flop is a scan flop. Sixteen chains run from ``scan_in`` on the west edge 
 the top, P2 and P3 to ``scan_out`` on the east edge. A lockup latch sits at every change of clock
 along a chain, falling-edge flops come first in their segment, and no chain ends on a
 synchronizer's first stage. Clock gates are ICG cells with their test enable on ``scan_en``.
+
+In shift ``scan_en`` holds every scan flop on its scan input, so no functional path into a D pin
+is captured. The scan cell's Liberty still carries a setup and hold check on D without a
+condition, beside the ones that need ``scan_en`` low, and the timer keeps it. ``ring_clk``
+crosses the die to P2 and P3 while each ``ch_clkN`` enters under its own partition, so no balance
+closes the hold into the ``ring_clk`` synchronizers fed from ``ch_clk``. The shift constraints of
+both levels and flat timing therefore leave out the hold check at the D pins of the first stage
+of those three synchronizers (``u_ch_rst_ring_sync``, ``u_regs.u_commit_ack_sync`` and
+``u_regs.u_snap_req_sync``). Their setup bound stays, and the scan hops into the same flops keep
+their checks.
 
 Timing budgets
 --------------
@@ -382,16 +438,123 @@ the port registers, placed at the pins, don't need.
 The first split gave the top 250 ps, which left 414 ps at SS, less than the 447 ps that the hold
 delay takes there. That was the 6 ps hold miss at FF.
 
-The partition's outputs to the top (``lnk_*``, ``trig_up``) leave on ``ch_clk``, which can be
-150 ps late against the ``cap_clk`` edge that captures them. The top needs about 150 ps for its
-wire, setup and uncertainty, so the partition's output budget is 714 - 150 - 150 - 114 = 300 ps,
-where 114 ps stays with the top's receive registers for margin.
+The partition's outputs to the top leave on ``ch_clk``, which can be 150 ps late against the
+``cap_clk`` edge that captures them. Each link output (``lnk_*``) leaves a register in the
+partition's top rows, and the top receives it in a register a few microns from the pin, so the
+partition's budget on the link is 560 ps. Its own 154 ps then hold 25 ps of uncertainty, about
+100 ps from the register's clock to the pin, and about 30 ps for the derates on its tree, since
+the budget counts from the mean arrival. ``trig_up`` keeps 714 - 150 - 150 - 114 =
+300 ps, with about 150 ps for the top's wire, setup and uncertainty and 114 ps of margin at the
+top's registers.
 
-The partition's tap and cross-trigger pins sit on the die's south edge, below the top's pins,
-and we allow 20 ps of top wire and buffer. That gives the partition 340 ps for the taps and
-380 ps for the cross-triggers, against ``ch_clk`` and without the window. The scan inputs carry
-data only while ``scan_en`` is high, so functional mode holds them and only shift mode times
-them, with the tester's 4 ns.
+The partition's tap and cross-trigger pins sit on the die's south edge, below the top's pins. We
+allow 20 ps of top wire and buffer on the taps and 40 ps on the cross-triggers, which gives the
+partition 340 ps for the taps and 400 ps each way for the cross-triggers, against ``ch_clk`` and
+without the window. The scan inputs carry data only while ``scan_en`` is high, so functional mode
+holds them and only shift mode times them, with the tester's 4 ns.
+
+Band paths
+~~~~~~~~~~
+
+Paths across the band run from register to register with only buffers on the wire, so each
+class can be given its share of the period. Where the capture side has logic in front of its
+register, the table names it and the split counts it. At the heads and keys that is one two-way
+select and a hold. The splits at SS come from the constraints above: a 714 ps period, 25 ps of
+setup uncertainty, the 150 ps window between ``cap_clk`` and ``ch_clkN``, and about 60 ps from a
+register's clock to its output and 25 ps of setup at SS. A path within ``cap_clk`` has
+714 - 25 - 25 = 664 ps from its launch register's clock. The last column takes the worst slack
+of each class from the placement report (``classes_ss.rpt`` of the timing stage after placement,
+with estimated wires).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 16 16 26 12
+
+   * - class
+     - launch
+     - capture
+     - logic in front of capture
+     - split at SS (ps)
+     - slack from the placement report
+   * - link word, timestamp, valid, idle, online
+     - partition's link register (``ch_clkN``), its top rows
+     - receive register (``cap_clk``) at the partition's north edge
+     - AND with the reset on valid and online, a clock gate on the word
+     - partition 154 (uncertainty 25, register to pin about 100, tree derates about 30), top
+       560 (window and uncertainty 175, setup 25, about 360 for the wire from the pin)
+     - see run record r14
+   * - top copies into the partition (``ts``, ``ts_preset``, ``lnk_ready``, ``lnk_credit``,
+       ``trig_down``)
+     - copy register (``cap_clk``) at the partition's north edge
+     - partition's input register (``ch_clkN``)
+     - hold delay only
+     - top 150 (clock to output 60, port buffer and wire 90), partition 564 (uncertainty 25,
+       setup 25, hold delay 447, input buffer 67), minimum input delay -120
+     - see run record r14
+   * - receive and queue to heads and keys
+     - receive register and queue entries 0 and 1 at the partition's north edge
+     - head, key and candidate registers beside the merge
+     - one two-way select and a gated hold, a few gates on the candidate bits
+     - 664 for clock to output, the wire across the band and the select
+     - see run record r14
+   * - pick and pop
+     - key, candidate and pop registers beside the merge
+     - pop and take registers beside the merge
+     - keys chosen by the last pop, the pair compares, the pick
+     - 664, all beside the merge
+     - see run record r14
+   * - pop back to queue and credits
+     - pop register beside the merge
+     - queue entries, count, credits and ``lnk_credit`` at the partition's north edge
+     - count and credit logic, entry selects and clock-gate enables
+     - 664 for clock to output, the wire back across the band and the logic. A clock gate's
+       enable is checked at the gate, earlier in the tree than its registers.
+     - see run record r14
+   * - held copies
+     - head word registers beside the merge
+     - merge output register of each column, beside its SRAM group
+     - four-way steer by the pop register, column load
+     - 664 for clock to output, the steer and the wire to each SRAM group
+     - see run record r14
+   * - write bus
+     - merge output register of each column
+     - falling-edge SRAM input registers of that column group
+     - none
+     - half period 357, less uncertainty 25 and setup 25, leaves 307 for clock to output and
+       the short hop
+     - see run record r14
+   * - line buffer to readout stage
+     - line buffer columns, ``half`` and ``beat_ready`` (left to the placer)
+     - output register, spare entry and ``rd_valid`` at the pins
+     - beat select by half, spare or beat select, load enable
+     - 664 for clock to output, the wire down to the pins and the two selects
+     - see run record r14
+   * - readout stage to line buffer
+     - ``ready``, ``spare_pending`` and ``high_offered`` at the pins
+     - line buffer columns, ``half``, ``beat_ready``, ``line_valid`` and the ring's read control
+     - advance logic, clock-gate enables of the columns
+     - 664 for clock to output, the wire up from the pins and the advance logic
+     - see run record r14
+   * - ``rd_ready``
+     - the fabric, 390 ps input budget
+     - ``ready``, ``rd_valid`` and the load of the output register, at the pins
+     - the output register's load select
+     - 714 - 390 = 324 from the pin, less uncertainty 25 and setup 25, leaves 274 for the port
+       buffer, the wire and the select
+     - see run record r14
+   * - readout outputs
+     - ``rd_valid`` and ``rd_data`` registers at the pins
+     - the fabric, 390 ps output budget
+     - none
+     - 714 - 390 - 25 = 299 for clock to output, the wire and the port buffer
+     - see run record r14
+   * - cross-triggers
+     - the controller or the partition's register (``ch_clkN``)
+     - the partition's register or the controller
+     - none at the top
+     - outside 360, top 40 (port buffer and strip wire), partition 314 with its uncertainty of
+       25, each way and without the window
+     - see run record r14
 
 Resets
 ~~~~~~
@@ -478,26 +641,48 @@ Floorplan
 ---------
 
 The outline is a 1.6:1 rectangle with the four partitions in channel order along the south
-edge. They stand on a strip of the top's rows, 4.32 um high, that holds the port buffers beside
-their pins, and every channel between them and both side margins also have rows for the
+edge. They stand on a strip of the top's rows, 8.64 um high, that holds the port buffers beside
+their pins and the readout's port stage, and every channel between them and both side margins also have rows for the
 repeaters of the ring, scan and clock feeds. Data flows north through each partition: taps on
 the south edge, then filters and sequencers, the compressor, the packer and the skid queue at
-the north edge. Each ingress queue's storage and that partition's copies of the top registers
-that drive it sit right above the partition. The heads and keys that the pick compares sit with
-the merge in the column between the two inner SRAM groups, starting at the SRAM row's foot so
-that the strip below stays free for the wires along it. The ring control and the readout are
-left to the placer. The SRAMs stand upright in one row as four column
-groups of four, two groups on each side of the center; mirrored pairs face each other across a
-shared pin channel, where the falling-edge input registers sit.
+the north edge. The partition's placement script finds the link registers from the ``lnk_*``
+pins and places them in a region of its top rows. Right above each partition sit its receive
+register, its queue storage and its copies of the top registers that drive it.
+The heads and keys that the pick compares sit with the merge in the column between the two inner
+SRAM groups, starting at the SRAM row's foot so that the strip below stays free for the wires
+along it. The line buffer, with its beat select and its advance logic, sits at the foot of that
+column, and each ring column's staging registers sit 0.45 of the way from the center to their
+column group at the SRAM row's foot, so that the readout's take crosses less of the band in its
+full cycle and the falling-edge copies at the SRAM pins take the rest in their half cycle. The
+SRAMs stand upright
+in one row as four column groups of four, two groups on each side of the center. Mirrored pairs
+face each other across a shared pin channel, where the falling-edge input registers sit.
 
 The readout's 258 signal pins would not fit in a 12 um channel on one layer, so they sit on M5
 and M7 in the channel between P1 and P2 and, where that runs out of tracks, on M7 over the inner
-edges of P1 and P2. The controller's pin order is kept.
+edges of P1 and P2. The controller's pin order is kept. The readout's port stage, 516 registers
+with their selects and inverters (about 310 um2), is placed by query in the strip under the inner
+parts of P1 and P2, up to 50 um on each side of the channel. The channel itself holds none of
+it. Its sides border the partitions, which take M2 to M6, and M7 runs across, so whatever stands
+in the channel is reached from its two ends only. A first layout with the stage in the channel's
+foot as well sent 971 nets across the channel's outline against 968 tracks, and global routing
+overflowed there. A second, with the stage in the 4.32 um strip up to 110 um on each side, sent
+1,356 nets across the channel's column, most of them along the strip under it, and overflowed
+too. The strip is now 8.64 um high, taken from the band, which keeps 109.89 um against its 108 um
+minimum (a strip height must be a multiple of 2.16 um, the row height and M4 pitch together, or
+the partitions' side pins leave the tracks), and the
+stage stands in it within 50 um of the channel, so the channel carries only the beat and a few
+control wires down from the band. We have not widened the channel.
 
 The floorplan script derives the die from the partition's size, the strip and the area bound of
-the specification at 1.6:1. At 28 filters this gives 498.96 x 311.85 um (155,600 um2), a
-partition of 117.13 x 193.32 um, channels of 7.81 um and a band of 113.94 um above the strip
-(r13). The strip between the partitions and the SRAM row is about 30 um high, and its horizontal
+the specification at 1.6:1. At 28 filters, with a partition of 117.072 x 193.320 um, this gives
+498.96 x 311.85 um (155,600 um2) and a band of 109.89 um above the 8.64 um strip. The partitions
+stand at a step of the track grid, and the channels and margins take the rest of the width::
+
+   498.96 = 2.880 + 4 x 117.072 + 3 x 7.920 + 4.032 um
+            (west margin, partitions, channels, east margin)
+
+The strip between the partitions and the SRAM row is about 23 um high, and its horizontal
 tracks are only M2, M4 and M6, because the partitions take M1 to M6 and the SRAMs M1 to M4. The
 wires from the queues to the heads run there, which decided the head placement (r12).
 

@@ -177,3 +177,27 @@ the paths, the diagnosis and the fix.
      - 66,819 logic
      - 9,634
      - ``r13_top_route.rst``
+   * - r14
+     - mtc_channel
+     - 1607baf, 8dd6a09
+     - routed, whole sign-off (PASS)
+     - +10.3 (sign-off +16.3)
+     - 0
+     - +4.4 (FF; sign-off +4.3)
+     - 0
+     - 0
+     - 76,960 logic
+     - 15,738
+     - ``r14_band_closure.rst``
+   * - r15
+     - mtc_top, eight placements
+     - 9b34837 to 30c5ad8
+     - placement classes; routed (last one), ECO dropped
+     - -76.0 (routed, extracted)
+     - -2,946
+     - +2.9 (FF)
+     - 0
+     - 0 (route stage)
+     - see record
+     -
+     - ``r14_band_closure.rst``

@@ -19,63 +19,65 @@ the protocol models in [model/README.rst](model/README.rst) and the runs in
 ## Status
 
 **Not signed off.** The partition `mtc_channel` has **SIGNOFF PASS** in a whole recorded run
-(r11, run at commit d845d1d). The top `mtc_top` is routed with no router violation and had one
-whole recorded run (r13, commit 93a890c), which ended **SIGNOFF FAIL**: setup at SS misses by
-169.7 ps on the link timestamps of the far partitions, the partitions' `ring_clk` feed breaks
-the slew limit at two buffers, and sign-off's reading of the port delays that count from the
-partitions' registers is listed as a tool limitation. Every open item stands in
+(r14, run at commit 8dd6a09) on the RTL that receives each link at the partition's edge. The top
+`mtc_top` (r15, flow of commit 30c5ad8 against r14's views) is routed with no router violation,
+but misses setup at SS by 76.0 ps in the flow's own extracted timing, and its ECO stage, whose
+repair the router could not lay clean, was dropped. No whole sign-off of the top has run on r15;
+the last one (r13, commit 93a890c) ended **SIGNOFF FAIL**. Every open item stands in
 `signoff/pending` with its figure and cause. No release has been made.
 
-**RTL freeze** is declared at commit adc8f64. Every later RTL change needs a reason from a
-report, a review or a failing test in its commit message.
+**RTL freeze** is declared at commit adc8f64. Every later RTL change names the report or failing
+test that called for it in its commit message (d8bb83d, 9b34837, 585a11c, c9b8e48, e12ee4a,
+594d837).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| partition size | about 70,000 placed instances | 70,048 at placement (28 filters) | r03, 5d1aa0e |
-| partition sign-off | SIGNOFF PASS | **PASS**, 27 checks | r11, d845d1d |
-| partition setup / hold, sign-off | 0 | +17.1 ps / +2.9 ps (every corner, both modes) | r11, d845d1d |
-| top sign-off | SIGNOFF PASS | **FAIL** (17 passed) | r13, 93a890c |
-| top setup at SS, sign-off | 0 | **-169.7 ps** (944 ends, link timestamps into the merge's keys) | r13, 93a890c |
-| top setup at TT and FF, hold everywhere | 0 | TT +12.2, FF +60.8; hold at least +7.6 ps | r13, 93a890c |
-| flat timing | 0 | func SS setup **-172.2**, hold +17.6; TT +7.4, +10.1; FF +69.8, +4.1; shift hold **-224.2** (SS) to -186.7 (FF) (late `ring_clk` feed) | r13, 93a890c |
-| outline | at most 155,700 um2, 1.59 to 1.61 | 498.96 x 311.85 um, 155,600 um2, 1.600 | r13, 93a890c |
-| channels between partitions | at most 12 um | 7.81 um | r13, 93a890c |
+| partition size | about 70,000 placed instances | 76,960 logic instances after routing (28 filters) | r14, 8dd6a09 |
+| partition sign-off | SIGNOFF PASS | **PASS**, 27 checks | r14, 8dd6a09 |
+| partition setup / hold, sign-off | 0 | +16.3 ps / +4.3 ps (every corner, both modes) | r14, 8dd6a09 |
+| top sign-off | SIGNOFF PASS | not run on r15; r13 **FAIL** (17 passed) | r13, 93a890c |
+| top setup at SS | 0 | **-76.0 ps**, TNS -2,946 ps (flow, extracted, routed); r13 sign-off -169.7 | r15, 30c5ad8 |
+| top setup at TT and FF, hold everywhere | 0 | TT +40.6, FF +65.3; hold at least +2.9 ps (flow, routed) | r15, 30c5ad8 |
+| band path classes at placement, SS | at least 0 | all but the beat into the readout stage (-164.3 ps) positive | r15, 30c5ad8 |
+| flat timing | 0 | not run on r15; r13 func SS setup -172.2, shift hold -224.2 (now left out by DR-39's exception) | r13, 93a890c |
+| outline | at most 155,700 um2, 1.59 to 1.61 | 498.96 x 311.85 um, 155,600 um2, 1.600 | r15, 30c5ad8 |
+| channels between partitions | at most 12 um | 7.92 um | r15, 30c5ad8 |
 | partition start utilization | 66% | 66.0% | r03, 5d1aa0e |
-| skew within a domain | 60 ps | partition `ch_clk` 50.0, `ring_clk` 25.5 (SS); top `cap_clk` 54.9, `ch_clkN` 50.0; **`ring_clk` 261 ps** | r13, 93a890c |
-| insertion within a level | 380 ps | partition 327 ps; top `cap_clk` 351 ps; **`ring_clk` 406 ps** at SS | r13, 93a890c |
-| insertion from the block's pins | 650 ps | `ch_clkN` 359 ps, `ring_clk` 624 ps at SS | r13, 93a890c |
-| hold buffers | under 7% of cell area | partition 1.20%, top 3.05% (scan 0.39%) | r11, r13 |
-| SLVT share | at most 35% of instances | partition 11.5%, top 32.9% | r11, r13 |
-| static IR drop | 1% partition, 2% top | partition and top pass in sign-off | r11, r13 |
-| router DRC | 0 | partition 0, top 0 | r11, r13 |
-| DRC and LVS of the GDS | pass | partition in its whole run; top on the merged GDS in a run of those checks alone | r11, r13 |
-| `tap_commands_per_cycle` | at least 1.98 | 2.00 | `mtc_channel:test=workload`, r11 |
-| `tap_to_ring_cycles` | at most 16 | 16 | `mtc_top:test=latency`, r13 |
-| `merge_words_per_cycle` | at least 0.99 | 1.00 | `mtc_top:test=workload`, r13 |
-| one channel alone at full rate | never throttled by credits | 1.00 words a cycle, 0 throttled cycles | `mtc_top:test=solo`, r13 |
-| equivalence, own run | proof | partition and top proved | `make equivalence-channel`, `make equivalence-top`, CI |
-| scan shift, own run | every bit of every chain | partition 16 chains, top 16 chains through all four partitions | `make scan-channel`, `make scan-top`, CI |
+| skew within a domain | 60 ps | partition `ch_clk` 46.0, `ring_clk` 20.1 (SS); top not measured on r15 | r14 |
+| insertion within a level | 380 ps | partition `ch_clk` 312.3, `ring_clk` 319.8 ps at SS; top `ring_clk` registers balanced to the partitions' at 488 ps mean (r15 tree stage; conflicts with the skew target, see plan) | r14, r15 |
+| insertion from the block's pins | 650 ps | top `ring_clk` about 490 ps mean at SS (r15 tree stage); r13 624 ps | r15 |
+| hold buffers | under 7% of cell area | partition 1.98% (scan 0.63%); top not measured on r15 (r13 3.05%) | r14, r13 |
+| SLVT share | at most 35% of instances | partition 15.5%; top r13 32.9% | r14, r13 |
+| router DRC | 0 | partition 0, top 0 (route stage) | r14, r15 |
+| `tap_commands_per_cycle` | at least 1.98 | 2.00 | `mtc_channel:test=workload`, r14 |
+| `tap_to_ring_cycles` | at most 16 | 16 | `mtc_top:test=latency` |
+| `merge_words_per_cycle` | at least 0.99 | 1.00 | `mtc_top:test=workload` |
+| one channel alone at full rate | never throttled by credits | 1.00 words a cycle, 0 throttled cycles | `mtc_top:test=solo` |
+| light load, four channels | no refusals | 0 markers, 0.73 words a cycle | `mtc_top:test=lightload` |
+| backlog drain after a fabric stall | two words a cycle | 2 | `mtc_top:test=readout`, `stall` |
+| equivalence, own run | proof | in CI | `make equivalence-channel`, `make equivalence-top` |
+| scan shift, own run | every bit of every chain | in CI | `make scan-channel`, `make scan-top` |
 | four-state reset check | pass | both levels | `make xcheck`, CI |
 
-The partition's figures come from its whole sign-off; the top's skew, insertion and flat timing
-from the project's own scripts on the r13 layout (`make clock-tree-top`, `make flat-timing`),
-run at later commits that leave that layout unchanged.
-The view-against-flat comparison (`make compare-views`, func SS) agrees within 0.6 ps at every
-`cap_clk` and `ch_clkN` pin and differs by up to 70 ps on 68 `ring_clk` pins (listed).
+The partition's figures come from its whole sign-off and from `make clock-tree-channel` and
+`make hold-report-channel` on the same layout (`runs/reports`). The top's figures come from the
+flow's own reports of r15 (`runs/r14_band_closure.rst`).
 
-Closed: the specification, models and benches; RTL at full size, frozen; the partition,
-signed off; the top's floorplan within the outline bound, its port buffers, regions, clock
-balance (hold met at every corner, where r09 missed by 377.6 ps), scan re-ordered by leaf (hold
-buffers 10.8% to 3.05%), crossings listed, power and IR drop, DRC and LVS of the merged GDS; equivalence with a proof at both
-levels, the scan shift through every chain at both levels, and the hand-off views by `make
-handoff`.
+Closed this round: the link class (receive register at each partition's edge, link registers
+at the partition's north edge with a 560 ps budget, the cycle taken back by the skid queue's
+bypass; r13's -169.7 ps, now about +120 ps at placement), the readout stage at its pins with
+`rd_ready` at its last select, the ring's read control deciding without the readout's late
+signals, the `ring_clk` tree, cross-trigger budgets of 400 ps, the shift exception of DR-39,
+status reads refused until fresh after a reset, the benches for light load, the readout port,
+credits and status freshness, the mutant on the preset's quiet test, and CI in three lanes.
 
-Open (see `signoff/pending`): the top's setup at SS on the link timestamps from the far
-partitions into the key registers beside the merge; `xtrig3_out` at SS (-0.1 ps); the
-partitions' `ring_clk` feed (slew, skew and insertion); sign-off's equivalence of the
-16 rewired scan inputs of P2 and its reading of partition-referenced port delays, both listed
-with a 'tool:' reason; flat timing of the top in shift mode (hold at every corner, from the late `ring_clk` feed); the view-against-flat comparison on the `ring_clk`
-pins; release 1.0.
+Open (see `signoff/pending`): the top's setup at SS on the beat into the readout stage; no whole
+sign-off, flat timing, clock-tree or hold-buffer figures of the top r15, whose ECO stage was
+dropped; `ring_clk`'s insertion within the level, which conflicts with its skew target; the
+'tool:' rows of sign-off's port-delay reading and of P2's rewired scan inputs (not tried again
+this round); the view-against-flat comparison on 68 `ring_clk` pins (r13); one surviving mutant
+(a status copy's freshness, which no check from the interface can tell apart); `make signoff`
+from a fresh clone and release 1.0.
 
 ## Using it
 
@@ -89,7 +91,7 @@ signed off.
 | command | what it does |
 |---|---|
 | `make` | both levels: the partition to GDS and views, the top to placement (`make final-top` routes it) |
-| `make ci` | the test command: benches, coverage and mutants through `signoff --only`, the flow of both levels at full size with the slack gate against `signoff/pending`, `signoff --early` on each placed level, the floorplan checks, the four-state reset checks, the scan shift of both levels and both equivalence runs (52 minutes on 15 cores from a clean checkout of commit 64992e6, which gave the same final slack at both levels as r11 and r13) |
+| `make ci` | the test command: benches, coverage and mutants through `signoff --only`, the flow of both levels at full size with the slack gate against `signoff/pending`, `signoff --early` on each placed level, the floorplan checks, the four-state reset checks, the scan shift of both levels and both equivalence runs (three lanes side by side with logs in `build/ci/logs`; see the release section for the last measured run) |
 | `make signoff` | every level rebuilt to GDS, a whole recorded sign-off of the partition and then the top, and the project's own checks, each judged against `signoff/pending` (needs the machine alone) |
 | `make final-top`, `make layout-top` | the top's clock tree, routing, ECO stage and finish; its GDS with the partitions merged in |
 | `make sim`, `make xcheck` | both benches in the simulator; the four-state reset checks |
@@ -109,5 +111,7 @@ which may be a link to a cache folder.
 
 Release 1.0 has not been made. It needs a `make signoff` from a fresh clone with SIGNOFF PASS at
 both levels, and the top does not pass yet. `signoff run --release` gave SIGNOFF PASS on the
-partition r11 (`runs/signoff/mtc_channel_r11_release.txt`); it was not run on the top, whose
-whole run fails.
+partition r11 (`runs/signoff/mtc_channel_r11_release.txt`); it was not run on r14 nor on the top.
+`make signoff` has not been run end to end from a fresh clone.
+
+The last CI run measured on a clean clone is noted in `runs/README.rst`.
