@@ -130,6 +130,11 @@ overflow and the router left no violation. Slack from the flow's reports, SS wit
      - +40.6
      - +65.3
      - +2.9 (FF)
+   * - finish stage (ECO dropped)
+     - -89.2 (-3,286)
+     - +40.6
+     - +96.3
+     - -22.5 (SS, TNS -237)
 
 The tree stage's balance buffers left the channel clocks within 6 ps of the top's registers that
 talk to them at SS, and the ``ring_clk`` tree put the partitions' registers at 488 ps mean at SS
@@ -141,7 +146,8 @@ The ECO stage's setup repair added 2,927 buffers and resized 449 cells, hold rep
 and 5,495 nets were routed again. The router left 5,022 violations after its passes, so the stage
 now drops such an ECO and passes the routed database on (30c5ad8).
 
-Not done on r15 this round: the finish stage's figures, the whole sign-off of the top, flat
+The finish stage reads hold at SS 35 ps worse than the extraction before the ECO stage on the
+same routed database; the cause was not read this round. Not done on r15 this round: the whole sign-off of the top, flat
 timing, the clock-tree script, the hold-buffer report and the instance breakdown by kind (the
 script ``scripts/instance_breakdown.py`` is in place; on r13 it gives port buffers 859, clock
 tree 915, hold 3,543, timing repair 21,298, repeaters for slew, load and length 9,898, lockup

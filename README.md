@@ -21,7 +21,7 @@ the protocol models in [model/README.rst](model/README.rst) and the runs in
 **Not signed off.** The partition `mtc_channel` has **SIGNOFF PASS** in a whole recorded run
 (r14, run at commit 8dd6a09) on the RTL that receives each link at the partition's edge. The top
 `mtc_top` (r15, flow of commit 30c5ad8 against r14's views) is routed with no router violation,
-but misses setup at SS by 76.0 ps in the flow's own extracted timing, and its ECO stage, whose
+but misses setup at SS by 89.2 ps and hold at SS by 22.5 ps in the flow's finish stage, and its ECO stage, whose
 repair the router could not lay clean, was dropped. No whole sign-off of the top has run on r15;
 the last one (r13, commit 93a890c) ended **SIGNOFF FAIL**. Every open item stands in
 `signoff/pending` with its figure and cause. No release has been made.
@@ -36,8 +36,8 @@ test that called for it in its commit message (d8bb83d, 9b34837, 585a11c, c9b8e4
 | partition sign-off | SIGNOFF PASS | **PASS**, 27 checks | r14, 8dd6a09 |
 | partition setup / hold, sign-off | 0 | +16.3 ps / +4.3 ps (every corner, both modes) | r14, 8dd6a09 |
 | top sign-off | SIGNOFF PASS | not run on r15; r13 **FAIL** (17 passed) | r13, 93a890c |
-| top setup at SS | 0 | **-76.0 ps**, TNS -2,946 ps (flow, extracted, routed); r13 sign-off -169.7 | r15, 30c5ad8 |
-| top setup at TT and FF, hold everywhere | 0 | TT +40.6, FF +65.3; hold at least +2.9 ps (flow, routed) | r15, 30c5ad8 |
+| top setup at SS | 0 | **-89.2 ps**, TNS -3,286 ps (flow's finish stage; -76.0 extracted before the ECO stage); r13 sign-off -169.7 | r15, 30c5ad8 |
+| top setup at TT and FF, hold | 0 | TT +40.6, FF +96.3; hold **-22.5 ps at SS** (finish stage; +12.9 before the ECO stage), +6.8 TT, +2.9 FF | r15, 30c5ad8 |
 | band path classes at placement, SS | at least 0 | all but the beat into the readout stage (-164.3 ps) positive | r15, 30c5ad8 |
 | flat timing | 0 | not run on r15; r13 func SS setup -172.2, shift hold -224.2 (now left out by DR-39's exception) | r13, 93a890c |
 | outline | at most 155,700 um2, 1.59 to 1.61 | 498.96 x 311.85 um, 155,600 um2, 1.600 | r15, 30c5ad8 |
