@@ -147,10 +147,41 @@ and 5,495 nets were routed again. The router left 5,022 violations after its pas
 now drops such an ECO and passes the routed database on (30c5ad8).
 
 The finish stage reads hold at SS 35 ps worse than the extraction before the ECO stage on the
-same routed database; the cause was not read this round. Not done on r15 this round: the whole sign-off of the top, flat
-timing, the clock-tree script, the hold-buffer report and the instance breakdown by kind (the
-script ``scripts/instance_breakdown.py`` is in place; on r13 it gives port buffers 859, clock
-tree 915, hold 3,543, timing repair 21,298, repeaters for slew, load and length 9,898, lockup
-latches 32, synthesized cells and their resized copies 30,274 of 66,819 placed logic
-instances). The next attempt at the beat class is a copy of ``half`` for each quarter of the
+same routed database; the cause was not read this round. The hold-buffer report of r15 (``runs/reports/hold_buffers_mtc_top_r15.txt``) fails: 7,982
+buffers, 7.27% of cell area against 7% (crossings 3.54%, scan 0.43%, other 3.30%), SLVT 16.98%.
+The placed logic instances by kind (``scripts/instance_breakdown.py`` on the final DEF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - r13
+     - r15
+   * - port buffers
+     - 859
+     - 859
+   * - clock tree
+     - 915
+     - 724
+   * - hold repair
+     - 3,543
+     - 7,982
+   * - timing repair
+     - 21,298
+     - 20,713
+   * - repeaters for slew, load and length
+     - 9,898
+     - 3,279
+   * - scan lockup latches
+     - 32
+     - 32
+   * - synthesized cells and their resized copies
+     - 30,274 (30,086 synthesized)
+     - 32,857 (32,857 synthesized)
+   * - placed logic instances
+     - 66,819
+     - 66,446
+
+Not done on r15 this round: the whole sign-off of the top, flat timing, the clock-tree script and
+the view-against-flat comparison. The next attempt at the beat class is a copy of ``half`` for each quarter of the
 beat, so that the select's fan-out tree shrinks, and stronger repeaters down the channel.

@@ -46,8 +46,8 @@ test that called for it in its commit message (d8bb83d, 9b34837, 585a11c, c9b8e4
 | skew within a domain | 60 ps | partition `ch_clk` 46.0, `ring_clk` 20.1 (SS); top not measured on r15 | r14 |
 | insertion within a level | 380 ps | partition `ch_clk` 312.3, `ring_clk` 319.8 ps at SS; top `ring_clk` registers balanced to the partitions' at 488 ps mean (r15 tree stage; conflicts with the skew target, see plan) | r14, r15 |
 | insertion from the block's pins | 650 ps | top `ring_clk` about 490 ps mean at SS (r15 tree stage); r13 624 ps | r15 |
-| hold buffers | under 7% of cell area | partition 1.98% (scan 0.63%); top not measured on r15 (r13 3.05%) | r14, r13 |
-| SLVT share | at most 35% of instances | partition 15.5%; top r13 32.9% | r14, r13 |
+| hold buffers | under 7% of cell area | partition 1.98% (scan 0.63%); top **7.27%** (crossings 3.54%, scan 0.43%, other 3.30%) | r14, r15 |
+| SLVT share | at most 35% of instances | partition 15.5%; top 17.0% | r14, r15 |
 | router DRC | 0 | partition 0, top 0 (route stage) | r14, r15 |
 | `tap_commands_per_cycle` | at least 1.98 | 2.00 | `mtc_channel:test=workload`, r14 |
 | `tap_to_ring_cycles` | at most 16 | 16 | `mtc_top:test=latency` |
@@ -72,8 +72,8 @@ status reads refused until fresh after a reset, the benches for light load, the 
 credits and status freshness, the mutant on the preset's quiet test, and CI in three lanes.
 
 Open (see `signoff/pending`): the top's setup at SS on the beat into the readout stage; no whole
-sign-off, flat timing, clock-tree or hold-buffer figures of the top r15, whose ECO stage was
-dropped; `ring_clk`'s insertion within the level, which conflicts with its skew target; the
+sign-off, flat timing or clock-tree figures of the top r15, whose ECO stage was dropped; its hold
+buffers at 7.27% of cell area against 7%; `ring_clk`'s insertion within the level, which conflicts with its skew target; the
 'tool:' rows of sign-off's port-delay reading and of P2's rewired scan inputs (not tried again
 this round); the view-against-flat comparison on 68 `ring_clk` pins (r13); one surviving mutant
 (a status copy's freshness, which no check from the interface can tell apart); `make signoff`
