@@ -702,6 +702,11 @@ First estimate of the sizes (replaced by the figures of the first synthesis in `
    * - band above the partitions
      - about 116 um, for the SRAM row (84 um tall) and the top's logic
 
+The top's own size, corrected from its final layout (r15): 32,857 synthesized cells become
+66,446 placed logic instances. The difference is the flow's: 20,713 buffers of timing repair,
+7,982 hold buffers, 3,279 repeaters for slew, load and length, 859 port buffers, 724 clock tree
+cells and 32 lockup latches. Most of the timing repair sits on the wires across the band.
+
 Power
 -----
 
