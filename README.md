@@ -43,9 +43,9 @@ test that called for it in its commit message (d8bb83d, 9b34837, 585a11c, c9b8e4
 | outline | at most 155,700 um2, 1.59 to 1.61 | 498.96 x 311.85 um, 155,600 um2, 1.600 | r15, 30c5ad8 |
 | channels between partitions | at most 12 um | 7.92 um | r15, 30c5ad8 |
 | partition start utilization | 66% | 66.0% | r03, 5d1aa0e |
-| skew within a domain | 60 ps | partition `ch_clk` 46.0, `ring_clk` 20.1 (SS); top not measured on r15 | r14 |
-| insertion within a level | 380 ps | partition `ch_clk` 312.3, `ring_clk` 319.8 ps at SS; top `ring_clk` registers balanced to the partitions' at 488 ps mean (r15 tree stage; conflicts with the skew target, see plan) | r14, r15 |
-| insertion from the block's pins | 650 ps | top `ring_clk` about 490 ps mean at SS (r15 tree stage); r13 624 ps | r15 |
+| skew within a domain | 60 ps | partition `ch_clk` 46.0, `ring_clk` 20.1 (SS); top `ring_clk` 41.7 (r13: 261), `ch_clkN` 46.0, **`cap_clk` 97.6** (SRAM clock pins late) | r14, r15 |
+| insertion within a level | 380 ps | partition `ch_clk` 312.3, `ring_clk` 319.8 ps at SS; top **`cap_clk` 424.0**, **`ring_clk` 526.1** at SS (balanced to the partitions'; conflicts with the skew target, see plan) | r14, r15 |
+| insertion from the block's pins | 650 ps | top `ring_clk` 526.1, `ch_clkN` at most 476.5 ps at SS | r15 |
 | hold buffers | under 7% of cell area | partition 1.98% (scan 0.63%); top **7.27%** (crossings 3.54%, scan 0.43%, other 3.30%) | r14, r15 |
 | SLVT share | at most 35% of instances | partition 15.5%; top 17.0% | r14, r15 |
 | router DRC | 0 | partition 0, top 0 (route stage) | r14, r15 |
@@ -72,7 +72,8 @@ status reads refused until fresh after a reset, the benches for light load, the 
 credits and status freshness, the mutant on the preset's quiet test, and CI in three lanes.
 
 Open (see `signoff/pending`): the top's setup at SS on the beat into the readout stage; no whole
-sign-off, flat timing or clock-tree figures of the top r15, whose ECO stage was dropped; its hold
+sign-off or flat timing of the top r15, whose ECO stage was dropped; `cap_clk` skew and insertion
+at the SRAM clock pins and `ring_clk` insertion within the level; its hold
 buffers at 7.27% of cell area against 7%; `ring_clk`'s insertion within the level, which conflicts with its skew target; the
 'tool:' rows of sign-off's port-delay reading and of P2's rewired scan inputs (not tried again
 this round); the view-against-flat comparison on 68 `ring_clk` pins (r13); one surviving mutant
@@ -114,4 +115,8 @@ both levels, and the top does not pass yet. `signoff run --release` gave SIGNOFF
 partition r11 (`runs/signoff/mtc_channel_r11_release.txt`); it was not run on r14 nor on the top.
 `make signoff` has not been run end to end from a fresh clone.
 
-The last CI run measured on a clean clone is noted in `runs/README.rst`.
+CI (`make ci`) on a clean clone of commit b6614f9 ran 60 minutes in three lanes; 14 of 15 steps
+passed, and the slack gate of the top failed only on the two hold rows listed in the next commit
+(f2d6bc3); with that list the same build gives FLOW PASS. The clone reproduced the top's final
+slack exactly (func SS setup -89.2 ps, hold -22.5 ps). The flow lane (about 59 minutes, of which
+the ECO stage that is then dropped takes about 15) keeps CI above its 30-minute aim.
