@@ -46,14 +46,21 @@ module mtc_ingress
 
   // partition's copies
   // The timestamp copy counts from the same reset, load and preset value as the top's own
-  // counter, so every partition sees exactly the top's timestamp in every cycle.
+  // counter, so every partition sees exactly the top's timestamp in every cycle. Its upper bits
+  // step on a registered wrap flag of the low 16 bits, as the top's counter does.
+  logic ts_low_wraps;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       ts <= '0;
+      ts_low_wraps <= 1'b0;
     end else if (ts_load) begin
       ts <= ts_value;
+      ts_low_wraps <= &ts_value[15:0];
     end else begin
-      ts <= ts + 1'b1;
+      ts[15:0] <= ts[15:0] + 1'b1;
+      ts[TS_W-1:16] <= ts[TS_W-1:16] + {{(TS_W-17){1'b0}}, ts_low_wraps};
+      ts_low_wraps <= ts[15:0] == 16'hfffe;
     end
   end
 

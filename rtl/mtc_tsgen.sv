@@ -60,15 +60,23 @@ module mtc_tsgen
   end
 
   // counter
+  // The upper bits step on a registered flag that says the low 16 bits wrap in this cycle, so
+  // no carry runs through all 64 bits within one cycle.
+  logic low_wraps;
+
   assign ts_load = load;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ts <= '0;
+      low_wraps <= 1'b0;
     end else if (load) begin
       ts <= preset_value;
+      low_wraps <= &preset_value[15:0];
     end else begin
-      ts <= ts + 1'b1;
+      ts[15:0] <= ts[15:0] + 1'b1;
+      ts[TS_W-1:16] <= ts[TS_W-1:16] + {{(TS_W-17){1'b0}}, low_wraps};
+      low_wraps <= ts[15:0] == 16'hfffe;
     end
   end
 
