@@ -24,14 +24,18 @@ module mtc_rdout
   output logic [2*WORD_W-1:0]     rd_data
 );
 
-  logic [3:0][WORD_W-1:0] line;
-  logic [3:0]             line_valid;
-  logic                   half;
-  logic                   beat_ready;
-  logic                   send;
-  logic [3:0]             leaving;
-  logic [2*WORD_W-1:0]    beat;
-  logic                   spare_valid;
+  localparam int SELECT_GROUPS = 8;
+  localparam int GROUP_W = 2 * WORD_W / SELECT_GROUPS;
+
+  logic [3:0][WORD_W-1:0]   line;
+  logic [3:0]               line_valid;
+  logic                     half;
+  logic [SELECT_GROUPS-1:0] half_copy;
+  logic                     beat_ready;
+  logic                     send;
+  logic [3:0]               leaving;
+  logic [2*WORD_W-1:0]      beat;
+  logic                     spare_valid;
 
   // The first beat also waits until words 2 and 3 are held or arriving, so the second beat is
   // always ready in the next cycle. The column take reaches every SRAM stage of the ring in the
@@ -43,7 +47,6 @@ module mtc_rdout
   assign send = beat_ready & ~spare_valid;
   assign leaving = send ? (half ? 4'b1100 : 4'b0011) : 4'b0000;
   assign col_take = col_valid & (~line_valid | leaving);
-  assign beat = half ? {line[3], line[2]} : {line[1], line[0]};
   assign line_valid_next = col_take | (line_valid & ~leaving);
   assign half_next = half ^ send;
 
@@ -70,14 +73,29 @@ module mtc_rdout
     if (rst) begin
       line_valid <= '0;
       half <= 1'b0;
+      half_copy <= '0;
       beat_ready <= 1'b0;
     end else begin
       line_valid <= line_valid_next;
       half <= half_next;
+      half_copy <= {SELECT_GROUPS{half_next}};
       beat_ready <= half_next ? (line_valid_next[2] & line_valid_next[3]) :
                     (line_valid_next[0] & line_valid_next[1] &
                      (line_valid_next[2] | col_coming[2]) & (line_valid_next[3] | col_coming[3]));
     end
+  end
+
+  // Each group of 32 beat bits takes its select from its own copy of half, since one register
+  // cannot drive all 256 selects at the band within the cycle. The copies load what half loads.
+  logic [2*WORD_W-1:0] low_beat;
+  logic [2*WORD_W-1:0] high_beat;
+
+  assign low_beat = {line[1], line[0]};
+  assign high_beat = {line[3], line[2]};
+
+  for (genvar g = 0; g < SELECT_GROUPS; g++) begin : g_select
+    assign beat[g*GROUP_W +: GROUP_W] = half_copy[g] ? high_beat[g*GROUP_W +: GROUP_W] :
+                                        low_beat[g*GROUP_W +: GROUP_W];
   end
 
   // output buffer
@@ -93,7 +111,9 @@ module mtc_rdout
   logic                high_if_ready;
   logic                high_if_waiting;
 
-  assign offer = spare_valid | send;
+  // This is spare_valid | send without send, which is formed at the line buffer across the band,
+  // so that the stage's selects don't wait for a trip up the channel and back.
+  assign offer = spare_valid | beat_ready;
   assign offer_data = spare_valid ? spare : beat;
   assign offer_high = spare_valid ? spare_high : half;
 
