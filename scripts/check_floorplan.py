@@ -399,6 +399,12 @@ def check_top(report, design, macros, settings):
     for left, right, box_a, box_b in zip(names, names[1:], boxes, boxes[1:]):
         gap = box_b[0] - box_a[2]
         report.check(0 < gap <= CHANNEL_MAX_UM + 1e-6, f"channel between {left} and {right} is {gap:.3f} um")
+    # A partition off the track step has its side pins off the top's tracks.
+    step = settings.get("track_step", 0.0)
+    report.check(step > 0, "no track_step setting")
+    for name, box in zip(names, boxes):
+        steps = (box[0] - dx0) / step if step > 0 else 0.5
+        report.check(abs(steps - round(steps)) < 1e-4, f"{name} stands at x {box[0]:.3f} um, off the {step} um track step")
 
     # rows in the strip under each partition, in every channel and in both side margins
     row_height = 0.27

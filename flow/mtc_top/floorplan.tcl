@@ -25,22 +25,25 @@ if {$need_w > $die_w || $need_h > $die_h} {
         $bound $die_w $die_h [expr {$die_w * $die_h}] $need_w $need_h]
 }
 
-# Channels take what the side margins leave, up to their own width. Partitions stand on a step
-# of the track grid, so the channel shrinks to the step below.
-set channel [expr {min($channel_width, ($die_w - 2 * $side_margin_min - 4 * $part_w) / 3)}]
-set step [expr {floor(($part_w + $channel) / $track_step) * $track_step}]
-while 1 {
-    set row_w [expr {3 * $step + $part_w}]
-    set side [expr {floor(($die_w - $row_w) / 2 / $track_step) * $track_step}]
-    if {$side >= $side_margin_min} break
-    set step [expr {$step - $track_step}]
+# Partitions stand on a step of the track grid. The outer channels keep their width, and the
+# readout channel between P1 and P2 takes the rest down to the side margins' minimum.
+set outer_step [expr {ceil(($part_w + $outer_channel_width) / $track_step - 1e-6) * $track_step}]
+set side_min [expr {ceil($side_margin_min / $track_step - 1e-6) * $track_step}]
+set readout_step [expr {floor(($die_w - $part_w - 2 * $outer_step - 2 * $side_min) / $track_step + 1e-6) * $track_step}]
+set readout_step [expr {min($readout_step, floor(($part_w + $channel_width) / $track_step + 1e-6) * $track_step)}]
+set row_w [expr {2 * $outer_step + $readout_step + $part_w}]
+set side [expr {floor(($die_w - $row_w) / 2 / $track_step + 1e-6) * $track_step}]
+set partition_x [list $side [expr {$side + $outer_step}] [expr {$side + $outer_step + $readout_step}] \
+    [expr {$side + 2 * $outer_step + $readout_step}]]
+foreach width [list [expr {$outer_step - $part_w}] [expr {$readout_step - $part_w}]] {
+    if {$width < $channel_width_min} {
+        error [format "channels of %.3f um, under %.1f um" $width $channel_width_min]
+    }
 }
-if {$step - $part_w < $channel_width_min} {
-    error [format "channels of %.3f um, under %.1f um" [expr {$step - $part_w}] $channel_width_min]
-}
-puts [format "die %.3f x %.3f um (%.0f um2, %.3f:1), partition %.3f x %.3f um, channel %.3f um, sides %.3f and %.3f um, band %.3f um" \
-    $die_w $die_h [expr {$die_w * $die_h}] [expr {$die_w / $die_h}] $part_w $part_h [expr {$step - $part_w}] \
-    $side [expr {$die_w - $side - $row_w}] [expr {$die_h - $south_strip - $part_h}]]
+puts [format "die %.3f x %.3f um (%.0f um2, %.3f:1), partition %.3f x %.3f um, channels %.3f, %.3f and %.3f um, sides %.3f and %.3f um, band %.3f um" \
+    $die_w $die_h [expr {$die_w * $die_h}] [expr {$die_w / $die_h}] $part_w $part_h [expr {$outer_step - $part_w}] \
+    [expr {$readout_step - $part_w}] [expr {$outer_step - $part_w}] $side [expr {$die_w - $side - $row_w}] \
+    [expr {$die_h - $south_strip - $part_h}]]
 
 # The core stops short of the west, east and north edges so that only the M7 straps reach
 # the die edge and become pins.

@@ -17,7 +17,7 @@ if {$partitions ne {u_ch0 u_ch1 u_ch2 u_ch3}} {
 }
 foreach name $partitions {
     set n [string index $name end]
-    place_macro -macro_name $name -location [list [expr {$side + $n * $step}] $south_strip] -orientation R0 -exact
+    place_macro -macro_name $name -location [list [lindex $partition_x $n] $south_strip] -orientation R0 -exact
 }
 
 # SRAMs: four column groups of four, in name order. In each group two mirrored pairs face

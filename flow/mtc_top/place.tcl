@@ -89,6 +89,32 @@ global_placement -incremental -density 0.6 -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $place_setup_margin
+
+# A buffer that the placer or the repairs add joins its driver's region, and legal placement
+# would pull a repeater meant for the channel back into the line buffer's region at the
+# channel's mouth. Such a buffer that stands outside its region leaves it.
+set freed 0
+foreach group [$block getGroups] {
+    set boxes [lmap box [[$group getRegion] getBoundaries] {
+        list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }]
+    foreach inst [$group getInsts] {
+        if {[dict exists $region_members [$inst getName]]} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set inside 0
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { set inside 1 }
+        }
+        if {!$inside} {
+            $group removeInst $inst
+            incr freed
+        }
+    }
+}
+puts "buffers taken out of their regions: $freed"
 detailed_placement
 global_connect
 check_placement

@@ -254,11 +254,28 @@ make_region $block line_buffer [list $column_lo $band_y $column_hi \
 # decide, stand between the center and their column group, at the foot of the SRAM row. Their
 # inputs then cross less of the band in the full cycle, and the falling-edge copies at the SRAM
 # pins take the rest in the half cycle.
+# A column's read pointers go with them. The readout's take selects their next values, and
+# with the pointers left at the column group the take crossed the band there and back.
 set center_x [expr {($column_lo + $column_hi) / 2}]
+set pointers {}
+foreach inst [members $block "u_ring.read_*"] {
+    if {[regexp {^u_ring\.read_(line|line_after|ahead|stage)\[(\d+)\]} [string map {\\ {}} [$inst getName]] -> kind bit]} {
+        dict lappend pointers $kind [list $bit $inst]
+    }
+}
+if {[dict size $pointers] != 4} {
+    error "read pointers of the ring found: [dict keys $pointers]"
+}
 foreach c {0 1 2 3} {
     set staging [members $block "u_ring.g_col\[$c\].g_bank*.stage_*"]
     if {[llength $staging] < 40} {
         error "only [llength $staging] staging registers of column $c found"
+    }
+    dict for {kind bits} $pointers {
+        set width [expr {[llength $bits] / 4}]
+        foreach item $bits {
+            if {[lindex $item 0] / $width == $c} { lappend staging [lindex $item 1] }
+        }
     }
     set staging [lsort -unique [concat [with_neighbours $staging] [fanin_cone $staging 4 {u_rdout.*}]]]
     set sum 0
@@ -276,4 +293,12 @@ foreach c {0 1 2 3} {
     set top [expr {$sram_bottom - $halo}]
     make_region $block ring_staging_$c [list [expr {$x - $half}] \
         [expr {$top - [region_height $staging [expr {2 * $half}] $readout_density]}] [expr {$x + $half}] $top] $staging
+}
+
+# members as chosen here, for place.tcl
+set region_members {}
+foreach group [$block getGroups] {
+    foreach inst [$group getInsts] {
+        dict set region_members [$inst getName] 1
+    }
 }

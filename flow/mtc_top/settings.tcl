@@ -12,8 +12,12 @@ set south_strip 8.64
 set strip_clear 1.08
 set channel_width 12.0
 set channel_width_min 6.0
-set side_margin_min 2.5
 set partition_halo 0.54
+# The channels beside the readout's keep the width that routed. The channel between P1 and P2
+# carries the 256 beat wires down to the readout stage, so it takes all the width that the side
+# margins give above their minimum, up to channel_width.
+set outer_channel_width 7.92
+set side_margin_min 2.3
 # band above the partitions: the SRAM row and a strip of logic under it
 set band_height_min 108.0
 set macro_halo 2.0
