@@ -161,10 +161,26 @@ proc leaf_order {flops {head 0}} {
     }
   }
 
+  # A synchronizer's first stage feeds its second stage and nothing else, so the second follows
+  # it on the chain too. Names are matched without the escapes that the database keeps.
+  set plain [lmap flop $ordered { string map {\\ {}} [$flop getName] }]
+  for {set i 0} {$i < [llength $ordered]} {incr i} {
+    if {![regexp {^(.*\.stage\[)0(\].*)$} [lindex $plain $i] -> prefix suffix]} continue
+    set second_name "${prefix}1$suffix"
+    set j [lsearch -exact $plain $second_name]
+    if {$j < 0 || $j == $i + 1} continue
+    set second [lindex $ordered $j]
+    set ordered [lreplace $ordered $j $j]
+    set plain [lreplace $plain $j $j]
+    if {$j < $i} { incr i -1 }
+    set ordered [linsert $ordered [expr {$i + 1}] $second]
+    set plain [linsert $plain [expr {$i + 1}] $second_name]
+  }
+
   # no segment ends on a synchronizer flop
   set last [expr {[llength $ordered] - 1}]
   for {set i $last} {$i >= 0} {incr i -1} {
-    if {![string match "*.stage\\\[*" [[lindex $ordered $i] getName]]} break
+    if {![string match {*.stage\[*} [lindex $plain $i]]} break
   }
   if {$i >= 0 && $i != $last} {
     set keep [lindex $ordered $i]
