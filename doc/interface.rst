@@ -437,7 +437,10 @@ pass nothing and ``ring_out_valid`` is low.
 
 Writes go to shadow registers in the ring clock domain. A write to ``COMMIT`` copies every shadow
 register of that node into the live registers of its fast domain in one cycle of that domain. A
-status register reads a copy that the node renews at least every eight ``ring_clk`` cycles. After
+status register reads a copy that the node renews at least every eight ``ring_clk`` cycles. The
+copy is taken in one cycle of the fast domain and held while the ring side copies it, so a value
+that a read returns was counted before the ``ring_clk`` edge at which the read's header entered
+the ring, never after it. After
 a reset of either domain the top's node leaves ack clear on a read of ``STATUS``, ``TS_NOW`` or
 ``FILL`` until it has renewed its copy once, within eight ``ring_clk`` cycles of both domains
 leaving reset, so no read returns a value taken before the reset.

@@ -113,6 +113,7 @@ module mtc_top_tb;
   bit batch_req = 0;
   bit batch_live = 0;
   real batch_entry_ns = -1.0;
+  longint batch_entry_cyc[$];
   bit [17:0] ring_script[$];
   bit [17:0] ring_step;
   int retry_node;
@@ -2320,19 +2321,31 @@ module mtc_top_tb;
       return counter_at(c);
     endfunction
 
-    // a read of bits 15:0 alone is judged modulo 2^16, since the window is far shorter than that
-    function void judge_ts_now(bit [63:0] value, bit low_only, longint sent, string where);
+    // A value must also be no newer than the counter at the ring edge at which its read's header (flit
+    // 2 k of the batch) entered the ring. The node copies a snapshot three ring edges after taking it
+    // and serves a read two edges after entry, so a newer value was copied while the snapshot was still
+    // changing, which in silicon can mix the bits of two counts.
+    // A read of bits 15:0 alone is judged modulo 2^16, since the window is far shorter than that.
+    function void judge_ts_now(bit [63:0] value, bit low_only, longint sent, int k, string where);
       bit [63:0] oldest;
       bit [63:0] newest;
+      bit [63:0] latest;
       bit ok;
+      bit ahead;
       if (!ts_off_known) begin
         trace_fail($sformatf("bench: TS_NOW read %s with the timestamp offset unknown", where));
         return;
       end
+      if (2 * k >= batch_entry_cyc.size()) begin
+        trace_fail($sformatf("bench: TS_NOW read %s not seen entering the ring", where));
+        return;
+      end
       oldest = ts_oldest(sent);
       newest = counter_at(cyc);
+      latest = counter_at(batch_entry_cyc[2 * k]);
       ok = low_only ? newest >= oldest && 64'(16'(value[15:0] - oldest[15:0])) <= newest - oldest
                     : value >= oldest && value <= newest;
+      ahead = low_only ? 64'(16'(value[15:0] - oldest[15:0])) > latest - oldest : value > latest;
       ts_now_checks++;
       if (!ok && low_only)
         trace_fail($sformatf("TS_NOW bits 15:0 read %0d %s, the counter ran from %0d to %0d over the read", value[15:0],
@@ -2340,6 +2353,12 @@ module mtc_top_tb;
       else if (!ok)
         trace_fail($sformatf("TS_NOW reads %0d %s, the counter ran from %0d to %0d over the read", value, where, oldest,
                              newest));
+      else if (ahead && low_only)
+        trace_fail($sformatf("TS_NOW bits 15:0 read %0d %s, newer than the counter %0d when the read entered the ring",
+                             value[15:0], where, latest));
+      else if (ahead)
+        trace_fail($sformatf("TS_NOW reads %0d %s, newer than the counter %0d when the read entered the ring", value,
+                             where, latest));
     endfunction
 
     // A status read may be refused until eight ring cycles after both domains are out of reset. Read k
@@ -2362,7 +2381,7 @@ module mtc_top_tb;
         for (int k = 0; k < 4; k++) q_access(TOP, 1, 1, 'hc + k, 16'h0, '0);
         run_batch();
         if (batch_ack[0] && batch_ack[1] && batch_ack[2] && batch_ack[3]) begin
-          judge_ts_now({batch_read[3], batch_read[2], batch_read[1], batch_read[0]}, 0, sent, where);
+          judge_ts_now({batch_read[3], batch_read[2], batch_read[1], batch_read[0]}, 0, sent, 0, where);
           return;
         end
         for (int k = 0; k < 4; k++) if (!batch_ack[k]) check_refusal(k, 'hc + k, where);
@@ -2420,7 +2439,7 @@ module mtc_top_tb;
         foreach (addrs[k]) begin
           bit [15:0] v = batch_read[k];
           if (!batch_ack[k]) check_refusal(k, addrs[k], where);
-          else if (addrs[k] == 'hc && k < last) judge_ts_now({48'b0, v}, 1, sent, where);
+          else if (addrs[k] == 'hc && k < last) judge_ts_now({48'b0, v}, 1, sent, k, where);
           else if (addrs[k] == 'h18) begin
             int hi = fill_hi >= 0 ? fill_hi : int'((cyc - sync_end_e) / 4);
             if (v < fill_lo || v > hi)
@@ -2430,7 +2449,7 @@ module mtc_top_tb;
         end
         if (batch_ack[last] && batch_ack[last + 1] && batch_ack[last + 2] && batch_ack[last + 3]) begin
           judge_ts_now({batch_read[last + 3], batch_read[last + 2], batch_read[last + 1], batch_read[last]}, 0, sent,
-                       where);
+                       last, where);
           return;
         end
         if (trace_errors != errors) return;
@@ -2471,6 +2490,17 @@ module mtc_top_tb;
         wait_cyc(600);
         rate = real'(words_read - words0) / real'(cyc - t0);
       end
+
+      // Reads 17 ring cycles apart meet every phase of the copy's renewal, so some are served in the
+      // cycle right after a renewal.
+      begin
+        longint next_ring = ring_cyc;
+        for (int k = 0; k < 12; k++) begin
+          next_ring += 17;
+          while (ring_cyc < next_ring) wait_ring(1);
+          check_ts_now("in the ring phase sweep");
+        end
+      end
       set_modes(M_IDLE);
       wait_cyc(200);
       for (int n = 0; n < NCH; n++) marks += markers_total[n];
@@ -2480,7 +2510,7 @@ module mtc_top_tb;
       if (marks != 0) trace_fail($sformatf("%0d overflow markers under light load", marks));
       if (rate >= 1.0) trace_fail($sformatf("light load takes %0.4f ring words a cycle, not below 1", rate));
       if (rate < 0.5) trace_fail($sformatf("light load gives only %0.4f ring words a cycle", rate));
-      if (ts_now_checks != 4) trace_fail($sformatf("TS_NOW judged %0d times, not 4", ts_now_checks));
+      if (ts_now_checks != 16) trace_fail($sformatf("TS_NOW judged %0d times, not 16", ts_now_checks));
       for (int n = 0; n < NCH; n++) begin
         q_rd(n, 4, 0);
         q_rd(n, 5, 0);
@@ -2779,6 +2809,7 @@ module mtc_top_tb;
     wait (batch_req);
     tb.begin_batch();
     batch_entry_ns = -1.0;
+    batch_entry_cyc.delete();
     batch_live = 1;
     ring_run();
     batch_live = 0;
@@ -2796,6 +2827,10 @@ module mtc_top_tb;
   // the edge at which a batch's first flit enters the ring
   always @(posedge ring_clk)
     if (batch_live && batch_entry_ns < 0.0 && ring_in_valid === 1'b1) batch_entry_ns = $realtime;
+
+  // cap_clk cycle at the entry of each flit of a batch
+  always @(posedge ring_clk)
+    if (batch_live && ring_in_valid === 1'b1) batch_entry_cyc.push_back(cyc);
 
   // a ring node first acts at the third edge after ring_rst_n rises
   always @(negedge ring_clk)
