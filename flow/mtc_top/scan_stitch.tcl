@@ -84,8 +84,20 @@ foreach domain $domains {
 for {set k 0} {$k < $chains} {incr k} {
     set net [lindex $entries $k]
     set last_clock ch_clk1
+    set last_at {}
     foreach part [lindex $chain_flops $k] {
         lassign $part clock edge flops
+        # A segment runs from its end nearer the flop before it. The hop from the falling-edge
+        # flops beside the SRAMs to the rising ones has half a cycle in func, and would otherwise
+        # run from the band's top to the strip at the bottom.
+        if {$last_at ne {}} {
+            lassign $last_at x0 y0
+            lassign [inst_center [lindex $flops 0]] x1 y1
+            lassign [inst_center [lindex $flops end]] x2 y2
+            if {abs($x2 - $x0) + abs($y2 - $y0) < abs($x1 - $x0) + abs($y1 - $y0)} {
+                set flops [lreverse $flops]
+            }
+        }
         # No segment ends on a synchronizer flop, which may feed only its next stage: the
         # last other flop of the segment moves to its end.
         for {set last [expr {[llength $flops] - 1}]} {$last >= 0} {incr last -1} {
@@ -104,6 +116,7 @@ for {set k 0} {$k < $chains} {incr k} {
             set net [output_net $block $flop QN]
             set clock_net [[$flop findITerm CLK] getNet]
         }
+        set last_at [inst_center [lindex $flops end]]
         set last_clock $clock
         set last_edge $edge
         lset lengths $k [expr {[lindex $lengths $k] + [llength $flops]}]
