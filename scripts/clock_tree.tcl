@@ -63,8 +63,8 @@ proc ::sta::set_slew_limit_clk {clk rf path_type min_max slew} {
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-read_spef $top_spef
 if {$level eq "mtc_top"} {
+  read_spef $top_spef
   foreach inst $partitions {
     read_spef -path $inst $channel_spef
   }

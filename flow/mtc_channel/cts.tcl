@@ -10,18 +10,17 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 # The platform prices clock wires at 51 ohm/um, but the trunks run on M5 with 19.
 set_wire_rc -clock -layer M5
 
-# LVT tree cells put ch_clk at about 280 ps at SS, which the top matches with cap_clk. The
-# builder spends skew on timing unless -max_skew bounds it.
-clock_tree_synthesis -max_skew 30 -root_buf BUFx24_ASAP7_75t_L \
-  -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# SLVT tree cells put ch_clk at about 225 ps at SS, against 270 ps with LVT ones, and the top
+# matches it with cap_clk. The builder spends skew on timing unless -max_skew bounds it.
+clock_tree_synthesis -max_skew 30 -root_buf BUFx24_ASAP7_75t_SL \
+  -buf_list {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set ::clock_tree_built 1
 estimate_parasitics -placement
 
 # Shift mode times ring_clk against ch_clk, and the ring's shadow registers feed some 4,000
-# live registers of ch_clk. The ring tree is about 100 ps shorter, so we put buffers at its
-# root until its mean arrival is some 20 ps after ch_clk's at the slow corner. Balanced, each
-# of those paths would still miss hold by a few ps under the derates; the few status bits
-# that cross the other way take the hold buffers instead.
+# live registers of ch_clk. The ring tree comes out about 55 ps earlier, and hold buffers on
+# all of those paths would take some 4% of the cell area, so we put buffers at its root until
+# its mean arrival at the slow corner has reached ch_clk's. Each buffer adds about 14 ps.
 proc ring_gap {} {
   expr {[mean_clock_arrival ch_clk func_SS] - [mean_clock_arrival ring_clk func_SS]}
 }
@@ -31,15 +30,23 @@ set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set pin_xy [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu + 2}] \
   [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]]
 set ring_delays 0
-while {[ring_gap] > -20 && $ring_delays < 10} {
+while {[ring_gap] > 0 && $ring_delays < 10} {
   set root [get_full_name [get_nets -of_objects [get_ports ring_clk]]]
-  set cell [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net $root -location $pin_xy \
+  set cell [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -net $root -location $pin_xy \
     -buffer_name ring_clk_delay -net_name ring_clk_delay]
   set_dont_touch $cell
   incr ring_delays
   estimate_parasitics -placement
 }
-puts [format "ring_clk: %d root buffers, %.1f ps after ch_clk at SS" $ring_delays [expr {-[ring_gap]}]]
+set ring_arrival [mean_clock_arrival ring_clk func_SS]
+puts [format "ring_clk: %d root buffers, mean arrival %.1f ps at SS, %.1f ps after ch_clk" \
+  $ring_delays $ring_arrival [expr {-[ring_gap]}]]
+
+# The top balances its own ring_clk registers to ours, and within its 380 ps that works only
+# while our ring_clk tree stays within 250 ps at SS.
+if {$ring_arrival > 250} {
+  error [format "ring_clk mean arrival %.1f ps at SS, over 250 ps" $ring_arrival]
+}
 
 set scan_head_clock ch_clk
 set scan_head_scenes {func_SS func_FF}

@@ -30,10 +30,17 @@ close $stream
 
 detailed_route -output_drc $::env(OUT)/drc.rpt -verbose 1
 
+# The port budgets follow the mean clock arrival, so they are taken again on the routed wires,
+# and the repair prices every net as the finish stage does. Without both, the link outputs
+# looked some 16 ps better here than they were at the finish.
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_constraints
+puts "detailed route\n[scene_slacks]"
+
 # repair on extracted wires, with the same SLVT hold cells
 set_dont_use {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}
 unset_dont_use {HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL}
-repair_routed_timing -rounds 3 -hold_margin 2 -extract_args "-ext_model_file $platform/rcx_patterns.rules" \
+repair_routed_timing -rounds 3 -hold_margin 2 -extract_args "-ext_model_file $platform/rcx_patterns.rules -exact" \
   -repair_args -skip_pin_swap -hold_args -skip_pin_swap
 set_dont_use $kit_dont_use
 unset_dont_use {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}
