@@ -63,33 +63,39 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -max_skew $clock_skew_target \
     -root_buf $clock_root_buffer -buf_list $clock_buffers
 
-# Each SRAM hangs on a buffer of its own beside the leaf buffer that clocks its bank's
-# falling-edge input registers, so that it sees the same insertion as they do.
+# Each SRAM clock pin gets a buffer of its own beside the leaf buffer that clocks its bank's
+# falling-edge input registers, fed from the same net as that leaf buffer, so the macro sees
+# the leaf's insertion. The new buffer drives the wire to the macro's pin alone. Placed at the
+# pin, the parent net grew long (r15: 135 ps of slew), and hung on the leaf net itself the macro
+# came 36 to 87 ps after its registers. The buffer's size is chosen once the tree is timed.
+set sram_buffers {}
 set hung 0
 foreach sram $srams {
     if {![regexp {^(.*g_bank\\?\[\d+\\?\]\.)u_sram\.u_mem$} [$sram getName] -> bank]} {
         error "no bank in the name [$sram getName]"
     }
     set leaves {}
+    set bank_clock_pins {}
     foreach inst [$block getInsts] {
         if {[string first $bank [$inst getName]] != 0} continue
+        if {![string match SDFL* [[$inst getMaster] getName]]} continue
         set clock_pin [$inst findITerm CLK]
         if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
         dict incr leaves [[$clock_pin getNet] getName]
+        lappend bank_clock_pins "[$inst getName]/CLK"
     }
     if {![dict size $leaves]} {
-        error "no clocked register found under ${bank}"
+        error "no falling-edge register found under ${bank}"
     }
     set leaf [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]]
     set driver [[$leaf getFirstOutput] getInst]
     if {![regexp {^BUF} [[$driver getMaster] getName]]} {
         error "the leaf [$leaf getName] of [$sram getName] is driven by [[$driver getMaster] getName]"
     }
-    set clock_pin [$sram findITerm clk]
-    set pin [$clock_pin getBBox]
-    set side [expr {[$sram getOrient] eq "R0" ? -1 : 1}]
-    hang_on_tree $block $clock_pin [[$driver findITerm A] getNet] [$driver getMaster] \
-        clkbuf_sram_$hung [list [expr {[$pin xMin] + $side * 2 * $dbu}] [$pin yMin]]
+    set master [[ord::get_db] findMaster [lindex $sram_clock_buffers 0]]
+    set buffer [hang_on_tree $block [$sram findITerm clk] [[$driver findITerm A] getNet] $master \
+        clkbuf_sram_$hung [$driver getLocation]]
+    lappend sram_buffers [list $buffer "[$sram getName]/clk" $bank_clock_pins]
     incr hung
 }
 
@@ -165,6 +171,39 @@ read_constraints
 report_clock_figures $::env(OUT)/clocks_cts.rpt
 report_clock_balance $::env(OUT)/balance_tree.rpt $block
 
+# SRAM clock buffers: each macro keeps the size whose clock arrival at SS lies nearest the mean
+# arrival at its bank's falling-edge input registers.
+proc mean_pin_arrival {pins scene} {
+    set times {}
+    foreach pin $pins {
+        set at [pin_arrival $pin $scene]
+        if {$at ne {}} { lappend times $at }
+    }
+    if {![llength $times]} { error "no clock arrival at [lindex $pins 0] and the rest" }
+    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+set sram_gaps {}
+foreach master_name $sram_clock_buffers {
+    set master [[ord::get_db] findMaster $master_name]
+    foreach item $sram_buffers { [lindex $item 0] swapMaster $master }
+    estimate_parasitics -placement
+    foreach item $sram_buffers {
+        lassign $item buffer pin bank_pins
+        set at [pin_arrival $pin func_SS]
+        if {$at eq {}} { error "no clock arrival at $pin" }
+        dict lappend sram_gaps [$buffer getName] [list $master_name [expr {$at - [mean_pin_arrival $bank_pins func_SS]}]]
+    }
+}
+foreach item $sram_buffers {
+    set buffer [lindex $item 0]
+    lassign [lindex [lsort -real -index 1 [lmap choice [dict get $sram_gaps [$buffer getName]] {
+        list [lindex $choice 0] [expr {abs([lindex $choice 1])}]
+    }]] 0] master_name gap
+    $buffer swapMaster [[ord::get_db] findMaster $master_name]
+    puts [format "%s: %s, %.1f ps from its bank's input registers at SS" [lindex $item 1] $master_name $gap]
+}
+estimate_parasitics -placement
+
 # The top's registers that talk to a partition see cap_clk later than the partition's own
 # registers see ch_clkN, so each channel clock pin gets a buffer in the strip whose delay
 # takes up the gap at the slow corner. The faster corners follow, since both sides are cells.
@@ -189,6 +228,9 @@ foreach n {0 1 2 3} {
         $pin connect $feed
         $buffer setLocation [expr {[$box xMin] + round($stage * 1.5 * $dbu)}] [expr {[$box yMin] - round(2.0 * $dbu)}]
         $buffer setPlacementStatus PLACED
+        # The strip under P1 and P2 holds the readout stage, so the buffer is made legal before
+        # it is timed: r17's first tree had two of P1's pushed 51 um away, 57 ps too late.
+        detailed_placement
         set best [list none $gap]
         foreach master $balance_buffers {
             $buffer swapMaster [[ord::get_db] findMaster $master]
@@ -236,8 +278,10 @@ proc ring_balance {block} {
     set top [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     puts [format "ring_clk at SS: partitions' registers %.1f ps, top's %d registers %.1f ps" \
         $part [llength $times] $top]
-    expr {$part - $top}
+    expr {min($part, $::ring_top_target) - $top}
 }
+# The top's registers are brought up to the partitions' arrival, but no later than their own
+# target within the level.
 set ring_delays 0
 while {[set gap [ring_balance $block]] > $balance_tolerance && $ring_delays < 16} {
     set loads {}
@@ -261,9 +305,10 @@ while {[set gap [ring_balance $block]] > $balance_tolerance && $ring_delays < 16
 }
 puts [format "ring_clk: %d buffers in front of the top's tree, gap %.1f ps at SS" $ring_delays $gap]
 
+# Hold is repaired only on global routes and routed wires, since estimates here overstate
+# short paths' needs.
 repair_design
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
 detailed_placement
 global_connect
 check_placement

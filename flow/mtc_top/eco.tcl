@@ -1,6 +1,6 @@
 # mtc_top ECO on the routed database: the last setup and hold misses, then the touched nets
 # routed again
-# Environment: SDC, SDC_SHIFT, CHANNEL_VIEWS, IN, OUT, NUM_THREADS
+# Environment: SDC, SDC_SHIFT, CHANNEL_VIEWS, IN, OUT, NUM_THREADS, optional ECO_REPAIR_TCL
 
 set flow_dir [file dirname [info script]]
 set design_db $::env(IN)/mtc_top.odb
@@ -23,43 +23,71 @@ read_spef $::env(OUT)/routed_before.spef
 read_constraints
 report_slack_table $::env(OUT)/slack_before.rpt
 
-# Placed cells are locked, so that only new and resized ones move.
+# cells before the repair, to record what it changed
 set before {}
-set locked {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
 }
 
-global_route -start_incremental
-repair_timing -setup -skip_pin_swap -skip_buffer_removal -skip_gate_cloning
-repair_timing -hold -skip_pin_swap -skip_buffer_removal -hold_margin $hold_margin
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
+# The repair rounds come from the make include's procedure where it names one. Otherwise the
+# unchanged cells are locked, the repair runs once, and the nets of every new, resized or moved
+# cell are routed again.
+if {[info exists ::env(ECO_REPAIR_TCL)]} {
+    source $::env(ECO_REPAIR_TCL)
+} else {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    global_route -start_incremental
+    repair_timing -setup -skip_pin_swap -skip_buffer_removal -skip_gate_cloning
+    repair_timing -hold -skip_pin_swap -skip_buffer_removal -hold_margin $hold_margin
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    global_connect
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+        }
+    }
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental -congestion_report_file $::env(OUT)/congestion.rpt
+    detailed_route -output_drc $::env(OUT)/drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
 }
 global_connect
 
-# The wires of every net on a new, resized or moved cell go, and the router lays them again.
-set touched {}
+# what the repair changed
+set added 0
+set resized 0
+set moved 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    if {![dict exists $before $name]} {
+        incr added
+        continue
+    }
+    lassign [dict get $before $name] master location
+    if {$master ne [[$inst getMaster] getName]} {
+        incr resized
+    } elseif {$location ne [$inst getLocation]} {
+        incr moved
     }
 }
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] new cells, [dict size $touched] nets routed again"
-global_route -end_incremental -congestion_report_file $::env(OUT)/congestion.rpt
+set removed [expr {[dict size $before] + $added - [llength [$block getInsts]]}]
+set changes [format "ECO: %d cells added, %d removed, %d resized, %d moved" $added $removed $resized $moved]
+puts $changes
 
-detailed_route -output_drc $::env(OUT)/drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
 detailed_route -check_only -output_drc $::env(OUT)/drc_final.rpt
 set stream [open $::env(OUT)/drc_final.rpt]
 set violations [regexp -all -line {^violation type:} [read $stream]]
@@ -80,10 +108,14 @@ if {$violations != 0} {
     exit 0
 }
 file delete -force $::env(OUT)/eco_dropped.txt
+set stream [open $::env(OUT)/eco_changes.txt w]
+puts $stream $changes
+close $stream
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(OUT)/routed.spef
 read_spef $::env(OUT)/routed.spef
+read_constraints
 report_slack_table $::env(OUT)/slack.rpt
 
 write_db $::env(OUT)/mtc_top.odb

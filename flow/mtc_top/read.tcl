@@ -45,8 +45,9 @@ if {[info exists all_scenes]} {
     }
 }
 
-# Constraints of every mode in the session. Behind the tree they are read again once the
-# parasitics are in, so that the port budgets count from the registers' real mean arrival.
+# Constraints of every mode in the session, as sign-off reads them: functional mode holds
+# scan_en low and the shift scenes time the chains. Behind the tree they are read again once
+# the parasitics are in, so that the port budgets count from the registers' real mean arrival.
 proc read_constraints {} {
     if {[info exists ::all_scenes]} {
         read_sdc -mode shift $::env(SDC_SHIFT)
@@ -55,12 +56,10 @@ proc read_constraints {} {
     } else {
         read_sdc $::env(SDC)
     }
-    if {![info exists ::scan_en_held]} {
-        # The flow leaves scan_en free, so that the shift paths get hold repair in func too.
-        unset_case_analysis [get_ports scan_en]
-    }
 }
 read_constraints
 source $platform/setRC.tcl
 
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* SDF* ICG* DHL* DLL*}
+# Repair may size the scan flops within their own family (SDFH, SDFL), since an x1 flop that
+# drives a far load set r15's worst paths; the plain flops, gates and latches stay as placed.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* ICG* DHL* DLL*}

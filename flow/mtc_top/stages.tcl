@@ -9,7 +9,11 @@ set clock_skew_target 40
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set ring_branch_buffer BUFx16f_ASAP7_75t_L
 set ring_delay_buffer BUFx4f_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+# SRAM clock pins: sizes tried for the buffer in front of each macro
+set sram_clock_buffers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# The top's own ring_clk registers: insertion at SS within the level, under the 380 ps target
+set ring_top_target 370
 # channel clock feeds: buffers tried, and the gap at SS that needs none
 set balance_buffers {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_L}
 set balance_tolerance 10
