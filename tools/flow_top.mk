@@ -55,7 +55,7 @@ $(TOP_BUILD)/place/mtc_top.odb: $(TOP_BUILD)/place/inputs.sha256
 
 # timing at the slow corner, against the partition's slow view
 $(TOP_BUILD)/timing/inputs.sha256: $(TOP_BUILD)/place/mtc_top.odb $(TOP_SDC) $(TOP_VIEWS) \
-  $(TOP_FLOW)/timing.tcl $(TOP_READ_TCL) FORCE
+  $(TOP_FLOW)/timing.tcl $(TOP_FLOW)/stages.tcl $(TOP_READ_TCL) FORCE
 	$(call stamp)
 
 $(TOP_BUILD)/timing/timing_ss.rpt: $(TOP_BUILD)/timing/inputs.sha256
@@ -90,8 +90,11 @@ $(TOP_BUILD)/route/mtc_top.odb: $(TOP_BUILD)/route/inputs.sha256
 	$(call run,route,env $(TOP_SCENES) IN=$(TOP_BUILD)/cts OUT=$(@D) NUM_THREADS=$(TOP_ROUTE_THREADS) \
 	  $(LAYPNR) -exit $(TOP_FLOW)/route.tcl)
 
-# ECO on the routed database: repair with the routed wires, the touched nets routed again
-TOP_ECO_TCL := $(addprefix $(TOP_FLOW)/,eco.tcl settings.tcl stages.tcl reports.tcl) $(TOP_READ_TCL)
+# ECO on the routed database: repair rounds on the routed wires by laypnr's repair_routed_timing
+# (tools/hooks/mtc_top_eco.tcl), each round routed and extracted again
+TOP_ECO_HOOK := tools/hooks/mtc_top_eco.tcl
+TOP_ECO_TCL := $(addprefix $(TOP_FLOW)/,eco.tcl settings.tcl stages.tcl reports.tcl) $(TOP_READ_TCL) \
+  $(TOP_ECO_HOOK)
 
 $(TOP_BUILD)/eco/inputs.sha256: $(TOP_BUILD)/route/mtc_top.odb $(TOP_SDC) $(TOP_SDC_SHIFT) \
   $(TOP_ALL_VIEWS) $(TOP_ECO_TCL) FORCE
@@ -99,10 +102,14 @@ $(TOP_BUILD)/eco/inputs.sha256: $(TOP_BUILD)/route/mtc_top.odb $(TOP_SDC) $(TOP_
 
 $(TOP_BUILD)/eco/mtc_top.odb: $(TOP_BUILD)/eco/inputs.sha256
 	$(call run,eco,env $(TOP_SCENES) IN=$(TOP_BUILD)/route OUT=$(@D) NUM_THREADS=$(TOP_ROUTE_THREADS) \
-	  $(LAYPNR) -exit $(TOP_FLOW)/eco.tcl)
+	  ECO_REPAIR_TCL=$(TOP_ECO_HOOK) $(LAYPNR) -exit $(TOP_FLOW)/eco.tcl)
 
-# fill, final timing and the hand-off views
-TOP_FINISH_TCL := $(addprefix $(TOP_FLOW)/,finish.tcl settings.tcl stages.tcl reports.tcl) $(TOP_READ_TCL)
+# fill, final timing and the hand-off views. The slack of each mode and corner then comes from a
+# session of its own with that corner's libraries alone, as sign-off reads it (final/slack.rpt);
+# the finish stage's own table of all scenes in one session is kept as slack_scenes.rpt.
+TOP_FINISH_TCL := $(addprefix $(TOP_FLOW)/,finish.tcl scene_timing.tcl settings.tcl stages.tcl reports.tcl) \
+  $(TOP_READ_TCL)
+TOP_SCENE_THREADS := 2
 
 $(TOP_BUILD)/final/inputs.sha256: $(TOP_BUILD)/eco/mtc_top.odb $(TOP_SDC) $(TOP_SDC_SHIFT) \
   $(TOP_ALL_VIEWS) $(TOP_FINISH_TCL) FORCE
@@ -111,6 +118,22 @@ $(TOP_BUILD)/final/inputs.sha256: $(TOP_BUILD)/eco/mtc_top.odb $(TOP_SDC) $(TOP_
 $(TOP_BUILD)/final/mtc_top.odb: $(TOP_BUILD)/final/inputs.sha256
 	$(call run,finish,env $(TOP_SCENES) IN=$(TOP_BUILD)/eco OUT=$(@D) NUM_THREADS=$(THREADS) \
 	  $(LAYPNR) -exit $(TOP_FLOW)/finish.tcl)
+	@mv $(@D)/slack.rpt $(@D)/slack_scenes.rpt
+	@rm -rf $(@D)/scenes; mkdir -p $(@D)/scenes
+	@for mode in func shift; do \
+	  for corner in SS TT FF; do \
+	    sdc=$$([ $$mode = func ] && echo $(TOP_SDC) || echo $(TOP_SDC_SHIFT)); \
+	    MODE=$$mode CORNER=$$corner SDC=$$sdc CHANNEL_VIEWS=$(TOP_CHANNEL_VIEWS) IN=$(@D) \
+	      OUT=$(@D)/scenes/$${mode}_$$corner.txt NUM_THREADS=$(TOP_SCENE_THREADS) \
+	      $(LAYPNR) -exit $(TOP_FLOW)/scene_timing.tcl > $(@D)/logs/scene_$${mode}_$$corner.log 2>&1 & \
+	  done; \
+	  wait; \
+	done
+	@{ printf '%-10s %10s %12s %10s %12s\n' scene setup setup_tns hold hold_tns; \
+	  for scene in func_SS func_TT func_FF shift_SS shift_TT shift_FF; do \
+	    cat $(@D)/scenes/$$scene.txt || { echo "no timing of $$scene, log in $(@D)/logs/scene_$$scene.log" >&2; exit 1; }; \
+	  done; } > $(@D)/slack.rpt
+	@cat $(@D)/slack.rpt
 
 # GDS with the kit's cells and the partition's layout, by KLayout. The kit has no layout of
 # the SRAM, which stays an empty cell.
