@@ -211,6 +211,37 @@ hold-report-channel hold-report-top:
 	rc=0; python3 scripts/check_shares.py --def $(HOLD_DEF) $(HOLD_ARGS) >> $$report || rc=$$?; \
 	cat $$report; exit $$rc
 
+# Hold buffers of the top's final layout by clock, endpoint group, stage and chain. Each scene
+# is a flat session of its own (about 12 minutes and 8 GB each), and the table step joins them
+# with the stage databases and the cell area of check_shares.py. Outside CI.
+HOLD_OUT := $(BUILD)/hold
+HOLD_SCENES ?= func_SS func_FF shift_SS shift_FF
+HOLD_TABLES := $(foreach scene,$(HOLD_SCENES),$(HOLD_OUT)/$(scene).txt)
+HOLD_TIMEOUT ?= 3600
+HOLD_ENV := BUILD=$(BUILD) CHANNEL_VIEWS=$(TOP_CHANNEL_VIEWS)
+# stage databases as STAGE=FILE, when not the flow's own (see the script)
+HOLD_STAGES ?=
+HOLD_COMMAND ?= make hold-breakdown-top
+
+.PHONY: hold-breakdown-top
+hold-breakdown-top: $(HOLD_TABLES) $(TOP_BUILD)/final/mtc_top.odb $(TOP_CHANNEL_VIEWS)/mtc_channel.lef
+	@mkdir -p $(REPORTS)
+	$(HOLD_ENV) STAGES="$(HOLD_STAGES)" STEP=table TABLES="$(HOLD_TABLES)" \
+	  OUT=$(REPORTS)/hold_breakdown_top.txt COMMAND="$(HOLD_COMMAND)" tclsh scripts/hold_breakdown.tcl
+	@cat $(REPORTS)/hold_breakdown_top.txt
+
+# A table is kept only when its session ends in its done line.
+$(HOLD_OUT)/%.txt: $(TOP_BUILD)/final/mtc_top.odb $(TOP_CHANNEL_VIEWS)/mtc_channel.v scripts/hold_breakdown.tcl
+	@mkdir -p $(@D)
+	@rm -f $@; rc=0; \
+	$(HOLD_ENV) STEP=paths MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) OUT=$@.part \
+	  timeout $(HOLD_TIMEOUT) $(STA) -threads 1 -exit scripts/hold_breakdown.tcl < /dev/null \
+	  > $(HOLD_OUT)/$*.log 2>&1 || rc=$$?; \
+	last=$$(grep -v '^[[:space:]]*$$' $(HOLD_OUT)/$*.log | tail -n 1); echo "$$last"; \
+	if [ $$rc -ne 0 ] || [ "$$last" != "HOLD PATHS DONE $(subst _, ,$*)" ]; then \
+	  echo "hold paths of $* failed (exit $$rc, log $(HOLD_OUT)/$*.log)"; exit 1; fi; \
+	mv $@.part $@
+
 # Sign-off of the whole design: every level built to GDS, a whole recorded sign-off run of each
 # level, then the project's own checks, with a summary in build/signoff/summary.txt. Outside CI,
 # and it needs the machine alone. SIGNOFF_FRESH=1 removes both levels' build folders first; in a
