@@ -29,6 +29,10 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Hold is repaired here alone, on extracted wires, and may use the kit's delay cells, which
+# give about three times a BUFx4's delay at FF in the same area.
+unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
 # The repair rounds come from the make include's procedure where it names one. Otherwise the
 # unchanged cells are locked, the repair runs once, and the nets of every new, resized or moved
 # cell are routed again.

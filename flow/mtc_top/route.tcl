@@ -37,11 +37,13 @@ estimate_parasitics -global_routing
 read_constraints
 report_slack_table $::env(OUT)/slack_groute_first.rpt
 
-# repair on the global routes; the nets it touches are routed again at the end
+# Setup and limits are repaired on the global routes; the nets that the repair touches are
+# routed again at the end. Hold waits for extracted wires in the ECO stage: these estimates put
+# cap_clk late at the partitions' edges, and in r15 the repair here left the link paths about
+# 50 ps over-fixed (up to 12 buffers on one bit), which then cost setup.
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
 detailed_placement
 global_connect
 check_placement

@@ -23,7 +23,7 @@ set band_height_min 108.0
 set macro_halo 2.0
 
 # SRAM row: the groups close in on the center, which holds the merge, ring control and readout
-set sram_pin_channel 10.0
+set sram_pin_channel 12.0
 set sram_center_width 80.0
 
 # Macro and pin positions in x snap to this step, a common multiple of the M1, M3, M5 and M7
