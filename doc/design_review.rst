@@ -404,3 +404,97 @@ the changed sections, checked by hand against the same layout's figures.
        2.880 um, four partitions of 117.072 um, three channels of 7.920 um and the east margin
        of 4.032 um (partition r14).
      - floorplan check
+
+Faults found in the top's second layout
+---------------------------------------
+
+The top's second routed layout (r15) and its own reports showed the faults DR-45 to DR-49. The
+plan's passages on the readout beat and on the clock trees were changed to fix them, and DR-50 to
+DR-52 were then found in the changed passages, checked by hand against r15's figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-45
+     - The beat from the line buffer into the readout stage missed setup at SS by 164.3 ps at
+       placement and 89.2 ps in the flow after routing. A register-to-register beat needs about
+       350 ps at SS, and r15 took about 800: ``half`` drove 256 selects through four cells
+       (117.8 ps), and the bits ran about 490 um with a trip back up the channel.
+     - serious
+     - Eight registered copies of ``half``, each selecting 32 bits; the line buffer at the north
+       mouth of the channel between P1 and P2; the channel widened to 10.224 um; buffers
+       added outside a region leave it, so the channel's repeaters stay in the channel.
+     - placement class table of r17 (beat +70.5 ps at SS with estimated wires; +29.7 ps on
+       global routes at a trial placement); top sign-off setup at SS; ``mtc_top:test=readout``,
+       ``stall``, ``resets``
+   * - DR-46
+     - Two timings of one routed database disagreed: +12.9 ps of hold at SS in the extraction
+       before the ECO stage and -22.5 ps in the finish stage. A stage that does not time as
+       sign-off does repairs the wrong paths.
+     - serious
+     - Sign-off of r15 read +12.4 ps, flat timing +12.9 ps, and three replays of the finish
+       stage's own sequence on the same database +12.9 ps, so the -22.5 ps could not be
+       reproduced. The final slack of every mode and corner now comes from a session of its own
+       with that corner's libraries alone, as sign-off reads it, and every stage reads the
+       functional constraints with ``scan_en`` held, as sign-off does.
+     - ``final/slack.rpt`` of r17 against its sign-off slack
+   * - DR-47
+     - The top's hold buffers rose from 3.05% (r13) to 7.27% (r15) of cell area, and no run had
+       read which paths took them. Among them, 12 buffers (about 480 ps at SS) on a single link
+       bit, ``u_ch2/lnk_ts[62]``, which needs none: its hold slack reads +349 ps at SS with them,
+       and they set r15's worst setup path (-63.3 ps at sign-off).
+     - serious
+     - The buffers are broken down by clock pair, endpoint group and inserting stage
+       (``scripts/hold_breakdown.tcl``). Hold is no longer repaired on the clock-tree stage's
+       estimated wires, only on global routes and on extracted wires.
+     - ``make hold-report-top`` on r17; the breakdown of r15 in ``runs/reports``
+   * - DR-48
+     - Each SRAM clock pin hung on a leaf-sized buffer beside the pin, fed from the leaf's parent
+       net, so that net grew by the macro's wire: 135 ps of slew, ``cap_clk`` skew 97.6 ps and
+       insertion 424 ps at SS with the SRAM pins latest.
+     - serious
+     - Each SRAM clock pin is driven alone by a buffer beside the leaf buffer of its bank's
+       falling-edge registers, fed from that leaf's input net and sized by arrival.
+     - ``make clock-tree-top`` at SS, TT and FF in both modes; sign-off setup and hold on the
+       SRAM pins
+   * - DR-49
+     - Balancing the top's ``ring_clk`` registers to the partitions' and holding both within
+       380 ps and 60 ps works only if the partitions' registers land within about 440 ps. r15
+       put them at 488 ps (trunk 168, partition tree 320) and the top's at 526 ps.
+     - serious
+     - The partition's trees are built from SLVT cells, which put ``ring_clk`` at 217 ps mean
+       arrival at SS and ``ch_clk`` at 222 ps (partition r16).
+     - ``make clock-tree-channel`` and ``make clock-tree-top``; partition sign-off r16
+   * - DR-50
+     - Balancing the top's ``ring_clk`` registers to partition registers at 150 + 270 ps puts
+       them at about 420 ps, above 380. The trunk "on M7" cannot run east-west, since M7 is
+       vertical and over the partitions the top owns no horizontal layer.
+     - serious
+     - The top's ``ring_clk`` registers are brought up to the partitions' arrival but no later
+       than their own target of 370 ps at SS. The trunk runs along the south strip, which the
+       router takes on M4 and M6.
+     - ``make clock-tree-top`` at SS, TT and FF
+   * - DR-51
+     - The fallback's four-entry pin stage (1,028 flops, about 700 um2) would fill three quarters
+       of the strip region that routed in r15, and four entries give one beat a cycle only if the
+       credit crosses 200 um in one cycle.
+     - serious
+     - A second two-entry skid stage with a registered ready at the channel's mouth is the
+       fallback, kept for the case that the built path misses. It has not been needed.
+     - placement class table of r17
+   * - DR-52
+     - The 256 beat nets take about 90% of the M5 and M7 tracks of a 7.8 um channel before the
+       ready return, the clock and any strap, and nets pushed over P1 or P2 on M7 reach no
+       repeater.
+     - serious
+     - The channel between P1 and P2 is 10.224 um, with the width taken from the side margins
+       (2.304 um each) and the outline kept; the timing stage routes the placement globally and
+       fails on overflow. Per-net layer ranges for the beat were tried and made it worse
+       (+50.1 ps at placement, -28.2 ps on global routes), so they are not used.
+     - global-route overflow at r17's placement; floorplan check

@@ -212,6 +212,13 @@ line leaves as two beats, so the reader drains twice as fast as the merge can wr
 shrinks after a stall of the fabric. A line left partial for 64 idle cycles is closed with null
 words, so a quiet trace still reaches the fabric.
 
+The line buffer stands in the band at the north mouth of the channel between P1 and P2, and its
+beats run down that channel to the pins. Eight registered copies of ``half`` each select 32 of the
+256 beat bits, since one register driving all the selects took 118 ps of the cycle in r15
+before a bit left the band. At SS the beat needs about 350 ps: 60 ps from clock to output, 90 ps
+for a copy's fan-out and the select, about 200 um of wire in seven repeated stretches, the entry
+select, 25 ps of setup and 25 ps of uncertainty.
+
 The beats leave through a two-entry stage at the pins, made of the output register and a spare
 entry that keeps a beat the fabric refuses. Nothing but this stage loads ``rd_ready``. Its
 registered ready drives the line buffer's advance directly, and a beat enters the output register
@@ -266,8 +273,12 @@ domain.
 
 Each level builds its own trees. We balance insertion so that only the 150 ps window separates
 ``ch_clk`` from ``cap_clk`` at the registers. The SRAM clock pins hang on the ``cap_clk`` register
-tree. Targets: skew within a domain 60 ps, insertion 380 ps within a level and 650 ps from the
-block's pins.
+tree: each SRAM clock pin is driven alone by a buffer beside the leaf buffer of its bank's
+falling-edge registers, fed from that leaf's input net, so the macro follows its registers. The
+partition's trees are built from SLVT cells, which put ``ch_clk`` at 222 ps mean arrival at SS
+(r16), and the top's ``cap_clk`` registers that talk to a partition are balanced to that plus the
+feed by buffers on each ``ch_clkN`` feed. Targets: skew within a domain 60 ps, insertion 380 ps
+within a level and 650 ps from the block's pins.
 
 ``ring_clk`` tree
 ~~~~~~~~~~~~~~~~~
@@ -281,177 +292,38 @@ same wire and the same cells. That keeps the branches together at FF, where the 
 and the wires don't, because the kit has one parasitic set. The top's own ``ring_clk`` registers
 are balanced to the partitions' registers by buffers in front of their tree.
 
-The insertion from the top's pin to any ``ring_clk`` register is then::
-
-   insertion = trunk + partition's ring_clk tree
-
-where the trunk is the delay from the top's pin to the partition's ``ring_clk`` pin (pin buffer,
-trunk, root, branch and leg). The partition's tree took 327 ps at SS in r11. It is set about
-20 ps after ``ch_clk`` inside the partition, because shift mode times the ring's shadow registers
-into some 4,000 ``ch_clk`` registers. The 650 ps from the pins leaves the trunk up to 323 ps.
-The balanced top registers see the same insertion, so they would come within 380 ps of the top's
-pin only with a trunk under 53 ps (380 - 327). For ``ring_clk`` the targets of 60 ps skew and
-380 ps within a level therefore conflict. We keep the skew and list the insertion within the
-level. The trunk and the insertion at each corner are in run record r14.
-
-Resets
-------
-
-Each domain has its own active-low reset, synchronized in its domain by two flops. Registers
-reset synchronously, because ASAP7's scan flops have no asynchronous reset. Each reset is also
-synchronized into the other side of every crossing that it touches.
-
-The minimum length follows from the slowest handshake, a request from the ring side to a fast
-domain. Suppose ``ch_rst_n`` falls just after a ``ring_clk`` edge while a commit request is
-pending. The ring side's synchronizer takes the reset at the next two edges (10 and 20 ns), and
-the request flop clears synchronously at the third (30 ns). The cleared request then needs two
-fast cycles through the fast side's synchronizer, and the fast side's own reset release takes two
-more, about 3 ns in all. So 33 ns is the least that clears both halves; we specify 40 ns, four
-``ring_clk`` periods or 57 cycles of the fast clocks, for every reset. The same holds in the
-other direction for ``ring_rst_n``, whose fast-side copy takes three fast cycles.
-
-The plan's first figure of three ring periods (42 fast cycles, 30 ns) was too short: it ends
-before the ring side's request flop has cleared in the worst phase.
-
-Scan
-----
-
-Every flop is a scan flop. Sixteen chains run from ``scan_in`` on the west edge through P0, P1,
-the top, P2 and P3 to ``scan_out`` on the east edge. A lockup latch sits at every change of clock
-along a chain, falling-edge flops come first in their segment, and no chain ends on a
-synchronizer's first stage. Clock gates are ICG cells with their test enable on ``scan_en``.
-
-In shift ``scan_en`` holds every scan flop on its scan input, so no functional path into a D pin
-is captured. The scan cell's Liberty still carries a setup and hold check on D without a
-condition, beside the ones that need ``scan_en`` low, and the timer keeps it. ``ring_clk``
-crosses the die to P2 and P3 while each ``ch_clkN`` enters under its own partition, so no balance
-closes the hold into the ``ring_clk`` synchronizers fed from ``ch_clk``. The shift constraints of
-both levels and flat timing therefore leave out the hold check at the D pins of the first stage
-of those three synchronizers (``u_ch_rst_ring_sync``, ``u_regs.u_commit_ack_sync`` and
-``u_regs.u_snap_req_sync``). Their setup bound stays, and the scan hops into the same flops keep
-their checks.
-
-Timing budgets
---------------
-
-The top's port budgets are the specification's, against the mean clock arrival at the registers
-behind the port:
+The three clock targets hold together for ``ring_clk`` only with a split, because its sinks lie
+in both levels. At SS, with every figure a mean over a group of registers:
 
 .. list-table::
    :header-rows: 1
 
-   * - ports
-     - clock
-     - func
-     - shift
-   * - ``tap*``
-     - ``ch_clkN``
-     - input 320 ps
-     - 4 ns
-   * - ``xtrig*``
-     - ``ch_clkN``
-     - input and output 360 ps
-     - 4 ns
-   * - ``rd_*``
-     - ``cap_clk``
-     - output and ``rd_ready`` 390 ps
-     - 4 ns
-   * - ``ring_in_*``, ``ring_out_*``
-     - ``ring_clk``
-     - 4 ns
-     - 4 ns
+   * - part
+     - share at SS
+     - r16 and r17
+   * - partition's ``ring_clk`` tree (SLVT cells, padded to ``ch_clk``)
+     - at most 250 ps
+     - 216.8 ps mean, 242.0 ps latest (r16)
+   * - trunk from the top's pin to a partition pin
+     - about 150 to 190 ps
+     - 193 ps by the tree stage's estimate (r17)
+   * - partitions' registers from the top's pin
+     - trunk plus tree, about 400 ps
+     - 409.9 ps by the tree stage's estimate (r17)
+   * - top's own registers
+     - the partitions' arrival, but no later than 370 ps
+     - 368.2 ps by the estimate, unpadded (r17)
 
-Most of these ports are wired straight into a partition: the taps and cross-triggers of each
-channel, P0's ring and scan inputs, and P3's ring and scan outputs. Their registers are the
-partition's port registers, so the budget counts from the clock arrival there, which includes the
-partition's own tree. The top's view-based timing can't see those registers, so the top's
-constraints take the arrival where the clock enters the partition and add the partition's mean
-arrival from its routed layout. The partition's views step writes that mean for each corner
-(266.7 ps for ``ch_clk`` at SS, 202.3 at TT and 166.1 at FF on the previous layout). Flat timing
-uses the same reference, so the two analyses can be compared pin by pin.
-
-Window between the clocks
-~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-``ch_clkN`` reaches its pin 0 to 150 ps after ``cap_clk``. We carry that window as uncertainty
-between the two clocks, and only on the late end of each check:
-
-.. list-table::
-   :header-rows: 1
-
-   * - path
-     - setup uncertainty
-     - hold uncertainty
-   * - ``cap_clk`` to ``ch_clkN``
-     - 25 ps
-     - 160 ps
-   * - ``ch_clkN`` to ``cap_clk``
-     - 175 ps
-     - 10 ps
-   * - ``ch_clkN`` to ``ch_clkM`` (shift only)
-     - 175 ps
-     - 160 ps
-   * - within one clock
-     - 25 ps
-     - 10 ps
-
-A path from ``ch_clkN`` to ``ch_clkN`` never sees the window, because the controller launches its
-taps and cross-triggers on the same edge that captures them. A source latency on ``ch_clkN``
-would put the window on those paths as well, and hold would then need 150 ps of delay that the
-silicon never needs. In shift every clock runs at 100 MHz and the chains run from one channel
-clock to another, so the window also lies between two channel clocks.
-
-Partition inputs from the top
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-``ts``, ``ts_preset``, ``lnk_ready``, ``lnk_credit`` and ``trig_down`` leave ``cap_clk``
-registers. Each partition has its own copy of these registers at its north edge, so the top's part
-of the path is short. The hold delay for the window is built inside the partition, next to its
-registers, and it grows about threefold from FF to SS. The split of the 714 ps period at SS is:
-
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - ps
-   * - copy register, clock to output at SS
-     - 60
-   * - port buffer and 15 to 30 um of wire
-     - 90
-   * - top's share, the partition's maximum input delay
-     - 150
-   * - setup uncertainty
-     - 25
-   * - register setup at SS
-     - 25
-   * - left for the partition's path from its pin
-     - 514
-
-For hold, ``ch_clk`` can reach the partition 150 ps after the ``cap_clk`` edge that launched the
-data. The top's shortest part at FF is about 30 ps (clock to output and a short wire), so the
-minimum input delay is 30 - 150 = -120 ps. With 10 ps of hold uncertainty and about 5 ps of hold
-time, the partition's path must take at least 135 ps at FF, or 142 ps before the 5% early derate.
-The same delay cells take about 3 x 142 = 426 ps at SS, and 447 ps with the 5% late derate. That
-leaves 514 - 447 = 67 ps at SS for the input buffer and any logic in front of the register, which
-the port registers, placed at the pins, don't need.
-
-The first split gave the top 250 ps, which left 414 ps at SS, less than the 447 ps that the hold
-delay takes there. That was the 6 ps hold miss at FF.
-
-The partition's outputs to the top leave on ``ch_clk``, which can be 150 ps late against the
-``cap_clk`` edge that captures them. Each link output (``lnk_*``) leaves a register in the
-partition's top rows, and the top receives it in a register a few microns from the pin, so the
-partition's budget on the link is 560 ps. Its own 154 ps then hold 25 ps of uncertainty, about
-100 ps from the register's clock to the pin, and about 30 ps for the derates on its tree, since
-the budget counts from the mean arrival. ``trig_up`` keeps 714 - 150 - 150 - 114 =
-300 ps, with about 150 ps for the top's wire, setup and uncertainty and 114 ps of margin at the
-top's registers.
-
-The partition's tap and cross-trigger pins sit on the die's south edge, below the top's pins. We
-allow 20 ps of top wire and buffer on the taps and 40 ps on the cross-triggers, which gives the
-partition 340 ps for the taps and 400 ps each way for the cross-triggers, against ``ch_clk`` and
-without the window. The scan inputs carry data only while ``scan_en`` is high, so functional mode
-holds them and only shift mode times them, with the tester's 4 ns.
+Every register must also lie within 60 ps of every other in the domain, flat across the levels.
+That sum is the offset between the top's group and the partitions' (about 42 ps by r17's
+estimate), half the spread of the top's group (about 12 ps), half the partition's own skew
+(about 9 ps) and the mismatch between the branches to P0 and P3 (under 1 ps by construction),
+which comes to about 63 ps. The 370 ps cap on the top's registers therefore leaves ``ring_clk``
+a few ps over its skew target, unless the trunk is shortened by some 20 ps (for example on M6,
+or with a repeater between the pin buffer and the root). The partition's tree cannot give more:
+without padding it would stand 55 ps before ``ch_clk``, and the shift paths from the ring's
+shadows would need about 4% of the partition's area in hold buffers. The figures measured on the
+final layout are in the run records and the README.
 
 Band paths
 ~~~~~~~~~~
@@ -672,14 +544,18 @@ too. The strip is now 8.64 um high, taken from the band, which keeps 109.89 um a
 minimum (a strip height must be a multiple of 2.16 um, the row height and M4 pitch together, or
 the partitions' side pins leave the tracks), and the
 stage stands in it within 50 um of the channel, so the channel carries only the beat and a few
-control wires down from the band. We have not widened the channel.
+control wires down from the band. The 256 beat nets alone would take about 90% of the M5 and M7
+tracks of a 7.9 um channel, so the channel between P1 and P2 is 10.224 um wide, with the width
+taken from the side margins and the outline kept. The placement is routed globally before the
+clock tree, and the stage fails on overflow.
 
 The floorplan script derives the die from the partition's size, the strip and the area bound of
 the specification at 1.6:1. At 28 filters, with a partition of 117.072 x 193.320 um, this gives
 498.96 x 311.85 um (155,600 um2) and a band of 109.89 um above the 8.64 um strip. The partitions
-stand at a step of the track grid, and the channels and margins take the rest of the width::
+stand at a step of the track grid (0.576 um). The outer channels keep the 7.920 um that routed,
+and the readout channel takes what the side margins give down to 2.3 um::
 
-   498.96 = 2.880 + 4 x 117.072 + 3 x 7.920 + 4.032 um
+   498.96 = 2.304 + 4 x 117.072 + 7.920 + 10.224 + 7.920 + 2.304 um
             (west margin, partitions, channels, east margin)
 
 The strip between the partitions and the SRAM row is about 23 um high, and its horizontal

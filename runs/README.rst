@@ -201,3 +201,40 @@ the paths, the diagnosis and the fix.
      - see record
      -
      - ``r14_band_closure.rst``
+
+   * - r15 sign-off
+     - mtc_top
+     - 30c5ad8 (run at cba85b9)
+     - whole sign-off, FAIL
+     - -63.3 (sign-off)
+     - -2,039
+     - +2.5 (FF)
+     - 0
+     - 1 marker
+     - 66,446 logic
+     - 9,281
+     - ``r16_r17_closure.rst``
+   * - r16
+     - mtc_channel
+     - 94675dd
+     - routed, whole sign-off (PASS)
+     - +0.5 (sign-off +24.3)
+     - 0
+     - +3.8 (FF; sign-off +3.8)
+     - 0
+     - 0
+     -
+     - 15,575
+     - ``r16_r17_closure.rst``
+   * - r17 a, b
+     - mtc_top
+     - 16366aa, 12a8826
+     - a: detailed route, 64,299 violations; b: global route overflow
+     - -215.4 (a, global route)
+     -
+     -
+     - b: overflow
+     - a: 64,299
+     -
+     -
+     - ``r16_r17_closure.rst``

@@ -1,18 +1,18 @@
 name,figure,value
 mtc_channel,bench_tap_commands_per_cycle,2
-mtc_channel,cell_area_um2,15738.2
+mtc_channel,cell_area_um2,15574.7
 mtc_channel,core_area_um2,21966.6
 mtc_channel,die_area_um2,22632.4
 mtc_channel,excepted_endpoints,8653
 mtc_channel,exceptions,10
-mtc_channel,hold_slack_ns,0.00433
+mtc_channel,hold_slack_ns,0.003827
 mtc_channel,max_delays_ns,12.142
 mtc_channel,period_ns,0.714
-mtc_channel,power_mw,20.0209
-mtc_channel,setup_slack_ns,0.016292
+mtc_channel,power_mw,19.3529
+mtc_channel,setup_slack_ns,0.024291
 mtc_channel,synth_cells,64761
 mtc_channel,timed_endpoints,111076
-mtc_channel,wire_length_um,702886
+mtc_channel,wire_length_um,694294
 mtc_top,bench_deferred_starts_ch0,2
 mtc_top,bench_deferred_starts_ch1,2
 mtc_top,bench_deferred_starts_ch2,2

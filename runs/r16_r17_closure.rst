@@ -1,0 +1,287 @@
+r15 signed off as a baseline, the partition r16 and the top r17
+===============================================================
+
+This round started from the routed top r15, whose figures so far came from the flow's own
+reports. We ran the whole sign-off on it first, with flat timing beside it, read the paths, and
+then rebuilt both levels: the partition with shorter trees (r16) and the top with the readout
+beat, the clock trees and the hold repair built as the plan now says (r17).
+
+Baseline: sign-off and flat timing of r15
+-----------------------------------------
+
+The whole sign-off ran on r15 from a clean work tree of commit cba85b9 with the partition r14's
+views (77 minutes at ``-j 4``, 76 of them in drc; excerpt in ``runs/signoff/mtc_top_r15.txt``).
+A first attempt was stopped by the kernel for lack of memory while two other sessions of the top
+were loaded. It ended SIGNOFF FAIL:
+
+.. code-block:: text
+
+   FAIL  crossings  fail reset/cap_rst_n: ... stage 1 of 2 (u_cap_rst_ring_sync.stage[0]) must feed
+                    one flip-flop of its own clock and nothing else, and feeds lockup_top_14_29, ...
+   FAIL  slack      fail setup/func/SS: -0.063283 ns (at least 0), u_ch2/lnk_ts[62] to
+                    g_ingress[2].u_ingress.in_ts[62]$_DFF_P_/D; 146 of 25319 endpoints miss, by 2.039 ns in all
+   OPEN  electrical fail slew/func/SS: 1 pins over; worst u_ring.write_line[6]$_DFF_P_/SI 0.3313 ns (at most 0.32)
+   FAIL  drc        fail rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width as M1 ...' at (240.63, 265.00)
+   FAIL  levels     fail mtc_channel: no run of its own has judged this GDS
+
+Hold passed at every corner in both modes (SS +12.4, TT +6.4, FF +2.5 ps), and so did the
+output setup of ``xtrig*_out`` (+3.7 ps), so those three pending rows went. The ``levels`` miss
+came from the partition's GDS, which the merge had written again that morning. The ``tool:``
+rows were tried again and each still shows its cause in this run's own lines: ``equiv`` and
+``rtl`` read the 16 rewired scan inputs of P2 as differing macro inputs (``16 of 3184 macro inputs
+differ ... u_ch2/scan_in[0] ...``), and ``sdc`` reads the ports wired into a partition against the
+top's own mean arrival (``tap0_sc0_cmd[0] ... [0.2585, 0.5785] ns against the mean clock arrival
+at SS``).
+
+The 146 ends that miss setup at SS fall into four classes, and the readout beat is not among
+them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - worst at sign-off, SS (ps)
+     - cause read from the path
+   * - link ``u_ch2/lnk_ts[62]`` into the receive register
+     - -63.3
+     - 12 hold buffers (about 480 ps) on a bit whose hold slack is +349 ps with them
+   * - timestamp counter ``u_tsgen.ts[23]`` to ``ts[62]``
+     - -57.9
+     - a 64-bit increment 15 levels deep, launched 88 ps after its capture on the tree
+   * - falling-edge word register to SRAM ``wd_in``
+     - -46.1
+     - an x1 scan flop driving two macros (169 ps to its output) and four repeaters
+   * - copies into P2 (``g_ingress[2].u_ingress.ts``)
+     - -12.8
+     - the same counter's copy
+
+Flat timing of r15 (``make flat-timing``, this round) agrees: func SS setup -75.9 ps on the
+counter and -66.9 ps on the link, hold +12.9 ps; func TT +42.0 / +6.8 ps; shift SS +669.2 /
++16.3 ps, TT +758.2 / +9.6 ps and FF +809.8 / +4.4 ps. The run of func FF was stopped for
+memory and not repeated on r15.
+
+Two timings of one database (DR-46)
+-----------------------------------
+
+r15's finish stage read hold -22.5 ps at SS where the extraction before the ECO stage read
++12.9 ps. The SPEF files of the two stages are identical byte for byte. We replayed the finish
+stage's sequence on the same database three times, with and without the fillers, the database
+and netlist writes, the abstract and the constraint writes, and each replay read +12.9 ps,
+as do sign-off (+12.4 ps) and flat timing (+12.9 ps). So the -22.5 ps came from the finish
+stage's session alone and could not be reproduced. The multi-corner session warns that cells
+found in several corners' libraries take their delays from the last library read outside a
+scene that names it, which is the likeliest way for such a session to misread a corner, but we
+did not prove that. Sign-off reads one mode and corner a session with that corner's libraries
+alone, so the final slack now comes from six such sessions (``flow/mtc_top/scene_timing.tcl``);
+one of them on r15 read func SS -76.0 / +12.9 ps. Every stage also reads the functional
+constraints as sign-off does, with ``scan_en`` held.
+
+Hold buffers of r15 (DR-47)
+---------------------------
+
+``make hold-breakdown-top`` times the final layout flat in four scenes and joins each chain of
+hold buffers with its worst path and the stage that put it in
+(``runs/reports/hold_breakdown_mtc_top_r15.txt``). Of 7,982 buffers (7.27%), the clock-tree
+stage put in 1,814 and the route stage 6,168; the delay cells were barred, so every one is a
+BUFx2 or BUFx4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - buffers
+     - share
+     - median slack without the chain (ps)
+     - cause
+   * - links ``ch_clkN`` to ``cap_clk`` into the ingress
+     - 4,212
+     - 3.87%
+     - +4 to +10
+     - repaired on global-route estimates that put ``cap_clk`` late at the partitions' edges,
+       over-fixed by about 50 ps there and by 20 to 50 ps more once extracted
+   * - status copies and synchronizers, ``cap_clk`` to ``ring_clk`` in shift
+     - 1,009
+     - 1.0%
+     - -76 in the flow, none at sign-off
+     - the flow freed ``scan_en`` in the shift scenes too, where sign-off holds it high and
+       these D pins have no check
+   * - taps and other inputs into the partitions
+     - 1,202
+     - 1.0%
+     - +42
+     - the nets were meant to get no cell at the top, but the rule no longer found them once
+       the port buffers stood in them
+   * - ``cap_clk`` to ``cap_clk``
+     - 1,300
+     - 1.1%
+     - +26
+     - single buffers on scan hops and local paths
+
+The fixes went to their causes: no hold repair on the tree stage's estimates nor on global
+routes, only on extracted wires in the ECO stage, with the delay cells allowed; ``scan_en`` held
+in every scene; the straight nets found through the port buffer.
+
+Readout beat (DR-45, attempt 2)
+-------------------------------
+
+The plan's path was built: eight registered copies of ``half`` for groups of 32 bits, the line
+buffer at the north mouth of the channel between P1 and P2, the channel widened to 10.224 um
+from the side margins, and buffers that the placer or repair add outside their driver's region
+freed from it. Five trial placements against r14's views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - change
+     - result at placement, SS
+   * - r15
+     - (none)
+     - beat -164.3; pick and pop +6.7
+   * - 1
+     - copies, 10.224 um channel
+     - beat +80.7; readout stage to line buffer -27.1 (column 3's gate enable left at column 3)
+   * - 2
+     - read pointers with each column's staging registers
+     - readout stage to line buffer +64.4; beat -119.6 (a repeater pulled back to the mouth)
+   * - 3
+     - every added buffer out of the regions
+     - beat +111.5; ``spare_pending`` to ``rd_data`` -52.3 through ``send``
+   * - 4
+     - ``offer`` formed from ``beat_ready``
+     - beat +72.0; pick and pop -28.3
+   * - 5
+     - only buffers outside their region freed
+     - beat +61.5; every class +34.6 or better; no global-route overflow
+
+Where the beat's time goes at placement (ps, with the 5% derate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - r15
+     - step 5
+   * - clock to output
+     - 62.3
+     - 57.5
+   * - ``half`` fan-out
+     - 117.8
+     - 86.9
+   * - select
+     - 29.9
+     - 16.7
+   * - down the channel (cells, wire)
+     - 453.9 (263.7, 190.2), about 490 um with a 135 um trip back up
+     - 271.3 (239.3, 32.0), seven stretches of 33 to 44 um
+   * - buffers at the mouth
+     - (none)
+     - 95.5
+   * - entry select
+     - 160.5
+     - 76.3
+
+The scan hop from the falling-edge flops beside the SRAMs to the rising ones then ran from the
+band's top to the strip (-82.6 ps on ``u_rdout.rd_data*/SI``), and setup repair stopped there;
+each scan segment now starts at its end nearer the flop before it. Per-net layer ranges for the
+beat (M5 and M7) were tried and made it worse (+50.1 ps at placement, -28.2 ps on global routes),
+so they are not used.
+
+Partition r16: trees to their share
+-----------------------------------
+
+SLVT tree cells shorten both trees, and ``ring_clk`` is still padded to ``ch_clk``'s arrival,
+because the shift paths from the ring's shadows into some 4,000 live registers would otherwise
+need hold buffers. Measured after the tree on the same placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - ``ring_clk`` against ``ch_clk`` at SS
+     - hold share
+   * - LVT, no padding
+     - 78 ps early
+     - 5.96%
+   * - SLVT, no padding
+     - 55 ps early
+     - 4.67%
+   * - SLVT, padded to level (chosen)
+     - level
+     - 0.53%
+
+The route stage now extracts exactly and reads the constraints again before its last repair;
+without it the partition passed at route (+9.9 ps) and missed at the finish (-6.7 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, SS
+     - r14
+     - r16
+   * - ``ch_clk`` insertion / skew
+     - 312.3 / 46.0 ps
+     - 262.3 / 44.1 ps
+   * - ``ring_clk`` insertion / skew
+     - 319.8 / 20.1 ps
+     - 242.0 / 18.7 ps (mean 216.8 ps)
+   * - finish stage setup / hold (worst scene)
+     - +10.3 / +4.4 ps
+     - +0.5 / +3.8 ps
+   * - hold buffers
+     - 1.98%
+     - 1.57%
+
+The whole recorded sign-off of r16 passed (``runs/signoff/mtc_channel_r16.txt``, 47 minutes at
+``-j 4``): SIGNOFF PASS, 27 checks, setup +24.3 ps and hold +3.8 ps. The flow's own finish
+stage is the more pessimistic of the two on the link outputs (+0.5 ps).
+
+Top r17
+-------
+
+r17 takes r16's views and every change above: the counter split at bit 16 (a4ef0b1), the eight
+copies of ``half`` (7c5ae11), the SRAM clock buffers beside their bank's leaf, SLVT-free larger
+tree cells (BUFx8 to BUFx24), channel clock balance buffers made legal before they are timed,
+the top's ``ring_clk`` registers capped at 370 ps, and hold repaired only on extracted wires.
+
+Placement (``classes_ss.rpt``, SS with estimated wires): every class positive, the beat +70.5 ps
+(r15 -164.3), pick and pop +33.3, write bus +77.2, ``rd_ready`` +36.8; global route of the
+placement without overflow. After the tree, by the stage's estimate at SS: ``cap_clk`` latency
+306.0 to 339.8 ps, the top's ``ring_clk`` registers 368.2 ps against the partitions' 409.9 ps,
+and the SRAM clock pins 0.6 to 92.2 ps after their banks' input registers. With the buffer fed
+one level further up where that came nearer, a trial placed 14 of 16 SRAMs within 21 ps of their
+registers (the other two 51 and 60 ps), which the next run takes.
+
+The first three attempts did not route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - difference
+     - result
+   * - a
+     - scan flops free to size (6,314 upsized at placement), hold repaired on global routes too
+     - global route -168.0 ps at SS before repair and -215.4 after; 82,454 tracks over 115%;
+       64,299 router violations, most at y 200 to 225 um between x 125 and 375 um, the strip
+       between the partitions and the SRAM row
+   * - b
+     - flops kept at their size, hold only in the ECO stage
+     - global routing overflowed in the pin channel between ``u_ring.g_col[2].g_bank[0]`` and
+       ``g_bank[1]`` (2,609 nets against 2,949 tracks)
+   * - b, r15's scripts
+     - the same RTL and views with r15's floorplan and flow
+     - the same overflow in the same pin channel, so neither this round's floorplan nor its
+       flow is the cause; the placement has about 5,000 more cells than r15's, from repair
+       against the new views
+   * - c
+     - SRAM pin channels 12 um (was 10)
+     - global route passes (17,531 tracks over 115%, no short edge), -207.2 ps at SS on
+       global-route estimates against 0.0 after the tree
+
+Two runs of c went on side by side, one with setup repair on the global routes and one without
+it, which leaves setup as well as hold to the ECO stage. Their results are not in this record:
+they had not finished when it was written.
+
+Not run this round: sign-off, flat timing, the clock-tree and hold-buffer reports and the view
+comparison on r17; flat timing of r15 at func FF.

@@ -19,66 +19,66 @@ the protocol models in [model/README.rst](model/README.rst) and the runs in
 ## Status
 
 **Not signed off.** The partition `mtc_channel` has **SIGNOFF PASS** in a whole recorded run
-(r14, run at commit 8dd6a09) on the RTL that receives each link at the partition's edge. The top
-`mtc_top` (r15, flow of commit 30c5ad8 against r14's views) is routed with no router violation,
-but misses setup at SS by 89.2 ps and hold at SS by 22.5 ps in the flow's finish stage, and its ECO stage, whose
-repair the router could not lay clean, was dropped. No whole sign-off of the top has run on r15;
-the last one (r13, commit 93a890c) ended **SIGNOFF FAIL**. Every open item stands in
-`signoff/pending` with its figure and cause. No release has been made.
+(r16, run at commit 94675dd): its trees are now built from SLVT cells, which put `ring_clk` at
+217 ps and `ch_clk` at 222 ps mean arrival at SS. The top `mtc_top` was signed off as it stood
+(r15, layout of commit 30c5ad8, run at cba85b9 against the partition r14): **SIGNOFF FAIL**, on
+setup at SS (-63.3 ps), the crossing of one reset synchronizer into a lockup latch, one DRC marker,
+the partition's GDS and the recorded figures. Hold passed at every corner. The top r17, with the
+fixes that the run called for (below), had not finished its flow when this was written. Every
+open item stands in `signoff/pending` with its figure and cause. No release has been made.
 
 **RTL freeze** is declared at commit adc8f64. Every later RTL change names the report or failing
 test that called for it in its commit message (d8bb83d, 9b34837, 585a11c, c9b8e48, e12ee4a,
-594d837).
+594d837, a4ef0b1, 7c5ae11).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | partition size | about 70,000 placed instances | 76,960 logic instances after routing (28 filters) | r14, 8dd6a09 |
-| partition sign-off | SIGNOFF PASS | **PASS**, 27 checks | r14, 8dd6a09 |
-| partition setup / hold, sign-off | 0 | +16.3 ps / +4.3 ps (every corner, both modes) | r14, 8dd6a09 |
-| top sign-off | SIGNOFF PASS | not run on r15; r13 **FAIL** (17 passed) | r13, 93a890c |
-| top setup at SS | 0 | **-89.2 ps**, TNS -3,286 ps (flow's finish stage; -76.0 extracted before the ECO stage); r13 sign-off -169.7 | r15, 30c5ad8 |
-| top setup at TT and FF, hold | 0 | TT +40.6, FF +96.3; hold **-22.5 ps at SS** (finish stage; +12.9 before the ECO stage), +6.8 TT, +2.9 FF | r15, 30c5ad8 |
-| band path classes at placement, SS | at least 0 | all but the beat into the readout stage (-164.3 ps) positive | r15, 30c5ad8 |
-| flat timing | 0 | not run on r15; r13 func SS setup -172.2, shift hold -224.2 (now left out by DR-39's exception) | r13, 93a890c |
-| outline | at most 155,700 um2, 1.59 to 1.61 | 498.96 x 311.85 um, 155,600 um2, 1.600 | r15, 30c5ad8 |
-| channels between partitions | at most 12 um | 7.92 um | r15, 30c5ad8 |
+| partition sign-off | SIGNOFF PASS | **PASS**, 27 checks | r16, 94675dd |
+| partition setup / hold, sign-off | 0 | +24.3 ps / +3.8 ps (every corner, both modes) | r16, 94675dd |
+| top sign-off | SIGNOFF PASS | **FAIL** (21 passed) | r15 at cba85b9 |
+| top setup at SS, sign-off | 0 | **-63.3 ps**, 146 ends, TNS -2,039 ps; TT +48.9, FF +102.9 | r15 at cba85b9 |
+| top hold, sign-off | 0 | +12.4 (SS), +6.4 (TT), +2.5 ps (FF), both modes | r15 at cba85b9 |
+| flat timing | 0 | func SS setup -75.9, hold +12.9; TT +42.0 / +6.8; shift SS, TT, FF pass; func FF not run | r15, this round |
+| outline | at most 155,700 um2, 1.59 to 1.61 | 498.96 x 311.85 um, 155,600 um2, 1.600 | r15; r17 keeps it |
+| channels between partitions | at most 12 um | 7.92, 10.224 (readout), 7.92 um | r17 floorplan |
 | partition start utilization | 66% | 66.0% | r03, 5d1aa0e |
-| skew within a domain | 60 ps | partition `ch_clk` 46.0, `ring_clk` 20.1 (SS); top `ring_clk` 41.7 (r13: 261), `ch_clkN` 46.0, **`cap_clk` 97.6** (SRAM clock pins late) | r14, r15 |
-| insertion within a level | 380 ps | partition `ch_clk` 312.3, `ring_clk` 319.8 ps at SS; top **`cap_clk` 424.0**, **`ring_clk` 526.1** at SS (balanced to the partitions'; conflicts with the skew target, see plan) | r14, r15 |
-| insertion from the block's pins | 650 ps | top `ring_clk` 526.1, `ch_clkN` at most 476.5 ps at SS | r15 |
-| hold buffers | under 7% of cell area | partition 1.98% (scan 0.63%); top **7.27%** (crossings 3.54%, scan 0.43%, other 3.30%) | r14, r15 |
-| SLVT share | at most 35% of instances | partition 15.5%; top 17.0% | r14, r15 |
-| router DRC | 0 | partition 0, top 0 (route stage) | r14, r15 |
-| `tap_commands_per_cycle` | at least 1.98 | 2.00 | `mtc_channel:test=workload`, r14 |
+| skew within a domain | 60 ps | partition `ch_clk` 44.1, `ring_clk` 18.7 ps (SS); top r15 `cap_clk` **97.6**, `ring_clk` 41.7 | r16; r15 |
+| insertion within a level | 380 ps | partition `ch_clk` 262.3, `ring_clk` 242.0 ps at SS; top r15 **`cap_clk` 424.0**, **`ring_clk` 526.1** | r16; r15 |
+| insertion from the block's pins | 650 ps | top r15 `ring_clk` 526.1, `ch_clkN` at most 476.5 ps at SS | r15 |
+| hold buffers | under 7% of cell area | partition 1.57%; top r15 **7.27%** (breakdown in `runs/reports`) | r16; r15 |
+| SLVT share | at most 35% of instances | partition 14.81%; top r15 16.98% | r16; r15 |
+| router DRC | 0 | partition 0; top r15 0 in the router, 1 marker at sign-off | r16; r15 |
+| `tap_commands_per_cycle` | at least 1.98 | 2.00 | `mtc_channel:test=workload`, r16 |
 | `tap_to_ring_cycles` | at most 16 | 16 | `mtc_top:test=latency` |
 | `merge_words_per_cycle` | at least 0.99 | 1.00 | `mtc_top:test=workload` |
 | one channel alone at full rate | never throttled by credits | 1.00 words a cycle, 0 throttled cycles | `mtc_top:test=solo` |
 | light load, four channels | no refusals | 0 markers, 0.73 words a cycle | `mtc_top:test=lightload` |
 | backlog drain after a fabric stall | two words a cycle | 2 | `mtc_top:test=readout`, `stall` |
+| mutants of the top's bench | every mutant caught | 30 of 30, control 20 of 20 | `signoff --only bench,mutants` at e7504c6 |
 | equivalence, own run | proof | in CI | `make equivalence-channel`, `make equivalence-top` |
 | scan shift, own run | every bit of every chain | in CI | `make scan-channel`, `make scan-top` |
 | four-state reset check | pass | both levels | `make xcheck`, CI |
 
 The partition's figures come from its whole sign-off and from `make clock-tree-channel` and
-`make hold-report-channel` on the same layout (`runs/reports`). The top's figures come from the
-flow's own reports of r15 (`runs/r14_band_closure.rst`).
+`make hold-report-channel` on the same layout. The top's come from its whole sign-off of r15
+(`runs/signoff/mtc_top_r15.txt`), flat timing and the r15 reports in `runs/reports`.
 
-Closed this round: the link class (receive register at each partition's edge, link registers
-at the partition's north edge with a 560 ps budget, the cycle taken back by the skid queue's
-bypass; r13's -169.7 ps, now about +120 ps at placement), the readout stage at its pins with
-`rd_ready` at its last select, the ring's read control deciding without the readout's late
-signals, the `ring_clk` tree, cross-trigger budgets of 400 ps, the shift exception of DR-39,
-status reads refused until fresh after a reset, the benches for light load, the readout port,
-credits and status freshness, the mutant on the preset's quiet test, and CI in three lanes.
+Done this round (`runs/r16_r17_closure.rst`): the whole sign-off and flat timing of r15; the
+finish stage's hold figure, which no replay could reproduce, replaced by six sessions of one
+corner each as sign-off reads them; the hold buffers broken down (`make hold-breakdown-top`)
+and fixed at their causes (repair only on extracted wires with the delay cells, `scan_en` held
+as sign-off holds it, the taps left alone); the readout beat built as planned (eight copies of
+`half`, line buffer at the mouth of a 10.224 um channel; +70.5 ps at placement, r15 -164.3); the
+timestamp counter split at bit 16; SRAM clock buffers at their bank's leaf; the partition's trees
+shortened; the scan order fixed for synchronizers and for the half-cycle hop; the last mutant
+killed.
 
-Open (see `signoff/pending`): the top's setup at SS on the beat into the readout stage; no whole
-sign-off or flat timing of the top r15, whose ECO stage was dropped; `cap_clk` skew and insertion
-at the SRAM clock pins and `ring_clk` insertion within the level; its hold
-buffers at 7.27% of cell area against 7%; `ring_clk`'s insertion within the level, which conflicts with its skew target; the
-'tool:' rows of sign-off's port-delay reading and of P2's rewired scan inputs (not tried again
-this round); the view-against-flat comparison on 68 `ring_clk` pins (r13); one surviving mutant
-(a status copy's freshness, which no check from the interface can tell apart); `make signoff`
-from a fresh clone and release 1.0.
+Open (see `signoff/pending`): the top r17 through routing, its ECO and a whole sign-off; the
+`ring_clk` skew sum (about 63 ps by the tree stage's estimate against 60); the top's hold-buffer
+share and clock figures on a routed r17; the 'tool:' rows of sign-off's port-delay reading and
+of P2's rewired scan inputs (both seen again on r15); the view-against-flat comparison;
+`make signoff` from a fresh clone and release 1.0.
 
 ## Using it
 
@@ -112,11 +112,10 @@ which may be a link to a cache folder.
 
 Release 1.0 has not been made. It needs a `make signoff` from a fresh clone with SIGNOFF PASS at
 both levels, and the top does not pass yet. `signoff run --release` gave SIGNOFF PASS on the
-partition r11 (`runs/signoff/mtc_channel_r11_release.txt`); it was not run on r14 nor on the top.
-`make signoff` has not been run end to end from a fresh clone.
+partition r11 (`runs/signoff/mtc_channel_r11_release.txt`); it was not run on r14, r16 nor on the
+top. `make signoff` has not been run end to end from a fresh clone.
 
-CI (`make ci`) on a clean clone of commit b6614f9 ran 60 minutes in three lanes; 14 of 15 steps
-passed, and the slack gate of the top failed only on the two hold rows listed in the next commit
-(f2d6bc3); with that list the same build gives FLOW PASS. The clone reproduced the top's final
-slack exactly (func SS setup -89.2 ps, hold -22.5 ps). The flow lane (about 59 minutes, of which
-the ECO stage that is then dropped takes about 15) keeps CI above its 30-minute aim.
+CI (`make ci`) last ran on a clean clone of commit b6614f9, in 60 minutes. The top's flow now
+routes first, repairs hold only in the ECO stage and times the final layout one corner a session,
+and the partition's route stage extracts before its last repair, so the flow lane is expected to
+take longer; that has not been measured yet.
