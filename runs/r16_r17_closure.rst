@@ -240,7 +240,7 @@ Top r17
 -------
 
 r17 takes r16's views and every change above: the counter split at bit 16 (a4ef0b1), the eight
-copies of ``half`` (7c5ae11), the SRAM clock buffers beside their bank's leaf, SLVT-free larger
+copies of ``half`` (7c5ae11), the SRAM clock buffers beside their bank's leaf, larger LVT
 tree cells (BUFx8 to BUFx24), channel clock balance buffers made legal before they are timed,
 the top's ``ring_clk`` registers capped at 370 ps, and hold repaired only on extracted wires.
 
