@@ -16,6 +16,20 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# A routed database with violations passes on unchanged: a repair can't be judged on it.
+set stream [open $::env(IN)/drc_final.rpt]
+set routed_violations [regexp -all -line {^violation type:} [read $stream]]
+close $stream
+if {$routed_violations != 0} {
+    file copy -force $::env(IN)/mtc_top.odb $::env(OUT)/mtc_top.odb
+    file copy -force $::env(IN)/mtc_top.def $::env(OUT)/mtc_top.def
+    set stream [open $::env(OUT)/eco_dropped.txt w]
+    puts $stream "ECO skipped: the routed database has $routed_violations router violations (route/drc_final.rpt)"
+    close $stream
+    puts "ECO skipped: the routed database has $routed_violations router violations"
+    exit 0
+}
+
 # timing of the routed wires
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(OUT)/routed_before.spef
