@@ -97,12 +97,13 @@ $(eval $(call ci_step,equivalence-top,early-top flow-top-route,equivalence-top,$
 
 # Sub-makes are named through other variables, so that make -n lists these recipes and does
 # not run them. A step's make gets the flags of make ci without its job server, which it would
-# otherwise reset with a warning. A step that runs past CI_STEP_TIMEOUT seconds is stopped and
+# otherwise reset with a warning. A step that runs past CI_STEP_TIMEOUT seconds (two hours, for
+# the top's routing and ECO) is stopped and
 # fails.
 CI_MAKE = $(MAKE)
 CI_STEP_MAKE = $(MAKE)
 CI_STEP_FLAGS = $(filter-out --jobserver-auth=% --sync-mutex=%,$(MAKEFLAGS))
-CI_STEP_TIMEOUT ?= 3600
+CI_STEP_TIMEOUT ?= 7200
 
 .PHONY: ci ci-steps $(addprefix ci-step-,$(CI_STEPS))
 ci:
