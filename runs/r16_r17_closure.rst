@@ -279,9 +279,16 @@ The first three attempts did not route:
      - global route passes (17,531 tracks over 115%, no short edge), -207.2 ps at SS on
        global-route estimates against 0.0 after the tree
 
-Two runs of c went on side by side, one with setup repair on the global routes and one without
-it, which leaves setup as well as hold to the ECO stage. Their results are not in this record:
-they had not finished when it was written.
+Two runs of c went on side by side, one with setup repair on the global routes (func SS -207.2
+ps before it, -120.6 ps after, on global-route estimates) and one without it, which leaves setup
+as well as hold to the ECO stage. The second stopped with 1,066 router violations. The first was
+still converging when this record was written: 1,018 violations after its fifth pass, 356 after
+about 25 minutes, nearly all at x 325 to 375 um and y 200 to 250 um, above P2's east half at the
+foot of SRAM column group 2, where global routing also reports its densest spot (142% near
+348.8, 264.5 um). That spot and the 5,000 cells that placement repair adds against r16's views
+are the next things to read. The route stage now hands a layout with violations on to the ECO
+stage, which leaves it alone, and to the slack gate, which fails it unless the pending list
+carries the count, so CI reports on the whole flow while the top is still being closed.
 
 Not run this round: sign-off, flat timing, the clock-tree and hold-buffer reports and the view
 comparison on r17; flat timing of r15 at func FF.

@@ -24,7 +24,8 @@ the protocol models in [model/README.rst](model/README.rst) and the runs in
 (r15, layout of commit 30c5ad8, run at cba85b9 against the partition r14): **SIGNOFF FAIL**, on
 setup at SS (-63.3 ps), the crossing of one reset synchronizer into a lockup latch, one DRC marker,
 the partition's GDS and the recorded figures. Hold passed at every corner. The top r17, with the
-fixes that the run called for (below), had not finished its flow when this was written. Every
+fixes that the run called for (below), passes global routing with 12 um SRAM pin channels, and
+its detailed routing was at 356 violations and still falling when this was written. Every
 open item stands in `signoff/pending` with its figure and cause. No release has been made.
 
 **RTL freeze** is declared at commit adc8f64. Every later RTL change names the report or failing
