@@ -486,7 +486,8 @@ DR-52 were then found in the changed passages, checked by hand against r15's fig
        credit crosses 200 um in one cycle.
      - serious
      - A second two-entry skid stage with a registered ready at the channel's mouth is the
-       fallback, kept for the case that the built path misses. It has not been needed.
+       fallback, kept for the case that the built path misses. It has not been built: the path of
+       DR-45 meets at placement (+70.5 ps at SS) and has not been routed yet.
      - placement class table of r17
    * - DR-52
      - The 256 beat nets take about 90% of the M5 and M7 tracks of a 7.8 um channel before the

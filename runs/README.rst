@@ -238,3 +238,15 @@ the paths, the diagnosis and the fix.
      -
      -
      - ``r16_r17_closure.rst``
+   * - r17 c
+     - mtc_top
+     - 12a8826
+     - detailed route, unfinished when recorded
+     - -120.6 (global route, after repair)
+     - -13,170
+     - -63.3 (global route, before the ECO)
+     - 0
+     - 356 and falling
+     -
+     -
+     - ``r16_r17_closure.rst``
