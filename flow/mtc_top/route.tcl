@@ -53,7 +53,7 @@ estimate_parasitics -global_routing
 report_slack_table $::env(OUT)/slack_groute.rpt
 
 detailed_route -output_drc $::env(OUT)/drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 \
-    -verbose 1
+    -droute_end_iter $route_end_iteration -verbose 1
 detailed_route -check_only -output_drc $::env(OUT)/drc_final.rpt
 set stream [open $::env(OUT)/drc_final.rpt]
 set violations [regexp -all -line {^violation type:} [read $stream]]

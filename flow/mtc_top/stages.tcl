@@ -29,5 +29,10 @@ set hold_margin 5
 # global routing: capacity held back by layer
 set route_adjustments {}
 
+# Detailed routing stops after this many iterations. r17's router was still at 365 violations
+# after 23 iterations (33 minutes), so without a bound a layout that does not close would hold
+# the flow for an hour and more before the slack gate could report on it.
+set route_end_iteration 30
+
 # fill
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
