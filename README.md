@@ -102,6 +102,7 @@ signed off.
 | `make flat-timing` | flat timing of the top with its four routed partitions, both modes, SS, TT and FF |
 | `make clock-tree-channel`, `make clock-tree-top` | skew, insertion and clock slew of each level's final layout |
 | `make hold-report-channel`, `make hold-report-top` | hold buffers by crossings, SRAM pins and scan, and the SLVT share |
+| `make hold-breakdown-top` | the top's hold buffers by clock pair, endpoint group, inserting stage and chain (about 50 minutes) |
 | `make compare-views` | the top's timing against the partition's views, compared with flat timing pin by pin |
 | `make handoff` | the hand-off views of both levels and their manifest |
 | `make model` | the Murphi models of the link, the merge and the compressor pipeline |
