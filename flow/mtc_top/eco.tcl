@@ -10,6 +10,10 @@ source $flow_dir/read.tcl
 source $flow_dir/settings.tcl
 source $flow_dir/stages.tcl
 source $flow_dir/reports.tcl
+# the place-and-route tool's own settings, where the make include names a file of them
+if {[info exists ::env(PNR_SETTINGS_TCL)]} {
+    source $::env(PNR_SETTINGS_TCL)
+}
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 foreach {layer adjustment} $route_adjustments {

@@ -9,6 +9,10 @@ source $flow_dir/read.tcl
 source $flow_dir/settings.tcl
 source $flow_dir/stages.tcl
 source $flow_dir/reports.tcl
+# the place-and-route tool's own settings, where the make include names a file of them
+if {[info exists ::env(PNR_SETTINGS_TCL)]} {
+    source $::env(PNR_SETTINGS_TCL)
+}
 
 # M1 carries only the cells' own pins and rails, and nothing may go above M7.
 set_routing_layers -signal M2-M7 -clock M4-M7

@@ -29,10 +29,11 @@ set hold_margin 5
 # global routing: capacity held back by layer
 set route_adjustments {}
 
-# Detailed routing stops after this many iterations. r17's router was still at 365 violations
-# after 23 iterations (33 minutes), so without a bound a layout that does not close would hold
-# the flow for an hour and more before the slack gate could report on it.
-set route_end_iteration 30
+# Detailed routing stops after this many iterations, the router's own default. r15's routing
+# needed 46 passes to reach no violations (204 left after 23 passes, 13 after 29), and r17's
+# followed the same course as far as it ran (190 after 24), so a bound of 30 stopped a layout
+# that was closing.
+set route_end_iteration 64
 
 # fill
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
