@@ -80,7 +80,10 @@ $(TOP_BUILD)/cts/mtc_top.odb: $(TOP_BUILD)/cts/inputs.sha256
 
 # global and detailed routing
 TOP_ROUTE_THREADS ?= 8
-TOP_ROUTE_TCL := $(addprefix $(TOP_FLOW)/,route.tcl settings.tcl stages.tcl reports.tcl) $(TOP_READ_TCL)
+# laypnr settings of the routing and ECO stages (noise cures off: see the file)
+TOP_PNR_SETTINGS := tools/hooks/mtc_top_settings.tcl
+TOP_ROUTE_TCL := $(addprefix $(TOP_FLOW)/,route.tcl settings.tcl stages.tcl reports.tcl) $(TOP_READ_TCL) \
+  $(TOP_PNR_SETTINGS)
 
 $(TOP_BUILD)/route/inputs.sha256: $(TOP_BUILD)/cts/mtc_top.odb $(TOP_SDC) $(TOP_SDC_SHIFT) \
   $(TOP_ALL_VIEWS) $(TOP_ROUTE_TCL) FORCE
@@ -88,13 +91,13 @@ $(TOP_BUILD)/route/inputs.sha256: $(TOP_BUILD)/cts/mtc_top.odb $(TOP_SDC) $(TOP_
 
 $(TOP_BUILD)/route/mtc_top.odb: $(TOP_BUILD)/route/inputs.sha256
 	$(call run,route,env $(TOP_SCENES) IN=$(TOP_BUILD)/cts OUT=$(@D) NUM_THREADS=$(TOP_ROUTE_THREADS) \
-	  $(LAYPNR) -exit $(TOP_FLOW)/route.tcl)
+	  PNR_SETTINGS_TCL=$(TOP_PNR_SETTINGS) $(LAYPNR) -exit $(TOP_FLOW)/route.tcl)
 
 # ECO on the routed database: repair rounds on the routed wires by laypnr's repair_routed_timing
 # (tools/hooks/mtc_top_eco.tcl), each round routed and extracted again
 TOP_ECO_HOOK := tools/hooks/mtc_top_eco.tcl
 TOP_ECO_TCL := $(addprefix $(TOP_FLOW)/,eco.tcl settings.tcl stages.tcl reports.tcl) $(TOP_READ_TCL) \
-  $(TOP_ECO_HOOK)
+  $(TOP_ECO_HOOK) $(TOP_PNR_SETTINGS)
 
 $(TOP_BUILD)/eco/inputs.sha256: $(TOP_BUILD)/route/mtc_top.odb $(TOP_SDC) $(TOP_SDC_SHIFT) \
   $(TOP_ALL_VIEWS) $(TOP_ECO_TCL) FORCE
@@ -102,7 +105,7 @@ $(TOP_BUILD)/eco/inputs.sha256: $(TOP_BUILD)/route/mtc_top.odb $(TOP_SDC) $(TOP_
 
 $(TOP_BUILD)/eco/mtc_top.odb: $(TOP_BUILD)/eco/inputs.sha256
 	$(call run,eco,env $(TOP_SCENES) IN=$(TOP_BUILD)/route OUT=$(@D) NUM_THREADS=$(TOP_ROUTE_THREADS) \
-	  ECO_REPAIR_TCL=$(TOP_ECO_HOOK) $(LAYPNR) -exit $(TOP_FLOW)/eco.tcl)
+	  ECO_REPAIR_TCL=$(TOP_ECO_HOOK) PNR_SETTINGS_TCL=$(TOP_PNR_SETTINGS) $(LAYPNR) -exit $(TOP_FLOW)/eco.tcl)
 
 # fill, final timing and the hand-off views. The slack of each mode and corner then comes from a
 # session of its own with that corner's libraries alone, as sign-off reads it (final/slack.rpt);
