@@ -45,9 +45,13 @@ report_slack_table $::env(OUT)/slack_groute_first.rpt
 # routed again at the end. Hold waits for extracted wires in the ECO stage: these estimates put
 # cap_clk late at the partitions' edges, and in r15 the repair here left the link paths about
 # 50 ps over-fixed (up to 12 buffers on one bit), which then cost setup.
+# The setup repair keeps the buffers that placement and the tree stage put in: in r17, taking
+# them out and buffering the nets anew (8,469 out, 3,629 in) left 38,693 tracks over 115% on the
+# next global route against 16,626 with them kept, and the router stopped at 3,625 violations
+# against 1,327.
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -skip_buffer_removal
 detailed_placement
 global_connect
 check_placement
