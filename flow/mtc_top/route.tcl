@@ -45,13 +45,15 @@ report_slack_table $::env(OUT)/slack_groute_first.rpt
 # routed again at the end. Hold waits for extracted wires in the ECO stage: these estimates put
 # cap_clk late at the partitions' edges, and in r15 the repair here left the link paths about
 # 50 ps over-fixed (up to 12 buffers on one bit), which then cost setup.
-# The setup repair keeps the buffers that placement and the tree stage put in: in r17, taking
-# them out and buffering the nets anew (8,469 out, 3,629 in) left 38,693 tracks over 115% on the
-# next global route against 16,626 with them kept, and the router stopped at 3,625 violations
-# against 1,327.
+# The repair runs with the place-and-route tool's defaults. Three r17 routes from the same tree
+# (record of r16 and r17): with the defaults the setup repair only sized cells, the next global
+# route had 12,062 tracks over 115% and the router closed; with the tool's noise cures off it
+# took 8,469 buffers out and put 3,629 in (38,693 tracks over 115%, router stopped at 3,625
+# violations), and with the cures off and the buffers kept it put 549 in (16,626 tracks, stopped
+# at 1,327).
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_pin_swap -skip_buffer_removal
+repair_timing -setup -skip_pin_swap
 detailed_placement
 global_connect
 check_placement
@@ -60,12 +62,24 @@ global_route -end_incremental -congestion_report_file $::env(OUT)/congestion_rep
 estimate_parasitics -global_routing
 report_slack_table $::env(OUT)/slack_groute.rpt
 
+proc route_violations {} {
+    detailed_route -check_only -output_drc $::env(OUT)/drc_final.rpt
+    set stream [open $::env(OUT)/drc_final.rpt]
+    set count [regexp -all -line {^violation type:} [read $stream]]
+    close $stream
+    return $count
+}
 detailed_route -output_drc $::env(OUT)/drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 \
     -droute_end_iter $route_end_iteration -verbose 1
-detailed_route -check_only -output_drc $::env(OUT)/drc_final.rpt
-set stream [open $::env(OUT)/drc_final.rpt]
-set violations [regexp -all -line {^violation type:} [read $stream]]
-close $stream
+set violations [route_violations]
+puts "router violations after the first call: $violations"
+# A call that stops with violations left is followed by one more from its wires: in r17 the
+# first call stopped at 345 when the count no longer fell, and a second took it to 142.
+if {$violations != 0} {
+    detailed_route -output_drc $::env(OUT)/drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 \
+        -droute_end_iter $route_end_iteration -verbose 1
+    set violations [route_violations]
+}
 puts "router violations: $violations"
 
 # A layout with violations goes on, so that the later stages report on it as far as they can:
