@@ -78,12 +78,10 @@ $(TOP_BUILD)/cts/mtc_top.odb: $(TOP_BUILD)/cts/inputs.sha256
 	$(call run,cts,env $(TOP_SCENES) IN=$(TOP_BUILD)/place OUT=$(@D) NUM_THREADS=$(THREADS) \
 	  $(LAYPNR) -exit $(TOP_FLOW)/cts.tcl)
 
-# global and detailed routing
-TOP_ROUTE_THREADS ?= 8
-# laypnr settings of the routing and ECO stages (noise cures off: see the file)
-TOP_PNR_SETTINGS := tools/hooks/mtc_top_settings.tcl
-TOP_ROUTE_TCL := $(addprefix $(TOP_FLOW)/,route.tcl settings.tcl stages.tcl reports.tcl) $(TOP_READ_TCL) \
-  $(TOP_PNR_SETTINGS)
+# global and detailed routing, on a pinned thread count (r17's layout was routed with 7) so
+# that a rebuild repeats it
+TOP_ROUTE_THREADS ?= 7
+TOP_ROUTE_TCL := $(addprefix $(TOP_FLOW)/,route.tcl settings.tcl stages.tcl reports.tcl) $(TOP_READ_TCL)
 
 $(TOP_BUILD)/route/inputs.sha256: $(TOP_BUILD)/cts/mtc_top.odb $(TOP_SDC) $(TOP_SDC_SHIFT) \
   $(TOP_ALL_VIEWS) $(TOP_ROUTE_TCL) FORCE
@@ -91,11 +89,14 @@ $(TOP_BUILD)/route/inputs.sha256: $(TOP_BUILD)/cts/mtc_top.odb $(TOP_SDC) $(TOP_
 
 $(TOP_BUILD)/route/mtc_top.odb: $(TOP_BUILD)/route/inputs.sha256
 	$(call run,route,env $(TOP_SCENES) IN=$(TOP_BUILD)/cts OUT=$(@D) NUM_THREADS=$(TOP_ROUTE_THREADS) \
-	  PNR_SETTINGS_TCL=$(TOP_PNR_SETTINGS) $(LAYPNR) -exit $(TOP_FLOW)/route.tcl)
+	  $(LAYPNR) -exit $(TOP_FLOW)/route.tcl)
 
 # ECO on the routed database: repair rounds on the routed wires by laypnr's repair_routed_timing
-# (tools/hooks/mtc_top_eco.tcl), each round routed and extracted again
+# (tools/hooks/mtc_top_eco.tcl), each round routed and extracted again, with laypnr's noise cures
+# off (tools/hooks/mtc_top_settings.tcl). The route stage keeps laypnr's defaults: see
+# flow/mtc_top/route.tcl.
 TOP_ECO_HOOK := tools/hooks/mtc_top_eco.tcl
+TOP_PNR_SETTINGS := tools/hooks/mtc_top_settings.tcl
 TOP_ECO_TCL := $(addprefix $(TOP_FLOW)/,eco.tcl settings.tcl stages.tcl reports.tcl) $(TOP_READ_TCL) \
   $(TOP_ECO_HOOK) $(TOP_PNR_SETTINGS)
 

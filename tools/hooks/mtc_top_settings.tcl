@@ -1,9 +1,9 @@
-# laypnr settings of the top's routing and ECO stages, sourced by flow/mtc_top/route.tcl and
-# flow/mtc_top/eco.tcl after the design is read (PNR_SETTINGS_TCL)
+# laypnr settings of the top's ECO stage, sourced by flow/mtc_top/eco.tcl after the design is
+# read (PNR_SETTINGS_TCL)
 
 # laypnr's repairs also buffer nets that switching neighbours may disturb (RSZ-9976), a cure
-# that no limit of sign-off asks for. In r17's route stage it found 6,389 such pins over the
-# partitions and SRAMs, and repair_design spent 805 s on them before taking the whole repair
-# back for want of room (RSZ-9988). With the cures off, repair_design mends only the slew,
-# capacitance and length limits that sign-off checks.
+# that no limit of sign-off asks for, and the ECO's rounds would add those buffers to a routed
+# layout. The route stage keeps the tool's default (see flow/mtc_top/route.tcl): there, with
+# the cures on, the setup repair on the global routes sized cells only and the layout routed
+# with the fewest crowded tracks of three trials.
 set_signoff_parts -noise_cures 0
