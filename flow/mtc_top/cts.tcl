@@ -307,7 +307,7 @@ puts [format "ring_clk: %d buffers in front of the top's tree, gap %.1f ps at SS
 
 # Hold is repaired only on global routes and routed wires, since estimates here overstate
 # short paths' needs.
-repair_design
+repair_limits
 repair_timing -setup -skip_pin_swap
 detailed_placement
 global_connect

@@ -87,7 +87,7 @@ global_connect
 global_placement -incremental -density 0.6 -pad_left 1 -pad_right 1
 
 estimate_parasitics -placement
-repair_design
+repair_limits
 repair_timing -setup -skip_pin_swap -setup_margin $place_setup_margin
 
 # A buffer that the placer or the repairs add joins its driver's region, and legal placement

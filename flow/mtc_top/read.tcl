@@ -58,6 +58,24 @@ proc read_constraints {} {
     }
 }
 read_constraints
+
+# Repair of slew, capacitance and length with scan_en free. Held by case analysis, its nets count
+# as constant and repair leaves them with all their loads: sign-off's electrical check of the
+# routed r17 found 133 pins over the slew limit at SS, the worst
+# g_ingress[1].u_ingress.outstanding[1]$_DFF_P_/SE at 0.6453 ns against 0.32. The constraints
+# are read again after it.
+proc repair_limits {} {
+    if {[info exists ::all_scenes]} {
+        foreach mode {shift func} {
+            set_mode $mode
+            unset_case_analysis [get_ports scan_en]
+        }
+    } else {
+        unset_case_analysis [get_ports scan_en]
+    }
+    repair_design
+    read_constraints
+}
 source $platform/setRC.tcl
 
 # Flops, gates and latches stay as placed. With the scan flops free to size, repair upsized

@@ -52,7 +52,7 @@ report_slack_table $::env(OUT)/slack_groute_first.rpt
 # violations), and with the cures off and the buffers kept it put 549 in (16,626 tracks, stopped
 # at 1,327).
 global_route -start_incremental
-repair_design
+repair_limits
 repair_timing -setup -skip_pin_swap
 detailed_placement
 global_connect
