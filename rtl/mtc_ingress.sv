@@ -46,21 +46,29 @@ module mtc_ingress
 
   // partition's copies
   // The timestamp copy counts from the same reset, load and preset value as the top's own
-  // counter, so every partition sees exactly the top's timestamp in every cycle. Its upper bits
-  // step on a registered wrap flag of the low 16 bits, as the top's counter does.
+  // counter, so every partition sees exactly the top's timestamp in every cycle. It steps in
+  // three segments: bits 39:16 on a registered wrap flag of the low 16 bits, as the top's
+  // counter does, and bits 63:40 on that flag with a registered flag that bits 39:16 are all
+  // ones. With one segment above bit 16, the routed r17 missed setup at SS on this copy by
+  // 82.3 ps (sign-off, g_ingress[1].u_ingress.ts[17] to ts[63], 15 gates of carry).
   logic ts_low_wraps;
+  logic ts_mid_full;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ts <= '0;
       ts_low_wraps <= 1'b0;
+      ts_mid_full <= 1'b0;
     end else if (ts_load) begin
       ts <= ts_value;
       ts_low_wraps <= &ts_value[15:0];
+      ts_mid_full <= &ts_value[39:16];
     end else begin
       ts[15:0] <= ts[15:0] + 1'b1;
-      ts[TS_W-1:16] <= ts[TS_W-1:16] + {{(TS_W-17){1'b0}}, ts_low_wraps};
+      ts[39:16] <= ts[39:16] + {23'd0, ts_low_wraps};
+      ts[TS_W-1:40] <= ts[TS_W-1:40] + {{(TS_W-41){1'b0}}, ts_low_wraps & ts_mid_full};
       ts_low_wraps <= ts[15:0] == 16'hfffe;
+      ts_mid_full <= ts_low_wraps ? ts[39:16] == 24'hfffffe : ts[39:16] == 24'hffffff;
     end
   end
 
