@@ -46,11 +46,11 @@ report_slack_table $::env(OUT)/slack_groute_first.rpt
 # cap_clk late at the partitions' edges, and in r15 the repair here left the link paths about
 # 50 ps over-fixed (up to 12 buffers on one bit), which then cost setup.
 # The repair runs with the place-and-route tool's defaults. Three r17 routes from the same tree
-# (record of r16 and r17): with the defaults the setup repair only sized cells, the next global
-# route had 12,062 tracks over 115% and the router closed; with the tool's noise cures off it
-# took 8,469 buffers out and put 3,629 in (38,693 tracks over 115%, router stopped at 3,625
-# violations), and with the cures off and the buffers kept it put 549 in (16,626 tracks, stopped
-# at 1,327).
+# (record of r16 and r17): with the defaults the setup repair resized cells and put in only 41
+# hold buffers, the next global route had 12,062 tracks over 115% and the router came nearest to
+# closing; with the tool's noise cures off it took 8,469 buffers out and put 3,629 in (38,693
+# tracks over 115%, router stopped at 3,625 violations), and with the cures off and the buffers
+# kept it put 549 in (16,626 tracks, stopped at 1,327).
 global_route -start_incremental
 repair_limits
 repair_timing -setup -skip_pin_swap
