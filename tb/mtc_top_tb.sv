@@ -2146,6 +2146,14 @@ module mtc_top_tb;
       wait_cyc(200);
       capture(4'hf, 0);
       set_modes(M_IDLE);
+      // Bits 39:0 are all ones, so the counters' segment flags must be set by the load itself for
+      // the first count to carry into bit 40.
+      preset_to(64'h0000_bfff_ffff_ffff, 1);
+      capture(4'hf, 1);
+      set_modes(M_SAT);
+      wait_cyc(1500);
+      set_modes(M_IDLE);
+      capture(4'hf, 0);
       preset_to(64'h0000_ffff_ffff_f900, 1);
       capture(4'hf, 1);
       set_modes(M_SAT);
