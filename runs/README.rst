@@ -241,12 +241,48 @@ the paths, the diagnosis and the fix.
    * - r17 c
      - mtc_top
      - 12a8826
-     - detailed route, unfinished when recorded
+     - detailed route, stopped by hand
      - -120.6 (global route, after repair)
      - -13,170
      - -63.3 (global route, before the ECO)
      - 0
-     - 356 and falling
+     - 190 and falling
+     -
+     -
+     - ``r16_r17_closure.rst``
+   * - r17 d to k
+     - mtc_top
+     - 1a67e72 and trials
+     - detailed route or global route; see the record
+     - -20.6 to -34.8 (global route, after repair)
+     -
+     -
+     - g, i, j, k: overflow
+     - 1,327 to 3,625
+     -
+     -
+     - ``r16_r17_closure.rst``
+   * - r17 l
+     - mtc_top
+     - 40b7479
+     - detailed route, two calls; sign-off --only slack, clocks, electrical
+     - -82.3 (sign-off, no ECO)
+     - -1,457
+     - -26.8 (FF, sign-off, no ECO)
+     - 0
+     - 142
+     -
+     -
+     - ``r16_r17_closure.rst``
+   * - r17 m, n
+     - mtc_top
+     - 2cd3389, 296ff29
+     - detailed route, two calls
+     - -130.6, -74.8 (global route, after repair)
+     -
+     -
+     - 0
+     - 1,835, 2,647
      -
      -
      - ``r16_r17_closure.rst``

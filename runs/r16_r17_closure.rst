@@ -282,13 +282,150 @@ The first three attempts did not route:
 Two runs of c went on side by side, one with setup repair on the global routes (func SS -207.2
 ps before it, -120.6 ps after, on global-route estimates) and one without it, which leaves setup
 as well as hold to the ECO stage. The second stopped with 1,066 router violations. The first was
-still converging when this record was written: 1,018 violations after its fifth pass, 356 after
-about 25 minutes, nearly all at x 325 to 375 um and y 200 to 250 um, above P2's east half at the
-foot of SRAM column group 2, where global routing also reports its densest spot (142% near
-348.8, 264.5 um). That spot and the 5,000 cells that placement repair adds against r16's views
-are the next things to read. The route stage now hands a layout with violations on to the ECO
-stage, which leaves it alone, and to the slack gate, which fails it unless the pending list
-carries the count, so CI reports on the whole flow while the top is still being closed.
+stopped by hand at 190 violations after 24 passes, still falling, because the route stage then
+bounded the router at 30 iterations.
+
+Routing r17: attempts d to l
+----------------------------
+
+Every attempt starts from the same tree (the stage's database of c) unless it says otherwise.
+The router stops early when its count no longer falls fast enough to reach zero, and says so
+(DRT-9910 with its reason).
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - change
+     - global route after the setup repair
+     - router
+   * - d
+     - router bound back to its default 64 iterations (r15 needed 46 passes); the tool's noise
+       cures off in the route stage (its ``repair_design`` had spent 805 s on them and then taken
+       the repair back for want of room)
+     - the setup repair took 8,469 buffers out and put 3,629 in (-20.6 ps at SS by its own
+       reckoning); 38,693 tracks over 115%
+     - stopped at 3,625 after 10 passes, nearly all at the mouths of the four inner SRAM pin
+       channels (x 140 to 150, 180 to 200, 290 to 310, 340 to 355 um; y 210 to 230 um), where it
+       reports more nets than tracks
+   * - e
+     - d with hold repaired on the global routes (3,797 buffers, delay cells allowed)
+     - as d
+     - stopped at 3,173
+   * - f
+     - d with the placed buffers kept (``-skip_buffer_removal``); 549 put in
+     - 16,626 tracks over 115%, -34.8 ps
+     - stopped at 1,327 after 16 passes, at the mouths at x 140 and x 350; two further calls
+       with a time limit started anew and came back to 1,327
+   * - g
+     - f with global-route capacity cut by 0.3 on M2 to M6 over each mouth
+     - overflow (1 edge short)
+     -
+   * - h
+     - f with hold repaired on the global routes (3,746 buffers)
+     - 25,656 tracks over 115%
+     - stopped at 2,285
+   * - i
+     - new placement: the queues' regions sized for a density of 0.45 (0.55), so taller
+     - overflow at the mouths of SRAM column group 2 (7 gcells)
+     -
+   * - j
+     - new placement: a partial blockage (30%) over each of the eight mouths during global
+       placement
+     - overflow (177 edges short, 158% at 348.8, 226.9 um)
+     -
+   * - k
+     - new placement: the inner queues' regions end short of their outermost mouth (P1's queue
+       from x 147.3 um, P2's to x 351.6 um), taller to keep their area
+     - overflow (2,180 edges short, 170% near 289.6, 226.9 um)
+     -
+   * - l
+     - the route stage as c, with the tool's defaults and 64 iterations
+     - the setup repair resized 18,769 cells and put in no buffers but 41 for hold (-51.0 ps);
+       12,062 tracks over 115%
+     - stopped at 345 after 23 passes, the count no longer falling; a second call from its wires
+       reached 142, and stopped on four scan-enable pins of P1's queue that supply wires wall in
+       (DRT-9911). Tearing up the 194 nets of the 142 violations and routing them again gave
+       1,399.
+   * - m
+     - l's route stage, and every stage's repair of slew, capacitance and length with
+       ``scan_en`` free (see below); new placement and tree
+     - 11,711 tracks over 115% before the repair, 31,330 after it; the route stage's
+       ``repair_design`` ran 1,001 s; -130.6 ps
+     - stopped at 2,189, and at 1,835 after the second call
+   * - n
+     - m with the timestamp copies split again at bit 40 (RTL)
+     - 12,960 before, 28,375 after (2 edges short); -74.8 ps
+     - stopped at 2,647, and the second call gave up on the same cells
+   * - o
+     - n with the route stage's repair keeping ``scan_en`` held (its nets buffered at placement)
+     - 12,960 before, 28,891 after; -81.6 ps
+     - stopped at 2,613, and at 2,614 after the second call
+
+So the tool's defaults route best here, and the route stage is now c's with the router's
+default bound and a second call from the first call's wires (flow/mtc_top/route.tcl). Attempts
+m to o below show how fragile that is: each new placement (the ``scan_en`` repair and the split
+counter change it) roughly doubled the crowded tracks across the same setup repair, and the
+router stopped near 2,000. The noise
+cures stay off in the ECO stage only. The last violations of l lie at the mouth of the pin
+channel between ``u_ring.g_col[2].g_bank[2]`` and ``g_bank[3]`` (x 340 to 365 um, y 200 to 270
+um). The nets in them are mostly P2's queue's own (its storage and the select in front of it)
+and P3's queue's words on their way to its head in the center column.
+
+The wires that must cross each mouth were counted on the tree stage's placement of r17 (the
+start of d to h and l) and on r15's routed layout, which routed clean: nets whose pins lie
+between y 195 and 240 um and on both sides of the mouth's center line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - line (x, um)
+     - r17
+     - r15
+     - largest groups in r17
+   * - 141 (pin channel of column group 1, banks 0 and 1)
+     - 1,212
+     - 1,098
+     - P0's queue to its head 253, P1's queue's own about 300, SRAM reads to the line buffer 201
+   * - 186 (column group 1, banks 2 and 3)
+     - 751
+     - 826
+     - P0's queue to its head 251, SRAM reads to the line buffer 210
+   * - 312 (column group 2, banks 0 and 1)
+     - 946
+     - 1,020
+     - SRAM read outputs 211, P2's link words 74
+   * - 357 (column group 2, banks 2 and 3)
+     - 1,139
+     - 1,134
+     - P3's queue to its head 255, P2's queue's own about 340, SRAM reads to the line buffer 190
+
+The demand is about r15's, so the crowding at x 357 is not new wiring; r15 also routed with
+6,168 hold buffers placed before detailed routing. What else differs at that mouth (the 12 um
+pin channels, which moved the SRAMs of group 2 by 2 to 4 um, and the partitions' new views) is
+not yet shown to matter. The next attempts are in the placement of the inner queues, whose own
+wiring crosses the mouths at x 141 and x 357, without making the strip above them narrower,
+which i and k did.
+
+Sign-off on l (``signoff run --only slack,clocks,electrical``, 142 router violations left, no
+ECO; excerpt in ``runs/signoff/mtc_top_r17l.txt``): clocks pass (13 of 13 items). Setup at func SS -82.3 ps, 71 of 25,345 ends, TNS
+-1,457 ps: P1's timestamp copy, ``g_ingress[1].u_ingress.ts[17]`` to ``ts[63]``, 666 ps of logic
+in 15 gates of carry above the split at bit 16; the RTL now splits it again at bit 40 with a
+registered flag that bits 39:16 are all ones. Hold, which the ECO stage would repair: func SS
+-21.2 ps (12 ends), TT -21.3 (56), FF -26.8 (101, the worst ``rd_ready`` to
+``u_rdout.ready``), shift FF 168 ends. Slew: 133 pins over at SS, all on ``scan_en``'s nets
+(worst ``g_ingress[1].u_ingress.outstanding[1]$_DFF_P_/SE`` 0.6453 ns against 0.32): with
+``scan_en`` held by case analysis as sign-off reads it, repair took those nets as constant and
+left them with all their loads. Repair of slew, capacitance and length now lifts that hold for
+its own step (``repair_limits`` in flow/mtc_top/read.tcl). An extraction of f by the flow
+(faults allowed) read func SS setup +1.6 ps, hold SS -40.8 ps (13 ends) and FF -71.8 ps (352
+ends).
+
+The ``tool:`` rows were tried again with sign-off 1.6d on d's final layout (``--only
+sdc,equiv,rtl``): equiv and rtl still read P2's 16 rewired scan inputs as macro inputs that
+differ, and sdc still reads the partitions' port budgets against the top's own mean arrival
+(``tap0_sc0_cmd[0] ... [0.2132, 0.5332] ns against the mean clock arrival at SS``), so the rows
+stay.
 
 Not run this round: sign-off, flat timing, the clock-tree and hold-buffer reports and the view
 comparison on r17; flat timing of r15 at func FF.
