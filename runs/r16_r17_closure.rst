@@ -361,6 +361,10 @@ The router stops early when its count no longer falls fast enough to reach zero,
      - n with the route stage's repair keeping ``scan_en`` held (its nets buffered at placement)
      - 12,960 before, 28,891 after; -81.6 ps
      - stopped at 2,613, and at 2,614 after the second call
+   * - p
+     - l's flow exactly (no ``scan_en`` repair), with the timestamp copies split at bit 40
+     - overflow on the first global route (13 edges short, 149% at 348.8, 226.9 um)
+     -
 
 So the tool's defaults route best here, and the route stage is now c's with the router's
 default bound and a second call from the first call's wires (flow/mtc_top/route.tcl). Attempts
@@ -427,5 +431,15 @@ differ, and sdc still reads the partitions' port budgets against the top's own m
 (``tap0_sc0_cmd[0] ... [0.2132, 0.5332] ns against the mean clock arrival at SS``), so the rows
 stay.
 
-Not run this round: sign-off, flat timing, the clock-tree and hold-buffer reports and the view
-comparison on r17; flat timing of r15 at func FF.
+p shows that the mouth at x 357 um is at the edge of what routes: the same flow that left 142
+violations on l overflows global routing there once the RTL change moves the placement a little.
+The cure has to give that mouth more room or less traffic, not another setting of the repair or
+the router. Candidates for the next attempt, in the order we would try them: wider SRAM pin
+channels (the SRAM row has 27.7 um to spare at each end, and the 10 to 12 um step cured an
+overflow in a pin channel before); P2's and P1's queue storage moved off the strip under the
+mouths of their outer pin channels into the center column's strip above the line buffer, which
+holds mostly repeaters at 20% density; and P0's and P3's queue words carried to their heads on
+M6 over the SRAM row rather than through the strip.
+
+Not run this round: a whole sign-off, flat timing, the clock-tree and hold-buffer reports and the
+view comparison on r17, none of whose layouts routes clean; flat timing of r15 at func FF.

@@ -35,7 +35,11 @@ foreach inst [$block getInsts] {
     }
 }
 
-global_route -congestion_iterations 100 -congestion_report_file $::env(OUT)/congestion.rpt
+# A route that ends with overflow goes on, as a detailed route with violations does below, so
+# that the router's violations show where: in r17 a small change of the RTL moved the placement
+# enough to overflow at the mouth of one SRAM pin channel (attempt p).
+global_route -congestion_iterations 100 -congestion_report_file $::env(OUT)/congestion.rpt \
+    -allow_congestion
 
 estimate_parasitics -global_routing
 read_constraints
