@@ -25,13 +25,14 @@ the protocol models in [model/README.rst](model/README.rst) and the runs in
 **Not signed off.** The partition `mtc_channel` has **SIGNOFF PASS** in a whole recorded run
 (r16, run at commit 94675dd). The top `mtc_top` was signed off as it stood on r15 (layout of
 commit 30c5ad8, run at cba85b9 against the partition r14): **SIGNOFF FAIL**. Its successor r17
-does not yet route clean: the best of fourteen routing attempts (l) leaves 142 router violations
-at the mouth of one SRAM pin channel, and the ECO stage, which repairs hold on extracted wires,
-waits for a clean route. Sign-off's slack, clocks and electrical checks on that layout: clocks
-pass, setup at SS -82.3 ps on a timestamp copy (now split again in the RTL), hold -26.8 ps at FF
-before any hold repair, and 133 pins of `scan_en`'s nets over the slew limit (the flow now
-repairs them). Every open item stands in `signoff/pending` with its figure and cause. No release
-has been made.
+does not yet route clean. Its best routing attempt so far (l) leaves 142 router violations at
+the mouth of one SRAM pin channel, and the ECO stage, which repairs hold on extracted wires,
+waits for a clean route. Sign-off's slack, clocks and electrical checks on l: clocks pass, setup
+at SS -82.3 ps on a timestamp copy (since split again in the RTL), hold -26.8 ps at FF before any
+hold repair, and 133 pins of `scan_en`'s nets over the slew limit (the flow now repairs them).
+The flow as committed, with the timestamp copies split again, leaves 2,647 router violations
+(attempt n), and that is the layout that `make` and CI build now. Every open item stands in
+`signoff/pending` with its figure and cause. No release has been made.
 
 **RTL freeze** is declared at commit adc8f64. Every later RTL change names the report or failing
 test that called for it in its commit message (d8bb83d, 9b34837, 585a11c, c9b8e48, e12ee4a,
