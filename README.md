@@ -132,7 +132,7 @@ both levels, and the top does not pass yet. `signoff run --release` gave SIGNOFF
 partition r11 (`runs/signoff/mtc_channel_r11_release.txt`); it was not run on r14, r16 nor on the
 top. `make signoff` has not been run end to end from a fresh clone.
 
-CI (`make ci`) last ran on a clean clone of commit b6614f9, in 60 minutes. The top's flow now
-routes first, repairs hold only in the ECO stage and times the final layout one corner a session,
-and the partition's route stage extracts before its last repair, so the flow lane is expected to
-take longer; that has not been measured yet.
+The last CI run that was reported, on commit f9a5b33, passed in 4,068 s (68 minutes). The
+top's route stage now runs the router to its default bound with a second call, which took 28 to
+44 minutes on attempts m to o (7 threads), so the next CI run is expected to stay under 90
+minutes; it has not been measured yet.
