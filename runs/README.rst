@@ -274,15 +274,15 @@ the paths, the diagnosis and the fix.
      -
      -
      - ``r16_r17_closure.rst``
-   * - r17 m, n
+   * - r17 m to q
      - mtc_top
-     - 2cd3389, 296ff29
-     - detailed route, two calls
-     - -130.6, -74.8 (global route, after repair)
+     - 2cd3389, 296ff29, 7e7c847 and trials
+     - detailed route, two calls; p: global route overflow
+     - -130.6, -74.8, -81.6, -68.2 (m, n, o, q; global route, after repair)
      -
      -
-     - 0
-     - 1,835, 2,647
+     - p: 13 edges
+     - 1,835, 2,647, 2,614, 3,996
      -
      -
      - ``r16_r17_closure.rst``

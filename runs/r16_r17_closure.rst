@@ -365,6 +365,10 @@ The router stops early when its count no longer falls fast enough to reach zero,
      - l's flow exactly (no ``scan_en`` repair), with the timestamp copies split at bit 40
      - overflow on the first global route (13 edges short, 149% at 348.8, 226.9 um)
      -
+   * - q
+     - n with SRAM pin channels of 14 um (12)
+     - 12,617 before, 28,144 after; -68.2 ps
+     - stopped at 2,262, and the second call ended at 3,996
 
 So the tool's defaults route best here, and the route stage is now c's with the router's
 default bound and a second call from the first call's wires (flow/mtc_top/route.tcl). Attempts
@@ -434,12 +438,17 @@ stay.
 p shows that the mouth at x 357 um is at the edge of what routes: the same flow that left 142
 violations on l overflows global routing there once the RTL change moves the placement a little.
 The cure has to give that mouth more room or less traffic, not another setting of the repair or
-the router. Candidates for the next attempt, in the order we would try them: wider SRAM pin
-channels (the SRAM row has 27.7 um to spare at each end, and the 10 to 12 um step cured an
-overflow in a pin channel before); P2's and P1's queue storage moved off the strip under the
+the router. Wider SRAM pin channels (q, 14 um from the 27.7 um that the SRAM row has to spare at
+each end) did not help: the crowding is in the strip below the mouths, not in the channels.
+Candidates for the next attempt: P2's and P1's queue storage moved off the strip under the
 mouths of their outer pin channels into the center column's strip above the line buffer, which
 holds mostly repeaters at 20% density; and P0's and P3's queue words carried to their heads on
 M6 over the SRAM row rather than through the strip.
+
+The route stage's second call keeps whatever it ends with, which in q was worse than the first
+call's result (3,996 against 2,262); it should keep the better of the two. The committed flow,
+rebuilt from a clean placement with 8 threads, gave n's layout again exactly (12,960 and 28,375
+tracks, 2,647 violations), so CI builds n.
 
 Not run this round: a whole sign-off, flat timing, the clock-tree and hold-buffer reports and the
 view comparison on r17, none of whose layouts routes clean; flat timing of r15 at func FF.
