@@ -83,7 +83,8 @@ trees shortened; the scan order fixed for synchronizers and for the half-cycle h
 Since then (attempts d to n of the same record): the router runs to its default bound and gets
 a second call from its wires; the route stage's setup repair keeps the tool's defaults, after
 trials with its noise cures off, with hold on global routes, with capacity cuts over the SRAM
-pin channels' mouths and with three other queue placements all did worse; the mouths' demand
+pin channels' mouths, with three other queue placements and with 14 um pin channels all did
+worse; the mouths' demand
 was counted against r15's and found about equal; the channels' timestamp copies split again at
 bit 40; repair of slew lifts the case analysis on `scan_en`; a mutant of the counter's preset
 load killed by a new preset in the bench (mutants pass again, `signoff --only mutants` at
