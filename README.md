@@ -80,15 +80,15 @@ built as planned (eight copies of `half`, line buffer at the mouth of a 10.224 u
 timestamp counter split at bit 16; SRAM clock buffers at their bank's leaf; the partition's
 trees shortened; the scan order fixed for synchronizers and for the half-cycle hop.
 
-Since then (attempts d to n of the same record): the router runs to its default bound and gets
+Since then (attempts d to q of the same record): the router runs to its default bound and gets
 a second call from its wires; the route stage's setup repair keeps the tool's defaults, after
 trials with its noise cures off, with hold on global routes, with capacity cuts over the SRAM
 pin channels' mouths, with three other queue placements and with 14 um pin channels all did
-worse; the mouths' demand
-was counted against r15's and found about equal; the channels' timestamp copies split again at
-bit 40; repair of slew lifts the case analysis on `scan_en`; a mutant of the counter's preset
-load killed by a new preset in the bench (mutants pass again, `signoff --only mutants` at
-2af5e8f); the `tool:` rows tried again with sign-off 1.6d and still shown by its own output.
+worse; the mouths' demand was counted against r15's and found about equal; the channels'
+timestamp copies split again at bit 40; repair of slew lifts the case analysis on `scan_en`; a
+mutant of the counter's preset load killed by a new preset in the bench (mutants pass again,
+`signoff --only mutants` at 2af5e8f); the `tool:` rows tried again with sign-off 1.6d and still
+shown by its own output.
 
 Open (see `signoff/pending`): a clean route of r17, most likely through the placement of the
 inner queues at the mouths of SRAM column groups 1 and 2, then its ECO and a whole sign-off;
