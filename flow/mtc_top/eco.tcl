@@ -47,6 +47,42 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# instances by their names as timing reports print them
+proc inst_by_name {name} {
+    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+    if {$inst eq "NULL"} { set inst [[ord::get_db_block] findInst $name] }
+    return $inst
+}
+
+# Flops that launch a setup miss take the kit's SLVT flavour of their cell, which has the same
+# layout, so the swap needs no routing. The copies of the timestamp drive the partitions' pins,
+# whose budget counts from the copy's clock: in trial X1 the round of repairs could not mend
+# g_ingress[2].u_ingress.ts[63] to u_ch2/ts[63] (-17.8 ps at sign-off), and the SLVT flop
+# alone took 16.3 ps of it.
+proc swap_launch_flops {} {
+    set swapped {}
+    foreach scene [sta::scenes] {
+        with_output_to_variable text {
+            report_checks -path_delay max -scenes [$scene name] -slack_max 0 -group_path_count 200 -format short
+        }
+        foreach {all name} [regexp -all -inline -line {^Startpoint: (\S+)} $text] {
+            set inst [inst_by_name $name]
+            if {$inst eq "NULL" || ![[$inst getMaster] isSequential]} continue
+            set master [$inst getMaster]
+            if {![regexp {^(.*_75t_)(L|R)$} [$master getName] -> stem]} continue
+            set twin [[ord::get_db] findMaster ${stem}SL]
+            if {$twin eq "NULL" || [$twin getWidth] != [$master getWidth]} continue
+            $inst swapMaster $twin
+            lappend swapped $name
+        }
+    }
+    puts "flops swapped to SLVT for setup: [llength $swapped] [lsort -unique $swapped]"
+    return [llength $swapped]
+}
+if {[swap_launch_flops]} {
+    report_slack_table $::env(OUT)/slack_swapped.rpt
+}
+
 # Hold is repaired here alone, on extracted wires, and may use the kit's delay cells, which
 # give about three times a BUFx4's delay at FF in the same area.
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
@@ -54,6 +90,11 @@ unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4x
 # The repair rounds come from the make include's procedure where it names one. Otherwise the
 # unchanged cells are locked, the repair runs once, and the nets of every new, resized or moved
 # cell are routed again.
+# The repair sees scan_en's nets as sign-off's slew check does, with scan_en free: held by case
+# analysis they count as constant, and trial X1's ECO left two pins over the slew limit on them
+# (u_rdout.u_spare_gate.icg/SE at 0.3547 ns against 0.32 at SS). The constraints are read again
+# after the repair.
+free_scan_enable
 if {[info exists ::env(ECO_REPAIR_TCL)]} {
     source $::env(ECO_REPAIR_TCL)
 } else {
@@ -85,9 +126,84 @@ if {[info exists ::env(ECO_REPAIR_TCL)]} {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     global_route -end_incremental -congestion_report_file $::env(OUT)/congestion.rpt
-    detailed_route -output_drc $::env(OUT)/drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+    detailed_route -output_drc $::env(OUT)/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 }
+read_constraints
 global_connect
+
+# Ends that the rounds leave under the hold margin, less what sign-off reads below this stage,
+# get a delay cell in front of their pin, and the touched nets are routed again by a whole
+# router call. The rounds keep no change near the router's violations of their own short
+# routes: in trial X1 they left rd_ready to u_rdout.ready at -9.7 ps at FF, which sign-off read
+# at -16.5 ps, and six scan hops at sign-off's -0.4 to -8.6 ps.
+proc hold_misses {margin} {
+    set misses {}
+    foreach scene [sta::scenes] {
+        with_output_to_variable text {
+            report_checks -path_delay min -scenes [$scene name] -slack_max $margin -group_path_count 500 \
+                -format end -no_line_splits
+        }
+        foreach line [split $text \n] {
+            if {![regexp {^(\S+/\S+)\s+\(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+)} $line -> pin slack]} continue
+            if {![dict exists $misses $pin] || $slack < [dict get $misses $pin]} {
+                dict set misses $pin $slack
+            }
+        }
+    }
+    return $misses
+}
+set mend_margin [expr {$hold_margin + $hold_mend_extra}]
+set misses [hold_misses $mend_margin]
+puts "ends under a hold slack of $mend_margin ps after the rounds: [dict size $misses]"
+if {[dict size $misses]} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    global_route -start_incremental
+    set existing {}
+    foreach inst [$block getInsts] { dict set existing [$inst getName] 1 }
+    set mended 0
+    dict for {pin slack} $misses {
+        set load [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]
+        if {![llength $load]} {
+            error "hold mend: no pin $pin"
+        }
+        # one delay cell for each 20 ps short, at most three
+        set cells [expr {min(3, max(1, int(ceil(($mend_margin - $slack) / 20.0))))}]
+        for {set i 0} {$i < $cells} {incr i} {
+            insert_buffer -buffer_cell $hold_mend_cell -load_pins $load -buffer_name hold \
+                -net_name hold_mend
+        }
+        incr mended
+        puts [format "hold mend: %s at %.1f ps, %d delay cell(s)" $pin $slack $cells]
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    global_connect
+    set touched {}
+    # The delay cells are named as the hold repair names its buffers, which the hold-buffer
+    # share counts.
+    foreach inst [$block getInsts] {
+        if {[dict exists $existing [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+        }
+    }
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental -congestion_report_file $::env(OUT)/congestion_mend.rpt
+    detailed_route -output_drc $::env(OUT)/drc_mend.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+        -droute_end_iter $route_end_iteration -verbose 1
+    puts "hold mend: $mended ends, [dict size $touched] nets routed again"
+}
 
 # what the repair changed
 set added 0

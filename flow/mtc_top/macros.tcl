@@ -20,8 +20,8 @@ foreach name $partitions {
     place_macro -macro_name $name -location [list [lindex $partition_x $n] $south_strip] -orientation R0 -exact
 }
 
-# SRAMs: four column groups of four, in name order. In each group two mirrored pairs face
-# each other across a pin channel, where the falling-edge input registers sit.
+# SRAMs: four column groups of four. In each group two mirrored pairs face each other across a
+# pin channel, where the falling-edge input registers sit.
 set srams [macros_of $block fakeram_256x128]
 if {[llength $srams] != 16} {
     error "expected 16 fakeram_256x128, found [llength $srams]"
@@ -44,12 +44,71 @@ set group_x [list [expr {$center_lo - 2 * $group_w}] [expr {$center_lo - $group_
     [expr {$center_lo + $center_w}] [expr {$center_lo + $center_w + $group_w}]]
 set pair_x [list 0 [expr {$sram_w + $sram_pin_channel}] \
     [expr {2 * $sram_w + $sram_pin_channel}] [expr {3 * $sram_w + 2 * $sram_pin_channel}]]
+# The read select of a group is a chain from synthesis: one cell takes the two read words of one
+# pair, and a second cell takes the other pair's words and the first cell's output, and drives
+# the line buffer. The pair that enters first stands at the outer pin channel, so the group's
+# read word flows one way, toward the center. In r17 groups 2 and 3 stood in name order and had
+# it the other way: the strip under the mouth of their outer channels carried the first cell's
+# output going out and the second's coming back, and the router stopped at 506 violations there
+# (n with the route stage of 132c701). With the pairs ordered, the same flow's router came to a
+# few violations (record of r17, trial X1).
+proc rd_out_net {block name bit} {
+    set inst [$block findInst $name]
+    set iterm [$inst findITerm "rd_out\[$bit\]"]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "no read output $bit on $name"
+    }
+    return [$iterm getNet]
+}
+# 1 where the pair of banks 0 and 1 enters the chain first, 0 where the pair of banks 2 and 3
+# does, -1 where bit 0's select is no such chain
+proc pair_enters_first {block srams pair} {
+    set readers {}
+    foreach name $srams {
+        foreach iterm [[rd_out_net $block $name 0] getITerms] {
+            if {[$iterm isInputSignal]} { dict set readers [[$iterm getInst] getName] 1 }
+        }
+    }
+    foreach name [lrange $srams [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
+        foreach iterm [[rd_out_net $block $name 0] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set cell [$iterm getInst]
+            foreach out [$cell getITerms] {
+                if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+                foreach load [[$out getNet] getITerms] {
+                    if {[$load isInputSignal] && [dict exists $readers [[$load getInst] getName]]} {
+                        return 1
+                    }
+                }
+            }
+        }
+    }
+    return 0
+}
+proc pair_01_enters_first {block srams} {
+    if {[pair_enters_first $block $srams 0]} { return 1 }
+    if {[pair_enters_first $block $srams 1]} { return 0 }
+    return -1
+}
 set index 0
 foreach name $srams {
     set group [expr {$index / 4}]
     set member [expr {$index % 4}]
-    set x [expr {[lindex $group_x $group] + [lindex $pair_x $member]}]
-    set orient [expr {$member % 2 ? "R0" : "MY"}]
+    if {$member == 0} {
+        set first_01 [pair_01_enters_first $block [lrange $srams $index [expr {$index + 3}]]]
+        # positions from west; the outer channel is at the west on the left of the center
+        set outer_west [expr {$group < 2}]
+        if {$first_01 < 0} {
+            set swap 0
+            puts "SRAM group $group: the read select is no chain of pairs, so the banks stand in name order"
+        } else {
+            set swap [expr {$first_01 != $outer_west}]
+            puts "SRAM group $group: banks [expr {$first_01 ? "0 and 1" : "2 and 3"}] enter the read select first, so they stand at the outer channel"
+        }
+    }
+    set position [expr {$swap ? ($member + 2) % 4 : $member}]
+    set x [expr {[lindex $group_x $group] + [lindex $pair_x $position]}]
+    set orient [expr {$position % 2 ? "R0" : "MY"}]
     place_macro -macro_name $name -location [list $x $sram_y] -orientation $orient -exact
     incr index
 }

@@ -64,7 +64,7 @@ read_constraints
 # routed r17 found 133 pins over the slew limit at SS, the worst
 # g_ingress[1].u_ingress.outstanding[1]$_DFF_P_/SE at 0.6453 ns against 0.32. The constraints
 # are read again after it.
-proc repair_limits {} {
+proc free_scan_enable {} {
     if {[info exists ::all_scenes]} {
         foreach mode {shift func} {
             set_mode $mode
@@ -73,6 +73,9 @@ proc repair_limits {} {
     } else {
         unset_case_analysis [get_ports scan_en]
     }
+}
+proc repair_limits {} {
+    free_scan_enable
     repair_design
     read_constraints
 }

@@ -25,6 +25,11 @@ set place_setup_margin 20
 
 # hold repair
 set hold_margin 5
+# The ECO's last step gives the ends still under the margin plus this much a delay cell each:
+# on trial X1 sign-off read the worst hold end 6.8 ps below the ECO's own figure (rd_ready to
+# u_rdout.ready at FF, -16.5 against -9.7 ps), and one scan hop 5.8 ps below it.
+set hold_mend_extra 10
+set hold_mend_cell HB1xp67_ASAP7_75t_R
 
 # global routing: capacity held back by layer
 set route_adjustments {}
