@@ -94,8 +94,8 @@ reason = "the live map loads only on a synchronized commit request, and the node
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.g_shadow[*].preset_word"]
-to = ["g_ingress[*].u_ingress.ts", "u_tsgen.ts"]
-reason = "the counters load the preset at least 16 cycles after the synchronized TS_LOAD request, and the node refuses writes until the preset has been acknowledged"
+to = ["g_ingress[*].u_ingress.ts", "g_ingress[*].u_ingress.ts_low_wraps", "g_ingress[*].u_ingress.ts_mid_full", "u_tsgen.ts", "u_tsgen.low_wraps"]
+reason = "the counters and their registered carry flags load the preset at least 16 cycles after the synchronized TS_LOAD request, and the node refuses writes until the preset has been acknowledged"
 
 # Status held while ring_clk copies it after the synchronized acknowledge
 [[crossing]]
