@@ -431,8 +431,8 @@ DR-52 were then found in the changed passages, checked by hand against r15's fig
        mouth of the channel between P1 and P2; the channel widened to 10.224 um; buffers
        added outside a region leave it, so the channel's repeaters stay in the channel.
      - placement class table of r17 (beat +70.5 ps at SS with estimated wires; +29.7 ps on
-       global routes at a trial placement); top sign-off setup at SS; ``mtc_top:test=readout``,
-       ``stall``, ``resets``
+       global routes at a trial placement); top sign-off setup at SS (r18: met at every corner);
+       ``mtc_top:test=readout``, ``stall``, ``resets``
    * - DR-46
      - Two timings of one routed database disagreed: +12.9 ps of hold at SS in the extraction
        before the ECO stage and -22.5 ps in the finish stage. A stage that does not time as
@@ -453,7 +453,8 @@ DR-52 were then found in the changed passages, checked by hand against r15's fig
      - The buffers are broken down by clock pair, endpoint group and inserting stage
        (``scripts/hold_breakdown.tcl``). Hold is no longer repaired on the clock-tree stage's
        estimated wires, only on global routes and on extracted wires.
-     - ``make hold-report-top`` on r17; the breakdown of r15 in ``runs/reports``
+     - ``make hold-report-top`` (r18: 0.54% of cell area, 768 buffers); the breakdown of r15 in
+       ``runs/reports``
    * - DR-48
      - Each SRAM clock pin hung on a leaf-sized buffer beside the pin, fed from the leaf's parent
        net, so that net grew by the macro's wire: 135 ps of slew, ``cap_clk`` skew 97.6 ps and
@@ -487,7 +488,7 @@ DR-52 were then found in the changed passages, checked by hand against r15's fig
      - serious
      - A second two-entry skid stage with a registered ready at the channel's mouth is the
        fallback, kept for the case that the built path misses. It has not been built: the path of
-       DR-45 meets at placement (+70.5 ps at SS) and has not been routed yet.
+       DR-45 meets at placement (+70.5 ps at SS) and, routed in r18, at sign-off.
      - placement class table of r17
    * - DR-52
      - The 256 beat nets take about 90% of the M5 and M7 tracks of a 7.8 um channel before the

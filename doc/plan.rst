@@ -528,7 +528,12 @@ column group at the SRAM row's foot, so that the readout's take crosses less of 
 full cycle and the falling-edge copies at the SRAM pins take the rest in their half cycle. The
 SRAMs stand upright
 in one row as four column groups of four, two groups on each side of the center. Mirrored pairs
-face each other across a shared pin channel, where the falling-edge input registers sit.
+face each other across a shared pin channel, where the falling-edge input registers sit. Each
+group's read select is a chain of two cells for every bit (one pair's words first, then the
+other pair's words with the first cell's output), and the pair that enters the chain first
+stands at the outer channel, so the read word flows one way, toward the center. The floorplan
+reads that order from the netlist: with the groups right of the center in name order, the word
+went out to the outer channel and back, and r17 did not route under those mouths (r18).
 
 The readout's 258 signal pins would not fit in a 12 um channel on one layer, so they sit on M5
 and M7 in the channel between P1 and P2 and, where that runs out of tracks, on M7 over the inner

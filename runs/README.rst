@@ -286,3 +286,51 @@ the paths, the diagnosis and the fix.
      -
      -
      - ``r16_r17_closure.rst``
+   * - r17 n, new route stage
+     - mtc_top
+     - 132c701
+     - detailed route (global route anew after the repair)
+     - -50.5 (global route, after repair)
+     -
+     -
+     - 0 (12,540 tracks over 115%)
+     - 506
+     -
+     -
+     - ``r18_top.rst``
+   * - r18 trials G2 to G4, W1, W2, X1
+     - mtc_top
+     - trials on 132c701 and 730def1
+     - global route; X1 through the ECO and sign-off --only slack, clocks, electrical
+     - X1: -17.8 (sign-off, ECO of three rounds), then met
+     -
+     - X1: -16.5 (FF, sign-off), then met
+     - W1: 7,763 edges, W2: 63,677 edges
+     - X1: 0
+     -
+     -
+     - ``r18_top.rst``
+   * - r18
+     - mtc_top
+     - flow of 4454d3f; sign-off at 3cc60b9
+     - whole recorded sign-off: SIGNOFF OPEN (25 passed; open: drc, sdc, equiv, rtl)
+     - 0 (func SS, a lockup latch that borrows); TT +41.2, FF +102.7
+     -
+     - +6.7 (FF)
+     - 0
+     - 0 in the router; 1 marker at sign-off
+     - 58,942 logic instances
+     - 9,058 (cells)
+     - ``r18_top.rst``
+   * - r19
+     - mtc_top
+     - flow of d5f2a13; sign-off at 5fbe32c
+     - whole recorded sign-off: SIGNOFF OPEN (26 passed; open only by tool rows: sdc, equiv, rtl)
+     - 0 (func SS, a lockup latch that borrows); TT +4.8, FF +75.1
+     -
+     - +4.0 (FF)
+     - 0
+     - 0
+     - 58,952 logic instances
+     - 9,059 (cells)
+     - ``r18_top.rst``

@@ -13,6 +13,7 @@ mtc_channel,setup_slack_ns,0.024291
 mtc_channel,synth_cells,64761
 mtc_channel,timed_endpoints,111076
 mtc_channel,wire_length_um,694294
+mtc_top,bench_backlog_cycles_per_line,4.615
 mtc_top,bench_deferred_starts_ch0,2
 mtc_top,bench_deferred_starts_ch1,2
 mtc_top,bench_deferred_starts_ch2,2
@@ -20,22 +21,25 @@ mtc_top,bench_deferred_starts_ch3,2
 mtc_top,bench_drain_words_per_cycle,2
 mtc_top,bench_light_markers,0
 mtc_top,bench_light_records_per_word,1.642
+mtc_top,bench_lightload_words_per_cycle,0.7255
 mtc_top,bench_merge_words_per_cycle,1
+mtc_top,bench_preset_load_after_last_write_cycles,2
+mtc_top,bench_readout_hold_cycles,2999
 mtc_top,bench_solo_link_words_per_cycle,1
 mtc_top,bench_solo_throttled_cycles,0
 mtc_top,bench_tap_to_ring_cycles,16
 mtc_top,bench_tie_pops,630
-mtc_top,cell_area_um2,9634.26
+mtc_top,cell_area_um2,9059.14
 mtc_top,core_area_um2,154793
 mtc_top,die_area_um2,155601
 mtc_top,die_aspect,1.6
-mtc_top,excepted_endpoints,1036
+mtc_top,excepted_endpoints,1054
 mtc_top,exceptions,10
-mtc_top,hold_slack_ns,0.007412
+mtc_top,hold_slack_ns,0.00404
 mtc_top,max_delays_ns,12.142
 mtc_top,period_ns,0.714
-mtc_top,power_mw,224.761
-mtc_top,setup_slack_ns,-0.169716
-mtc_top,synth_cells,30086
-mtc_top,timed_endpoints,54106
-mtc_top,wire_length_um,1.06013e+06
+mtc_top,power_mw,224.892
+mtc_top,setup_slack_ns,0
+mtc_top,synth_cells,33088
+mtc_top,timed_endpoints,51294
+mtc_top,wire_length_um,1.26058e+06
