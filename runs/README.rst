@@ -312,7 +312,7 @@ the paths, the diagnosis and the fix.
      - ``r18_top.rst``
    * - r18
      - mtc_top
-     - flow of 4454d3f; sign-off at 3cc60b9
+     - flow of 4454d3f; sign-off at 3cc60b9 (commits not landed; see the record)
      - whole recorded sign-off: SIGNOFF OPEN (25 passed; open: drc, sdc, equiv, rtl)
      - 0 (func SS, a lockup latch that borrows); TT +41.2, FF +102.7
      -
@@ -324,7 +324,7 @@ the paths, the diagnosis and the fix.
      - ``r18_top.rst``
    * - r19
      - mtc_top
-     - flow of d5f2a13; sign-off at 5fbe32c
+     - flow of d5f2a13 (landed as 47204d5); sign-off at 5fbe32c (see the record on lost commits)
      - whole recorded sign-off: SIGNOFF OPEN (26 passed; open only by tool rows: sdc, equiv, rtl)
      - 0 (func SS, a lockup latch that borrows); TT +4.8, FF +75.1
      -

@@ -7,6 +7,15 @@ This round found two causes, one in the route stage and one in the floorplan, an
 Every trial below starts from n's tree stage (RTL of 7c0606b) unless it says otherwise, and
 runs with 7 threads.
 
+The commits this record names (132c701 to d5f2a13, the sign-off runs at 1e28305, 3cc60b9 and
+5fbe32c) were made on a machine that was replaced before they landed, and none of them is in the
+history. Their content landed unchanged as four commits: d59f703 (the ECO hook), 47204d5 (the
+top's flow: the flow of d5f2a13), 509f25b (the preset crossing of 3cc60b9's sign-off
+configuration) and 67b587c (this record and the reports). The intermediate states, such as the
+flow of 4454d3f with the router down to M1, are not held by any landed commit. r19's layout is
+the one that 47204d5 and 509f25b build: the fresh-clone build of 67b587c repeated its route and
+ECO (0 router violations, 588 hold mends), as the release record shows.
+
 The global route after the setup repair
 ---------------------------------------
 
