@@ -139,8 +139,8 @@ proc ring_buffer {block master name input at} {
     $buffer setPlacementStatus PLACED
     return $net
 }
-set trunk [ring_buffer $block $clock_root_buffer clkbuf_ring_pin $ring_net [list $core_x $strip_y]]
-set root [ring_buffer $block $clock_root_buffer clkbuf_ring_root $trunk [list $root_x $strip_y]]
+set trunk [ring_buffer $block $ring_trunk_buffer clkbuf_ring_pin $ring_net [list $core_x $strip_y]]
+set root [ring_buffer $block $ring_trunk_buffer clkbuf_ring_root $trunk [list $root_x $strip_y]]
 set branch_w [ring_buffer $block $ring_branch_buffer clkbuf_ring_west $root [list $west $strip_y]]
 set branch_e [ring_buffer $block $ring_branch_buffer clkbuf_ring_east $root [list $east $strip_y]]
 foreach name $partition_clocks branch [list $branch_w $branch_w $branch_e $branch_e] {
@@ -304,6 +304,63 @@ while {[set gap [ring_balance $block]] > $balance_tolerance && $ring_delays < 16
     estimate_parasitics -placement
 }
 puts [format "ring_clk: %d buffers in front of the top's tree, gap %.1f ps at SS" $ring_delays $gap]
+
+# The top's ring_clk registers that the tree left well before the rest of the group get a
+# buffer each in front of the clock pin, of the size that brings them nearest the group's median
+# at SS, or none where none comes nearer.
+proc top_ring_arrivals {} {
+    set times {}
+    foreach pin [get_pins -quiet [all_registers -clock ring_clk -clock_pins]] {
+        set name [get_full_name $pin]
+        if {[string match u_ch* $name]} continue
+        set at [pin_arrival $name func_SS]
+        if {$at ne {}} { lappend times [list $name $at] }
+    }
+    lsort -real -index 1 $times
+}
+set times [top_ring_arrivals]
+set median [lindex $times [expr {[llength $times] / 2}] 1]
+set early {}
+foreach item $times {
+    if {[lindex $item 1] < $median - $ring_sink_tolerance} { lappend early $item }
+}
+set ring_sink_count 0
+foreach item $early {
+    lassign $item name at
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    if {$iterm eq "NULL" || $iterm eq ""} { error "no pin $name in the database" }
+    set parent [$iterm getNet]
+    $iterm disconnect
+    set buffer_name clkbuf_ring_sink_$ring_sink_count
+    set buffer [hang_on_tree $block $iterm $parent \
+        [[ord::get_db] findMaster [lindex $ring_sink_buffers 0]] $buffer_name [[$iterm getInst] getLocation]]
+    detailed_placement
+    set best [list none [expr {abs($at - $median)}]]
+    foreach master $ring_sink_buffers {
+        $buffer swapMaster [[ord::get_db] findMaster $master]
+        estimate_parasitics -placement
+        set trial [pin_arrival $name func_SS]
+        if {$trial ne {} && abs($trial - $median) < [lindex $best 1]} {
+            set best [list $master [expr {abs($trial - $median)}]]
+        }
+    }
+    if {[lindex $best 0] eq "none"} {
+        set net [[$buffer findITerm Y] getNet]
+        $iterm disconnect
+        $iterm connect $parent
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+    } else {
+        $buffer swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+        incr ring_sink_count
+    }
+    puts [format "%s: %.1f ps at SS, median %.1f, %s" $name $at $median \
+        [expr {[lindex $best 0] eq "none" ? "no buffer" : "behind [lindex $best 0]"}]]
+}
+estimate_parasitics -placement
+set times [top_ring_arrivals]
+puts [format "ring_clk: %d sink buffers; the top's %d registers %.1f to %.1f ps at SS" \
+    $ring_sink_count [llength $times] [lindex $times 0 1] [lindex $times end 1]]
 
 # Hold is repaired only on global routes and routed wires, since estimates here overstate
 # short paths' needs.

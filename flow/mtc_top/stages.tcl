@@ -7,13 +7,21 @@ set band_driver BUFx12f_ASAP7_75t_SL
 # clock trees
 set clock_skew_target 40
 set clock_root_buffer BUFx24_ASAP7_75t_L
-set ring_branch_buffer BUFx16f_ASAP7_75t_L
+# The ring_clk trunk to the partitions' pins: SLVT cells, since its three stages of cells gave
+# 124 of its 205 ps at SS (r19's tree, estimated wires); in SLVT the pins come 24 ps sooner.
+set ring_trunk_buffer BUFx24_ASAP7_75t_SL
+set ring_branch_buffer BUFx16f_ASAP7_75t_SL
 set ring_delay_buffer BUFx4f_ASAP7_75t_L
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 # SRAM clock pins: sizes tried for the buffer in front of each macro
 set sram_clock_buffers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # The top's own ring_clk registers: insertion at SS within the level, under the 380 ps target
 set ring_top_target 370
+# The top's ring_clk registers more than this far before the median of the top's group get a
+# buffer of their own in front of the clock pin: in r19's tree the lockup latches at P2's scan
+# inputs came 4 to 19 ps before the rest, the earliest of the whole domain.
+set ring_sink_tolerance 8
+set ring_sink_buffers {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 # channel clock feeds: buffers tried, and the gap at SS that needs none
 set balance_buffers {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_L}
 set balance_tolerance 10
