@@ -322,8 +322,36 @@ which comes to about 63 ps. The 370 ps cap on the top's registers therefore leav
 a few ps over its skew target, unless the trunk is shortened by some 20 ps (for example on M6,
 or with a repeater between the pin buffer and the root). The partition's tree cannot give more:
 without padding it would stand 55 ps before ``ch_clk``, and the shift paths from the ring's
-shadows would need about 4% of the partition's area in hold buffers. The figures measured on the
-final layout are in the run records and the README.
+shadows would need about 4% of the partition's area in hold buffers.
+
+Measured on the routed r19 (release 1.0), the sum came to 80.3 ps at SS: the top's group spread
+over 49 ps (323.3 to 372.6 ps), led by the lockup latches at P2's scan inputs, and the
+partitions' registers lay at 376.0 to 422.8 ps. The trunk is therefore built of SLVT cells,
+whose three stages carried 124 of its 205 ps (estimated wires; a repeater on the 190 um run to
+the root would cost about as much as it saves), which brings the partition pins 24 ps sooner;
+and each top register more than 8 ps before its group's median gets a buffer of its own in front
+of its clock pin. Routed (r20):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at SS
+     - r19
+     - r20
+   * - trunk, pin to partition pins
+     - about 181 ps
+     - about 157 ps
+   * - partitions' registers from the pin
+     - 376.0 to 422.8 ps
+     - 354.2 to 399.5 ps
+   * - top's own registers
+     - 323.3 to 372.6 ps
+     - 339.6 to 375.0 ps
+   * - skew across the domain (TT, FF)
+     - 80.3 ps (62.2, 55.2)
+     - 46.8 ps (39.8, 40.6)
+
+The final figures of each run are in the run records and the README.
 
 Band paths
 ~~~~~~~~~~

@@ -7,10 +7,11 @@ into 128-bit words, and the top level `mtc_top` merges the four streams by times
 64 KB ring of 16 SRAMs that the debug fabric reads over a 256-bit valid/ready port. It is built
 in ASAP7 at 1.4 GHz (714 ps).
 
-![routed top level r19, 0 router violations](runs/pictures/mtc_top_routed.png)
+![routed top level of release 1.0 (r19's layout), 0 router violations](runs/pictures/mtc_top_routed.png)
 
-The picture is the final routed top r19 (fill included), drawn by `flow/mtc_top/picture.tcl`,
-the script behind `make picture-final-top`, from the layout of the flow of commit d5f2a13.
+The picture is the final routed top of release 1.0, r19's layout (fill included), drawn by
+`flow/mtc_top/picture.tcl`, the script behind `make picture-final-top`, from the layout of the
+flow of commit d5f2a13 (landed as 47204d5).
 
 The specification is [doc/interface.rst](doc/interface.rst) (ports, formats, registers,
 resets) and [doc/plan.rst](doc/plan.rst) (units, pipeline, clocking, budgets and floorplan).
@@ -21,16 +22,26 @@ the protocol models in [model/README.rst](model/README.rst) and the runs in
 
 ## Status
 
-**Not signed off.** The partition `mtc_channel` has **SIGNOFF PASS** in a whole recorded run
-(r16, run at commit 94675dd). The top `mtc_top` r19 (layout of the flow of commit d5f2a13, whole
-recorded run at commit 5fbe32c, `runs/signoff/mtc_top_r19.txt`) routes with 0 router violations
-and ends **SIGNOFF OPEN**: 26 checks pass, among them slack (setup and hold at every corner in
-both modes), drc, routing, clocks, electrical, crossings, power, IR drop, LVS and levels. The
-three open checks, `sdc`, `equiv` and `rtl`, are open only by `tool:` rows of `signoff/pending`:
-sign-off reads the ports wired into partitions against the top's own mean clock arrival, and
-cannot list P2's scan inputs that the top's stitch rewires. Of the project's own checks, the
-`ring_clk` skew across the levels misses (80.3 ps at SS against 60). No release has been
-made; it waits for `make signoff` from a fresh clone.
+**Release 1.0 is commit 67b587c** (`runs/release_1.0.rst`), judged by one `make signoff
+THREADS=8` from a fresh clone into an empty build folder, 16:43 to 19:11 on 2026-12-25, with the
+machine to itself during both sign-off runs. As printed:
+
+- `mtc_channel`: **SIGNOFF PASS** (27 passed), and `signoff run --release`: **SIGNOFF PASS**
+  (28 passed).
+- `mtc_top`: **SIGNOFF OPEN** (26 passed; open: equiv, rtl, sdc), open only by the `tool:` rows
+  of `signoff/pending`, each tried again on this run with sign-off 1.6d: sign-off reads the ports
+  wired straight into partitions against the top's own mean clock arrival (flat timing of the
+  same ports stands in), and can't list P2's scan inputs that the top's stitch rewires
+  (`make equivalence-top` proves that hop). Slack, drc, routing, clocks, electrical, crossings,
+  power, IR drop, LVS and levels pass. The top is not signed off.
+- The summary: `SIGNOFF SUMMARY OPEN: every miss is listed in signoff/pending`. Of the project's
+  own checks only `clock_tree_top` missed: `ring_clk` skew 80.3 ps at SS and 62.2 at TT against
+  60.
+
+Since 1.0, r20 (commit bf535d0, `runs/release_1.0.rst`, last section) builds the `ring_clk`
+trunk of SLVT cells and gives the top's earliest `ring_clk` registers a buffer each: on its
+routed layout the script reads `ring_clk` skew 46.8 ps at SS, 39.8 at TT and 40.6 at FF (func),
+with the top's registers within 375.0 ps and the partitions' within 399.5 ps of the pins.
 
 **RTL freeze** is declared at commit adc8f64. Every later RTL change names the report or failing
 test that called for it in its commit message (d8bb83d, 9b34837, 585a11c, c9b8e48, e12ee4a,
@@ -39,37 +50,36 @@ test that called for it in its commit message (d8bb83d, 9b34837, 585a11c, c9b8e4
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | partition size | about 70,000 placed instances | 76,960 logic instances after routing (28 filters) | r14, 8dd6a09 |
-| partition sign-off | SIGNOFF PASS | **PASS**, 27 checks | r16, 94675dd |
-| partition setup / hold, sign-off | 0 | +24.3 ps / +3.8 ps (every corner, both modes) | r16, 94675dd |
-| top sign-off | SIGNOFF PASS | **OPEN** (26 passed; open only by the `tool:` rows of sdc, equiv, rtl) | r19, run at 5fbe32c |
-| top setup, sign-off | 0 | func SS 0 ps (a lockup latch that borrows), TT +4.8, FF +75.1 ps; shift +4,299 ps or more | r19, run at 5fbe32c |
-| top hold, sign-off | 0 | +4.7 (SS), +5.0 (TT), +4.0 ps (FF), both modes | r19, run at 5fbe32c |
-| flat timing | 0 | func SS setup 0.0, hold +15.2; TT +30.7 / +9.0; FF +97.6 / +3.8 (r19); shift SS, TT, FF met, hold at least +3.8 (r18) | r19 func and r18 shift, `make flat-timing` (`runs/reports/flat_timing_r1*.txt`) |
+| partition sign-off | SIGNOFF PASS | **PASS**, 27 checks; `--release` **PASS**, 28 checks | 1.0, 67b587c (layout as r16) |
+| partition setup / hold, sign-off | 0 | +24.3 ps / +3.8 ps (every corner, both modes) | 1.0, 67b587c |
+| top sign-off | SIGNOFF PASS | **OPEN** (26 passed; open only by the `tool:` rows of sdc, equiv, rtl) | 1.0, 67b587c (layout as r19) |
+| top setup, sign-off | 0 | func SS 0 ps (a lockup latch that borrows), TT +4.8, FF +75.1 ps; shift +4,299 ps or more | 1.0, 67b587c |
+| top hold, sign-off | 0 | +4.7 (SS), +5.0 (TT), +4.0 ps (FF), both modes | 1.0, 67b587c |
+| flat timing | 0 | setup / hold: func SS 0.0 / +15.2, TT +30.7 / +9.0, FF +97.6 / +3.8; shift SS +685.6 / +15.7, TT +768.7 / +9.0, FF +817.9 / +3.8 | 1.0, `make flat-timing` (`runs/reports/flat_timing_1.0.txt`) |
 | outline | at most 155,700 um2, 1.59 to 1.61 | 498.96 x 311.85 um, 155,600 um2, 1.600 | r15; r18 keeps it |
 | channels between partitions | at most 12 um | 7.92, 10.224 (readout), 7.92 um | r17 and r18 floorplans |
 | partition start utilization | 66% | 66.0% | r03, 5d1aa0e |
-| skew within a domain | 60 ps | partition `ch_clk` 44.1, `ring_clk` 18.7 ps (SS); top `cap_clk` 54.9, `ch_clkN` 44.1, **`ring_clk` 80.3** (SS; 62.2 at TT, 55.2 at FF) | r16; r19, clock-tree script, func mode |
-| insertion within a level | 380 ps | partition `ch_clk` 262.3, `ring_clk` 242.0 ps at SS; top `cap_clk` 353.6, `ring_clk` 372.6 | r16; r19 |
-| insertion from the block's pins | 650 ps | top `ring_clk` 422.8, `ch_clkN` at most 382.2 ps at SS | r19 |
-| hold buffers | under 7% of cell area | partition 1.57%; top 0.55% (777 buffers: crossings 0.21%, scan 0.26%, other 0.07%) | r16; r19, `make hold-report-top` |
-| SLVT share | at most 35% of instances | partition 14.81%; top 26.64% | r16; r19 |
-| router DRC | 0 | partition 0; top 0 in the router and 0 at sign-off (r18 had one V0.M1.AUX.3 marker) | r16; r19 |
+| skew within a domain | 60 ps | partition `ch_clk` 44.1, `ring_clk` 18.7 ps (SS); top `cap_clk` 54.9, `ch_clkN` 44.1, **`ring_clk` 80.3** (SS; 62.2 at TT, 55.2 at FF; shift 80.8, 62.5, 55.4); r20: `ring_clk` 46.8, 39.8, 40.6 (func) | 1.0, `make clock-tree-*`, both modes; r20 func |
+| insertion within a level | 380 ps | partition `ch_clk` 262.3, `ring_clk` 242.0 ps at SS; top `cap_clk` 353.6, `ring_clk` 372.6 (r20: 375.0) | 1.0; r20 |
+| insertion from the block's pins | 650 ps | top `ring_clk` 422.8 (r20: 399.5), `ch_clkN` at most 382.2 ps at SS | 1.0; r20 |
+| hold buffers | under 7% of cell area | partition 1.57%; top 0.55% (777 buffers: crossings 0.21%, SRAM pins 0.00%, scan 0.26%, other 0.07%); r20 0.54% | 1.0, `make hold-report-*`; r20 |
+| SLVT share | at most 35% of instances | partition 14.81%; top 26.64% (r20 26.82%) | 1.0; r20 |
+| router DRC | 0 | partition 0; top 0 in the router and 0 at sign-off (r18 had one V0.M1.AUX.3 marker) | 1.0 |
 | `tap_commands_per_cycle` | at least 1.98 | 2.00 | `mtc_channel:test=workload`, r16 |
 | `tap_to_ring_cycles` | at most 16 | 16 | `mtc_top:test=latency` |
 | `merge_words_per_cycle` | at least 0.99 | 1.00 | `mtc_top:test=workload` |
 | one channel alone at full rate | never throttled by credits | 1.00 words a cycle, 0 throttled cycles | `mtc_top:test=solo` |
 | light load, four channels | no refusals | 0 markers, 0.73 words a cycle | `mtc_top:test=lightload` |
 | backlog drain after a fabric stall | two words a cycle | 2 | `mtc_top:test=readout`, `stall` |
-| mutants of the top's bench | every mutant caught | 30 of 30, control 20 of 20 | whole sign-off of r19 at 5fbe32c |
-| equivalence, own run | proof | in CI | `make equivalence-channel`, `make equivalence-top` |
-| scan shift, own run | every bit of every chain | in CI | `make scan-channel`, `make scan-top` |
-| four-state reset check | pass | both levels | `make xcheck`, CI |
+| mutants of the top's bench | every mutant caught | 30 of 30, control 20 of 20 | whole sign-off of 1.0 |
+| equivalence, own run | proof | EQUIVALENT at both levels | 1.0, `make equivalence-channel`, `make equivalence-top`; CI |
+| scan shift, own run | every bit of every chain | pass at both levels (16 chains each) | 1.0, `make scan-channel`, `make scan-top`; CI |
+| four-state reset check | pass | both levels | 1.0, `make xcheck`; CI |
 
-The partition's figures come from its whole sign-off and from `make clock-tree-channel` and
-`make hold-report-channel` on the same layout. The top's come from its whole recorded sign-off
-of r19 (`runs/signoff/mtc_top_r19.txt`, figures in `runs/signoff.csv`) and `make hold-report-top`
-on the same layout, with the clock-tree script and flat timing of r19 in func mode; shift-mode
-flat timing and clock trees are r18's, whose tree stage r19 shares.
+Every figure marked 1.0 comes from the one `make signoff` of release 1.0 (summary in
+`runs/signoff/summary_1.0.txt`): the top's final DEF has r19's checksum, and the partition's
+sign-off figures equal r16's. The r20
+figures come from its own runs on bf535d0, named in `runs/release_1.0.rst`.
 
 Earlier in this round (`runs/r16_r17_closure.rst`): the whole sign-off and flat timing of r15;
 the final slack taken from six sessions of one corner each, as sign-off reads them; the hold
@@ -92,11 +102,10 @@ setup, and has no marker. Trials that did not help are in the same record (queue
 center column, spreading cells around the router's last violations, vias kept inside pins).
 
 Open (see `signoff/pending`): the `tool:` rows of sign-off's port-delay reading and of P2's
-rewired scan inputs; the `ring_clk` skew between the top's own registers and the partitions'
-(80.3 ps at SS against 60), which needs a shorter trunk to the partitions' pins; the
-view comparison (`make compare-views`' steps on r19: 101 of 3,520 pin checks differ by more
-than 10 ps, the largest 247.8 ps on P1's scan outputs with over 570 ps of slack on both sides);
-`make signoff` from a fresh clone and release 1.0.
+rewired scan inputs; the view comparison (`make compare-views`' steps on r19, the layout of 1.0:
+101 of 3,520 pin checks differ by more than 10 ps, the largest 247.8 ps on P1's scan outputs
+with over 570 ps of slack on both sides; not yet read pin by pin, and not a step of `make
+signoff`). The `ring_clk` skew, open in 1.0, is met on r20.
 
 ## Using it
 
@@ -129,14 +138,33 @@ which may be a link to a cache folder.
 
 ## Release
 
-Release 1.0 has not been made. It needs a `make signoff` from a fresh clone with SIGNOFF PASS at
-both levels, or the misses listed once every class left open has had three recorded attempts; the
-top ends SIGNOFF OPEN on r19, only by `tool:` rows. `signoff run --release` gave SIGNOFF PASS on the
-partition r11 (`runs/signoff/mtc_channel_r11_release.txt`); it was not run on r14, r16 nor on the
-top. `make signoff` has not been run end to end from a fresh clone.
+**1.0**, commit 67b587c: the partition `mtc_channel` signed off (`SIGNOFF PASS`, and `SIGNOFF
+PASS` from `signoff run --release`); the top `mtc_top` **not signed off** (`SIGNOFF OPEN`, open
+only by `tool:` rows), with the misses listed below. It was made by one `make signoff THREADS=8`
+from a fresh clone into an empty build folder (`runs/release_1.0.rst`, summary in
+`runs/signoff/summary_1.0.txt`). `signoff run --release` was not run on the top, which does not
+pass.
+
+Hand-off views, from `make handoff` on that build (manifest with sizes and checksums in
+`runs/handoff_1.0_manifest.txt`): for each level the routed database, GDS, LEF, Liberty at SS,
+TT and FF (one session a corner, from an SDC without `set_driving_cell`), netlist, SPEF and the
+SDC of both modes. Hold buffers (`runs/reports/hold_buffers_*_1.0.txt`): the partition 1.57% of
+cell area; the top 0.55%, of which domain crossings 0.21%, SRAM pins 0.00%, scan 0.26% and other
+paths 0.07%.
+
+Open in 1.0:
+
+| item | best figure | cause |
+|---|---|---|
+| `mtc_top:sdc:input_delay` and `output_delay`, both modes (`tool:`) | sign-off reads ring inputs at [0.04389, 4.044] ns and taps at [0.2132, 0.5332] ns against the top's mean arrival; flat timing of the same ports meets (func SS setup 0.0, hold +15.2 ps; every corner of both modes met) | sign-off times a port wired into a partition from the top's own mean clock arrival, not the partition's registers |
+| `mtc_top:equiv:macros`, `mtc_top:rtl:macros` (`tool:`) | 16 of 3,184 macro inputs differ (`u_ch2/scan_in[*]`); `make equivalence-top` proves the top | `[[inserted]]` names top ports only, so P2's rewired scan inputs can't be listed |
+| `clock_tree_top` (own check) | `ring_clk` skew 80.3 ps at SS, 62.2 at TT, 55.2 at FF, against 60 | the trunk to the partitions' pins and the lockup latches at P2's scan inputs; after three attempts (r15 to r19), met on r20 after the release |
+| `compare_views` (own check, outside `make signoff`) | 101 of 3,520 pin checks differ by more than 10 ps | not yet read pin by pin |
 
 The last CI run that was reported, on commit 7b822fa, passed in 3,296 s (55 minutes). Since
 then the top's route stage has dropped its repair of slew on global routes (12 to 17 minutes
 that the tool took back) and routes r18 in about 12 minutes (7 threads) where r17's attempts
 took 28 to 44, while the ECO stage, which passed r17's dirty layouts on unchanged, now runs on
-r18 in about 5 minutes; the next CI run is expected to stay under 60 minutes, not yet measured.
+r18 in about 5 minutes. In the `make signoff` of release 1.0 (THREADS=8) the partition built in
+622 s and the top in 1,598 s (route 21 minutes), so the next CI run is expected to stay under 60
+minutes; it is not yet measured.
