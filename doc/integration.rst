@@ -183,8 +183,8 @@ The partition carries its share on the inputs from the top's copies at its north
 delays of -120 ps and 150 ps. The timing views carry no window, so the chip must apply it between
 the clocks that feed these pins.
 
-Insertion delay from the block's pins to the registers of both levels, read flat on r13 with
-the partitions' netlists and parasitics (``make clock-tree-top``, latest register, in ps):
+Insertion delay from the block's pins to the registers of both levels, read flat with the
+partitions' netlists and parasitics (``make clock-tree-top``, latest register, in ps), on r20:
 
 .. list-table::
    :header-rows: 1
@@ -194,25 +194,23 @@ the partitions' netlists and parasitics (``make clock-tree-top``, latest registe
      - TT
      - FF
    * - ``cap_clk``
-     - 351.0
-     - 265.3
-     - 218.8
+     - 347.8
+     - 260.6
+     - 213.2
    * - ``ch_clkN``
-     - 358.9
-     - 272.1
-     - 223.8
+     - 382.2
+     - 286.5
+     - 236.2
    * - ``ring_clk``
-     - 623.7
-     - 501.1
-     - 431.4
+     - 399.5
+     - 314.4
+     - 269.6
 
-The target is 650 ps from the block's pins. The figures above are r13's, whose ``ring_clk`` came
-through a feed from its west pin, unbalanced against the top's own ring registers (skew 212 to
-261 ps). From r15 on, ``ring_clk`` is a tree along the south strip with legs of equal length to
-the partitions' pins at the foot of their west edges, and the top's own ``ring_clk`` registers are
-balanced to the partitions' (488 ps mean at SS in r15's tree stage); the script's figures on r15
-were not taken. Balanced so, the top's ``ring_clk`` registers cannot also stay within 380 ps of
-the pin (plan, ``ring_clk`` tree).
+The target is 650 ps from the block's pins. ``ring_clk`` is a tree along the south strip, of
+SLVT cells, with legs of equal length to the partitions' pins at the foot of their west edges.
+The top's own ``ring_clk`` registers lie within 380 ps of the pin (375.0 ps at SS) and within
+60 ps of every partition ``ring_clk`` register (skew 46.8 ps at SS, 39.8 at TT, 40.6 at FF).
+Release 1.0 (r19's layout) had ``ring_clk`` at 422.8 ps from the pins and 80.3 ps of skew at SS.
 ``cap_clk`` at the top's boundary registers is balanced to the partitions' ``ch_clk`` insertion,
 so only the window separates the two there.
 

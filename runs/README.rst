@@ -334,3 +334,29 @@ the paths, the diagnosis and the fix.
      - 58,952 logic instances
      - 9,059 (cells)
      - ``r18_top.rst``
+   * - 1.0
+     - both levels
+     - 67b587c, make signoff from a fresh clone
+     - whole recorded sign-off of each level: mtc_channel SIGNOFF PASS (and PASS with --release);
+       mtc_top SIGNOFF OPEN (26 passed; open only by tool rows: sdc, equiv, rtl)
+     - top 0 (func SS, a lockup latch that borrows); TT +4.8, FF +75.1
+     -
+     - +4.0 (FF)
+     - 0
+     - 0
+     - 58,952 logic instances (top), the same layouts as r16 and r19
+     - 9,059 (cells, top)
+     - ``release_1.0.rst``
+   * - r20
+     - mtc_top
+     - flow of bf535d0
+     - whole recorded sign-off: SIGNOFF OPEN (26 passed; open only by tool rows: sdc, equiv, rtl);
+       ring_clk skew 46.8 ps at SS
+     - 0 (func SS, the same latch); TT +10.8, FF +80.9
+     -
+     - +4.0 (FF)
+     - 0
+     - 0
+     - 58,981 logic instances
+     - 9,092 (cells)
+     - ``release_1.0.rst``

@@ -162,4 +162,41 @@ same placement (the clone's, bit for bit), routed with the same flow:
      - 354.2 to 399.5 ps
 
 Route 0 violations, ECO 608 hold mends and 0 violations; finish stage setup 0.0 ps at SS
-(func), hold at least +13.3 ps. Its whole sign-off and own checks are in the README's status.
+(func), hold at least +13.3 ps.
+
+r20 was built in a new build folder that held copies of the clone's partition and of the top's
+synthesis, floorplan and placement; the placement stage, run again since it reads the changed
+settings file, came out with the same DEF checksum as the clone's. Its first whole sign-off of the top failed ``levels``: "mtc_channel:
+no run of its own has judged this GDS", since that folder held no sign-off of the partition. A
+partition run there (``SIGNOFF PASS mtc_channel: 28 passed``, not recorded, the same layout as
+1.0's) and a second whole recorded run of the top followed (``runs/signoff/mtc_top_r20.txt``):
+
+``SIGNOFF OPEN mtc_top (not signed off): 26 passed; open: equiv, rtl, sdc``
+
+open by the same ``tool:`` rows as 1.0 and nothing else. Its figures against 1.0's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.0
+     - r20
+   * - sign-off setup, func SS / TT / FF
+     - 0 / +4.8 / +75.1 ps
+     - 0 / +10.8 / +80.9 ps
+   * - sign-off hold, SS / TT / FF
+     - +4.7 / +5.0 / +4.0 ps
+     - +4.7 / +4.9 / +4.0 ps
+   * - flat timing, func setup / hold (SS, TT, FF)
+     - 0.0 / +15.2, +30.7 / +9.0, +97.6 / +3.8
+     - 0.0 / +15.7, +26.5 / +9.0, +95.7 / +3.8 (shift met at every corner)
+   * - hold buffers, SLVT share
+     - 0.55%, 26.64%
+     - 0.54% (788: crossings 0.20%, SRAM pins 0.00%, scan 0.29%, other 0.06%), 26.82%
+   * - cell area, power (TT)
+     - 9,059.1 um2, 224.9 mW
+     - 9,091.5 um2, 225.0 mW
+
+The setup at SS stays at 0 ps on the same latch path, which borrows, as in 1.0. r20's ECO added
+770 cells (1.0: 730), resized 178 (37), gave 19 launching flops the SLVT flavour (11) and mended
+608 hold ends (588); why the changed ring_clk tree asked for more resizing was not read.

@@ -29,17 +29,17 @@ mtc_top,bench_solo_link_words_per_cycle,1
 mtc_top,bench_solo_throttled_cycles,0
 mtc_top,bench_tap_to_ring_cycles,16
 mtc_top,bench_tie_pops,630
-mtc_top,cell_area_um2,9059.14
+mtc_top,cell_area_um2,9091.5
 mtc_top,core_area_um2,154793
 mtc_top,die_area_um2,155601
 mtc_top,die_aspect,1.6
 mtc_top,excepted_endpoints,1054
 mtc_top,exceptions,10
-mtc_top,hold_slack_ns,0.00404
+mtc_top,hold_slack_ns,0.003951
 mtc_top,max_delays_ns,12.142
 mtc_top,period_ns,0.714
-mtc_top,power_mw,224.892
+mtc_top,power_mw,224.979
 mtc_top,setup_slack_ns,0
 mtc_top,synth_cells,33088
 mtc_top,timed_endpoints,51294
-mtc_top,wire_length_um,1.26058e+06
+mtc_top,wire_length_um,1.25721e+06

@@ -7,11 +7,11 @@ into 128-bit words, and the top level `mtc_top` merges the four streams by times
 64 KB ring of 16 SRAMs that the debug fabric reads over a 256-bit valid/ready port. It is built
 in ASAP7 at 1.4 GHz (714 ps).
 
-![routed top level of release 1.0 (r19's layout), 0 router violations](runs/pictures/mtc_top_routed.png)
+![routed top level r20, 0 router violations](runs/pictures/mtc_top_routed.png)
 
-The picture is the final routed top of release 1.0, r19's layout (fill included), drawn by
-`flow/mtc_top/picture.tcl`, the script behind `make picture-final-top`, from the layout of the
-flow of commit d5f2a13 (landed as 47204d5).
+The picture is the final routed top r20 (fill included), drawn by `flow/mtc_top/picture.tcl`,
+the script behind `make picture-final-top`, from the layout of the flow of commit bf535d0; at
+this scale it looks as release 1.0's (r19's) does.
 
 The specification is [doc/interface.rst](doc/interface.rst) (ports, formats, registers,
 resets) and [doc/plan.rst](doc/plan.rst) (units, pipeline, clocking, budgets and floorplan).
@@ -38,10 +38,14 @@ machine to itself during both sign-off runs. As printed:
   own checks only `clock_tree_top` missed: `ring_clk` skew 80.3 ps at SS and 62.2 at TT against
   60.
 
-Since 1.0, r20 (commit bf535d0, `runs/release_1.0.rst`, last section) builds the `ring_clk`
-trunk of SLVT cells and gives the top's earliest `ring_clk` registers a buffer each: on its
-routed layout the script reads `ring_clk` skew 46.8 ps at SS, 39.8 at TT and 40.6 at FF (func),
-with the top's registers within 375.0 ps and the partitions' within 399.5 ps of the pins.
+Since 1.0, r20 (the flow of commit bf535d0, `runs/release_1.0.rst`, last section) builds the
+`ring_clk` trunk of SLVT cells and gives the top's earliest `ring_clk` registers a buffer each.
+Its whole recorded sign-off (`runs/signoff/mtc_top_r20.txt`) is **SIGNOFF OPEN** (26 passed;
+open only by the same `tool:` rows), setup 0 / +10.8 / +80.9 ps and hold +4.7 / +4.9 / +4.0 ps
+at SS / TT / FF; and `ring_clk` skew is 46.8 ps at SS, 39.8 at TT and 40.6 at FF (47.3, 40.0,
+40.8 in shift), with the top's registers within 375.0 ps and the partitions' within 399.5 ps of
+the pins, so every clock-tree figure of both levels is now met (`runs/reports/clock_tree_mtc_top_r20.txt`).
+r20 has not had a `make signoff` from a fresh clone; it is the candidate for the next release.
 
 **RTL freeze** is declared at commit adc8f64. Every later RTL change names the report or failing
 test that called for it in its commit message (d8bb83d, 9b34837, 585a11c, c9b8e48, e12ee4a,
@@ -102,10 +106,12 @@ setup, and has no marker. Trials that did not help are in the same record (queue
 center column, spreading cells around the router's last violations, vias kept inside pins).
 
 Open (see `signoff/pending`): the `tool:` rows of sign-off's port-delay reading and of P2's
-rewired scan inputs; the view comparison (`make compare-views`' steps on r19, the layout of 1.0:
-101 of 3,520 pin checks differ by more than 10 ps, the largest 247.8 ps on P1's scan outputs
-with over 570 ps of slack on both sides; not yet read pin by pin, and not a step of `make
-signoff`). The `ring_clk` skew, open in 1.0, is met on r20.
+rewired scan inputs; and the view comparison, which is not a step of `make signoff`. `make
+compare-views` on r20 finds 101 of 3,520 pin checks more than 10 ps apart (r19, the layout of
+1.0, had 101 too), the largest 247.7 ps; read pin by pin, the view's slack lies below flat in
+every one (85 hold checks on the ring pins, 16 setup checks on P1's scan outputs), with at least
+267.9 ps of slack either way, and the cause of that pessimism is not found. The `ring_clk` skew,
+open in 1.0, is met on r20.
 
 ## Using it
 
@@ -158,8 +164,8 @@ Open in 1.0:
 |---|---|---|
 | `mtc_top:sdc:input_delay` and `output_delay`, both modes (`tool:`) | sign-off reads ring inputs at [0.04389, 4.044] ns and taps at [0.2132, 0.5332] ns against the top's mean arrival; flat timing of the same ports meets (func SS setup 0.0, hold +15.2 ps; every corner of both modes met) | sign-off times a port wired into a partition from the top's own mean clock arrival, not the partition's registers |
 | `mtc_top:equiv:macros`, `mtc_top:rtl:macros` (`tool:`) | 16 of 3,184 macro inputs differ (`u_ch2/scan_in[*]`); `make equivalence-top` proves the top | `[[inserted]]` names top ports only, so P2's rewired scan inputs can't be listed |
-| `clock_tree_top` (own check) | `ring_clk` skew 80.3 ps at SS, 62.2 at TT, 55.2 at FF, against 60 | the trunk to the partitions' pins and the lockup latches at P2's scan inputs; after three attempts (r15 to r19), met on r20 after the release |
-| `compare_views` (own check, outside `make signoff`) | 101 of 3,520 pin checks differ by more than 10 ps | not yet read pin by pin |
+| `clock_tree_top` (own check) | `ring_clk` skew 80.3 ps at SS, 62.2 at TT, 55.2 at FF, against 60 | the trunk to the partitions' pins and the lockup latches at P2's scan inputs; after three attempts (r15 to r19); met on r20 after the release (46.8 ps at SS) |
+| `compare_views` (own check, outside `make signoff`) | 101 of 3,520 pin checks differ by more than 10 ps, largest 247.8 ps | read on r20: the views err pessimistic on every one (ring pins' hold, P1's scan outputs), cause not found |
 
 The last CI run that was reported, on commit 7b822fa, passed in 3,296 s (55 minutes). Since
 then the top's route stage has dropped its repair of slew on global routes (12 to 17 minutes
