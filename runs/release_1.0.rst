@@ -12,8 +12,9 @@ whole recorded sign-off runs are ``runs/signoff/mtc_channel_1.0.txt`` and
 What else ran on the machine meanwhile, all of it scratch work outside the clone: during the
 top's build step, one read-only timing session on the clone's tree-stage database (one thread,
 under a minute) and one trial of the tree stage (four threads, about two minutes); after both
-sign-off runs had ended, during the own checks, the next flow's tree, route and ECO stages
-(r20 below, seven and eight threads). Neither sign-off run shared the machine.
+sign-off runs had ended, during the own checks, the next flow's tree, route, ECO and finish
+stages (r20 below, four, seven, seven and eight threads). Neither sign-off run shared the
+machine. The partition's ``--release`` run afterwards shared it with nothing of weight.
 
 Verdicts as printed
 -------------------
