@@ -167,10 +167,8 @@ Open in 1.0:
 | `clock_tree_top` (own check) | `ring_clk` skew 80.3 ps at SS, 62.2 at TT, 55.2 at FF, against 60 | the trunk to the partitions' pins and the lockup latches at P2's scan inputs; after three attempts (r15 to r19); met on r20 after the release (46.8 ps at SS) |
 | `compare_views` (own check, outside `make signoff`) | 101 of 3,520 pin checks differ by more than 10 ps, largest 247.8 ps | read on r20: the views err pessimistic on every one (ring pins' hold, P1's scan outputs), cause not found |
 
-The last CI run that was reported, on commit 7b822fa, passed in 3,296 s (55 minutes). Since
-then the top's route stage has dropped its repair of slew on global routes (12 to 17 minutes
-that the tool took back) and routes r18 in about 12 minutes (7 threads) where r17's attempts
-took 28 to 44, while the ECO stage, which passed r17's dirty layouts on unchanged, now runs on
-r18 in about 5 minutes. In the `make signoff` of release 1.0 (THREADS=8) the partition built in
-622 s and the top in 1,598 s (route 21 minutes), so the next CI run is expected to stay under 60
-minutes; it is not yet measured.
+The last CI run that the CI service reported was on commit 7b822fa: 3,296 s (55 minutes). A
+rehearsal of it, `.ci/run` on a fresh clone of commit 6bcd5d0 into an empty build folder with an
+empty HOME, on 2026-12-25, printed `CI PASS, 15 steps in 29 min`, and its top's final DEF has the
+same checksum as r20's. The route stage no longer repairs slew on global routes (12 to 17 minutes
+that the tool took back), and the top now routes in about 21 minutes on 7 threads.
