@@ -201,3 +201,21 @@ open by the same ``tool:`` rows as 1.0 and nothing else. Its figures against 1.0
 The setup at SS stays at 0 ps on the same latch path, which borrows, as in 1.0. r20's ECO added
 770 cells (1.0: 730), resized 178 (37), gave 19 launching flops the SLVT flavour (11) and mended
 608 hold ends (588); why the changed ring_clk tree asked for more resizing was not read.
+
+The view comparison on r20
+--------------------------
+
+``make compare-views`` on r20 (func, SS) printed "3520 pin checks compared, largest gap 247.7 ps,
+101 over 10 ps or timed on one side only" and COMPARE FAIL. Read pin by pin from its two tables,
+every one of the 101 has the view's slack below the flat slack, by 16.5 to 247.7 ps, and the
+smaller of the two slacks is at least 267.9 ps:
+
+- 85 hold checks on the ring's pins: P0's ring outputs and P1's ring inputs, P2's outputs and
+  P3's inputs (view 33 to 38 ps below flat), and P2's ring inputs from the top's ring node (52 to
+  58 ps below). A scratch copy of the flat side with clock reconvergence pessimism removal turned
+  off (``sta::set_crpr_enabled 0``) read u_ch2/ring_in_valid at 358.9 ps of hold slack, against
+  352.9 by the view and 410.5 flat with it on, and u_ch1/ring_in_valid at 274.2 against 287.3
+  and 325.5: the gap is the credit for the clock path that launch and capture share, which flat
+  timing gives and a view, whose clock arcs start at its pin, cannot.
+- 16 setup checks on P1's scan outputs (about 240 ps below flat, 466.2 against 709.0 ps on
+  scan_out[0]), unchanged with the removal turned off; their cause is not yet found.

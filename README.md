@@ -110,7 +110,9 @@ rewired scan inputs; and the view comparison, which is not a step of `make signo
 compare-views` on r20 finds 101 of 3,520 pin checks more than 10 ps apart (r19, the layout of
 1.0, had 101 too), the largest 247.7 ps; read pin by pin, the view's slack lies below flat in
 every one (85 hold checks on the ring pins, 16 setup checks on P1's scan outputs), with at least
-267.9 ps of slack either way, and the cause of that pessimism is not found. The `ring_clk` skew,
+267.9 ps of slack either way. The hold gaps are the pessimism removal on the shared clock path,
+which flat timing credits and views cannot (flat with it turned off reads P2's ring input at
+358.9 ps against the view's 352.9); the cause of the scan output gap is not found. The `ring_clk` skew,
 open in 1.0, is met on r20.
 
 ## Using it
@@ -165,7 +167,7 @@ Open in 1.0:
 | `mtc_top:sdc:input_delay` and `output_delay`, both modes (`tool:`) | sign-off reads ring inputs at [0.04389, 4.044] ns and taps at [0.2132, 0.5332] ns against the top's mean arrival; flat timing of the same ports meets (func SS setup 0.0, hold +15.2 ps; every corner of both modes met) | sign-off times a port wired into a partition from the top's own mean clock arrival, not the partition's registers |
 | `mtc_top:equiv:macros`, `mtc_top:rtl:macros` (`tool:`) | 16 of 3,184 macro inputs differ (`u_ch2/scan_in[*]`); `make equivalence-top` proves the top | `[[inserted]]` names top ports only, so P2's rewired scan inputs can't be listed |
 | `clock_tree_top` (own check) | `ring_clk` skew 80.3 ps at SS, 62.2 at TT, 55.2 at FF, against 60 | the trunk to the partitions' pins and the lockup latches at P2's scan inputs; after three attempts (r15 to r19); met on r20 after the release (46.8 ps at SS) |
-| `compare_views` (own check, outside `make signoff`) | 101 of 3,520 pin checks differ by more than 10 ps, largest 247.8 ps | read on r20: the views err pessimistic on every one (ring pins' hold, P1's scan outputs), cause not found |
+| `compare_views` (own check, outside `make signoff`) | 101 of 3,520 pin checks differ by more than 10 ps, largest 247.8 ps | read on r20: the views err pessimistic on every one; the ring pins' hold gaps are the clock path pessimism removal that only flat timing applies, the scan output gap's cause not found |
 
 The last CI run that the CI service reported was on commit 7b822fa: 3,296 s (55 minutes). A
 rehearsal of it, `.ci/run` on a fresh clone of commit 6bcd5d0 into an empty build folder with an
