@@ -279,3 +279,14 @@ compare-views: $(CH_LIBS) $(CH_VIEWS)/mtc_channel.v $(TOP_BUILD)/final/mtc_top.o
 	SIDE=view CORNER=$(COMPARE_CORNER) OUT=$(COMPARE_OUT) sta -no_init -no_splash -threads $(THREADS) -exit scripts/compare_views.tcl
 	SIDE=flat CORNER=$(COMPARE_CORNER) OUT=$(COMPARE_OUT) sta -no_init -no_splash -threads $(THREADS) -exit scripts/compare_views.tcl
 	SIDE=compare CORNER=$(COMPARE_CORNER) OUT=$(COMPARE_OUT) tclsh scripts/compare_views.tcl
+
+# the same comparison like for like: pessimism removal off on both sides and the ring_clk crossing
+# bound counting clock latency on both sides (reasons in scripts/compare_views.tcl)
+COMPARE_MATCHED_OUT := $(BUILD)/compare_matched
+.PHONY: compare-views-matched
+compare-views-matched: $(CH_LIBS) $(CH_VIEWS)/mtc_channel.v $(TOP_BUILD)/final/mtc_top.odb \
+  scripts/compare_views.tcl constraints/mtc_top_func.sdc
+	@mkdir -p $(COMPARE_MATCHED_OUT)
+	MATCHED=1 SIDE=view CORNER=$(COMPARE_CORNER) OUT=$(COMPARE_MATCHED_OUT) sta -no_init -no_splash -threads $(THREADS) -exit scripts/compare_views.tcl
+	MATCHED=1 SIDE=flat CORNER=$(COMPARE_CORNER) OUT=$(COMPARE_MATCHED_OUT) sta -no_init -no_splash -threads $(THREADS) -exit scripts/compare_views.tcl
+	SIDE=compare CORNER=$(COMPARE_CORNER) OUT=$(COMPARE_MATCHED_OUT) tclsh scripts/compare_views.tcl

@@ -1,5 +1,11 @@
 # Slack at every partition pin, timed against the partition's views and flat, one corner a session
-# (SIDE view, flat or compare; CORNER, MODE, OUT; CHANNEL, TOP and CHANNEL_VIEWS name other folders)
+# (SIDE view, flat or compare; CORNER, MODE, OUT; CHANNEL, TOP and CHANNEL_VIEWS name other folders).
+# MATCHED=1 times both sides like for like in two respects. Clock reconvergence pessimism removal
+# is off on both sides: with it on, a flat pin's slack takes the removal that belongs to the
+# partition's own paths into the same endpoint, above the worst path through the pin. The
+# ring_clk-to-fast crossing bound counts clock latency on both sides: a view's clock-to-output arc
+# holds the partition's clock tree, which -ignore_clock_latency drops from the flat path only.
+# The plain run is the specification's check.
 
 set analysis $::env(SIDE)
 set mode func
@@ -113,7 +119,22 @@ read_verilog $top_dir/mtc_top.v
 link_design mtc_top
 
 set ::clock_tree_built 1
-read_sdc constraints/mtc_top_$mode.sdc
+set sdc constraints/mtc_top_$mode.sdc
+if {[info exists ::env(MATCHED)] && $::env(MATCHED)} {
+  set stream [open $sdc]
+  set text [read $stream]
+  close $stream
+  set bound {set_max_delay 1428 -ignore_clock_latency -from $ring -to $fast}
+  if {[llength [lsearch -all -exact [split $text "\n"] $bound]] != 1} {
+    error "$sdc: the ring_clk-to-fast crossing bound is not written once as expected"
+  }
+  set sdc $out/mtc_top_${mode}_matched.sdc
+  set stream [open $sdc w]
+  puts -nonewline $stream [string map [list $bound {set_max_delay 1428 -from $ring -to $fast}] $text]
+  close $stream
+  set sta_crpr_enabled 0
+}
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 read_spef $top_dir/mtc_top_$spef_corner.spef
