@@ -537,6 +537,16 @@ within 1 ps, except on the hop from P0 to P1 (``ring_out`` to ``ring_in``, and `
 hop crosses the channel without a repeater, and the view's input checks are single values that
 don't follow the slow slew there.
 
+On the layout of release 1.1 (r20) at SS, 101 of 3,520 checks differ by more than 10 ps, each
+with the view's slack below flat, for two reasons that lie outside what a view states. With clock
+reconvergence pessimism removal on, the timer's slack at a flat pin can lie above every path
+through it (hold on the ring pins: P2's ``ring_in_valid`` reads 410.5 ps at the pin and 358.9 on
+its worst path, against the view's 352.9). And the ``ring_clk``-to-fast crossing bound ignores
+clock latency, which the flat path can drop but a view's clock-to-output arc, holding the
+partition's ``ring_clk`` tree (about 240 ps), cannot (setup on P1's scan outputs). With the removal
+off and the bound counting latency on both sides (``make compare-views-matched``), every check
+agrees within 7.4 ps.
+
 Floorplan
 ---------
 

@@ -360,3 +360,17 @@ the paths, the diagnosis and the fix.
      - 58,981 logic instances
      - 9,092 (cells)
      - ``release_1.0.rst``
+   * - 1.1
+     - both levels
+     - 497b525, make signoff from a fresh clone
+     - whole recorded sign-off of each level: mtc_channel SIGNOFF PASS (and PASS with --release);
+       mtc_top SIGNOFF OPEN (26 passed; open only by tool rows: sdc, equiv, rtl); every own
+       check passes
+     - top 0 (func SS, the same latch); TT +10.8, FF +80.9
+     -
+     - +4.0 (FF)
+     - 0
+     - 0
+     - 58,981 logic instances (top), the same layouts as r16 and r20
+     - 9,092 (cells, top)
+     - ``release_1.1.rst``

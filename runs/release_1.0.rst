@@ -219,3 +219,10 @@ smaller of the two slacks is at least 267.9 ps:
   timing gives and a view, whose clock arcs start at its pin, cannot.
 - 16 setup checks on P1's scan outputs (about 240 ps below flat, 466.2 against 709.0 ps on
   scan_out[0]), unchanged with the removal turned off; their cause is not yet found.
+
+Correction, from release 1.1's record (``runs/release_1.1.rst``, the view comparison): the worst
+path through u_ch2's ring input reads 358.9 ps flat with no pessimism removal at all, so the
+410.5 above is the timer's pin slack, which with the removal on lies above the paths through the
+pin, not a credit that the views miss. The scan output gaps are the partition's ``ring_clk`` tree
+inside the view's clock-to-output arc, which ``-ignore_clock_latency`` drops only from the flat
+path.

@@ -10,8 +10,8 @@ in ASAP7 at 1.4 GHz (714 ps).
 ![routed top level r20, 0 router violations](runs/pictures/mtc_top_routed.png)
 
 The picture is the final routed top r20 (fill included), drawn by `flow/mtc_top/picture.tcl`,
-the script behind `make picture-final-top`, from the layout of the flow of commit bf535d0; at
-this scale it looks as release 1.0's (r19's) does.
+the script behind `make picture-final-top`, from the layout of the flow of commit bf535d0, which
+is release 1.1's layout (the same final DEF checksum).
 
 The specification is [doc/interface.rst](doc/interface.rst) (ports, formats, registers,
 resets) and [doc/plan.rst](doc/plan.rst) (units, pipeline, clocking, budgets and floorplan).
@@ -22,30 +22,25 @@ the protocol models in [model/README.rst](model/README.rst) and the runs in
 
 ## Status
 
-**Release 1.0 is commit 67b587c** (`runs/release_1.0.rst`), judged by one `make signoff
-THREADS=8` from a fresh clone into an empty build folder, 16:43 to 19:11 on 2026-12-25, with the
-machine to itself during both sign-off runs. As printed:
+**Release 1.1 is commit 497b525** (`runs/release_1.1.rst`), judged by one `make signoff
+THREADS=8` from a fresh clone into an empty build folder, 22:32 on 2026-12-25 to 00:44 on
+2026-12-26, with the machine to itself during both sign-off runs and the own checks. As printed:
 
-- `mtc_channel`: **SIGNOFF PASS** (27 passed), and `signoff run --release`: **SIGNOFF PASS**
-  (28 passed).
+- `mtc_channel`: **SIGNOFF PASS** (27 passed), and `signoff run --release`: **SIGNOFF PASS** (28 passed).
 - `mtc_top`: **SIGNOFF OPEN** (26 passed; open: equiv, rtl, sdc), open only by the `tool:` rows
   of `signoff/pending`, each tried again on this run with sign-off 1.6d: sign-off reads the ports
   wired straight into partitions against the top's own mean clock arrival (flat timing of the
   same ports stands in), and can't list P2's scan inputs that the top's stitch rewires
   (`make equivalence-top` proves that hop). Slack, drc, routing, clocks, electrical, crossings,
   power, IR drop, LVS and levels pass. The top is not signed off.
-- The summary: `SIGNOFF SUMMARY OPEN: every miss is listed in signoff/pending`. Of the project's
-  own checks only `clock_tree_top` missed: `ring_clk` skew 80.3 ps at SS and 62.2 at TT against
-  60.
+- The summary: `SIGNOFF SUMMARY OPEN: every miss is listed in signoff/pending`. Every one of the
+  project's own checks passes, `clock_tree_top` included (`ring_clk` skew 46.8 ps at SS, 39.8 at
+  TT, 40.6 at FF).
 
-Since 1.0, r20 (the flow of commit bf535d0, `runs/release_1.0.rst`, last section) builds the
-`ring_clk` trunk of SLVT cells and gives the top's earliest `ring_clk` registers a buffer each.
-Its whole recorded sign-off (`runs/signoff/mtc_top_r20.txt`) is **SIGNOFF OPEN** (26 passed;
-open only by the same `tool:` rows), setup 0 / +10.8 / +80.9 ps and hold +4.7 / +4.9 / +4.0 ps
-at SS / TT / FF; and `ring_clk` skew is 46.8 ps at SS, 39.8 at TT and 40.6 at FF (47.3, 40.0,
-40.8 in shift), with the top's registers within 375.0 ps and the partitions' within 399.5 ps of
-the pins, so every clock-tree figure of both levels is now met (`runs/reports/clock_tree_mtc_top_r20.txt`).
-r20 has not had a `make signoff` from a fresh clone; it is the candidate for the next release.
+The layout of 1.1 is r20's (same final DEF checksum): the flow of commit bf535d0 builds the
+`ring_clk` trunk of SLVT cells and gives the top's earliest `ring_clk` registers a buffer each,
+which closed the `ring_clk` skew that release 1.0 (commit 67b587c, `runs/release_1.0.rst`) left
+at 80.3 ps.
 
 **RTL freeze** is declared at commit adc8f64. Every later RTL change names the report or failing
 test that called for it in its commit message (d8bb83d, 9b34837, 585a11c, c9b8e48, e12ee4a,
@@ -54,36 +49,37 @@ test that called for it in its commit message (d8bb83d, 9b34837, 585a11c, c9b8e4
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | partition size | about 70,000 placed instances | 76,960 logic instances after routing (28 filters) | r14, 8dd6a09 |
-| partition sign-off | SIGNOFF PASS | **PASS**, 27 checks; `--release` **PASS**, 28 checks | 1.0, 67b587c (layout as r16) |
-| partition setup / hold, sign-off | 0 | +24.3 ps / +3.8 ps (every corner, both modes) | 1.0, 67b587c |
-| top sign-off | SIGNOFF PASS | **OPEN** (26 passed; open only by the `tool:` rows of sdc, equiv, rtl) | 1.0, 67b587c (layout as r19) |
-| top setup, sign-off | 0 | func SS 0 ps (a lockup latch that borrows), TT +4.8, FF +75.1 ps; shift +4,299 ps or more | 1.0, 67b587c |
-| top hold, sign-off | 0 | +4.7 (SS), +5.0 (TT), +4.0 ps (FF), both modes | 1.0, 67b587c |
-| flat timing | 0 | setup / hold: func SS 0.0 / +15.2, TT +30.7 / +9.0, FF +97.6 / +3.8; shift SS +685.6 / +15.7, TT +768.7 / +9.0, FF +817.9 / +3.8 | 1.0, `make flat-timing` (`runs/reports/flat_timing_1.0.txt`) |
+| partition sign-off | SIGNOFF PASS | **PASS**, 27 checks; `--release` **PASS**, 28 checks | 1.1, 497b525 (layout as r16) |
+| partition setup / hold, sign-off | 0 | +24.3 ps / +3.8 ps (every corner, both modes) | 1.1, 497b525 |
+| top sign-off | SIGNOFF PASS | **OPEN** (26 passed; open only by the `tool:` rows of sdc, equiv, rtl) | 1.1, 497b525 (layout as r20) |
+| top setup, sign-off | 0 | func SS 0 ps (a lockup latch that borrows), TT +10.8, FF +80.9 ps; shift SS +683.4, TT +766.1, FF +814.9 ps | 1.1, 497b525 |
+| top hold, sign-off | 0 | +4.7 (SS), +4.9 (TT), +4.0 ps (FF), both modes | 1.1, 497b525 |
+| flat timing | 0 | setup / hold: func SS 0.0 / +15.7, TT +26.5 / +9.0, FF +95.7 / +3.8; shift SS +686.0 / +15.7, TT +768.8 / +9.0, FF +817.7 / +3.8 | 1.1, `make flat-timing` (`runs/reports/flat_timing_1.1.txt`) |
 | outline | at most 155,700 um2, 1.59 to 1.61 | 498.96 x 311.85 um, 155,600 um2, 1.600 | r15; r18 keeps it |
 | channels between partitions | at most 12 um | 7.92, 10.224 (readout), 7.92 um | r17 and r18 floorplans |
 | partition start utilization | 66% | 66.0% | r03, 5d1aa0e |
-| skew within a domain | 60 ps | partition `ch_clk` 44.1, `ring_clk` 18.7 ps (SS); top `cap_clk` 54.9, `ch_clkN` 44.1, **`ring_clk` 80.3** (SS; 62.2 at TT, 55.2 at FF; shift 80.8, 62.5, 55.4); r20: `ring_clk` 46.8, 39.8, 40.6 (func) | 1.0, `make clock-tree-*`, both modes; r20 func |
-| insertion within a level | 380 ps | partition `ch_clk` 262.3, `ring_clk` 242.0 ps at SS; top `cap_clk` 353.6, `ring_clk` 372.6 (r20: 375.0) | 1.0; r20 |
-| insertion from the block's pins | 650 ps | top `ring_clk` 422.8 (r20: 399.5), `ch_clkN` at most 382.2 ps at SS | 1.0; r20 |
-| hold buffers | under 7% of cell area | partition 1.57%; top 0.55% (777 buffers: crossings 0.21%, SRAM pins 0.00%, scan 0.26%, other 0.07%); r20 0.54% | 1.0, `make hold-report-*`; r20 |
-| SLVT share | at most 35% of instances | partition 14.81%; top 26.64% (r20 26.82%) | 1.0; r20 |
-| router DRC | 0 | partition 0; top 0 in the router and 0 at sign-off (r18 had one V0.M1.AUX.3 marker) | 1.0 |
+| skew within a domain | 60 ps | partition `ch_clk` 44.1, `ring_clk` 18.7 ps (SS); top `cap_clk` 57.2, `ch_clkN` 44.1, `ring_clk` 46.8 (SS; 39.8 at TT, 40.6 at FF; shift 47.3, 40.0, 40.8) | 1.1, `make clock-tree-*`, both modes |
+| insertion within a level | 380 ps | partition `ch_clk` 262.3, `ring_clk` 242.0 ps at SS; top `cap_clk` 347.8, `ring_clk` 375.0 | 1.1 |
+| insertion from the block's pins | 650 ps | top `ring_clk` 399.5, `ch_clkN` at most 382.2 ps at SS | 1.1 |
+| hold buffers | under 7% of cell area | partition 1.57%; top 0.54% (788 buffers: crossings 0.20%, SRAM pins 0.00%, scan 0.29%, other 0.06%) | 1.1, `make hold-report-*` |
+| SLVT share | at most 35% of instances | partition 14.81%; top 26.82% | 1.1 |
+| router DRC | 0 | partition 0; top 0 in the router and 0 at sign-off (r18 had one V0.M1.AUX.3 marker) | 1.1 |
 | `tap_commands_per_cycle` | at least 1.98 | 2.00 | `mtc_channel:test=workload`, r16 |
 | `tap_to_ring_cycles` | at most 16 | 16 | `mtc_top:test=latency` |
 | `merge_words_per_cycle` | at least 0.99 | 1.00 | `mtc_top:test=workload` |
 | one channel alone at full rate | never throttled by credits | 1.00 words a cycle, 0 throttled cycles | `mtc_top:test=solo` |
 | light load, four channels | no refusals | 0 markers, 0.73 words a cycle | `mtc_top:test=lightload` |
 | backlog drain after a fabric stall | two words a cycle | 2 | `mtc_top:test=readout`, `stall` |
-| mutants of the top's bench | every mutant caught | 30 of 30, control 20 of 20 | whole sign-off of 1.0 |
-| equivalence, own run | proof | EQUIVALENT at both levels | 1.0, `make equivalence-channel`, `make equivalence-top`; CI |
-| scan shift, own run | every bit of every chain | pass at both levels (16 chains each) | 1.0, `make scan-channel`, `make scan-top`; CI |
-| four-state reset check | pass | both levels | 1.0, `make xcheck`; CI |
+| mutants of the top's bench | every mutant caught | 30 of 30, control 20 of 20 | whole sign-off of 1.1 |
+| equivalence, own run | proof | EQUIVALENT at both levels | 1.1, `make equivalence-channel`, `make equivalence-top`; CI |
+| scan shift, own run | every bit of every chain | pass at both levels (16 chains each) | 1.1, `make scan-channel`, `make scan-top`; CI |
+| four-state reset check | pass | both levels | 1.1, `make xcheck`; CI |
 
-Every figure marked 1.0 comes from the one `make signoff` of release 1.0 (summary in
-`runs/signoff/summary_1.0.txt`): the top's final DEF has r19's checksum, and the partition's
-sign-off figures equal r16's. The r20
-figures come from its own runs on bf535d0, named in `runs/release_1.0.rst`.
+Every figure marked 1.1 comes from the one `make signoff` of release 1.1 (summary in
+`runs/signoff/summary_1.1.txt`): the top's final DEF has r20's checksum, and the figures that
+sign-off recorded equal r20's. The top's shift setup is sign-off's figure; the table gave
+"+4,299 ps or more" for 1.0, a figure that release 1.0's sign-off report does not hold (it reads
++683.6 ps at SS).
 
 Earlier in this round (`runs/r16_r17_closure.rst`): the whole sign-off and flat timing of r15;
 the final slack taken from six sessions of one corner each, as sign-off reads them; the hold
@@ -107,13 +103,26 @@ center column, spreading cells around the router's last violations, vias kept in
 
 Open (see `signoff/pending`): the `tool:` rows of sign-off's port-delay reading and of P2's
 rewired scan inputs; and the view comparison, which is not a step of `make signoff`. `make
-compare-views` on r20 finds 101 of 3,520 pin checks more than 10 ps apart (r19, the layout of
-1.0, had 101 too), the largest 247.7 ps; read pin by pin, the view's slack lies below flat in
-every one (85 hold checks on the ring pins, 16 setup checks on P1's scan outputs), with at least
-267.9 ps of slack either way. The hold gaps are the pessimism removal on the shared clock path,
-which flat timing credits and views cannot (flat with it turned off reads P2's ring input at
-358.9 ps against the view's 352.9); the cause of the scan output gap is not found. The `ring_clk` skew,
-open in 1.0, is met on r20.
+compare-views` on the layout of 1.1 (run on the release's build after `make signoff`) finds 101
+of 3,520 pin checks more than 10 ps apart, the largest 247.7 ps, every one with the view's slack
+below flat and at least 267.9 ps of slack either way. Both causes are found, and neither is a
+view that misstates the partition:
+
+- 85 hold checks on the ring pins: with clock reconvergence pessimism removal on, the timer's
+  slack at a flat pin lies above the worst path through that pin (P2's `ring_in_valid` buffer:
+  410.5 ps at the pin, 358.9 ps on the worst path, which has no removal since its launch and
+  capture share only the `ring_clk` port; the view reads 352.9). Only that pin was read path by
+  path. The plain check reads pin slacks; reading each pin by its worst path would take about
+  5 s a pin on one thread.
+- 16 setup checks on P1's scan outputs, timed under the `ring_clk`-to-fast crossing bound, which
+  ignores clock latency: the view's clock-to-output arc holds the partition's `ring_clk` tree to
+  the last lockup latch (371.6 ps to `scan_out[0]`, against 128.0 from the latch's clock pin),
+  which the flat path leaves out (view 466.2, flat 709.0 ps).
+
+`make compare-views-matched` times both sides like for like (the removal off and the crossing
+bound counting clock latency, on both sides) and agrees within 7.4 ps at all 3,520 checks on the
+same build (COMPARE PASS; its script, added after the release in commit b2f25c6, ran there by
+the target's three commands). The plain check, the specification's, stays failing and listed.
 
 ## Using it
 
@@ -138,6 +147,7 @@ signed off.
 | `make hold-report-channel`, `make hold-report-top` | hold buffers by crossings, SRAM pins and scan, and the SLVT share |
 | `make hold-breakdown-top` | the top's hold buffers by clock pair, endpoint group, inserting stage and chain (about 50 minutes) |
 | `make compare-views` | the top's timing against the partition's views, compared with flat timing pin by pin |
+| `make compare-views-matched` | the same comparison like for like: pessimism removal off and the `ring_clk` crossing bound counting clock latency, on both sides |
 | `make handoff` | the hand-off views of both levels and their manifest |
 | `make model` | the Murphi models of the link, the merge and the compressor pipeline |
 
@@ -146,31 +156,32 @@ which may be a link to a cache folder.
 
 ## Release
 
-**1.0**, commit 67b587c: the partition `mtc_channel` signed off (`SIGNOFF PASS`, and `SIGNOFF
-PASS` from `signoff run --release`); the top `mtc_top` **not signed off** (`SIGNOFF OPEN`, open
-only by `tool:` rows), with the misses listed below. It was made by one `make signoff THREADS=8`
-from a fresh clone into an empty build folder (`runs/release_1.0.rst`, summary in
-`runs/signoff/summary_1.0.txt`). `signoff run --release` was not run on the top, which does not
-pass.
+**1.1**, commit 497b525: the partition `mtc_channel` signed off (`SIGNOFF PASS`, and
+`SIGNOFF PASS` from `signoff run --release`); the top `mtc_top` **not signed off** (`SIGNOFF
+OPEN`, open only by `tool:` rows), with the misses listed below. It was made by one `make
+signoff THREADS=8` from a fresh clone into an empty build folder (`runs/release_1.1.rst`, summary
+in `runs/signoff/summary_1.1.txt`). `signoff run --release` was not run on the top, which does
+not pass.
 
 Hand-off views, from `make handoff` on that build (manifest with sizes and checksums in
-`runs/handoff_1.0_manifest.txt`): for each level the routed database, GDS, LEF, Liberty at SS,
+`runs/handoff_1.1_manifest.txt`): for each level the routed database, GDS, LEF, Liberty at SS,
 TT and FF (one session a corner, from an SDC without `set_driving_cell`), netlist, SPEF and the
-SDC of both modes. Hold buffers (`runs/reports/hold_buffers_*_1.0.txt`): the partition 1.57% of
-cell area; the top 0.55%, of which domain crossings 0.21%, SRAM pins 0.00%, scan 0.26% and other
-paths 0.07%.
+SDC of both modes. Hold buffers (`runs/reports/hold_buffers_*_1.1.txt`): the partition 1.57% of
+cell area; the top 0.54%, of which domain crossings 0.20%, SRAM pins 0.00%, scan 0.29% and other
+paths 0.06%.
 
-Open in 1.0:
+Open in 1.1:
 
 | item | best figure | cause |
 |---|---|---|
-| `mtc_top:sdc:input_delay` and `output_delay`, both modes (`tool:`) | sign-off reads ring inputs at [0.04389, 4.044] ns and taps at [0.2132, 0.5332] ns against the top's mean arrival; flat timing of the same ports meets (func SS setup 0.0, hold +15.2 ps; every corner of both modes met) | sign-off times a port wired into a partition from the top's own mean clock arrival, not the partition's registers |
+| `mtc_top:sdc:input_delay` and `output_delay`, both modes (`tool:`) | sign-off reads ring inputs at [0.01935, 4.019] ns and taps at [0.2132, 0.5332] ns against the top's mean arrival; flat timing of the same ports meets (func SS setup 0.0, hold +15.7 ps; every corner of both modes met) | sign-off times a port wired into a partition from the top's own mean clock arrival, not the partition's registers |
 | `mtc_top:equiv:macros`, `mtc_top:rtl:macros` (`tool:`) | 16 of 3,184 macro inputs differ (`u_ch2/scan_in[*]`); `make equivalence-top` proves the top | `[[inserted]]` names top ports only, so P2's rewired scan inputs can't be listed |
-| `clock_tree_top` (own check) | `ring_clk` skew 80.3 ps at SS, 62.2 at TT, 55.2 at FF, against 60 | the trunk to the partitions' pins and the lockup latches at P2's scan inputs; after three attempts (r15 to r19); met on r20 after the release (46.8 ps at SS) |
-| `compare_views` (own check, outside `make signoff`) | 101 of 3,520 pin checks differ by more than 10 ps, largest 247.8 ps | read on r20: the views err pessimistic on every one; the ring pins' hold gaps are the clock path pessimism removal that only flat timing applies, the scan output gap's cause not found |
+| `compare_views` (own check, outside `make signoff`) | 101 of 3,520 pin checks differ by more than 10 ps, largest 247.7 ps, the view below flat on every one; like for like (`make compare-views-matched`) all within 7.4 ps | the flat side's pin slack under pessimism removal (85 hold checks on ring pins), and the crossing bound that ignores clock latency, which a view's clock-to-output arc cannot (16 setup checks on P1's scan outputs) |
 
-The last CI run that the CI service reported was on commit 7b822fa: 3,296 s (55 minutes). A
-rehearsal of it, `.ci/run` on a fresh clone of commit 6bcd5d0 into an empty build folder with an
-empty HOME, on 2026-12-25, printed `CI PASS, 15 steps in 29 min`, and its top's final DEF has the
-same checksum as r20's. The route stage no longer repairs slew on global routes (12 to 17 minutes
-that the tool took back), and the top now routes in about 21 minutes on 7 threads.
+**1.0**, commit 67b587c (`runs/release_1.0.rst`): the same verdicts, with the own check
+`clock_tree_top` open besides (`ring_clk` skew 80.3 ps at SS against 60), which 1.1 closes. Its
+hand-off manifest is `runs/handoff_1.0_manifest.txt`.
+
+The last CI run that the CI service reported was on commit 497b525, the commit of release 1.1:
+passed in 1,747 s (29 minutes). The route stage no longer repairs slew on global routes, and the
+top routes in about 21 minutes on 7 threads.
