@@ -152,7 +152,10 @@ clock latency on both sides (the script writes that copy of the constraints and 
 bound is not found once as expected). Its three commands ran on the release's build with the
 script of b2f25c6 and printed "3520 pin checks compared, largest gap 7.4 ps, 0 over 10 ps" and
 COMPARE PASS. Set against the plain flat table, its view table fails (186 over 10 ps, COMPARE
-FAIL), so the compare step is seen to fail on tables that disagree.
+FAIL), so the compare step is seen to fail on tables that disagree; on the shift constraints,
+which hold no such bound, the matched mode stops with "the ring_clk-to-fast crossing bound is not
+written once as expected" (exit 1). ``make compare-views-matched`` itself, run afterwards on the
+r20 build in the working folder, printed the same 7.4 ps and COMPARE PASS.
 
 The plain check is the specification's and stays failing in ``signoff/pending``. Reading each pin
 by its worst path (``find_timing_paths -through``) would remove the first cause, but took 1.0 s
