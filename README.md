@@ -183,5 +183,7 @@ Open in 1.1:
 hand-off manifest is `runs/handoff_1.0_manifest.txt`.
 
 The last CI run that the CI service reported was on commit 497b525, the commit of release 1.1:
-passed in 1,747 s (29 minutes). The route stage no longer repairs slew on global routes, and the
+passed in 1,747 s (29 minutes). A rehearsal, `.ci/run` on a fresh clone of commit bf37b7d into
+an empty build folder with an empty HOME on 2026-12-26, printed `CI PASS, 15 steps in 27 min`,
+and its top's final DEF has release 1.1's checksum. The route stage no longer repairs slew on global routes, and the
 top routes in about 21 minutes on 7 threads.
