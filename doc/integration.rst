@@ -184,7 +184,8 @@ delays of -120 ps and 150 ps. The timing views carry no window, so the chip must
 the clocks that feed these pins.
 
 Insertion delay from the block's pins to the registers of both levels, read flat with the
-partitions' netlists and parasitics (``make clock-tree-top``, latest register, in ps), on r20:
+partitions' netlists and parasitics (``make clock-tree-top``, latest register, in ps), on r20,
+the layout of release 1.1 (its make signoff gave the same figures):
 
 .. list-table::
    :header-rows: 1
