@@ -8,9 +8,12 @@ give what the chip needs to place, route, power, time and test the block. The be
 ports is specified in the Kleinia-MTC interface, and the sizes and budgets are derived in the
 Kleinia-MTC plan.
 
-The block is not signed off. The partition has passed sign-off (r11); the top has not (r13, setup
-at SS on the links from the far partitions). The figures below come from those two layouts (see
-``runs/``) unless a row names another run.
+The block is not signed off. In release 1.1 (commit 497b525, ``runs/release_1.1.rst``) the
+partition gave SIGNOFF PASS, also with ``--release``, and the top gave SIGNOFF OPEN, open only by
+the rows of ``signoff/pending`` whose reason starts with ``tool:`` (sign-off's reading of the port
+delays at ports wired into a partition, and P2's scan inputs that the top's stitch rewires). Flat
+timing and ``make equivalence-top`` stand in for those items. The figures below come from that
+release's ``make signoff`` unless a row names another run.
 
 Hand-off views
 --------------
@@ -140,9 +143,11 @@ M2 rails, M5 and M6 straps on a 5.4 um pitch and the M7 straps, which also land 
 own M6 supply pins. The SRAMs' M4 supply pins are joined by M5 straps of their own.
 
 The static drop budget of 3% a rail is shared, 1% inside a partition and 2% at the top, because
-the drops of the two levels add. The partition reads 0.44% (r06) and 21.0 mW on the bench's
-workload (r06). The top's drop has not been measured. Each SRAM is counted at 4 mW, which is an
-estimate (see below).
+the drops of the two levels add. The partition reads 0.44% (r06) and 19.35 mW on the bench's workload
+(release 1.1). The top's drop passed sign-off's IR check against its 2% in release 1.1, with
+225.0 mW on the workload at TT; the release's record does not keep the drop itself, and r19,
+with the same grid, read 1.10% on VDD and 1.02% on VSS. Each SRAM is counted at 4 mW, which is
+an estimate (see below).
 
 Clocks
 ------
@@ -253,17 +258,19 @@ output with a 4 fF load, at both levels and in both modes.
      - 4 ns
    * - scan
      - ``scan_in``, ``scan_out``
-     - ``ch_clk0``, ``ch_clk3``
-     - inputs held low, outputs 300 ps
+     - ``ch_clk0`` (inputs), ``ring_clk`` (outputs, P3's last ``ring_clk`` registers)
+     - inputs held low, outputs 4 ns
      - 4 ns
    * - resets
      - ``cap_rst_n``, ``ch_rst_nN``, ``ring_rst_n``
      - own domain
-     - 1,400 ps to every synchronizer, no hold check
+     - 1,428 ps to every synchronizer, no hold check
      - 4 ns
 
-Every hold budget is 0 ps. The ports wired into a partition have no buffer of the top's own at the
-pin (598 ports, r05), which is one of the open sign-off items.
+Every hold budget is 0 ps. Every port but the clock pins has a port buffer of the top's own,
+placed in the rows nearest its pin (the strip under the partitions, a side margin or the north
+edge of the band) and fixed there. For a reset pin wired into a partition, 714 ps of the 1,428 ps
+are the top's share up to the partition's pin.
 
 Resets
 ------
@@ -323,29 +330,30 @@ What was checked
      - result
      - run
    * - hand-off views of both levels
-     - built by ``make handoff`` from the final databases, with the manifest
-     - r11, r13
-   * - top timing views
+     - built by ``make handoff`` from the release's build, manifest ``runs/handoff_1.1_manifest.txt``
+     - 1.1
+   * - timing views of both levels
      - written at SS, TT and FF, one corner a session
-     - r13
+     - 1.1
    * - partition, whole sign-off
-     - SIGNOFF PASS
-     - r11
+     - SIGNOFF PASS (27 checks), and SIGNOFF PASS with ``--release`` (28 checks)
+     - 1.1
    * - top, whole sign-off
-     - SIGNOFF FAIL: setup at SS (-169.7 ps), ``ring_clk`` feed slew; hold, power and IR drop pass
-     - r13
+     - SIGNOFF OPEN (26 passed), open only by the ``tool:`` rows of sdc, equiv and rtl; slack,
+       hold, drc, routing, lvs, power, IR drop, clocks and electrical pass
+     - 1.1
    * - flat timing of the block
-     - func SS setup -172.2 ps, hold +17.6 ps; TT and FF pass; shift hold -224.2 ps at SS into
-       P2's and P3's ``ring_clk`` synchronizers (late ``ring_clk`` feed)
-     - r13
+     - setup and hold met in both modes at SS, TT and FF (func SS setup 0.0 ps at a lockup latch
+       that borrows, hold +15.7 ps; ``runs/reports/flat_timing_1.1.txt``)
+     - 1.1
    * - top's view against flat timing (within 10 ps)
-     - within 0.6 ps at every ``cap_clk`` and ``ch_clkN`` pin; up to 70 ps on 68 ``ring_clk``
-       pins, where the views leave out exceptions and read tighter
-     - r13
+     - ``make compare-views``: 101 of 3,520 pin checks apart by more than 10 ps, up to 247.7 ps,
+       every one with the view below flat. ``make compare-views-matched`` (pessimism removal off,
+       the ``ring_clk`` crossing bound counting latency on both sides): all within 7.4 ps
+     - 1.1
    * - DRC and LVS of the merged GDS
-     - DRC and LVS pass on the merged GDS with the partitions drawn (a run of those checks
-       alone); the whole r13 run had read a GDS with empty partitions
-     - r13
+     - pass, with the partitions drawn
+     - 1.1
    * - scan shift through the whole block
      - all 16 chains through the four partitions and the top (``make scan-top``)
-     - r13
+     - 1.1

@@ -152,8 +152,8 @@ Capture is switched on and off by a commit that changes ``CTRL.capture_on`` (0 t
 1 to 0 stops, an unchanged value does nothing), by a sequencer action and, for
 a start, only while ``ts_preset`` is low (a start during a preset waits for it to fall). A change
 fired by the events of tap cycle t applies from tap cycle t+1: both commands of cycle t still see
-the old state. When a start and a stop fire for the same cycle, stop wins. A start while capture
-is on does nothing. Every capture start marks every entry of the compressor's table invalid, so
+the old state. When a start and a stop fire for the same cycle, stop wins. A stop also cancels a start that
+waits for a marker or a preset. A start while capture is on does nothing. Every capture start marks every entry of the compressor's table invalid, so
 that each bank's first record after a start is absolute.
 
 Sequencers
@@ -182,7 +182,10 @@ A sequencer has two stages, A and B. In stage A it counts tap cycles in which
 to stage B, which counts cycles with ``(events & MASK_B) != 0`` from the next tap cycle on. On the
 cycle that reaches ``max(COUNT_B, 1)`` the sequencer fires its ``ACTION`` and either returns to
 stage A (``ACTION.rearm``) or stops in the done state. A sequencer whose ``MASK_A`` is zero never
-leaves stage A. Every commit restarts all four sequencers in stage A with zero counts.
+leaves stage A. Every commit restarts all four sequencers in stage A with zero counts. A
+commit's filters select from a tap cycle t, its capture switch applies from t-1, and the
+restarted sequencers count events from t-2 on, so the events of t-2 and t-1 come from the old
+filters.
 
 .. list-table::
    :header-rows: 1
@@ -287,8 +290,8 @@ Words and the link
    * - 127:126
      - channel; the partition sends 0 and the merge writes the number of the queue that it pops
    * - 125:119
-     - offset of the first record that starts in the word (0 to 116), 127 when none starts, 126
-       for a null word
+     - offset of the first record that starts in the word (0 to 116), 127 when none starts (a
+       pad is not a record), 126 for a null word
    * - 118:0
      - payload; payload bit p is word bit p
 
@@ -297,7 +300,8 @@ A null word is ``{2'b00, 7'd126, 119'b0}``; only the ring writes it and a decode
 
 The packer emits a word as soon as its payload is full, or once the first record in it has waited
 3 cycles, whichever comes first: a word opened by a record of tap cycle t takes records of tap
-cycles t to t+3 and closes with the last of them. A word closed early is padded.
+cycles t to t+3 and closes with the last of them. A word whose bit 0 continues a record counts
+as opened by that record. A word closed early is padded.
 
 Partition link ports (north edge, every signal registered on its own side):
 
@@ -363,7 +367,10 @@ command leaves the table alone and adds to the overflow count. The packer puts t
 of the next admitted record. When capture stops with a nonzero count, the partition sends the
 marker on its own as soon as the admission reserve allows, with the timestamp of the tap cycle
 in which it is sent; ``lnk_idle`` stays low and a new capture start waits until the marker has
-been handed to the packer. A capture start that falls on the same edge as a table write wins:
+been handed to the packer, and then applies from the fourth tap cycle after the one whose
+timestamp the marker carries, at the latest. A start that comes before the stopped session's
+last traced commands have been admitted or refused takes over their count. No lone marker is
+sent, and the count goes in the marker ahead of the new session's first record. A capture start that falls on the same edge as a table write wins:
 the entry ends invalid.
 
 While the partition sees ``lnk_ready`` low (the top is in reset), it admits nothing, counts
@@ -392,8 +399,9 @@ bits 127:126 and writes it into the ring. It stops while the ring is full.
 The ring holds 1,024 lines of four words. Words are written in order, word w of line L into
 column w. A line becomes readable once its four words are written. A partial line that gets no
 word for 64 cycles is closed with null words, one a cycle: after a last word written at edge w the
-first null word is written at edge w+65. Merge pops wait while this happens; a merge word that is
-ready as the flush begins is written instead, and the flush starts over.
+first null word is written at edge w+65. Merge pops wait while this happens, and the next merge
+word is written at the earliest at the second edge after the last null word. A merge word that
+is ready as the flush begins is written instead, and the flush starts over.
 The ring is full when 1,024 lines are written and not yet read out.
 
 The readout sends each line as two beats: ``rd_data`` is {word 1, word 0} and then {word 3,
@@ -408,8 +416,9 @@ edge that registers it at the tap.
 Register ring
 -------------
 
-The ring carries 16-bit flits on ``ring_clk``. A packet is two flits on consecutive valid cycles:
-a header and a data flit. Packets may follow each other with no gap. The ring passes ``ring_in``
+The ring carries 16-bit flits on ``ring_clk``. A packet is a header flit and a data flit in the
+next cycle, with valid high in both. After an idle cycle the node takes the next flit as a
+header. Packets may follow each other with no gap. The ring passes ``ring_in``
 through the nodes P0, P1, the top, P2 and P3 to ``ring_out``, one cycle in each node.
 
 .. list-table::
@@ -435,9 +444,11 @@ a write-only one counts as unmapped), for a write while a timestamp preset is in
 and for any access while its fast clock domain is in reset. While ``ring_rst_n`` is low the nodes
 pass nothing and ``ring_out_valid`` is low.
 
-Writes go to shadow registers in the ring clock domain. A write to ``COMMIT`` copies every shadow
+Writes go to shadow registers in the ring clock domain. A read of a read-write register returns
+its shadow, and bits without a field read 0. A write to ``COMMIT`` copies every shadow
 register of that node into the live registers of its fast domain in one cycle of that domain. A
-status register reads a copy that the node renews at least every eight ``ring_clk`` cycles. The
+commit applies within four fast cycles of the ``ring_clk`` edge that takes its data flit, and the
+node refuses writes until the second ``ring_clk`` edge after that. A status register reads a copy that the node renews at least every eight ``ring_clk`` cycles. The
 copy is taken in one cycle of the fast domain and held while the ring side copies it, so a value
 that a read returns was counted before the ``ring_clk`` edge at which the read's header entered
 the ring, never after it. After
@@ -546,14 +557,18 @@ partitions' answers to it have come back, and then loads the counter only if eve
 channel reports ``lnk_idle`` and every ingress queue and the merge are empty. It keeps
 ``ts_preset`` high until the new value has reached every tap, drops it, and sets STATUS bit 3. If
 a channel is not idle it drops ``ts_preset`` without loading and sets STATUS bit 2. So a preset is
-refused while any channel captures or drains, and capture cannot start during one.
+refused while any channel captures or drains, and capture cannot start during one. A reset of
+the top cuts a preset in flight without setting bit 2 or 3, which keep the outcome of the
+preset before it. ``TS_PRESET`` must be below 2^63, so the counter never wraps.
 
 Resets
 ------
 
 Each clock domain has its own active-low reset, synchronized in its domain and into the other
 side of every crossing that it touches. Every reset must be held low for at least 40 ns (four
-``ring_clk`` periods, 57 cycles of the fast clocks). That covers the two synchronizer stages in
+``ring_clk`` periods, 57 cycles of the fast clocks). A reset takes hold at the third edge of its
+clock after its pin falls. Until then the domain runs on, so ``rd_valid`` and ``ring_out_valid``
+can stay high for up to three edges. That covers the two synchronizer stages in
 ``ring_clk``, the synchronous clearing of the ring side's request flop on the next ``ring_clk``
 edge and the return synchronizer in the fast domain, so both halves of every handshake have
 cleared before either side leaves reset. It also covers the link's round trip of a few cycles,
