@@ -115,7 +115,8 @@
    "+test=xfer +seed=8",
    "+test=solo +seed=9",
    "+test=lightload +seed=10",
-   "+test=readout +seed=11"
+   "+test=readout +seed=11",
+   "+test=drain +seed=12"
   ]
  },
  "spec": "doc/interface.rst",

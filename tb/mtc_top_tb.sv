@@ -109,6 +109,7 @@ module mtc_top_tb;
   localparam int M_KEYS = 9;
   localparam int M_FULL = 10;
   localparam int M_SHORT = 11;
+  localparam int M_FAR = 12;
 
   bit batch_req = 0;
   bit batch_live = 0;
@@ -531,6 +532,10 @@ module mtc_top_tb;
     int unsigned hold_max = 0;
     bit drain_watch = 0;
     int unsigned drain_len = 0;
+    int unsigned backlog_beats = 0;
+    int unsigned backlog_cycles = 0;
+    int unsigned backlog_gaps = 0;
+    longint backlog_first_gap = -1;
     longint first_beat_after_reset = -1;
     longint col3_tap_e = -1;
     longint col3_rise = -1;
@@ -733,6 +738,17 @@ module mtc_top_tb;
       end else hold_cycles = 0;
       if (drain_watch && !take) drain_watch = 0;
       if (drain_watch) drain_len++;
+
+      // drain window
+      if (backlog_beats > 0 && (take || backlog_cycles > 0)) begin
+        backlog_cycles++;
+        if (take) backlog_beats--;
+        else begin
+          backlog_gaps++;
+          if (backlog_first_gap < 0) backlog_first_gap = cyc + 1;
+        end
+      end
+
       if (!take) return;
       if (rd_mode == RD_COUNT) rd_budget--;
       // a beat handed over while the reset reaches the readout belongs to the stream that it ended
@@ -777,6 +793,7 @@ module mtc_top_tb;
     bit lock_v;
     bit [63:0] lock_c;
     int light_phase = 0;
+    int far_pct = 100;
 
     function bit [4:0] gen_opcode(int s);
       return chance(s, 6) ? 5'd0 : 5'(1 + urange(s, 31));
@@ -928,6 +945,12 @@ module mtc_top_tb;
         M_ABS: begin
           v0 = chance(n, 70);
           v1 = chance(n, 70);
+          if (v0) c0 = gen_far(n);
+          if (v1) c1 = gen_far(n);
+        end
+        M_FAR: begin
+          v0 = chance(n, far_pct);
+          v1 = chance(n, far_pct);
           if (v0) c0 = gen_far(n);
           if (v1) c1 = gen_far(n);
         end
@@ -2623,6 +2646,94 @@ module mtc_top_tb;
       finish_checks();
     endtask
 
+    // backlog drained while the merge writes at irregular spacing
+    // The window runs from the first beat taken with rd_ready high, which is the beat held through the
+    // stall, to the last of the 2 B beats of the B lines stored at the release. A beat must be taken in
+    // every cycle of it. Lines written later follow the backlog, so the catch-up with the writer falls
+    // outside the window.
+    task run_drain();
+      int chan;
+      int unsigned lines_total = 0;
+      int unsigned cycles_total = 0;
+      int unsigned gaps_total = 0;
+      chan = urange(RNG_CTRL, NCH);
+      bring_up(4'(1 << chan));
+      $display("drain: ch%0d traces every command, the other channels are idle", chan);
+      q_filter(chan, 0, 1, 2'b11, 32'hffff_ffff, 35'h0, 35'h7_ffff_ffff, 16'h0000, 16'hffff);
+      run_batch();
+      commit(5'(1 << chan));
+      rd_mode = RD_READY;
+      wait_cyc(200);
+
+      for (int round = 0; round < 6; round++) begin
+        bit [15:0] fill, settled;
+        int unsigned target = 378;
+        string rates;
+        longint limit, redraw;
+
+        // backlog
+        if (round > 0) target += urange(RNG_CTRL, 400);
+        rd_mode = RD_STALL;
+        far_pct = 100;
+        mode[chan] = M_FAR;
+        reg_read(TOP, 'h18, fill);
+        while (fill < target) begin
+          wait_cyc(20);
+          reg_read(TOP, 'h18, fill);
+        end
+        mode[chan] = M_IDLE;
+        wait_cyc(300);
+
+        // The status copy can lag by eight ring cycles, so two reads farther apart must agree before
+        // FILL is taken as the backlog.
+        reg_read(TOP, 'h18, fill);
+        wait_ring(10);
+        reg_read(TOP, 'h18, settled);
+        if (settled != fill || fill < target)
+          trace_fail($sformatf("bench: FILL read %0d and then %0d with the taps quiet, target %0d", fill, settled,
+                               target));
+
+        // drain with irregular writes
+        backlog_cycles = 0;
+        backlog_gaps = 0;
+        backlog_first_gap = -1;
+        far_pct = 2 + urange(RNG_CTRL, 49);
+        rates = $sformatf("%0d", far_pct);
+        mode[chan] = M_FAR;
+        wait_cyc(1);
+        backlog_beats = 2 * fill;
+        rd_mode = RD_READY;
+        limit = cyc + 8 * fill + 1000;
+        redraw = cyc + 100 + urange(RNG_CTRL, 201);
+        while (backlog_beats > 0 && cyc < limit) begin
+          wait_cyc(1);
+          if (cyc >= redraw) begin
+            far_pct = 2 + urange(RNG_CTRL, 49);
+            rates = {rates, $sformatf(" %0d", far_pct)};
+            redraw = cyc + 100 + urange(RNG_CTRL, 201);
+          end
+        end
+        mode[chan] = M_IDLE;
+        $display("drain round %0d: backlog of %0d lines, %0d beats in %0d cycles (%0d gap cycles); rates %s %%", round,
+                 fill, 2 * fill - backlog_beats, backlog_cycles, backlog_gaps, rates);
+        if (backlog_beats > 0) begin
+          trace_fail($sformatf("backlog of %0d lines still had %0d beats to send after %0d cycles", fill, backlog_beats,
+                               backlog_cycles));
+          backlog_beats = 0;
+        end else if (backlog_gaps > 0)
+          trace_fail($sformatf("backlog of %0d lines left in %0d cycles with %0d gap cycles, the first at edge %0d",
+                               fill, backlog_cycles, backlog_gaps, backlog_first_gap));
+        lines_total += fill;
+        cycles_total += backlog_cycles;
+        gaps_total += backlog_gaps;
+        wait_ring_empty();
+      end
+
+      $display("FIGURE drain_gap_cycles %0d", gaps_total);
+      $display("FIGURE drain_cycles_per_line %0.3f", real'(cycles_total) / real'(lines_total));
+      finish_checks();
+    endtask
+
     // A preset loads the counter only with the merge empty, so the last word of the old time base is
     // written into the ring before the load edge. Each attempt ends capture on channel 0 with a word
     // that completes a line, one cycle earlier than in the attempt before, so that the preset's quiet
@@ -2900,6 +3011,7 @@ module mtc_top_tb;
       "solo": tb.run_solo();
       "lightload": tb.run_lightload();
       "readout": tb.run_readout();
+      "drain": tb.run_drain();
       default: trace_fail($sformatf("unknown test %s", test_name));
     endcase
     $display("cycles %0d, words %0d, nulls %0d, lines %0d", cyc, tb.words_read, tb.nulls_read, tb.lines_read);
