@@ -1476,6 +1476,226 @@ module mtc_channel_tb;
     check_quiet_registers();
   endtask
 
+  // ------------------------------------------------------------------
+  // Status reads right after a reset
+
+  localparam int STATUS_SEQ = 1;
+
+  // reads sent back to back after each reset
+  bit [9:0] status_addrs [6];
+
+  // limits of a served read: each counter from its floor up to what can have been added since, and
+  // STATUS under its mask
+  bit [31:0] admitted_floor;
+  bit [31:0] drops_floor;
+  longint floor_cyc;
+  bit floor_exact;
+  bit [15:0] status_expected;
+  bit [15:0] status_mask;
+  int unsigned status_refused;
+  int unsigned status_served;
+
+  // a counter read high, low, high, repeated while the high half changes
+  task automatic read_count(bit [9:0] addr, output bit [31:0] value);
+    bit [15:0] high;
+    bit [15:0] low;
+    bit [15:0] again;
+    value = '0;
+    for (int tries = 0; tries < 4; tries++) begin
+      ring_read(0, 10'(addr + 1), high);
+      ring_read(0, addr, low);
+      ring_read(0, 10'(addr + 1), again);
+      value = {high, low};
+      if (again == high) return;
+    end
+    trace_fail($sformatf("register %h: high half changed on every read", addr));
+  endtask
+
+  // Both subchannels can add one count a cycle, and the value read before the reset can be a
+  // copy eight ring cycles old, so the span runs from that copy to the read.
+  function automatic int unsigned count_span();
+    if (floor_exact) return 0;
+    return 2 * int'(cyc - floor_cyc) + 2 * int'(8.0 * ring_period / ch_period + 1.0);
+  endfunction
+
+  function automatic void judge_count(string name, bit [9:0] addr, bit [15:0] value, bit [31:0] floor, string where);
+    int unsigned span = count_span();
+    bit [31:0] ceiling = floor + span;
+    if (addr[0] && (value < floor[31:16] || value > ceiling[31:16]))
+      trace_fail($sformatf("%s bits 31:16 (%h) read %0d %s, expected %0d to %0d", name, addr, value, where,
+                           floor[31:16], ceiling[31:16]));
+    if (!addr[0] && 32'(16'(value - floor[15:0])) > span)
+      trace_fail($sformatf("%s bits 15:0 (%h) read %0d %s, expected %0d to %0d", name, addr, value, where,
+                           floor[15:0], ceiling[15:0]));
+  endfunction
+
+  function automatic void judge_status_read(bit [9:0] addr, bit [15:0] value, string where);
+    if (addr == REG_STATUS) begin
+      if ((value & status_mask) != (status_expected & status_mask))
+        trace_fail($sformatf("STATUS (%h) reads %h %s, expected %h (mask %h)", addr, value, where, status_expected,
+                             status_mask));
+    end else if (addr == REG_ADMITTED || addr == REG_ADMITTED + 10'd1)
+      judge_count("ADMITTED", addr, value, admitted_floor, where);
+    else if (addr == REG_DROPS || addr == REG_DROPS + 10'd1)
+      judge_count("DROPS", addr, value, drops_floor, where);
+    else if (value[1:0] != seq_stage[STATUS_SEQ])
+      trace_fail($sformatf("sequencer %0d state (%h) reads %h %s, the sequencer is in stage %0d", STATUS_SEQ, addr,
+                           value, where, seq_stage[STATUS_SEQ]));
+  endfunction
+
+  // ring edges from the rise of a reset pin to the one at which the next flit enters
+  task automatic entry_edge(output int edges);
+    edges = 0;
+    do begin
+      @(posedge ring_clk);
+      edges++;
+    end while (ring_in_valid !== 1'b1 && edges < 16);
+  endtask
+
+  // The reads go out back to back. A refused read is repeated alone until it is served, and a
+  // served read must carry a value taken after the reset.
+  task automatic status_reads(string where);
+    bit ack;
+    bit [15:0] value;
+    bit served [6];
+    foreach (status_addrs[k]) ring_queue(0, 1, status_addrs[k], 16'($urandom));
+    ring_run();
+    if (ring_rx_header.size() != 6 || ring_rx_data.size() != 6) begin
+      trace_fail($sformatf("status reads %s: %0d of 6 came back", where, ring_rx_header.size()));
+      return;
+    end
+    foreach (status_addrs[k]) begin
+      served[k] = ring_rx_header[k][11];
+      if (!served[k]) status_refused++;
+      else begin
+        status_served++;
+        judge_status_read(status_addrs[k], ring_rx_data[k], where);
+      end
+    end
+    foreach (status_addrs[k]) begin
+      for (int tries = 0; tries < 8 && !served[k]; tries++) begin
+        ring_access(0, 1, status_addrs[k], 16'($urandom), ack, value);
+        served[k] = ack;
+        if (!ack) status_refused++;
+        else begin
+          status_served++;
+          judge_status_read(status_addrs[k], value, where);
+        end
+      end
+      if (!served[k]) trace_fail($sformatf("read of %h %s never acknowledged", status_addrs[k], where));
+    end
+  endtask
+
+  task automatic configure_status();
+    write_filter(0, filter_all(2'b11));
+    // sequencer 1 counts filter 0 into stage B and then to done, where its state stays at 2
+    write_seq(STATUS_SEQ, '{mask_a: 32'h1, count_a: 2, mask_b: 32'h1, count_b: 3, action: 5'b00000});
+    write_ctrl(1);
+  endtask
+
+  task automatic run_statusreset();
+    bit [15:0] status_before;
+    int edges;
+    int unsigned ring_refused;
+    int unsigned ring_served;
+    status_addrs[0] = REG_ADMITTED;
+    status_addrs[1] = REG_STATUS;
+    status_addrs[2] = REG_DROPS;
+    status_addrs[3] = REG_ADMITTED + 10'd1;
+    status_addrs[4] = REG_DROPS + 10'd1;
+    status_addrs[5] = seq_reg(STATUS_SEQ, 7);
+    status_refused = 0;
+    status_served = 0;
+    drops_allowed = 1;
+    make_pools(4);
+    configure_status();
+    commit();
+    traffic = TR_POOL;
+    density = $urandom_range(10, 25);
+    quiet = 0;
+
+    // the link held back for a while, so that DROPS is not 0
+    pop_percent = 0;
+    wait_ch(200);
+    pop_percent = 100;
+    wait_ch(2000);
+
+    // ring resets alone, with the counters and capture going on
+    for (int round = 0; round < 3; round++) begin
+      string where = $sformatf("after ring reset %0d", round);
+      wait_ch($urandom_range(0, 40));
+      floor_cyc = cyc;
+      floor_exact = 0;
+      read_count(REG_ADMITTED, admitted_floor);
+      read_count(REG_DROPS, drops_floor);
+      ring_read(0, REG_STATUS, status_before);
+      $display("before ring reset %0d: STATUS %h, ADMITTED %0d, DROPS %0d, sequencer %0d in stage %0d", round,
+               status_before, admitted_floor, drops_floor, STATUS_SEQ, seq_stage[STATUS_SEQ]);
+      if (admitted_floor < 100)
+        trace_fail($sformatf("bench: ADMITTED only %0d before ring reset %0d", admitted_floor, round));
+      if (drops_floor == 0) trace_fail($sformatf("bench: DROPS 0 before ring reset %0d", round));
+      if (seq_stage[STATUS_SEQ] != 2)
+        trace_fail($sformatf("bench: sequencer %0d not done before ring reset %0d", STATUS_SEQ, round));
+      if ((status_before & 16'h000b) != 16'h000a)
+        trace_fail($sformatf("STATUS reads %h before ring reset %0d, capture on and lnk_ready seen expected",
+                             status_before, round));
+      // bit 0 is the ring side's own commit flag, which the ring reset clears
+      status_expected = 16'h000a;
+      status_mask = 16'h000b;
+      ring_reset($urandom_range(4, 5));
+      fork
+        entry_edge(edges);
+        begin
+          @(negedge ring_clk);
+          status_reads(where);
+        end
+      join
+      if (edges != 3) trace_fail($sformatf("bench: first read %s entered at ring edge %0d", where, edges));
+      ring_monitor_on = 1;
+      wait_ch($urandom_range(200, 300));
+    end
+    ring_refused = status_refused;
+    ring_served = status_served;
+
+    // The ring resets cleared the shadows, which each commit after a partition reset applies.
+    configure_status();
+
+    // Partition resets with the top out of reset. Capture stays off until the commit after the
+    // reads, so a current copy shows STATUS 0x000c (lnk_idle, lnk_ready seen), the counters at what
+    // the bench has decoded since the reset, which is nothing, and sequencers in stage A. Only the
+    // snapshot of the partition's first cycle, before it registers lnk_ready, looks like the cleared
+    // copy. It cannot reach the ring side before the batch's STATUS read, and repeats come later.
+    for (int round = 0; round < 3; round++) begin
+      string where = $sformatf("after partition reset %0d", round);
+      wait_ch($urandom_range(0, 40));
+      ch_reset(RESET_CYCLES);
+      floor_cyc = cyc;
+      floor_exact = 1;
+      admitted_floor = admitted_count;
+      drops_floor = refused_count;
+      status_expected = {11'b0, 1'b0, !top_in_reset, 1'b1, cap != CAP_OFF, 1'b0};
+      status_mask = 16'h001f;
+      fork
+        entry_edge(edges);
+        begin
+          @(posedge ring_clk);
+          @(posedge ring_clk);
+          status_reads(where);
+        end
+      join
+      if (edges != 3) trace_fail($sformatf("bench: first read %s entered at ring edge %0d", where, edges));
+      commit();
+      wait_ch($urandom_range(300, 400));
+    end
+
+    $display("FIGURE status_reads_refused_after_ring_reset %0d", ring_refused);
+    $display("FIGURE status_reads_served_after_ring_reset %0d", ring_served);
+    $display("FIGURE status_reads_refused_after_partition_reset %0d", status_refused - ring_refused);
+    $display("FIGURE status_reads_served_after_partition_reset %0d", status_served - ring_served);
+    drain();
+    check_quiet_registers();
+  endtask
+
   // single-shot pulse after each commit: no lost, repeated or invented commit
   longint pulses[$];
   always @(negedge ch_clk) if (checks_on && xtrig_out === 1'b1) pulses.push_back(cyc);
@@ -1644,7 +1864,11 @@ module mtc_channel_tb;
       "overflow": run_overflow();
       "stop": run_stop();
       "topreset": run_topreset();
-      "resets": run_resets();
+      "resets": begin
+        run_resets();
+        run_statusreset();
+      end
+      "statusreset": run_statusreset();
       "commit": run_commit();
       "preset": run_preset();
       "random": run_random();
