@@ -20,9 +20,10 @@ named as ``LEVEL:test=NAME``; the runs are listed in ``tb/README.rst``.
        a line of the same bank blocks the read for 4 cycles, so a backlog of a multiple of 4 lines
        drains at 128 instead of 256 bits a cycle.
      - serious
-     - Lines are read column by column into a line buffer; a column being written is read in
-       the next cycle.
-     - ``mtc_top:test=stall`` (a backlog of 64 lines drains at 2.00 words a cycle)
+     - Lines are read column by column into a line buffer. A write that meets a read of its
+       macro goes in the next cycle, so the writer never delays a read.
+     - ``mtc_top:test=stall`` (a backlog of 64 lines drains at 2.00 words a cycle),
+       ``mtc_top:test=drain`` (a backlog drained while the merge writes at random rates)
    * - DR-2
      - Ring words carried no channel and no record framing, so a straddling record's tail could
        not be told from another channel's word.

@@ -454,7 +454,9 @@ that a read returns was counted before the ``ring_clk`` edge at which the read's
 the ring, never after it. After
 a reset of either domain the top's node leaves ack clear on a read of ``STATUS``, ``TS_NOW`` or
 ``FILL`` until it has renewed its copy once, within eight ``ring_clk`` cycles of both domains
-leaving reset, so no read returns a value taken before the reset.
+leaving reset, so no read returns a value taken before the reset. After a reset of either
+domain a partition's node leaves ack clear on a read of ``STATUS``, ``DROPS``, ``ADMITTED`` or a
+sequencer state until it has renewed its copy once.
 
 Partition registers (reset value 0 unless given):
 
@@ -615,7 +617,7 @@ Where requests meet
    * - a head equal to another channel's bound
      - the head pops first only if its channel number is lower
    * - read and write on one SRAM in one cycle
-     - the write goes first and the read of that column follows in the next cycle
+     - the read goes first and the write follows in the next cycle
    * - ring write during a commit in flight
      - not performed, ack clear; the host repeats it
    * - ring packet to a node whose fast domain is in reset

@@ -206,11 +206,14 @@ every corner (about 357 ps against the macros' 50 ps), so the fan-out to 16 macr
 buffers, and the setup side keeps half a cycle too: the SRAMs need 50 ps of setup, and the
 register next to them launches 357 ps before the edge.
 
-The reader fills a 512-bit line buffer column by column. A column whose macro is written in that
-cycle is read in the next one, so a line is read within two cycles whatever the writer does. The
-line leaves as two beats, so the reader drains twice as fast as the merge can write and a backlog
-shrinks after a stall of the fabric. A line left partial for 64 idle cycles is closed with null
-words, so a quiet trace still reaches the fabric.
+The reader fills a 512-bit line buffer column by column, and each column starts a read every
+second cycle at most. A write that meets a read of the same macro goes in the next cycle, in
+which the column can't start a read, so no read ever waits for the writer and a line is read
+within two cycles whatever the writer does. The merge reloads a column's word only every fourth
+cycle, so the word is still there for the late write. The line leaves as two beats, so the
+reader drains twice as fast as the merge can write and a backlog shrinks after a stall of the
+fabric. A line left partial for 64 idle cycles is closed with null words, so a quiet trace
+still reaches the fabric.
 
 The line buffer stands in the band at the north mouth of the channel between P1 and P2, and its
 beats run down that channel to the pins. Eight registered copies of ``half`` each select 32 of the

@@ -291,6 +291,15 @@ module mtc_ch_regs
     else status <= snap_data;
   end
 
+  // The copy is cleared by a reset of either domain, so status reads are refused until the
+  // first snapshot taken after the reset has been copied.
+  logic copy_fresh;
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_half_rst) copy_fresh <= 1'b0;
+    else if (copy_load) copy_fresh <= 1'b1;
+  end
+
   // read and access decode
   logic       is_seq;
   logic [1:0] seq_n;
@@ -300,6 +309,7 @@ module mtc_ch_regs
   logic [3:0] filt_k;
   logic       readable;
   logic       writable;
+  logic       status_read;
 
   assign seq_n = reg_addr[4:3];
   assign seq_k = reg_addr[2:0];
@@ -312,6 +322,7 @@ module mtc_ch_regs
   always_comb begin
     readable = 1'b0;
     writable = 1'b0;
+    status_read = 1'b0;
     reg_rdata = '0;
     if (is_filt) begin
       readable = 1'b1;
@@ -320,6 +331,7 @@ module mtc_ch_regs
     end else if (is_seq) begin
       readable = 1'b1;
       if (seq_k == 3'd7) begin
+        status_read = 1'b1;
         reg_rdata = {14'd0, status.seq_stage[seq_n]};
       end else begin
         writable = 1'b1;
@@ -341,23 +353,28 @@ module mtc_ch_regs
         end
         ADDR_STATUS: begin
           readable = 1'b1;
+          status_read = 1'b1;
           reg_rdata = {11'd0, status.marker_pending, status.link_ready, status.lnk_idle,
                        status.capture, in_flight};
         end
         ADDR_DROPS: begin
           readable = 1'b1;
+          status_read = 1'b1;
           reg_rdata = status.refused[15:0];
         end
         ADDR_DROPS + 10'd1: begin
           readable = 1'b1;
+          status_read = 1'b1;
           reg_rdata = status.refused[31:16];
         end
         ADDR_ADMITTED: begin
           readable = 1'b1;
+          status_read = 1'b1;
           reg_rdata = status.admitted[15:0];
         end
         ADDR_ADMITTED + 10'd1: begin
           readable = 1'b1;
+          status_read = 1'b1;
           reg_rdata = status.admitted[31:16];
         end
         default: ;
@@ -365,6 +382,7 @@ module mtc_ch_regs
     end
   end
 
-  assign reg_ok = reg_sel & ~ch_rst_ring & (reg_read ? readable : writable & ~in_flight);
+  assign reg_ok = reg_sel & ~ch_rst_ring &
+                  (reg_read ? readable & (copy_fresh | ~status_read) : writable & ~in_flight);
 
 endmodule

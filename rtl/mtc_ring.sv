@@ -2,8 +2,9 @@
 // and row L / 4. Every macro input comes from a falling-edge register next to its SRAMs, which
 // copies without logic a rising-edge stage that works out each macro's access one cycle ahead.
 // The write side stages a word in the cycle after the merge's pick, and the stall looks ahead
-// by that cycle. Each column reads the lines in order with one read in flight, waits a cycle
-// when the writer uses the same macro, and reads again when the line buffer had no room.
+// by that cycle. Each column reads the lines in order with one read in flight, and reads again
+// when the line buffer had no room. A read never waits for the writer: a write that meets a read
+// of the same macro goes in the next cycle, when the column cannot start a read.
 module mtc_ring
   import mtc_pkg::*;
 (
@@ -80,6 +81,8 @@ module mtc_ring
   logic [3:0][1:0] read_bank;
   logic [3:0]      read_start;
   logic [3:0][3:0] read_here;
+  logic [3:0][3:0] here_stay;
+  logic [3:0][3:0] here_step;
   logic [3:0]      read_stage;
   logic [10:0]     fill_next;
   logic [10:0]     fill_more;
@@ -125,16 +128,15 @@ module mtc_ring
       ahead_step = read_ahead[c] + 2'd1 - 2'(line_done);
       bank_stay = read_line[c][1:0];
       bank_step = read_line[c][1:0] + 2'd1;
-      start_stay = next_above[read_ahead[c]] & ~read_stage[c] &
-                   ~(col_load[c] & (line_next[1:0] == bank_stay));
-      start_step = next_above[read_ahead[c] + 2'd1] & ~read_stage[c] &
-                   ~(col_load[c] & (line_next[1:0] == bank_step));
+      start_stay = next_above[read_ahead[c]] & ~read_stage[c];
+      start_step = next_above[read_ahead[c] + 2'd1] & ~read_stage[c];
       read_next[c] = col_take[c] ? read_line_after[c] : read_line[c];
       ahead_next[c] = col_take[c] ? ahead_step : ahead_stay;
       read_start[c] = col_take[c] ? start_step : start_stay;
       for (int b = 0; b < 4; b++) begin
-        read_here[c][b] = col_take[c] ? (start_step & (bank_step == 2'(b))) :
-                          (start_stay & (bank_stay == 2'(b)));
+        here_stay[c][b] = start_stay & (bank_stay == 2'(b));
+        here_step[c][b] = start_step & (bank_step == 2'(b));
+        read_here[c][b] = col_take[c] ? here_step[c][b] : here_stay[c][b];
       end
     end
   end
@@ -158,6 +160,13 @@ module mtc_ring
   for (genvar c = 0; c < 4; c++) begin : g_col
     logic [1:0][WORD_W-1:0] wdata;
     logic [3:0][WORD_W-1:0] rdata;
+    logic [7:0]             late_addr;
+
+    // The merge reloads a column's word at most every fourth cycle, so a write put off by a read
+    // still finds its word in the next cycle. Only the address is kept.
+    always_ff @(posedge clk) begin
+      if (col_load[c]) late_addr <= line_next[9:2];
+    end
 
     for (genvar p = 0; p < 2; p++) begin : g_pair
       logic [WORD_W-1:0] word;
@@ -171,6 +180,8 @@ module mtc_ring
 
     for (genvar b = 0; b < 4; b++) begin : g_bank
       logic       write_here;
+      logic       write_late;
+      logic [7:0] write_addr;
       logic       stage_ce;
       logic       stage_we;
       logic [7:0] stage_addr;
@@ -179,16 +190,22 @@ module mtc_ring
       logic [7:0] addr;
 
       assign write_here = col_load[c] & (line_next[1:0] == 2'(b));
+      assign write_addr = write_late ? late_addr : line_next[9:2];
 
+      // col_take arrives late, so both read outcomes are formed and it picks one at the end.
       always_ff @(posedge clk) begin
         if (rst) begin
           stage_ce <= 1'b0;
           stage_we <= 1'b0;
+          write_late <= 1'b0;
         end else begin
-          stage_ce <= write_here | read_here[c][b];
-          stage_we <= write_here;
+          stage_ce <= write_here | write_late | read_here[c][b];
+          stage_we <= col_take[c] ? (write_here & ~here_step[c][b]) | write_late :
+                                    (write_here & ~here_stay[c][b]) | write_late;
+          write_late <= write_here & read_here[c][b];
         end
-        stage_addr <= write_here ? line_next[9:2] : read_next[c][9:2];
+        stage_addr <= col_take[c] ? (here_step[c][b] ? read_line_after[c][9:2] : write_addr) :
+                                    (here_stay[c][b] ? read_line[c][9:2] : write_addr);
       end
 
       always_ff @(negedge clk) begin
