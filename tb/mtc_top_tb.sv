@@ -10,6 +10,7 @@ module mtc_top_tb;
   localparam int SWEEP_EARLY = -15;
   localparam int TOP = 4;
   localparam int FAST_RESET_CYCLES = 57;
+  localparam int STATUS_SEQ = 1;
   localparam real RING_HALF_NS = 5.0;
   localparam real NEVER_NS = 1.0e30;
 
@@ -787,6 +788,7 @@ module mtc_top_tb;
     bit in_ch_reset [NCH] = '{default: 1'b1};
     longint ch_fall_e [NCH];
     longint ch_rise_e [NCH];
+    real ch_rise_ns [NCH];
     bit [5:0] bank_pool [NCH][2][4];
     bit [17:0] gen_row [NCH][128];
     bit [15:0] gen_tag [NCH][128];
@@ -1185,6 +1187,7 @@ module mtc_top_tb;
         end else if (ch_rst_req[n] && !pin_ch_rst[n]) begin
           pin_ch_rst[n] = 1'b1;
           ch_rise_e[n] = e;
+          ch_rise_ns[n] = $realtime;
           $display("cycle %0d: ch_rst_n%0d rises", e, n);
           in_ch_reset[n] = 0;
           vanish_until[n] = e;
@@ -2005,6 +2008,49 @@ module mtc_top_tb;
       q_rd(3, 3, 16'h0002, 16'h0002);
       run_batch();
       wait_cyc(300);
+      // Each partition alone while it traces, then the ring alone. The ring reset above cleared the
+      // shadows, so the usual settings go in again with sequencer 1 counting filter 0 into done.
+      for (int n = 0; n < NCH; n++) begin
+        q_default_filters(n);
+        q_wr(n, 1, 1);
+        q_seq(n, STATUS_SEQ, 32'h1, 2, 32'h1, 3, 5'b0);
+      end
+      run_batch();
+      commit({1'b0, 4'hf});
+      wait_cyc(300);
+      for (int n = 0; n < NCH; n++) begin
+        string what = $sformatf("a reset of partition %0d alone", n);
+        string where = {"after ", what};
+        status_before_reset(n, what);
+        admitted_floor = 0;
+        drops_floor = 0;
+        status_expected = 16'h000c;
+        status_mask = 16'h001f;
+        ch_reset_status(n, where);
+        reconfigure(4'(1 << n));
+        wait_cyc(300);
+      end
+      // ring alone again, P0's reads from the third edge
+      begin
+        string where = "after a ring reset alone";
+        real lag;
+        status_before_reset(0, "a ring reset alone");
+        status_expected = 16'h000a;
+        status_mask = 16'h000b;
+        ring_reset_pulse();
+        q_status_batch(0);
+        run_batch();
+        lag = batch_entry_ns - ring_free_ns;
+        if (lag < -0.01 || lag > 0.01)
+          trace_fail($sformatf("bench: the first read %s entered the ring %0.2f ns after the third edge", where, lag));
+        judge_status_batch(0, 1, where);
+        ring_monitor_on = 1;
+      end
+      $display("FIGURE partition_status_refused %0d", status_refused);
+      $display("FIGURE partition_status_served %0d", status_served);
+      $display("FIGURE partition_status_refused_after_ring_reset %0d", ring_status_refused);
+      $display("FIGURE partition_status_served_after_ring_reset %0d", ring_status_served);
+      wait_cyc(300);
       // Partition 2 and top together, the top ending 3 or 4 cycles later. The top is released at the
       // ring's falling edge that sends the first status read, about seven cycles after a rising edge.
       @(posedge cap_clk);
@@ -2501,6 +2547,166 @@ module mtc_top_tb;
       while (pin_cap_rst) wait_cyc(1);
       while (!pin_cap_rst) wait_cyc(1);
       wait_cyc(1);
+    endtask
+
+    // partition status reads after a reset of either domain
+
+    int status_addrs[$];
+    bit [15:0] status_expected;
+    bit [15:0] status_mask;
+    bit [31:0] admitted_floor;
+    bit [31:0] drops_floor;
+    int unsigned status_refused = 0;
+    int unsigned status_served = 0;
+    int unsigned ring_status_refused = 0;
+    int unsigned ring_status_served = 0;
+
+    function string status_name(int addr);
+      case (addr)
+        'h3: return "STATUS";
+        'h4: return "DROPS 15:0";
+        'h5: return "DROPS 31:16";
+        'h6: return "ADMITTED 15:0";
+        'h7: return "ADMITTED 31:16";
+        default: return $sformatf("sequencer %0d state", STATUS_SEQ);
+      endcase
+    endfunction
+
+    // A served read must be current. After a partition reset that is STATUS 0x000c (lnk_idle and
+    // lnk_ready seen, capture off until the next commit), counters at 0 plus what was traced since,
+    // and the sequencer in stage A. After a ring reset the fast domain runs on, so capture and
+    // lnk_ready seen stay set and a counter lies between its value before the reset and the traced count.
+    function void judge_status_read(int n, int addr, bit [15:0] value, string where);
+      bit [31:0] floor = addr == 'h4 || addr == 'h5 ? drops_floor : admitted_floor;
+      bit [31:0] ceiling = traced_since_reset[n];
+      longint span = longint'(ceiling) - longint'(floor);
+      string name = status_name(addr);
+      if (addr == 'h3) begin
+        if ((value & status_mask) != (status_expected & status_mask))
+          trace_fail($sformatf("ch%0d %s reads %h %s, expected %h (mask %h)", n, name, value, where, status_expected,
+                               status_mask));
+      end else if (addr == 'h47 + 8 * STATUS_SEQ) begin
+        if (value[1:0] != 2'(seq_stage[n][STATUS_SEQ]))
+          trace_fail($sformatf("ch%0d %s reads %h %s, the sequencer is in stage %0d", n, name, value, where,
+                               seq_stage[n][STATUS_SEQ]));
+      end else if (addr % 2 == 1) begin
+        if (value < floor[31:16] || value > ceiling[31:16])
+          trace_fail($sformatf("ch%0d %s reads %0d %s, expected %0d to %0d", n, name, value, where, floor[31:16],
+                               ceiling[31:16]));
+      end else if (longint'(16'(value - floor[15:0])) > span)
+        trace_fail($sformatf("ch%0d %s reads %0d %s, expected %0d to %0d", n, name, value, where, floor[15:0],
+                             ceiling[15:0]));
+    endfunction
+
+    // Six registers, twice. The first snapshot after a partition reset holds the partition's first
+    // cycle, before it registers lnk_ready, and reads like the cleared copy. Only the third read of
+    // the batch can meet it, so STATUS goes first and seventh.
+    function void q_status_batch(int n);
+      int addrs[6] = '{'h3, 'h6, 'h4, 'h7, 'h5, 'h47 + 8 * STATUS_SEQ};
+      status_addrs.delete();
+      for (int round = 0; round < 2; round++)
+        foreach (addrs[k]) begin
+          status_addrs.push_back(addrs[k]);
+          q_access(n, 1, 1, addrs[k], 16'h0, '0);
+        end
+    endfunction
+
+    // a refused read is repeated alone until it is served
+    task judge_status_batch(int n, bit after_ring, string where);
+      int missed[$];
+      int refused = 0;
+      foreach (status_addrs[k])
+        if (!batch_ack[k]) begin
+          refused++;
+          missed.push_back(status_addrs[k]);
+        end else judge_status_read(n, status_addrs[k], batch_read[k], where);
+      $display("status reads of ch%0d %s: %0d of %0d refused", n, where, refused, status_addrs.size());
+      if (after_ring) begin
+        ring_status_refused += refused;
+        ring_status_served += status_addrs.size() - refused;
+      end else begin
+        status_refused += refused;
+        status_served += status_addrs.size() - refused;
+      end
+      foreach (missed[i]) begin
+        bit ack = 0;
+        bit [15:0] value;
+        for (int tries = 0; tries < 8 && !ack; tries++) begin
+          raw_access(n, 1, missed[i], 16'h0, ack, value);
+          if (after_ring && ack) ring_status_served++;
+          else if (after_ring) ring_status_refused++;
+          else if (ack) status_served++;
+          else status_refused++;
+          if (ack) judge_status_read(n, missed[i], value, where);
+        end
+        if (!ack) trace_fail($sformatf("ch%0d %s read %s never acknowledged", n, status_name(missed[i]), where));
+      end
+    endtask
+
+    // both halves from one copy: high, low, high, repeated if the high half changed
+    task read_count(int n, int addr, output bit [31:0] value);
+      for (int tries = 0; tries < 4; tries++) begin
+        q_rd(n, addr + 1, 0, 0);
+        q_rd(n, addr, 0, 0);
+        q_rd(n, addr + 1, 0, 0);
+        run_batch();
+        value = {batch_read[0], batch_read[1]};
+        if (batch_read[2] == batch_read[0]) return;
+      end
+      trace_fail($sformatf("ch%0d register %h: high half changed on every read", n, addr));
+    endtask
+
+    // tracing before the reset, so that the status differs from a cleared copy
+    task status_before_reset(int n, string what);
+      bit [15:0] status;
+      bit [15:0] stage;
+      read_count(n, 'h6, admitted_floor);
+      read_count(n, 'h4, drops_floor);
+      reg_read(n, 'h3, status);
+      reg_read(n, 'h47 + 8 * STATUS_SEQ, stage);
+      $display("ch%0d before %s: STATUS %h, ADMITTED %0d, DROPS %0d, sequencer %0d in stage %0d", n, what, status,
+               admitted_floor, drops_floor, STATUS_SEQ, stage);
+      if ((status & 16'h000b) != 16'h000a)
+        trace_fail($sformatf("ch%0d STATUS reads %h before %s, capture on and lnk_ready seen expected", n, status, what));
+      if (admitted_floor == 0) trace_fail($sformatf("bench: ch%0d ADMITTED 0 before %s", n, what));
+      if (stage != 16'd2)
+        trace_fail($sformatf("ch%0d sequencer %0d reads stage %0d before %s, 2 expected", n, STATUS_SEQ, stage, what));
+    endtask
+
+    // The node serves again at the third ring edge after the partition's own synchronizer lets go,
+    // two cap_clk edges after ch_rst_nN rises. Rising ring edges lie at ring_phase_ns + 5 + 10 k ns.
+    function real ch_serve_ns(int n);
+      real sync_ns = ch_rise_ns[n] + half_ns + period_ns;
+      real first_ns = ring_phase_ns + RING_HALF_NS;
+      int edge_after = int'($floor((sync_ns - first_ns) / (2.0 * RING_HALF_NS))) + 1;
+      return first_ns + 2.0 * RING_HALF_NS * real'(edge_after + 2);
+    endfunction
+
+    // Partition n alone in reset, released just after ring edge Q so that its node serves from
+    // edge Q + 3. The batch enters hop edges earlier, which for P2 and P3 is before the release.
+    task ch_reset_status(int n, string where);
+      int hop = hop_of(n);
+      real arrive_ns;
+      @(posedge cap_clk);
+      ch_rst_req[n] = 0;
+      wait_cyc(FAST_RESET_CYCLES);
+      @(posedge ring_clk);
+      q_status_batch(n);
+      fork
+        begin
+          repeat (4) @(posedge ring_clk);
+          ch_rst_req[n] = 1;
+        end
+        begin
+          repeat (6 - hop) @(posedge ring_clk);
+          run_batch();
+        end
+      join
+      arrive_ns = batch_entry_ns + 2.0 * RING_HALF_NS * real'(hop);
+      if (arrive_ns < ch_serve_ns(n) - 0.01 || arrive_ns > ch_serve_ns(n) + 0.01)
+        trace_fail($sformatf("bench: the first read %s reached the node %0.2f ns after it serves again", where,
+                             arrive_ns - ch_serve_ns(n)));
+      judge_status_batch(n, 0, where);
     endtask
 
     // every channel with one short record every third cycle
