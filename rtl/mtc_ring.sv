@@ -160,13 +160,6 @@ module mtc_ring
   for (genvar c = 0; c < 4; c++) begin : g_col
     logic [1:0][WORD_W-1:0] wdata;
     logic [3:0][WORD_W-1:0] rdata;
-    logic [7:0]             late_addr;
-
-    // The merge reloads a column's word at most every fourth cycle, so a write put off by a read
-    // still finds its word in the next cycle. Only the address is kept.
-    always_ff @(posedge clk) begin
-      if (col_load[c]) late_addr <= line_next[9:2];
-    end
 
     for (genvar p = 0; p < 2; p++) begin : g_pair
       logic [WORD_W-1:0] word;
@@ -189,8 +182,11 @@ module mtc_ring
       logic       we;
       logic [7:0] addr;
 
+      // A write put off by a read goes in the next cycle, when write_line holds the line it was
+      // staged for. The merge reloads a column's word at most every fourth cycle, so the word
+      // is still there.
       assign write_here = col_load[c] & (line_next[1:0] == 2'(b));
-      assign write_addr = write_late ? late_addr : line_next[9:2];
+      assign write_addr = write_late ? write_line[9:2] : line_next[9:2];
 
       // col_take arrives late, so both read outcomes are formed and it picks one at the end.
       always_ff @(posedge clk) begin
