@@ -60,7 +60,7 @@ puts "after the tree\n[scene_slacks]"
 repair_design
 repair_timing -setup -skip_pin_swap
 
-# Hold cells are SLVT: the window of the inputs from the top (-120 ps at FF, 250 ps at SS)
+# Hold cells are SLVT: the window of the inputs from the top (-120 ps at FF, 150 ps at SS)
 # leaves room only for cells whose delay grows least from FF to SS.
 set_dont_use {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}
 unset_dont_use {HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL}
