@@ -374,3 +374,28 @@ the paths, the diagnosis and the fix.
      - 58,981 logic instances (top), the same layouts as r16 and r20
      - 9,092 (cells, top)
      - ``release_1.1.rst``
+   * - r21
+     - both levels
+     - 193b8c3, make ci-flow
+     - routed; the top's router stopped at 42 violations over P2's queue, so the ECO stage left
+       the layout alone
+     - top -65.2 (func SS); TT +4.6, FF +78.7
+     - -1,246.4
+     - -26.1 (SS)
+     - 0
+     - 42
+     - 58,960 logic instances (top)
+     -
+     - ``r21_r22_readout.rst``
+   * - r22
+     - mtc_top
+     - da99028 (with the partition of r21)
+     - routed with 0 violations, ECO and finish
+     - top 0.0 (func SS, the lockup latch that borrows); TT +86.1, FF +131.5
+     - 0
+     - +12.6 (FF)
+     - 0
+     - 0
+     - 60,046 logic instances (top)
+     -
+     - ``r21_r22_readout.rst``

@@ -1,0 +1,104 @@
+r21 and r22: the readout's rate and the partition's status copy
+================================================================
+
+Two faults of the RTL were found at the ports. First, a backlog drained below one beat a cycle
+while the merge wrote at irregular spacing. Second, a partition served status reads from its
+cleared copy right after a reset. Both were found by bench runs that were added for them and fail
+on the RTL of release 1.1. Both levels were then laid out again.
+
+The faults
+----------
+
+Readout. Each column of the ring starts a read at most every second cycle, which is exactly
+the rate of two beats a line. A read that met a write to the same SRAM waited a cycle, and
+nothing made that cycle up. The new run ``mtc_top:test=drain`` stores six backlogs of 378 to
+787 lines with ``rd_ready`` low and drains them while one channel issues commands in 2 to 50
+percent of cycles. On the RTL of 1.1 it counts 149 cycles without a beat at seed 12 (7 to 38 in
+each round), 201 at seed 13 and 180 at seed 14. With no writes during the drain the same run
+finds no gap. The fix (193b8c3) lets the read go first: a write that meets a read of its SRAM
+is staged in the next cycle, in which the column has a read in flight and can't start another.
+The merge reloads a column's word only every fourth cycle, so the word is still held. With the
+fix the run finds 0 gaps at seeds 12 to 15. A probe of the same run with ``rd_ready`` random
+(60 to 90 percent) also found no cycle with ``rd_ready`` high and no beat while the backlog
+lasted, so no other place in the readout loses a read. That probe was not kept.
+
+Status copy. A reset of either domain clears the ring side's copy of a partition's status, and
+the node acknowledged reads of STATUS, DROPS, ADMITTED and the sequencer states before the
+first snapshot after the reset had been copied. The partition's ``resets`` run now reads them
+from the third ring edge after three ring resets and three partition resets. On the RTL of 1.1
+it fails with 9 errors. After every ring reset ADMITTED 15:0 reads 0 and STATUS 0x0000, and
+after every partition reset STATUS reads 0x0000. The fix adds ``copy_fresh``, which holds ack
+clear until the first copy after the reset, as the top's node does.
+
+The sign-off mutation run of the top on 193b8c3 then left the fix inside ``u_ch2`` disabled and
+undetected, because a read after a ring reset reaches P2 only after its copy has been renewed.
+The top's ``resets`` run now resets each partition alone and reads its status at the first ring
+edge at which its node serves again. That run fails on the RTL of 1.1 at every partition and
+passes on the fix. Of the top's mutants only one survives (``rtl/mtc_ring.sv``, the bank
+compare of a repeated read stuck at 1). It reads all four SRAMs of the column and puts off a
+write to another SRAM by a cycle, and no port shows the difference (``tb/README.rst``).
+
+r21: 42 router violations
+-------------------------
+
+The first layout of 193b8c3 (``make ci-flow THREADS=8``) routed the partition clean. At the top
+the router stopped at 42 violations after its two calls, 16 of them shorts, in one column at
+x 351.4 um from y 205 to 245 um. That is the pair of M5 straps over P2's queue under the SRAM of
+column 2, bank 0, and the router's own words were "more nets than tracks" at the straps' via
+stacks. The ECO stage passes a database with violations on unchanged, so the final timing was
+that of the route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - global route before the route stage's repair: crowded spot, setup at SS
+     - after the repair
+     - router violations
+     - final setup / hold at SS
+   * - 1.1 flow rebuilt here (497b525)
+     - 131% at (350.0, 224.6) um, 10,643 tracks over 115%; -117.2 ps (846 ends)
+     - 132% at (348.8, 241.7) um; -50.2 ps
+     - 0 (945 s)
+     - 0.0 / +16.5 ps
+   * - r21 (193b8c3)
+     - 135% at (350.0, 222.3) um, 11,198 tracks; -184.7 ps (1,639 ends)
+     - 133% at (192.7, 238.3) um; -87.4 ps
+     - 42 (1,390 s)
+     - -65.2 / -26.1 ps (no ECO)
+   * - r22 (da99028)
+     - 137% at (145.9, 222.3) um, 11,016 tracks; -237.3 ps
+     - 136% at (192.7, 226.9) um; -38.9 ps
+     - 0 (1,125 s)
+     - 0.0 / +15.4 ps
+
+The spot is the same one that release 1.1 routed clean at 131%. A 13 by 23 um window around it
+held about 1,100 cells in both layouts, some 430 of them repair buffers, so r21 was not denser
+there. What was tried on r21's routed database:
+
+- A third router call with wires allowed off the tracks, which answers "more nets than tracks",
+  also ended at 42.
+- The ECO on that database: extraction refuses it ("31 faults of the layout; no parasitics are
+  kept"), since the shorts join nets.
+- A second build of the same inputs in another folder repeated r21's global-route figures to the
+  digit, so the flow repeats exactly.
+
+r22: the late write's address from write_line
+---------------------------------------------
+
+The late write goes in the cycle after the one it was staged for, when ``write_line`` holds
+exactly that cycle's ``line_next``. The 32 ``late_addr`` registers of 193b8c3 were a copy of a
+register already there, and da99028 takes them out. Behaviour at the ports is the same (all 12
+top runs pass). With that netlist global routing's worst spot moves elsewhere (under the SRAMs of column 1),
+and the router ends with 0 violations in one call. The ECO started from -10.8 ps setup and
+-10.0 ps hold at SS (-33.1 ps hold in shift) and added 1,155 cells. The flow ended at setup 0.0
+(func SS, the lockup latch that borrows), +86.1 (TT) and +131.5 ps (FF), and hold +15.4, +15.1
+and +12.6 ps.
+
+The commit message of da99028 compares r22's -38.9 ps after the repair with r21's -184.7 ps
+before it. After the repair r21 read -87.4 ps, as in the table.
+
+The spot itself was not mended. It sits at 131 to 135% in every layout of this floorplan, and
+whether the router closes it depends on small changes of the netlist, which r21 shows. A later
+change of the ring, the ingress queues or their repair can meet it again. The next step would be
+fewer cells under the straps there, or a lower density in P2's queue region.
