@@ -155,10 +155,34 @@ proc hold_misses {margin} {
 set mend_margin [expr {$hold_margin + $hold_mend_extra}]
 set misses [hold_misses $mend_margin]
 puts "ends under a hold slack of $mend_margin ps after the rounds: [dict size $misses]"
+
+# The ends that sign-off reads below 0 while this stage's timing has them met go with the hold
+# mends: the listed gates take a larger cell, and the listed pins a delay cell. A listed name
+# that is not found as written stops the stage, since it belongs to another netlist.
+source $flow_dir/signoff_mends.tcl
+set resized_listed {}
+foreach {name from to} $listed_resizes {
+    set inst [inst_by_name $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $from} {
+        error "listed mend: no instance $name of $from"
+    }
+    replace_cell $name $to
+    lappend resized_listed $inst
+    puts "listed mend: $name from $from to $to"
+}
+foreach pin $listed_hold_pins {
+    if {![llength [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]]} {
+        error "listed mend: no pin $pin"
+    }
+    if {![dict exists $misses $pin]} {
+        dict set misses $pin $mend_margin
+    }
+}
+
 if {[dict size $misses]} {
     set locked {}
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
+        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $resized_listed} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -190,7 +214,7 @@ if {[dict size $misses]} {
     # The delay cells are named as the hold repair names its buffers, which the hold-buffer
     # share counts.
     foreach inst [$block getInsts] {
-        if {[dict exists $existing [$inst getName]]} continue
+        if {[dict exists $existing [$inst getName]] && $inst ni $resized_listed} continue
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
