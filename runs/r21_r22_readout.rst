@@ -1,5 +1,5 @@
-r21 and r22: the readout's rate and the partition's status copy
-================================================================
+r21 to r23: the readout's rate and the partition's status copy
+===============================================================
 
 Two faults of the RTL were found at the ports. First, a backlog drained below one beat a cycle
 while the merge wrote at irregular spacing. Second, a partition served status reads from its
@@ -102,3 +102,37 @@ The spot itself was not mended. It sits at 131 to 135% in every layout of this f
 whether the router closes it depends on small changes of the netlist, which r21 shows. A later
 change of the ring, the ingress queues or their repair can meet it again. The next step would be
 fewer cells under the straps there, or a lower density in P2's queue region.
+
+r23: the first make signoff, and the ends that sign-off reads lower
+--------------------------------------------------------------------
+
+``make signoff THREADS=8`` from a fresh clone of eae5e4a (r22's RTL and flow) started at 18:07
+on 2026-12-26 and rebuilt r22's layout exactly (final DEF checksum ``6534b737022762ee``). The
+partition gave ``SIGNOFF PASS mtc_channel: 27 passed``. The top gave ``SIGNOFF FAIL mtc_top (not
+signed off): 25 passed; failed: slack; open: equiv, rtl, sdc``, with these lines of its slack
+check:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.000673 ns (at least 0), u_rdout.ready$_DFF_P_/QN to
+        u_ring.g_col[3].g_bank[0].stage_addr[7]$_DFF_P_/D; 1 of 25385 endpoints miss
+   fail hold/func/FF: -0.000449 ns (at least 0), g_ingress[1].u_ingress.in_ts[39]$_DFF_P_/QN
+        to g_ingress[1].u_ingress.in_ts[8]$_DFF_P_/SI; 1 of 25265 endpoints miss
+   fail hold/shift/FF: the same scan hop
+
+The excerpts are ``runs/signoff/mtc_channel_r23.txt`` and ``runs/signoff/mtc_top_r23.txt``. The
+run was stopped during the own checks, since the layout was to change. The flow's own
+timing of the same database, with the same constraints, reads the setup end at +20.2 ps and the
+scan hop at +15.0 ps. The gap lies in the wires. Sign-off's extraction gives the net of
+``load_slew26516`` on the setup path 8.05 fF against the flow's 6.53 fF, and each long-wire
+stage of that path comes out 7 to 10% slower. The kit's via resistances were already on the
+cut layers in the flow, so they are not the cause (a trial extraction with them set again gave
+the same SPEF). The cause was not found.
+
+The fix is a listed mend in the ECO stage (26e4e20, ``flow/mtc_top/signoff_mends.tcl``). The
+last two gates of the setup path take a larger cell (AND2x2 to AND2x4, AO332x1 to AO332x2), the
+scan hop's SI pin gets a delay cell, and the touched nets are routed again with the stage's hold
+mends. On r22's routed database that gave 0 router violations (1,156 cells added, 45 resized),
+and ``signoff run --only slack`` then passed 36 of 36 items (setup 0 at the borrowing latch, hold
++3.2 ps). The mend names instances of this netlist, and the stage stops when a listed name is not
+there as written.
