@@ -22,6 +22,17 @@ the protocol models in [model/README.rst](model/README.rst) and the runs in
 
 ## Status
 
+Since release 1.1 the RTL carries two fixes, each with a bench run that fails on 1.1's RTL: a
+write that meets a read of its SRAM now waits a cycle instead of the read, so a backlog drains at
+one beat every cycle whatever the merge writes (`mtc_top:test=drain`), and a partition refuses
+status reads after a reset until its copy is renewed (`mtc_channel:test=resets`,
+`mtc_top:test=resets`). Both levels were laid out again (`runs/r21_r22_readout.rst`). The first
+`make signoff` of the new layout (r23, commit eae5e4a) gave the partition SIGNOFF PASS and the
+top SIGNOFF FAIL on slack alone, by 0.67 ps of setup and 0.45 ps of hold. The ECO stage now
+mends those two ends (commit 26e4e20), and a second `make signoff` from a fresh clone of commit
+c36ce5e is the candidate for release 1.2. Until its record lands, the figures below are release
+1.1's and do not describe the RTL of main.
+
 **Release 1.1 is commit 497b525** (`runs/release_1.1.rst`), judged by one `make signoff
 THREADS=8` from a fresh clone into an empty build folder, 22:32 on 2026-12-25 to 00:44 on
 2026-12-26, with the machine to itself during both sign-off runs and the own checks. As printed:
