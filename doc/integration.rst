@@ -13,7 +13,9 @@ partition gave SIGNOFF PASS, also with ``--release``, and the top gave SIGNOFF O
 the rows of ``signoff/pending`` whose reason starts with ``tool:`` (sign-off's reading of the port
 delays at ports wired into a partition, and P2's scan inputs that the top's stitch rewires). Flat
 timing and ``make equivalence-top`` stand in for those items. The figures below come from that
-release's ``make signoff`` unless a row names another run.
+release's ``make signoff`` unless a row names another run. The RTL has two fixes since then, at
+the readout and at the partition's status registers, and their layout (r24 in ``runs/``) has not
+been released. Its ports, pins, outline and constraints are those of release 1.1.
 
 Hand-off views
 --------------

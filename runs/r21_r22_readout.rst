@@ -1,4 +1,4 @@
-r21 to r23: the readout's rate and the partition's status copy
+r21 to r24: the readout's rate and the partition's status copy
 ===============================================================
 
 Two faults of the RTL were found at the ports. First, a backlog drained below one beat a cycle
@@ -136,3 +136,45 @@ mends. On r22's routed database that gave 0 router violations (1,156 cells added
 and ``signoff run --only slack`` then passed 36 of 36 items (setup 0 at the borrowing latch, hold
 +3.2 ps). The mend names instances of this netlist, and the stage stops when a listed name is not
 there as written.
+
+r24: make signoff of c36ce5e
+----------------------------
+
+A second ``make signoff THREADS=8`` ran from a fresh clone of c36ce5e into an empty build folder,
+from 19:52 on 2026-12-26, with nothing else on the machine. The top's final DEF has checksum
+``359a644a02c16c3c``, the same as the trial of the listed mends on r22's database. The summary is
+``runs/signoff/summary_r24.txt`` and the excerpts are ``runs/signoff/mtc_channel_r24.txt`` and
+``runs/signoff/mtc_top_r24.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - build of the partition, of the top
+     - 507 s, 1,210 s, both exit 0; the top's router 0 violations
+   * - sign-off of ``mtc_channel``
+     - ``SIGNOFF PASS mtc_channel: 27 passed`` (1,199 s), setup +20.9 ps, hold +6.0 ps
+   * - sign-off of ``mtc_top``
+     - ``SIGNOFF OPEN mtc_top (not signed off): 26 passed; open: equiv, rtl, sdc`` (1,458 s),
+       open only by the ``tool:`` rows
+   * - own checks
+     - every one passes but ``clock_tree_top``, which was not listed when the run started
+
+The top's sign-off figures: setup at func SS 0 (``u_rdout.rd_data[53]`` into the borrowing
+latch ``lockup_top_5_10``), TT +63.6, FF +121.3 ps; shift SS +674.6, TT +762.5, FF +814.5 ps;
+hold +15.5 (SS), +12.8 (TT) and +3.2 ps (FF) in both modes. IR drop 0.85% on VDD and 1.18% on
+VSS against 2%, and 226 mW on the workload at TT. The mutation run caught every mutant but the
+ring's one that no port can show. The bench figures include ``drain_gap_cycles`` 0 and
+``drain_cycles_per_line`` 2.
+
+``clock_tree_top`` fails on ``ring_clk`` skew: 81.0 ps at SS, 73.7 at TT and 73.6 at FF against
+60 (release 1.1: 46.8, 39.8, 40.6). The partitions' ``ring_clk`` registers now lie 425.3 ps from
+the pins at SS (399.5 in 1.1), and the top's own within 365.1 ps (375.0). The partition laid out
+again has its ``ring_clk`` insertion 7 ps later (249.1 against 242.0 ps), and the rest of the
+shift comes from the top's tree stage, whose cause was not read. The miss now stands in
+``signoff/pending``. Hold buffers: partition 1.94% and top 0.81% of cell area (crossings 0.38%,
+SRAM pins 0.00%, scan 0.20%, other 0.23%). SLVT share: partition 16.65%, top 24.10%.
+
+No release was made of r24. It fixes the two RTL faults, but it reopens the ``ring_clk`` skew
+that release 1.1 had closed, and the top is still not signed off.
