@@ -399,3 +399,30 @@ the paths, the diagnosis and the fix.
      - 60,046 logic instances (top)
      -
      - ``r21_r22_readout.rst``
+   * - r23
+     - both levels
+     - eae5e4a, make signoff from a fresh clone
+     - whole recorded sign-off of each level: mtc_channel SIGNOFF PASS; mtc_top SIGNOFF FAIL on
+       slack (and open by the tool rows); stopped during the own checks
+     - top -0.67 (func SS, u_rdout.ready into column 3's staging); TT +63.6, FF +121.3
+     -
+     - -0.45 (FF, a scan hop)
+     - 0
+     - 0
+     - 60,046 logic instances (top), r22's layout
+     - 9,297.5 (cells, top)
+     - ``r21_r22_readout.rst``
+   * - r24
+     - both levels
+     - c36ce5e, make signoff from a fresh clone
+     - whole recorded sign-off of each level: mtc_channel SIGNOFF PASS; mtc_top SIGNOFF OPEN (26
+       passed; open only by tool rows: sdc, equiv, rtl); every own check but clock_tree_top
+       (ring_clk skew 81.0 ps at SS) passes
+     - top 0 (func SS, the borrowing latch); TT +63.6, FF +121.3
+     - 0
+     - +3.2 (FF)
+     - 0
+     - 0
+     - 60,047 logic instances (top)
+     - 9,297.7 (cells, top)
+     - ``r21_r22_readout.rst``

@@ -173,7 +173,11 @@ ring's one that no port can show. The bench figures include ``drain_gap_cycles``
 the pins at SS (399.5 in 1.1), and the top's own within 365.1 ps (375.0). The partition laid out
 again has its ``ring_clk`` insertion 7 ps later (249.1 against 242.0 ps), and the rest of the
 shift comes from the top's tree stage, whose cause was not read. The miss now stands in
-``signoff/pending``. Hold buffers: partition 1.94% and top 0.81% of cell area (crossings 0.38%,
+``signoff/pending``. Flat timing (``runs/reports/flat_timing_r24.txt``) meets every corner of both
+modes: setup 0.0 ps at func SS (the borrowing latch), hold at least +6.2 ps (FF). The four-state
+reset checks, the scan shift of both levels and both equivalence runs pass. The summary ended
+``SIGNOFF SUMMARY FAIL: 1 steps with a miss that signoff/pending does not list``, which is
+``clock_tree_top``, listed since. Hold buffers: partition 1.94% and top 0.81% of cell area (crossings 0.38%,
 SRAM pins 0.00%, scan 0.20%, other 0.23%). SLVT share: partition 16.65%, top 24.10%.
 
 No release was made of r24. It fixes the two RTL faults, but it reopens the ``ring_clk`` skew

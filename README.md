@@ -7,11 +7,11 @@ into 128-bit words, and the top level `mtc_top` merges the four streams by times
 64 KB ring of 16 SRAMs that the debug fabric reads over a 256-bit valid/ready port. It is built
 in ASAP7 at 1.4 GHz (714 ps).
 
-![routed top level r20, 0 router violations](runs/pictures/mtc_top_routed.png)
+![routed top level r24, 0 router violations](runs/pictures/mtc_top_routed.png)
 
-The picture is the final routed top r20 (fill included), drawn by `flow/mtc_top/picture.tcl`,
-the script behind `make picture-final-top`, from the layout of the flow of commit bf535d0, which
-is release 1.1's layout (the same final DEF checksum).
+The picture is the final routed top r24 (fill included), drawn by `flow/mtc_top/picture.tcl`,
+the script behind `make picture-final-top`, from the layout that `make signoff` built from
+commit c36ce5e.
 
 The specification is [doc/interface.rst](doc/interface.rst) (ports, formats, registers,
 resets) and [doc/plan.rst](doc/plan.rst) (units, pipeline, clocking, budgets and floorplan).
@@ -22,75 +22,73 @@ the protocol models in [model/README.rst](model/README.rst) and the runs in
 
 ## Status
 
-Since release 1.1 the RTL carries two fixes, each with a bench run that fails on 1.1's RTL: a
-write that meets a read of its SRAM now waits a cycle instead of the read, so a backlog drains at
-one beat every cycle whatever the merge writes (`mtc_top:test=drain`), and a partition refuses
-status reads after a reset until its copy is renewed (`mtc_channel:test=resets`,
-`mtc_top:test=resets`). Both levels were laid out again (`runs/r21_r22_readout.rst`). The first
-`make signoff` of the new layout (r23, commit eae5e4a) gave the partition SIGNOFF PASS and the
-top SIGNOFF FAIL on slack alone, by 0.67 ps of setup and 0.45 ps of hold. The ECO stage now
-mends those two ends (commit 26e4e20), and a second `make signoff` from a fresh clone of commit
-c36ce5e is the candidate for release 1.2. Until its record lands, the figures below are release
-1.1's and do not describe the RTL of main.
+**Main is not a release, and the design is not signed off.** Since release 1.1 the RTL carries
+two fixes, each with a bench run that fails on 1.1's RTL. A write that meets a read of its SRAM
+now waits a cycle instead of the read, so a backlog drains at one beat every cycle whatever the
+merge writes (`mtc_top:test=drain`). A partition refuses status reads after a reset until its
+copy is renewed (`mtc_channel:test=resets`, `mtc_top:test=resets`). Both levels were laid out
+again (`runs/r21_r22_readout.rst`, r21 to r24).
 
-**Release 1.1 is commit 497b525** (`runs/release_1.1.rst`), judged by one `make signoff
-THREADS=8` from a fresh clone into an empty build folder, 22:32 on 2026-12-25 to 00:44 on
-2026-12-26, with the machine to itself during both sign-off runs and the own checks. As printed:
+r24 is one `make signoff THREADS=8` from a fresh clone of commit c36ce5e into an empty build
+folder, from 19:52 on 2026-12-26, with the machine to itself. As printed:
 
-- `mtc_channel`: **SIGNOFF PASS** (27 passed), and `signoff run --release`: **SIGNOFF PASS** (28 passed).
+- `mtc_channel`: **SIGNOFF PASS** (27 passed). `--release` was not run on r24.
 - `mtc_top`: **SIGNOFF OPEN** (26 passed; open: equiv, rtl, sdc), open only by the `tool:` rows
-  of `signoff/pending`, each tried again on this run with sign-off 1.6d: sign-off reads the ports
-  wired straight into partitions against the top's own mean clock arrival (flat timing of the
-  same ports stands in), and can't list P2's scan inputs that the top's stitch rewires
-  (`make equivalence-top` proves that hop). Slack, drc, routing, clocks, electrical, crossings,
-  power, IR drop, LVS and levels pass. The top is not signed off.
-- The summary: `SIGNOFF SUMMARY OPEN: every miss is listed in signoff/pending`. Every one of the
-  project's own checks passes, `clock_tree_top` included (`ring_clk` skew 46.8 ps at SS, 39.8 at
-  TT, 40.6 at FF).
+  of `signoff/pending`, tried again with sign-off 1.6d. Sign-off reads the ports wired straight
+  into partitions against the top's own mean clock arrival (flat timing of the same ports stands
+  in), and it can't list P2's scan inputs that the top's stitch rewires (`make equivalence-top`
+  proves that hop). Slack, drc, routing, clocks, electrical, crossings, power, IR drop, LVS and
+  levels pass.
+- Own checks: every one passes but `clock_tree_top`. The `ring_clk` skew across both levels is
+  81.0 ps at SS against 60 (release 1.1: 46.8 ps), and it now stands in `signoff/pending`. The
+  run's summary read `SIGNOFF SUMMARY FAIL`, since that row was added after the run.
 
-The layout of 1.1 is r20's (same final DEF checksum): the flow of commit bf535d0 builds the
-`ring_clk` trunk of SLVT cells and gives the top's earliest `ring_clk` registers a buffer each,
-which closed the `ring_clk` skew that release 1.0 (commit 67b587c, `runs/release_1.0.rst`) left
-at 80.3 ps.
+The first `make signoff` of the new layout (r23, commit eae5e4a) had the top SIGNOFF FAIL on
+slack alone, by 0.67 ps of setup and 0.45 ps of hold. The ECO stage now mends those two ends by
+name (`flow/mtc_top/signoff_mends.tcl`, commit 26e4e20) and routes them again. That ECO is part
+of the flow and runs in `make` and CI, and no other ECO script or patch is kept.
+
+**Release 1.1 is commit 497b525** (`runs/release_1.1.rst`) and stays the last release: the
+partition SIGNOFF PASS and `--release` PASS, the top SIGNOFF OPEN by the same `tool:` rows, and
+every own check passing. It has the two RTL faults above.
 
 **RTL freeze** is declared at commit adc8f64. Every later RTL change names the report or failing
 test that called for it in its commit message (d8bb83d, 9b34837, 585a11c, c9b8e48, e12ee4a,
-594d837, a4ef0b1, 7c5ae11, 7c0606b).
+594d837, a4ef0b1, 7c5ae11, 7c0606b, 193b8c3, da99028).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | partition size | about 70,000 placed instances | 76,960 logic instances after routing (28 filters) | r14, 8dd6a09 |
-| partition sign-off | SIGNOFF PASS | **PASS**, 27 checks; `--release` **PASS**, 28 checks | 1.1, 497b525 (layout as r16) |
-| partition setup / hold, sign-off | 0 | +24.3 ps / +3.8 ps (every corner, both modes) | 1.1, 497b525 |
-| top sign-off | SIGNOFF PASS | **OPEN** (26 passed; open only by the `tool:` rows of sdc, equiv, rtl) | 1.1, 497b525 (layout as r20) |
-| top setup, sign-off | 0 | func SS 0 ps (a lockup latch that borrows), TT +10.8, FF +80.9 ps; shift SS +683.4, TT +766.1, FF +814.9 ps | 1.1, 497b525 |
-| top hold, sign-off | 0 | +4.7 (SS), +4.9 (TT), +4.0 ps (FF), both modes | 1.1, 497b525 |
-| flat timing | 0 | setup / hold: func SS 0.0 / +15.7, TT +26.5 / +9.0, FF +95.7 / +3.8; shift SS +686.0 / +15.7, TT +768.8 / +9.0, FF +817.7 / +3.8 | 1.1, `make flat-timing` (`runs/reports/flat_timing_1.1.txt`) |
-| outline | at most 155,700 um2, 1.59 to 1.61 | 498.96 x 311.85 um, 155,600 um2, 1.600 | r15; r18 keeps it |
+| partition sign-off | SIGNOFF PASS | **PASS**, 27 checks (`--release` PASS, 28 checks, in release 1.1) | r24, c36ce5e |
+| partition setup / hold, sign-off | 0 | +20.9 ps / +6.0 ps (every corner, both modes) | r24 |
+| top sign-off | SIGNOFF PASS | **OPEN** (26 passed; open only by the `tool:` rows of sdc, equiv, rtl) | r24 |
+| top setup, sign-off | 0 | func SS 0 ps (a lockup latch that borrows), TT +63.6, FF +121.3 ps; shift SS +674.6, TT +762.5, FF +814.5 ps | r24 |
+| top hold, sign-off | 0 | +15.5 (SS), +12.8 (TT), +3.2 ps (FF), both modes | r24 |
+| flat timing | 0 | setup / hold: func SS 0.0 / +15.4, TT +88.3 / +11.7, FF +130.9 / +6.2; shift SS +678.1 / +20.7, TT +766.2 / +11.7, FF +818.2 / +6.2 | r24, `make flat-timing` (`runs/reports/flat_timing_r24.txt`) |
+| outline | at most 155,700 um2, 1.59 to 1.61 | 498.96 x 311.85 um, 155,600 um2, 1.600 | r15; r24 keeps it |
 | channels between partitions | at most 12 um | 7.92, 10.224 (readout), 7.92 um | r17 and r18 floorplans |
 | partition start utilization | 66% | 66.0% | r03, 5d1aa0e |
-| skew within a domain | 60 ps | partition `ch_clk` 44.1, `ring_clk` 18.7 ps (SS); top `cap_clk` 57.2, `ch_clkN` 44.1, `ring_clk` 46.8 (SS; 39.8 at TT, 40.6 at FF; shift 47.3, 40.0, 40.8) | 1.1, `make clock-tree-*`, both modes |
-| insertion within a level | 380 ps | partition `ch_clk` 262.3, `ring_clk` 242.0 ps at SS; top `cap_clk` 347.8, `ring_clk` 375.0 | 1.1 |
-| insertion from the block's pins | 650 ps | top `ring_clk` 399.5, `ch_clkN` at most 382.2 ps at SS | 1.1 |
-| hold buffers | under 7% of cell area | partition 1.57%; top 0.54% (788 buffers: crossings 0.20%, SRAM pins 0.00%, scan 0.29%, other 0.06%) | 1.1, `make hold-report-*` |
-| SLVT share | at most 35% of instances | partition 14.81%; top 26.82% | 1.1 |
-| router DRC | 0 | partition 0; top 0 in the router and 0 at sign-off (r18 had one V0.M1.AUX.3 marker) | 1.1 |
-| `tap_commands_per_cycle` | at least 1.98 | 2.00 | `mtc_channel:test=workload`, r16 |
+| skew within a domain | 60 ps | partition `ch_clk` 45.2, `ring_clk` 18.9 ps (SS); top `cap_clk` 54.5, `ch_clkN` 45.2, **`ring_clk` 81.0** (SS; 73.7 at TT, 73.6 at FF; shift 81.3, 73.9, 73.7), a miss | r24, `make clock-tree-*`, both modes |
+| insertion within a level | 380 ps | partition `ch_clk` 270.6, `ring_clk` 249.1 ps at SS; top `cap_clk` 361.2, `ring_clk` 365.1 | r24 |
+| insertion from the block's pins | 650 ps | top `ring_clk` 425.3, `ch_clkN` at most 385.2 ps at SS | r24 |
+| hold buffers | under 7% of cell area | partition 1.94%; top 0.81% (1,235 buffers: crossings 0.38%, SRAM pins 0.00%, scan 0.20%, other 0.23%) | r24, `make hold-report-*` |
+| SLVT share | at most 35% of instances | partition 16.65%; top 24.10% | r24 |
+| router DRC | 0 | partition 0; top 0 in the router and 0 at sign-off | r24 |
+| `tap_commands_per_cycle` | at least 1.98 | 2.00 | `mtc_channel:test=workload`, r24 |
 | `tap_to_ring_cycles` | at most 16 | 16 | `mtc_top:test=latency` |
 | `merge_words_per_cycle` | at least 0.99 | 1.00 | `mtc_top:test=workload` |
 | one channel alone at full rate | never throttled by credits | 1.00 words a cycle, 0 throttled cycles | `mtc_top:test=solo` |
 | light load, four channels | no refusals | 0 markers, 0.73 words a cycle | `mtc_top:test=lightload` |
-| backlog drain after a fabric stall | two words a cycle | 2 | `mtc_top:test=readout`, `stall` |
-| mutants of the top's bench | every mutant caught | 30 of 30, control 20 of 20 | whole sign-off of 1.1 |
-| equivalence, own run | proof | EQUIVALENT at both levels | 1.1, `make equivalence-channel`, `make equivalence-top`; CI |
-| scan shift, own run | every bit of every chain | pass at both levels (16 chains each) | 1.1, `make scan-channel`, `make scan-top`; CI |
-| four-state reset check | pass | both levels | 1.1, `make xcheck`; CI |
+| backlog drain after a fabric stall | one beat every cycle while a line is readable (two words a cycle) | 0 cycles without a beat over six backlogs of 378 to 787 lines, 2.000 cycles a line, with the merge writing at random rates (`drain_gap_cycles` 0, `drain_cycles_per_line` 2); 2 words a cycle with no writes (`stall`) | `mtc_top:test=drain`, `stall`, r24 |
+| status reads after a reset | refused until the copy is renewed | partition: 6 of 24 refused and 18 served after each three resets; top: 8 of 56 refused after partition resets, 2 of 14 after a ring reset, every served value current | `mtc_channel:test=resets`, `mtc_top:test=resets`, r24 |
+| mutants of the top's bench | every mutant caught | 30 of 30; control 19 of 20, the one left proved equivalent by sign-off (`tb/README.rst`) | r24 |
+| equivalence, own run | proof | EQUIVALENT at both levels | r24, `make equivalence-channel`, `make equivalence-top`; CI |
+| scan shift, own run | every bit of every chain | pass at both levels (16 chains each) | r24, `make scan-channel`, `make scan-top`; CI |
+| four-state reset check | pass | both levels | r24, `make xcheck`; CI |
 
-Every figure marked 1.1 comes from the one `make signoff` of release 1.1 (summary in
-`runs/signoff/summary_1.1.txt`): the top's final DEF has r20's checksum, and the figures that
-sign-off recorded equal r20's. The top's shift setup is sign-off's figure; the table gave
-"+4,299 ps or more" for 1.0, a figure that release 1.0's sign-off report does not hold (it reads
-+683.6 ps at SS).
+Every figure marked r24 comes from that one `make signoff` (summary in
+`runs/signoff/summary_r24.txt`). The top's final DEF has the checksum of the flow's own build of
+the same commit. The bench figures are from sign-off's bench runs of the same commit.
 
 Earlier in this round (`runs/r16_r17_closure.rst`): the whole sign-off and flat timing of r15;
 the final slack taken from six sessions of one corner each, as sign-off reads them; the hold
@@ -113,7 +111,8 @@ setup, and has no marker. Trials that did not help are in the same record (queue
 center column, spreading cells around the router's last violations, vias kept inside pins).
 
 Open (see `signoff/pending`): the `tool:` rows of sign-off's port-delay reading and of P2's
-rewired scan inputs; and the view comparison, which is not a step of `make signoff`. `make
+rewired scan inputs; the `ring_clk` skew of r24 (`clock_tree_top`, 81.0 ps at SS against 60);
+and the view comparison, which is not a step of `make signoff` and was not run on r24. `make
 compare-views` on the layout of 1.1 (run on the release's build after `make signoff`) finds 101
 of 3,520 pin checks more than 10 ps apart, the largest 247.7 ps, every one with the view's slack
 below flat and at least 267.9 ps of slack either way. Both causes are found, and neither is a
@@ -193,8 +192,8 @@ Open in 1.1:
 `clock_tree_top` open besides (`ring_clk` skew 80.3 ps at SS against 60), which 1.1 closes. Its
 hand-off manifest is `runs/handoff_1.0_manifest.txt`.
 
-The last CI run that the CI service reported was on commit 497b525, the commit of release 1.1:
-passed in 1,747 s (29 minutes). A rehearsal, `.ci/run` on a fresh clone of commit bf37b7d into
+The last CI run that the CI service reported was on commit 757d095, which has release 1.1's
+layout: passed in 1,817 s (30 minutes). No CI rehearsal was run on the commits of r24. A rehearsal, `.ci/run` on a fresh clone of commit bf37b7d into
 an empty build folder with an empty HOME on 2026-12-26, printed `CI PASS, 15 steps in 27 min`,
 and its top's final DEF has release 1.1's checksum. The route stage no longer repairs slew on global routes, and the
 top routes in about 21 minutes on 7 threads.
