@@ -193,7 +193,9 @@ Open in 1.1:
 hand-off manifest is `runs/handoff_1.0_manifest.txt`.
 
 The last CI run that the CI service reported was on commit 757d095, which has release 1.1's
-layout: passed in 1,817 s (30 minutes). No CI rehearsal was run on the commits of r24. A rehearsal, `.ci/run` on a fresh clone of commit bf37b7d into
+layout: passed in 1,817 s (30 minutes). A rehearsal, `.ci/run` on a fresh clone of commit e73bb99
+into an empty build folder with an empty HOME on 2026-12-26, printed `CI PASS, 15 steps in 39
+min`, and its top's final DEF has r24's checksum. A rehearsal, `.ci/run` on a fresh clone of commit bf37b7d into
 an empty build folder with an empty HOME on 2026-12-26, printed `CI PASS, 15 steps in 27 min`,
-and its top's final DEF has release 1.1's checksum. The route stage no longer repairs slew on global routes, and the
-top routes in about 21 minutes on 7 threads.
+and its top's final DEF has release 1.1's checksum. The top's flow step (tree, route, ECO and finish) took 26 minutes of
+it, and sets the length of the run.
