@@ -448,7 +448,7 @@ Writes go to shadow registers in the ring clock domain. A read of a read-write r
 its shadow, and bits without a field read 0. A write to ``COMMIT`` copies every shadow
 register of that node into the live registers of its fast domain in one cycle of that domain. A
 commit applies within four fast cycles of the ``ring_clk`` edge that takes its data flit, and the
-node refuses writes until the second ``ring_clk`` edge after that. A status register reads a copy that the node renews at least every eight ``ring_clk`` cycles. The
+node refuses a write whose header it takes at or before the second ``ring_clk`` edge after that one. A status register reads a copy that the node renews at least every eight ``ring_clk`` cycles. The
 copy is taken in one cycle of the fast domain and held while the ring side copies it, so a value
 that a read returns was counted before the ``ring_clk`` edge at which the read's header entered
 the ring, never after it. After
