@@ -19,8 +19,8 @@ estimate_parasitics -placement
 
 # Shift mode times ring_clk against ch_clk, and the ring's shadow registers feed some 4,000
 # live registers of ch_clk. The ring tree comes out about 55 ps earlier, and hold buffers on
-# all of those paths would take some 4% of the cell area, so we put buffers at its root until
-# its mean arrival at the slow corner has reached ch_clk's. Each buffer adds about 14 ps.
+# all of those paths would take some 4% of the cell area, so we put buffers at its root, each
+# about 14 ps, as long as its mean arrival at the slow corner stays at or before ch_clk's.
 proc ring_gap {} {
   expr {[mean_clock_arrival ch_clk func_SS] - [mean_clock_arrival ring_clk func_SS]}
 }
@@ -34,9 +34,31 @@ while {[ring_gap] > 0 && $ring_delays < 10} {
   set root [get_full_name [get_nets -of_objects [get_ports ring_clk]]]
   set cell [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -net $root -location $pin_xy \
     -buffer_name ring_clk_delay -net_name ring_clk_delay]
+  estimate_parasitics -placement
+  # A buffer that would put ring_clk after ch_clk goes again, so the tree ends within one
+  # buffer before ch_clk rather than after it. The top can't bring its own ring_clk registers
+  # later than its 380 ps within the level, so every ps of this tree is skew of the domain:
+  # r24's fourth buffer, 4.7 ps past ch_clk, left the domain 81 ps apart at the top.
+  if {[ring_gap] < 0} {
+    set inst [sta::sta_to_db_inst $cell]
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm Y] getNet]
+    foreach iterm [$out_net getITerms] {
+      set load [$iterm getInst]
+      if {$load eq $inst} continue
+      set kept [$load isDoNotTouch]
+      $load setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $in_net
+      $load setDoNotTouch $kept
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+    estimate_parasitics -placement
+    break
+  }
   set_dont_touch $cell
   incr ring_delays
-  estimate_parasitics -placement
 }
 set ring_arrival [mean_clock_arrival ring_clk func_SS]
 puts [format "ring_clk: %d root buffers, mean arrival %.1f ps at SS, %.1f ps after ch_clk" \

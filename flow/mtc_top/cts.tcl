@@ -146,6 +146,25 @@ set branch_e [ring_buffer $block $ring_branch_buffer clkbuf_ring_east $root [lis
 foreach name $partition_clocks branch [list $branch_w $branch_w $branch_e $branch_e] {
     [[$block findInst $name] findITerm ring_clk] connect $branch
 }
+
+# The constraints drive every input port from a cell, so each um of wire on the ring_clk port
+# net delays the top's registers and the partitions' alike, and the top's limit of insertion
+# within the level can't take that back from the partitions. The tree builder's root goes
+# beside the pin, next to the trunk's first buffer. Where the builder left it in r24, 40 um in,
+# the port net had 7.0 fF of wire against 0.7 fF in release 1.1, and both groups came 11 ps
+# later at SS.
+set pin_buffer [$block findInst clkbuf_ring_pin]
+set beside [expr {$core_x + [[$pin_buffer getMaster] getWidth]}]
+foreach iterm [$ring_net getITerms] {
+    set inst [$iterm getInst]
+    if {$inst eq $pin_buffer} continue
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+        error "ring_clk drives [$inst getName] ([[$inst getMaster] getName]) at its port, not a buffer"
+    }
+    $inst setLocation [expr {round($beside)}] [expr {round($strip_y)}]
+    set beside [expr {$beside + [[$inst getMaster] getWidth]}]
+    puts "ring_clk tree root [$inst getName] beside the pin"
+}
 puts [format "ring_clk tree: root at %.1f um, branches at %.1f and %.1f um, strip row at %.2f um" \
     [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $west] [ord::dbu_to_microns $east] \
     [ord::dbu_to_microns $strip_y]]
@@ -281,15 +300,21 @@ proc ring_balance {block} {
     expr {min($part, $::ring_top_target) - $top}
 }
 # The top's registers are brought up to the partitions' arrival, but no later than their own
-# target within the level.
+# target within the level. Each step puts one buffer in front of the top's tree and keeps the
+# size that leaves the smallest gap without passing the target by more than the tolerance, or
+# none where none does.
+proc ring_fit {trial best} {
+    expr {$trial >= -$::ring_balance_tolerance && abs($trial) < abs([lindex $best 1])}
+}
 set ring_delays 0
-while {[set gap [ring_balance $block]] > $balance_tolerance && $ring_delays < 16} {
+set gap [ring_balance $block]
+while {$gap > $ring_balance_tolerance && $ring_delays < 16} {
     set loads {}
     foreach iterm [$ring_net getITerms] {
         if {[[$iterm getInst] getName] ne "clkbuf_ring_pin"} { lappend loads $iterm }
     }
     set name clkbuf_ring_delay_$ring_delays
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $ring_delay_buffer] $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $ring_delay_buffers 0]] $name]
     set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     foreach iterm $loads {
@@ -300,33 +325,67 @@ while {[set gap [ring_balance $block]] > $balance_tolerance && $ring_delays < 16
     [$buffer findITerm Y] connect $net
     $buffer setLocation {*}[[[lindex $loads 0] getInst] getLocation]
     $buffer setPlacementStatus PLACED
-    incr ring_delays
+    set best [list none $gap]
+    foreach master $ring_delay_buffers {
+        $buffer swapMaster [[ord::get_db] findMaster $master]
+        estimate_parasitics -placement
+        set trial [ring_balance $block]
+        if {[ring_fit $trial $best]} { set best [list $master $trial] }
+    }
+    if {[lindex $best 0] eq "none"} {
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $ring_net
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        estimate_parasitics -placement
+        break
+    }
+    $buffer swapMaster [[ord::get_db] findMaster [lindex $best 0]]
     estimate_parasitics -placement
+    set gap [lindex $best 1]
+    puts [format "%s: %s, gap %.1f ps at SS" $name [lindex $best 0] $gap]
+    incr ring_delays
 }
 puts [format "ring_clk: %d buffers in front of the top's tree, gap %.1f ps at SS" $ring_delays $gap]
 
-# The top's ring_clk registers that the tree left well before the rest of the group get a
-# buffer each in front of the clock pin, of the size that brings them nearest the group's median
-# at SS, or none where none comes nearer.
+# The top's ring_clk registers that the tree left before the rest of the group, on either edge,
+# get a buffer each in front of the clock pin, of the size that brings both edges nearest the
+# group's medians at SS, or none where none comes nearer. Both edges count, since the skew is
+# taken on each: in r24 the lockup latches at P2's scan inputs came 8 ps before the median on
+# the rising edge and 11 ps on the falling one, the earliest of the whole domain on both.
 proc top_ring_arrivals {} {
     set times {}
     foreach pin [get_pins -quiet [all_registers -clock ring_clk -clock_pins]] {
         set name [get_full_name $pin]
         if {[string match u_ch* $name]} continue
-        set at [pin_arrival $name func_SS]
-        if {$at ne {}} { lappend times [list $name $at] }
+        set rise [pin_arrival $name func_SS]
+        set fall [pin_fall_arrival $name func_SS]
+        if {$rise ne {} && $fall ne {}} { lappend times [list $name $rise $fall] }
     }
-    lsort -real -index 1 $times
+    if {![llength $times]} { error "no top register on ring_clk with both edges" }
+    return $times
+}
+proc edge_median {times index} {
+    set sorted [lsort -real -index $index $times]
+    lindex $sorted [expr {[llength $sorted] / 2}] $index
+}
+proc sink_miss {rise fall medians} {
+    expr {max(abs($rise - [lindex $medians 0]), abs($fall - [lindex $medians 1]))}
 }
 set times [top_ring_arrivals]
-set median [lindex $times [expr {[llength $times] / 2}] 1]
+set medians [list [edge_median $times 1] [edge_median $times 2]]
 set early {}
 foreach item $times {
-    if {[lindex $item 1] < $median - $ring_sink_tolerance} { lappend early $item }
+    lassign $item name rise fall
+    if {$rise < [lindex $medians 0] - $ring_sink_tolerance || $fall < [lindex $medians 1] - $ring_sink_tolerance} {
+        lappend early $item
+    }
 }
 set ring_sink_count 0
 foreach item $early {
-    lassign $item name at
+    lassign $item name rise fall
     set iterm [sta::sta_to_db_pin [get_pins $name]]
     if {$iterm eq "NULL" || $iterm eq ""} { error "no pin $name in the database" }
     set parent [$iterm getNet]
@@ -335,14 +394,15 @@ foreach item $early {
     set buffer [hang_on_tree $block $iterm $parent \
         [[ord::get_db] findMaster [lindex $ring_sink_buffers 0]] $buffer_name [[$iterm getInst] getLocation]]
     detailed_placement
-    set best [list none [expr {abs($at - $median)}]]
+    set best [list none [sink_miss $rise $fall $medians]]
     foreach master $ring_sink_buffers {
         $buffer swapMaster [[ord::get_db] findMaster $master]
         estimate_parasitics -placement
-        set trial [pin_arrival $name func_SS]
-        if {$trial ne {} && abs($trial - $median) < [lindex $best 1]} {
-            set best [list $master [expr {abs($trial - $median)}]]
-        }
+        set trial_rise [pin_arrival $name func_SS]
+        set trial_fall [pin_fall_arrival $name func_SS]
+        if {$trial_rise eq {} || $trial_fall eq {}} { error "no clock arrival at $name behind $master" }
+        set miss [sink_miss $trial_rise $trial_fall $medians]
+        if {$miss < [lindex $best 1]} { set best [list $master $miss] }
     }
     if {[lindex $best 0] eq "none"} {
         set net [[$buffer findITerm Y] getNet]
@@ -354,11 +414,11 @@ foreach item $early {
         $buffer swapMaster [[ord::get_db] findMaster [lindex $best 0]]
         incr ring_sink_count
     }
-    puts [format "%s: %.1f ps at SS, median %.1f, %s" $name $at $median \
-        [expr {[lindex $best 0] eq "none" ? "no buffer" : "behind [lindex $best 0]"}]]
+    puts [format "%s: %.1f / %.1f ps at SS (rise / fall), medians %.1f / %.1f, %s" $name $rise $fall \
+        {*}$medians [expr {[lindex $best 0] eq "none" ? "no buffer" : "behind [lindex $best 0]"}]]
 }
 estimate_parasitics -placement
-set times [top_ring_arrivals]
+set times [lsort -real -index 1 [top_ring_arrivals]]
 puts [format "ring_clk: %d sink buffers; the top's %d registers %.1f to %.1f ps at SS" \
     $ring_sink_count [llength $times] [lindex $times 0 1] [lindex $times end 1]]
 

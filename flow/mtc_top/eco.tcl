@@ -156,10 +156,15 @@ set mend_margin [expr {$hold_margin + $hold_mend_extra}]
 set misses [hold_misses $mend_margin]
 puts "ends under a hold slack of $mend_margin ps after the rounds: [dict size $misses]"
 
-# The ends that sign-off reads below 0 while this stage's timing has them met go with the hold
-# mends: the listed gates take a larger cell, and the listed pins a delay cell. A listed name
-# that is not found as written stops the stage, since it belongs to another netlist.
-source $flow_dir/signoff_mends.tcl
+# Ends that sign-off reads below 0 while this stage's timing has them met can go with the hold
+# mends, from a list of mends (LISTED_MENDS, optional): its gates take a larger cell, and its
+# pins a delay cell. A listed name that is not found as written stops the stage, since it
+# belongs to another netlist.
+set listed_resizes {}
+set listed_hold_pins {}
+if {[info exists ::env(LISTED_MENDS)] && $::env(LISTED_MENDS) ne ""} {
+    source $::env(LISTED_MENDS)
+}
 set resized_listed {}
 foreach {name from to} $listed_resizes {
     set inst [inst_by_name $name]

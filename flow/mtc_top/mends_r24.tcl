@@ -1,4 +1,6 @@
-# Ends that sign-off reads below 0 while the ECO's own timing has them met, sourced by eco.tcl
+# Listed mends of r24's layout: ends that sign-off read below 0 while the ECO's own timing had
+# them met. The flow does not run them: they belong to the netlist of commit c36ce5e, whose ECO
+# stage sourced them. The ECO stage takes such a list from LISTED_MENDS.
 
 # Sign-off's extraction gives the long nets of these paths some 20% more capacitance than the
 # ECO's (load_slew26516's net: 8.05 against 6.53 fF), so the ECO's margins did not cover them.

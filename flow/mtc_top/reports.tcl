@@ -44,6 +44,14 @@ proc pin_arrival {pin scene} {
     expr {($early + $late) / 2}
 }
 
+# the same for the clock's falling edge, counted from the clock's rise as the timer reports it
+proc pin_fall_arrival {pin scene} {
+    set object [expr {[string first / $pin] < 0 ? [get_ports $pin] : [get_pins $pin]}]
+    with_output_to_variable text { report_arrival -scene $scene -digits 2 $object }
+    if {![regexp {v\) r \S+ f ([-0-9.]+):([-0-9.]+)} $text -> early late]} { return {} }
+    expr {($early + $late) / 2}
+}
+
 # insertion of a partition clock pin inside the view of a corner, midway between its shortest
 # and longest clock tree path at the lowest input slew
 proc view_insertion {lib_file pin} {

@@ -11,16 +11,22 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 # 124 of its 205 ps at SS (r19's tree, estimated wires); in SLVT the pins come 24 ps sooner.
 set ring_trunk_buffer BUFx24_ASAP7_75t_SL
 set ring_branch_buffer BUFx16f_ASAP7_75t_SL
-set ring_delay_buffer BUFx4f_ASAP7_75t_L
+# buffers in front of the top's own ring_clk tree, sizes tried at each step, and the gap at SS
+# to the partitions' arrival (or the target below) that needs no further step
+set ring_delay_buffers {BUFx4f_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_SL}
+set ring_balance_tolerance 2
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 # SRAM clock pins: sizes tried for the buffer in front of each macro
 set sram_clock_buffers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-# The top's own ring_clk registers: insertion at SS within the level, under the 380 ps target
-set ring_top_target 370
-# The top's ring_clk registers more than this far before the median of the top's group get a
-# buffer of their own in front of the clock pin: in r19's tree the lockup latches at P2's scan
-# inputs came 4 to 19 ps before the rest, the earliest of the whole domain.
-set ring_sink_tolerance 8
+# The top's own ring_clk registers: their mean insertion at SS, as this stage estimates it, no
+# later than this, so that the latest of them, on the falling edge, stays under the 380 ps limit
+# within the level once routed: a tree balanced to 370 here (r25, on the placement of r24) came
+# out at 381.0 ps.
+set ring_top_target 367
+# The top's ring_clk registers more than this far before the median of the top's group, on
+# either edge, get a buffer of their own in front of the clock pin: in r19's tree the lockup
+# latches at P2's scan inputs came 4 to 19 ps before the rest, the earliest of the whole domain.
+set ring_sink_tolerance 4
 set ring_sink_buffers {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 # channel clock feeds: buffers tried, and the gap at SS that needs none
 set balance_buffers {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_L}
