@@ -18,11 +18,11 @@ set ring_balance_tolerance 2
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 # SRAM clock pins: sizes tried for the buffer in front of each macro
 set sram_clock_buffers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-# The top's own ring_clk registers: their mean insertion at SS on the rising edge, as this stage
-# estimates it, no later than this, so that the latest of them, on the falling edge, stays under
-# the 380 ps limit within the level once routed. A tree balanced to 362.9 here (r27) came out at
-# 382.9 ps, with a spread of 8.4 ps on the rising edge and 13.2 ps on the falling one.
-set ring_top_target 355
+# The top's own ring_clk registers: their mean insertion at SS, as this stage estimates it, no
+# later than this, so that the latest of them, on the falling edge, stays under the 380 ps limit
+# within the level once routed: a tree balanced to 370 here (r25, on the placement of r24) came
+# out at 381.0 ps.
+set ring_top_target 367
 # The top's ring_clk registers more than this far before the median of the top's group, on
 # either edge, get a buffer of their own in front of the clock pin: in r19's tree the lockup
 # latches at P2's scan inputs came 4 to 19 ps before the rest, the earliest of the whole domain.
