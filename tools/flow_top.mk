@@ -97,7 +97,7 @@ $(TOP_BUILD)/route/mtc_top.odb: $(TOP_BUILD)/route/inputs.sha256
 # flow/mtc_top/route.tcl.
 TOP_ECO_HOOK := tools/hooks/mtc_top_eco.tcl
 TOP_PNR_SETTINGS := tools/hooks/mtc_top_settings.tcl
-TOP_ECO_TCL := $(addprefix $(TOP_FLOW)/,eco.tcl settings.tcl stages.tcl reports.tcl) $(TOP_READ_TCL) \
+TOP_ECO_TCL := $(addprefix $(TOP_FLOW)/,eco.tcl clock_trims.tcl settings.tcl stages.tcl reports.tcl) $(TOP_READ_TCL) \
   $(TOP_ECO_HOOK) $(TOP_PNR_SETTINGS)
 
 $(TOP_BUILD)/eco/inputs.sha256: $(TOP_BUILD)/route/mtc_top.odb $(TOP_SDC) $(TOP_SDC_SHIFT) \
