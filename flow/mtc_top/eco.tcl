@@ -34,6 +34,23 @@ if {$routed_violations != 0} {
     exit 0
 }
 
+# The buffers in front of the top's own ring_clk tree take the listed flavours, of the same
+# layout cell, so the swap needs no routing and the repairs below see the tree as it stays.
+source $flow_dir/clock_trims.tcl
+foreach {name from to} $clock_trims {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $from} {
+        error "clock trim: no instance $name of $from"
+    }
+    set master [[ord::get_db] findMaster $to]
+    if {$master eq "NULL" || [$master getWidth] != [[$inst getMaster] getWidth] \
+            || [$master getHeight] != [[$inst getMaster] getHeight]} {
+        error "clock trim: $to has not the layout size of $from"
+    }
+    $inst swapMaster $master
+    puts "clock trim: $name from $from to $to"
+}
+
 # timing of the routed wires
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(OUT)/routed_before.spef
