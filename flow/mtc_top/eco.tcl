@@ -34,23 +34,6 @@ if {$routed_violations != 0} {
     exit 0
 }
 
-# The buffers in front of the top's own ring_clk tree take the listed flavours, of the same
-# layout cell, so the swap needs no routing and the repairs below see the tree as it stays.
-source $flow_dir/clock_trims.tcl
-foreach {name from to} $clock_trims {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $from} {
-        error "clock trim: no instance $name of $from"
-    }
-    set master [[ord::get_db] findMaster $to]
-    if {$master eq "NULL" || [$master getWidth] != [[$inst getMaster] getWidth] \
-            || [$master getHeight] != [[$inst getMaster] getHeight]} {
-        error "clock trim: $to has not the layout size of $from"
-    }
-    $inst swapMaster $master
-    puts "clock trim: $name from $from to $to"
-}
-
 # timing of the routed wires
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(OUT)/routed_before.spef
@@ -169,6 +152,26 @@ proc hold_misses {margin} {
     }
     return $misses
 }
+# The buffers in front of the top's own ring_clk tree take the listed flavours, of the same
+# layout cell, so the swap needs no routing. It comes after the rounds, so that they repair the
+# layout as routed, and before the hold mends, which see the tree as it stays: with the swap
+# before the rounds, the second and third rounds were undone and setup ended at -30.0 ps at SS
+# (r29's first ECO), where r27's rounds had reached 0.
+source $flow_dir/clock_trims.tcl
+foreach {name from to} $clock_trims {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $from} {
+        error "clock trim: no instance $name of $from"
+    }
+    set master [[ord::get_db] findMaster $to]
+    if {$master eq "NULL" || [$master getWidth] != [[$inst getMaster] getWidth] \
+            || [$master getHeight] != [[$inst getMaster] getHeight]} {
+        error "clock trim: $to has not the layout size of $from"
+    }
+    $inst swapMaster $master
+    puts "clock trim: $name from $from to $to"
+}
+
 set mend_margin [expr {$hold_margin + $hold_mend_extra}]
 set misses [hold_misses $mend_margin]
 puts "ends under a hold slack of $mend_margin ps after the rounds: [dict size $misses]"
