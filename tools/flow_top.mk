@@ -97,7 +97,7 @@ $(TOP_BUILD)/route/mtc_top.odb: $(TOP_BUILD)/route/inputs.sha256
 # flow/mtc_top/route.tcl.
 TOP_ECO_HOOK := tools/hooks/mtc_top_eco.tcl
 TOP_PNR_SETTINGS := tools/hooks/mtc_top_settings.tcl
-TOP_ECO_TCL := $(addprefix $(TOP_FLOW)/,eco.tcl clock_trims.tcl settings.tcl stages.tcl reports.tcl) $(TOP_READ_TCL) \
+TOP_ECO_TCL := $(addprefix $(TOP_FLOW)/,eco.tcl clock_trims.tcl mends_r29.tcl settings.tcl stages.tcl reports.tcl) $(TOP_READ_TCL) \
   $(TOP_ECO_HOOK) $(TOP_PNR_SETTINGS)
 
 $(TOP_BUILD)/eco/inputs.sha256: $(TOP_BUILD)/route/mtc_top.odb $(TOP_SDC) $(TOP_SDC_SHIFT) \
@@ -106,7 +106,8 @@ $(TOP_BUILD)/eco/inputs.sha256: $(TOP_BUILD)/route/mtc_top.odb $(TOP_SDC) $(TOP_
 
 $(TOP_BUILD)/eco/mtc_top.odb: $(TOP_BUILD)/eco/inputs.sha256
 	$(call run,eco,env $(TOP_SCENES) IN=$(TOP_BUILD)/route OUT=$(@D) NUM_THREADS=$(TOP_ROUTE_THREADS) \
-	  ECO_REPAIR_TCL=$(TOP_ECO_HOOK) PNR_SETTINGS_TCL=$(TOP_PNR_SETTINGS) $(LAYPNR) -exit $(TOP_FLOW)/eco.tcl)
+	  ECO_REPAIR_TCL=$(TOP_ECO_HOOK) PNR_SETTINGS_TCL=$(TOP_PNR_SETTINGS) LISTED_MENDS=$(TOP_FLOW)/mends_r29.tcl \
+	  $(LAYPNR) -exit $(TOP_FLOW)/eco.tcl)
 
 # fill, final timing and the hand-off views. The slack of each mode and corner then comes from a
 # session of its own with that corner's libraries alone, as sign-off reads it (final/slack.rpt);
