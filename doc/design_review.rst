@@ -479,12 +479,14 @@ DR-52 were then found in the changed passages, checked by hand against r15's fig
        vertical and over the partitions the top owns no horizontal layer.
      - serious
      - The top's ``ring_clk`` registers are brought up to the partitions' arrival but no later
-       than their own target of 370 ps at SS. The trunk runs along the south strip, which the
-       router takes on M4 and M6. That left 80.3 ps of skew at SS in release 1.0, so from r20
-       the trunk's cells are SLVT (the partition pins 24 ps sooner) and the top's earliest
-       registers, the lockup latches at P2's scan inputs, get a buffer each.
-     - ``make clock-tree-top`` at SS, TT and FF in both modes: r20 46.8, 39.8 and 40.6 ps of
-       skew in func, top registers within 375.0 ps (``runs/reports/clock_tree_mtc_top_r20.txt``)
+       than their own target, 367 ps at SS by the tree stage's estimate, by sized buffers in
+       front of their tree, whose flavours the ECO stage sets on the routed layout. The tree's
+       root stands beside the pin. The trunk runs along the south strip, which the router takes
+       on M6, and its cells are SLVT. A top register that comes more than 4 ps before its
+       group's median on either edge gets a buffer of its own, and the partition's ``ring_clk``
+       tree ends within one buffer before ``ch_clk``, since each ps of it is a ps of skew.
+     - ``make clock-tree-top`` at SS, TT and FF in both modes: r29 40.8, 36.3 and 38.8 ps of
+       skew in func, top registers within 368.3 ps (``runs/reports/clock_tree_mtc_top_r29.txt``)
    * - DR-51
      - The fallback's four-entry pin stage (1,028 flops, about 700 um2) would fill three quarters
        of the strip region that routed in r15, and four entries give one beat a cycle only if the

@@ -12,10 +12,11 @@ The block is not signed off. In release 1.1 (commit 497b525, ``runs/release_1.1.
 partition gave SIGNOFF PASS, also with ``--release``, and the top gave SIGNOFF OPEN, open only by
 the rows of ``signoff/pending`` whose reason starts with ``tool:`` (sign-off's reading of the port
 delays at ports wired into a partition, and P2's scan inputs that the top's stitch rewires). Flat
-timing and ``make equivalence-top`` stand in for those items. The figures below come from that
-release's ``make signoff`` unless a row names another run. The RTL has two fixes since then, at
-the readout and at the partition's status registers, and their layout (r24 in ``runs/``) has not
-been released. Its ports, pins, outline and constraints are those of release 1.1.
+timing and ``make equivalence-top`` stand in for those items. The RTL has two fixes since then, at
+the readout and at the partition's status registers, and the clock trees were mended after
+them. Their layout, r29 (commit ec8969d, ``runs/r25_r29_ring_clk.rst``), has not been released.
+Its ports, pins, outline and constraints are those of release 1.1. The clock figures below come
+from r29; the hand-off views, power and the view comparison are release 1.1's, as each row says.
 
 Hand-off views
 --------------
@@ -146,9 +147,8 @@ own M6 supply pins. The SRAMs' M4 supply pins are joined by M5 straps of their o
 
 The static drop budget of 3% a rail is shared, 1% inside a partition and 2% at the top, because
 the drops of the two levels add. The partition reads 0.44% (r06) and 19.35 mW on the bench's workload
-(release 1.1). The top's drop passed sign-off's IR check against its 2% in release 1.1, with
-225.0 mW on the workload at TT; the release's record does not keep the drop itself, and r19,
-with the same grid, read 1.10% on VDD and 1.02% on VSS. Each SRAM is counted at 4 mW, which is
+(release 1.1; 19.2 mW in r29). The top's drop in r29 reads 1.04% on VDD and 1.17% on VSS against
+its 2%, with 223.7 mW on the workload at TT. Each SRAM is counted at 4 mW, which is
 an estimate (see below).
 
 Clocks
@@ -191,8 +191,7 @@ delays of -120 ps and 150 ps. The timing views carry no window, so the chip must
 the clocks that feed these pins.
 
 Insertion delay from the block's pins to the registers of both levels, read flat with the
-partitions' netlists and parasitics (``make clock-tree-top``, latest register, in ps), on r20,
-the layout of release 1.1 (its make signoff gave the same figures):
+partitions' netlists and parasitics (``make clock-tree-top``, latest register, in ps), on r29:
 
 .. list-table::
    :header-rows: 1
@@ -202,23 +201,22 @@ the layout of release 1.1 (its make signoff gave the same figures):
      - TT
      - FF
    * - ``cap_clk``
-     - 347.8
-     - 260.6
-     - 213.2
+     - 362.9
+     - 281.5
+     - 237.6
    * - ``ch_clkN``
-     - 382.2
-     - 286.5
-     - 236.2
+     - 389.9
+     - 296.6
+     - 246.2
    * - ``ring_clk``
-     - 399.5
-     - 314.4
-     - 269.6
+     - 395.4
+     - 313.6
+     - 271.5
 
 The target is 650 ps from the block's pins. ``ring_clk`` is a tree along the south strip, of
 SLVT cells, with legs of equal length to the partitions' pins at the foot of their west edges.
-The top's own ``ring_clk`` registers lie within 380 ps of the pin (375.0 ps at SS) and within
-60 ps of every partition ``ring_clk`` register (skew 46.8 ps at SS, 39.8 at TT, 40.6 at FF).
-Release 1.0 (r19's layout) had ``ring_clk`` at 422.8 ps from the pins and 80.3 ps of skew at SS.
+The top's own ``ring_clk`` registers lie within 380 ps of the pin (368.3 ps at SS) and within
+60 ps of every partition ``ring_clk`` register (skew 40.8 ps at SS, 36.3 at TT, 38.8 at FF).
 ``cap_clk`` at the top's boundary registers is balanced to the partitions' ``ch_clk`` insertion,
 so only the window separates the two there.
 
@@ -336,18 +334,23 @@ What was checked
      - 1.1
    * - timing views of both levels
      - written at SS, TT and FF, one corner a session
-     - 1.1
+     - r29
    * - partition, whole sign-off
-     - SIGNOFF PASS (27 checks), and SIGNOFF PASS with ``--release`` (28 checks)
-     - 1.1
+     - SIGNOFF PASS (27 checks); SIGNOFF PASS with ``--release`` (28 checks) in release 1.1,
+       not run on r29
+     - r29
    * - top, whole sign-off
      - SIGNOFF OPEN (26 passed), open only by the ``tool:`` rows of sdc, equiv and rtl; slack,
-       hold, drc, routing, lvs, power, IR drop, clocks and electrical pass
-     - 1.1
+       hold, drc, routing, lvs, power, IR drop, clocks, electrical and levels pass
+     - r29
    * - flat timing of the block
      - setup and hold met in both modes at SS, TT and FF (func SS setup 0.0 ps at a lockup latch
-       that borrows, hold +15.7 ps; ``runs/reports/flat_timing_1.1.txt``)
-     - 1.1
+       that borrows, hold at least +5.6 ps at FF; ``runs/reports/flat_timing_r29.txt``)
+     - r29
+   * - clock trees of both levels
+     - every skew and insertion target met in both modes at SS, TT and FF (``make
+       clock-tree-channel``, ``make clock-tree-top``)
+     - r29
    * - top's view against flat timing (within 10 ps)
      - ``make compare-views``: 101 of 3,520 pin checks apart by more than 10 ps, up to 247.7 ps,
        every one with the view below flat. ``make compare-views-matched`` (pessimism removal off,
@@ -355,7 +358,7 @@ What was checked
      - 1.1
    * - DRC and LVS of the merged GDS
      - pass, with the partitions drawn
-     - 1.1
+     - r29
    * - scan shift through the whole block
      - all 16 chains through the four partitions and the top (``make scan-top``)
-     - 1.1
+     - r29

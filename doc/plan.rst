@@ -292,67 +292,70 @@ along the south strip to a root midway between the outer two partition pins. The
 branch buffer midway between each pair of partitions, and each branch drives two legs of equal
 length to the pins. The partitions stand at an even pitch, so every path from the root has the
 same wire and the same cells. That keeps the branches together at FF, where the cells speed up
-and the wires don't, because the kit has one parasitic set. The top's own ``ring_clk`` registers
-are balanced to the partitions' registers by buffers in front of their tree.
+and the wires don't, because the kit has one parasitic set. The trunk is built of SLVT cells.
+
+The top's own ``ring_clk`` registers hang on a tree whose root stands beside the pin, next to the
+trunk's first buffer. The constraints drive the pin from a cell, so wire on the pin's net would
+delay both the trunk and the top's tree, and the top can't take the partitions' share of that
+back. The top's registers are balanced to the partitions' by buffers in front of their tree,
+each of the size that comes nearest a target without passing it, and a top register that the
+tree leaves more than 4 ps before its group's median on either edge gets a buffer of its own in
+front of its clock pin. The tree stage balances the rising edge by estimate, in steps of about
+14 ps, so the ECO stage gives the buffers in front of the tree the flavours, of the same layout
+cell, that the routed layout needs (``flow/mtc_top/clock_trims.tcl``).
 
 The three clock targets hold together for ``ring_clk`` only with a split, because its sinks lie
-in both levels. At SS, with every figure a mean over a group of registers:
+in both levels and the top's registers must stay within 380 ps of the pin while the partitions'
+lie behind the trunk and their own tree. At SS:
 
 .. list-table::
    :header-rows: 1
 
    * - part
      - share at SS
-     - r16 and r17
-   * - partition's ``ring_clk`` tree (SLVT cells, padded to ``ch_clk``)
+   * - partition's ``ring_clk`` tree (SLVT cells, padded at its root to within one buffer of
+       14 ps before ``ch_clk``'s mean arrival)
      - at most 250 ps
-     - 216.8 ps mean, 242.0 ps latest (r16)
    * - trunk from the top's pin to a partition pin
      - about 150 to 190 ps
-     - 193 ps by the tree stage's estimate (r17)
    * - partitions' registers from the top's pin
-     - trunk plus tree, about 400 ps
-     - 409.9 ps by the tree stage's estimate (r17)
-   * - top's own registers
-     - the partitions' arrival, but no later than 370 ps
-     - 368.2 ps by the estimate, unpadded (r17)
+     - trunk plus tree, about 380 to 400 ps
+   * - top's own registers, mean on the rising edge by the tree stage's estimate
+     - the partitions' arrival, but no later than 367 ps
 
-Every register must also lie within 60 ps of every other in the domain, flat across the levels.
-That sum is the offset between the top's group and the partitions' (about 42 ps by r17's
-estimate), half the spread of the top's group (about 12 ps), half the partition's own skew
-(about 9 ps) and the mismatch between the branches to P0 and P3 (under 1 ps by construction),
-which comes to about 63 ps. The 370 ps cap on the top's registers therefore leaves ``ring_clk``
-a few ps over its skew target, unless the trunk is shortened by some 20 ps (for example on M6,
-or with a repeater between the pin buffer and the root). The partition's tree cannot give more:
-without padding it would stand 55 ps before ``ch_clk``, and the shift paths from the ring's
-shadows would need about 4% of the partition's area in hold buffers.
+What limits the top's registers is their latest arrival, on the falling edge, which lies 20 to
+30 ps behind their rising edge, by the flavours of the buffers in front of their tree. Every register
+must also lie within 60 ps of every other in the domain, flat across the levels, on each edge.
+That sum is the offset between the two groups, half the spread of each and the mismatch between
+the branches to P0 and P3. It fits with room because the partition's tree ends before ``ch_clk``
+rather than after it: each ps of that tree is a ps of skew, since the top can't follow it past
+its 380 ps. The partition pays for it with hold buffers on the shift paths from the ring's
+shadow registers to ``ch_clk`` registers (2.76% of its cell area against 1.94% with the tree
+4.7 ps after ``ch_clk``). Without padding the tree would stand 55 ps before ``ch_clk`` and those
+paths would need about 4% of the partition's area in hold buffers.
 
-Measured on the routed r19 (release 1.0), the sum came to 80.3 ps at SS: the top's group spread
-over 49 ps (323.3 to 372.6 ps), led by the lockup latches at P2's scan inputs, and the
-partitions' registers lay at 376.0 to 422.8 ps. The trunk is therefore built of SLVT cells,
-whose three stages carried 124 of its 205 ps (estimated wires; a repeater on the 190 um run to
-the root would cost about as much as it saves), which brings the partition pins 24 ps sooner;
-and each top register more than 8 ps before its group's median gets a buffer of its own in front
-of its clock pin. Routed (r20):
+Figures of the final layout r29, from ``make clock-tree-top`` in func (nominal, both edges, in
+ps; each group's range runs from its earliest rising to its latest falling edge):
 
 .. list-table::
    :header-rows: 1
 
-   * - figure at SS
-     - r19
-     - r20
-   * - trunk, pin to partition pins
-     - about 181 ps
-     - about 157 ps
+   * - figure
+     - SS
+     - TT
+     - FF
    * - partitions' registers from the pin
-     - 376.0 to 422.8 ps
-     - 354.2 to 399.5 ps
+     - 348.9 to 395.4
+     - 276.6 to 313.6
+     - 238.5 to 271.5
    * - top's own registers
-     - 323.3 to 372.6 ps
-     - 339.6 to 375.0 ps
-   * - skew across the domain (TT, FF)
-     - 80.3 ps (62.2, 55.2)
-     - 46.8 ps (39.8, 40.6)
+     - 331.3 to 368.3
+     - 259.4 to 288.0
+     - 218.0 to 242.4
+   * - skew across the domain, on the worse edge
+     - 40.8
+     - 36.3
+     - 38.8
 
 The final figures of each run are in the run records and the README.
 

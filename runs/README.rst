@@ -426,3 +426,68 @@ the paths, the diagnosis and the fix.
      - 60,047 logic instances (top)
      - 9,297.7 (cells, top)
      - ``r21_r22_readout.rst``
+   * - r25
+     - mtc_top
+     - trial on r24's placement (its tree changes are in 89077aa)
+     - tree to final; the clock-tree script's ring_clk skew 46.3 ps at SS (49.8 at FF), the
+       top's latest ring_clk register 381.0 ps, over 380
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     -
+     - ``r25_r29_ring_clk.rst``
+   * - r26
+     - mtc_top
+     - trial on r24's placement
+     - routed; 51 router violations at x 146 and 351 um, so the ECO stage left the layout alone
+     -
+     -
+     -
+     - 0
+     - 51
+     -
+     -
+     - ``r25_r29_ring_clk.rst``
+   * - r27
+     - both levels
+     - 89077aa, make final-top (the partition's tree 9.0 ps before ch_clk)
+     - final; ring_clk skew 28.7 ps at SS (34.4 at FF), the top's latest ring_clk register
+       382.9 ps, over 380
+     - top 0 (func SS, the borrowing latch); TT +6.3, FF +82.6
+     - 0
+     - +12.2 (FF)
+     - 0
+     - 0
+     -
+     -
+     - ``r25_r29_ring_clk.rst``
+   * - r28
+     - mtc_top
+     - cd964ef, make final-top (target 355 ps)
+     - routed; 40 router violations at the M5 straps beside column 2's bank 0, so the ECO stage
+       left the layout alone
+     - top -36.0 (func SS, no ECO)
+     - -138.9
+     - -20.4 (shift FF)
+     - 0
+     - 40
+     -
+     -
+     - ``r25_r29_ring_clk.rst``
+   * - r29
+     - both levels
+     - ec8969d, make final-top layout-top (r27's tree, clock trims and listed mends in the ECO)
+     - whole recorded sign-off of each level: mtc_channel SIGNOFF PASS; mtc_top SIGNOFF OPEN (26
+       passed; open only by tool rows: sdc, equiv, rtl);
+       every own check passes (ring_clk skew 40.8 ps at SS)
+     - top 0 (func SS and TT, the borrowing latch); FF +70.5
+     - 0
+     - +6.2 (FF)
+     - 0
+     - 0
+     - 59,836 logic instances (top)
+     - 8,712.2 (cells, top)
+     - ``r25_r29_ring_clk.rst``

@@ -4,19 +4,19 @@ mtc_channel,bench_status_reads_refused_after_ring_reset,6
 mtc_channel,bench_status_reads_served_after_partition_reset,18
 mtc_channel,bench_status_reads_served_after_ring_reset,18
 mtc_channel,bench_tap_commands_per_cycle,2
-mtc_channel,cell_area_um2,15648.7
+mtc_channel,cell_area_um2,15739.5
 mtc_channel,core_area_um2,21956.3
 mtc_channel,die_area_um2,22621.9
 mtc_channel,excepted_endpoints,8653
 mtc_channel,exceptions,10
-mtc_channel,hold_slack_ns,0.006038
+mtc_channel,hold_slack_ns,0.005466
 mtc_channel,max_delays_ns,12.142
 mtc_channel,period_ns,0.714
-mtc_channel,power_mw,19.5878
-mtc_channel,setup_slack_ns,0.020896
+mtc_channel,power_mw,19.2067
+mtc_channel,setup_slack_ns,0.00971
 mtc_channel,synth_cells,64511
 mtc_channel,timed_endpoints,111080
-mtc_channel,wire_length_um,680773
+mtc_channel,wire_length_um,682232
 mtc_top,bench_backlog_cycles_per_line,4.615
 mtc_top,bench_deferred_starts_ch0,2
 mtc_top,bench_deferred_starts_ch1,2
@@ -39,17 +39,17 @@ mtc_top,bench_solo_link_words_per_cycle,1
 mtc_top,bench_solo_throttled_cycles,0
 mtc_top,bench_tap_to_ring_cycles,16
 mtc_top,bench_tie_pops,630
-mtc_top,cell_area_um2,9297.67
+mtc_top,cell_area_um2,8712.18
 mtc_top,core_area_um2,154793
 mtc_top,die_area_um2,155601
 mtc_top,die_aspect,1.6
 mtc_top,excepted_endpoints,1054
 mtc_top,exceptions,10
-mtc_top,hold_slack_ns,0.003204
+mtc_top,hold_slack_ns,0.006195
 mtc_top,max_delays_ns,12.142
 mtc_top,period_ns,0.714
-mtc_top,power_mw,226.003
+mtc_top,power_mw,223.746
 mtc_top,setup_slack_ns,0
-mtc_top,synth_cells,33658
+mtc_top,synth_cells,33094
 mtc_top,timed_endpoints,51358
-mtc_top,wire_length_um,1.28198e+06
+mtc_top,wire_length_um,1.30928e+06

@@ -7,11 +7,11 @@ into 128-bit words, and the top level `mtc_top` merges the four streams by times
 64 KB ring of 16 SRAMs that the debug fabric reads over a 256-bit valid/ready port. It is built
 in ASAP7 at 1.4 GHz (714 ps).
 
-![routed top level r24, 0 router violations](runs/pictures/mtc_top_routed.png)
+![routed top level r29, 0 router violations](runs/pictures/mtc_top_routed.png)
 
-The picture is the final routed top r24 (fill included), drawn by `flow/mtc_top/picture.tcl`,
-the script behind `make picture-final-top`, from the layout that `make signoff` built from
-commit c36ce5e.
+The picture is the final routed top r29 (fill included), drawn by `flow/mtc_top/picture.tcl`,
+the script behind `make picture-final-top`, from the layout that the flow built from commit
+ec8969d.
 
 The specification is [doc/interface.rst](doc/interface.rst) (ports, formats, registers,
 resets) and [doc/plan.rst](doc/plan.rst) (units, pipeline, clocking, budgets and floorplan).
@@ -29,24 +29,44 @@ merge writes (`mtc_top:test=drain`). A partition refuses status reads after a re
 copy is renewed (`mtc_channel:test=resets`, `mtc_top:test=resets`). Both levels were laid out
 again (`runs/r21_r22_readout.rst`, r21 to r24).
 
-r24 is one `make signoff THREADS=8` from a fresh clone of commit c36ce5e into an empty build
-folder, from 19:52 on 2026-12-26, with the machine to itself. As printed:
+The `ring_clk` tree was then mended (`runs/r25_r29_ring_clk.rst`, r25 to r29). r24 had met
+every clock figure but the `ring_clk` skew across both levels, 81.0 ps at SS against 60. The
+causes: the root of the top's own tree stood 40 um from the pin, so the wire on the pin's net
+(driven from a cell by the constraints) delayed the partitions as much as the top, which can't
+follow past its 380 ps; the balance of the top's registers stopped 9.2 ps short; the partition's
+tree came 4.7 ps after `ch_clk`; and only the rising edge was balanced. The top's tree root now
+stands beside the pin, the balance buffers are sized and, on the routed layout, take the flavours
+listed in `flow/mtc_top/clock_trims.tcl` (an ECO step before the hold mends), early top registers
+are judged on both edges, and the partition's tree ends within one buffer before `ch_clk`.
 
-- `mtc_channel`: **SIGNOFF PASS** (27 passed). `--release` was not run on r24.
+r29 is the layout of commit ec8969d, built by `make final-top layout-top THREADS=8` (the
+partition by `make views-channel gds-channel`) in one build folder on 2026-12-27. Its sign-off
+ran as the steps of `make signoff` (`scripts/signoff_all.sh`), but one by one and not as one
+command: the partition's sign-off and own checks while the top was built, then the top's
+sign-off beside the top's own checks. The summary is `runs/signoff/summary_r29.txt`. The top's
+first sign-off of this tree (commit c256d72) failed slack alone, by 0.77 ps of setup at func SS
+on two ends that the flow had met; the ECO stage now mends them by name
+(`flow/mtc_top/mends_r29.tcl`) and the top was built and signed off again. Both levels' last
+sign-off runs were given `-D build=build`, as `make signoff` gives it: a first run with an
+absolute build path kept no checksum of the partition's GDS, so the top's `levels` check could
+not match it (`runs/r25_r29_ring_clk.rst`). As printed:
+
+- `mtc_channel`: **SIGNOFF PASS** (27 passed), setup +9.7 ps and hold +5.5 ps. `--release` was
+  not run on r29.
 - `mtc_top`: **SIGNOFF OPEN** (26 passed; open: equiv, rtl, sdc), open only by the `tool:` rows
   of `signoff/pending`, tried again with sign-off 1.6d. Sign-off reads the ports wired straight
   into partitions against the top's own mean clock arrival (flat timing of the same ports stands
   in), and it can't list P2's scan inputs that the top's stitch rewires (`make equivalence-top`
   proves that hop). Slack, drc, routing, clocks, electrical, crossings, power, IR drop, LVS and
   levels pass.
-- Own checks: every one passes but `clock_tree_top`. The `ring_clk` skew across both levels is
-  81.0 ps at SS against 60 (release 1.1: 46.8 ps), and it now stands in `signoff/pending`. The
-  run's summary read `SIGNOFF SUMMARY FAIL`, since that row was added after the run.
+- Own checks: every one passes, `clock_tree_top` included: `ring_clk` skew 40.8, 36.3 and 38.8 ps at
+  SS, TT and FF in func (40.4, 36.5, 39.0 in shift), the top's latest `ring_clk` register
+  368.3 ps from the pin. Its row is gone from `signoff/pending`.
 
-The first `make signoff` of the new layout (r23, commit eae5e4a) had the top SIGNOFF FAIL on
-slack alone, by 0.67 ps of setup and 0.45 ps of hold. The ECO stage now mends those two ends by
-name (`flow/mtc_top/signoff_mends.tcl`, commit 26e4e20) and routes them again. That ECO is part
-of the flow and runs in `make` and CI, and no other ECO script or patch is kept.
+The ECO stage no longer runs r24's listed mends (`flow/mtc_top/mends_r24.tcl`, which ran in the
+ECO stage at commit c36ce5e), whose names belong to that netlist. The flow's listed ECOs are now
+the clock trims (`flow/mtc_top/clock_trims.tcl`) and r29's mends (`flow/mtc_top/mends_r29.tcl`).
+Both run in `make` and CI, and both stop the stage on a netlist that lacks their names.
 
 **Release 1.1 is commit 497b525** (`runs/release_1.1.rst`) and stays the last release: the
 partition SIGNOFF PASS and `--release` PASS, the top SIGNOFF OPEN by the same `tool:` rows, and
@@ -59,36 +79,37 @@ test that called for it in its commit message (d8bb83d, 9b34837, 585a11c, c9b8e4
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | partition size | about 70,000 placed instances | 76,960 logic instances after routing (28 filters) | r14, 8dd6a09 |
-| partition sign-off | SIGNOFF PASS | **PASS**, 27 checks (`--release` PASS, 28 checks, in release 1.1) | r24, c36ce5e |
-| partition setup / hold, sign-off | 0 | +20.9 ps / +6.0 ps (every corner, both modes) | r24 |
-| top sign-off | SIGNOFF PASS | **OPEN** (26 passed; open only by the `tool:` rows of sdc, equiv, rtl) | r24 |
-| top setup, sign-off | 0 | func SS 0 ps (a lockup latch that borrows), TT +63.6, FF +121.3 ps; shift SS +674.6, TT +762.5, FF +814.5 ps | r24 |
-| top hold, sign-off | 0 | +15.5 (SS), +12.8 (TT), +3.2 ps (FF), both modes | r24 |
-| flat timing | 0 | setup / hold: func SS 0.0 / +15.4, TT +88.3 / +11.7, FF +130.9 / +6.2; shift SS +678.1 / +20.7, TT +766.2 / +11.7, FF +818.2 / +6.2 | r24, `make flat-timing` (`runs/reports/flat_timing_r24.txt`) |
-| outline | at most 155,700 um2, 1.59 to 1.61 | 498.96 x 311.85 um, 155,600 um2, 1.600 | r15; r24 keeps it |
+| partition sign-off | SIGNOFF PASS | **PASS**, 27 checks (`--release` PASS, 28 checks, in release 1.1) | r29, ec8969d |
+| partition setup / hold, sign-off | 0 | +9.7 ps / +5.5 ps (every corner, both modes) | r29 |
+| top sign-off | SIGNOFF PASS | **OPEN** (26 passed; open only by the `tool:` rows of sdc, equiv, rtl) | r29, ec8969d |
+| top setup, sign-off | 0 | func SS 0 ps and TT 0 ps (a lockup latch that borrows), FF +70.5 ps; shift SS +688.3, TT +774.6, FF +824.9 ps | r29 |
+| top hold, sign-off | 0 | +12.6 (SS), +9.9 (TT), +6.2 ps (FF), both modes | r29 |
+| flat timing | 0 | setup / hold: func SS 0.0 / +14.9, TT +8.6 / +11.3, FF +84.4 / +5.6; shift SS +691.6 / +20.9, TT +777.8 / +11.3, FF +828.2 / +5.6 | r29, `make flat-timing` (`runs/reports/flat_timing_r29.txt`) |
+| outline | at most 155,700 um2, 1.59 to 1.61 | 498.96 x 311.85 um, 155,600 um2, 1.600 | r15; r29 keeps it |
 | channels between partitions | at most 12 um | 7.92, 10.224 (readout), 7.92 um | r17 and r18 floorplans |
 | partition start utilization | 66% | 66.0% | r03, 5d1aa0e |
-| skew within a domain | 60 ps | partition `ch_clk` 45.2, `ring_clk` 18.9 ps (SS); top `cap_clk` 54.5, `ch_clkN` 45.2, **`ring_clk` 81.0** (SS; 73.7 at TT, 73.6 at FF; shift 81.3, 73.9, 73.7), a miss | r24, `make clock-tree-*`, both modes |
-| insertion within a level | 380 ps | partition `ch_clk` 270.6, `ring_clk` 249.1 ps at SS; top `cap_clk` 361.2, `ring_clk` 365.1 | r24 |
-| insertion from the block's pins | 650 ps | top `ring_clk` 425.3, `ch_clkN` at most 385.2 ps at SS | r24 |
-| hold buffers | under 7% of cell area | partition 1.94%; top 0.81% (1,235 buffers: crossings 0.38%, SRAM pins 0.00%, scan 0.20%, other 0.23%) | r24, `make hold-report-*` |
-| SLVT share | at most 35% of instances | partition 16.65%; top 24.10% | r24 |
-| router DRC | 0 | partition 0; top 0 in the router and 0 at sign-off | r24 |
-| `tap_commands_per_cycle` | at least 1.98 | 2.00 | `mtc_channel:test=workload`, r24 |
+| skew within a domain | 60 ps | partition `ch_clk` 45.4, `ring_clk` 18.1 ps (SS); top `cap_clk` 53.3, `ch_clkN` 45.4, `ring_clk` 40.8 (SS; 36.3 at TT, 38.8 at FF; shift 40.4, 36.5, 39.0) | r29, `make clock-tree-*`, both modes |
+| insertion within a level | 380 ps | partition `ch_clk` 270.1, `ring_clk` 235.1 ps at SS; top `cap_clk` 362.9, `ring_clk` 368.3 | r29 |
+| insertion from the block's pins | 650 ps | top `ring_clk` 395.4, `ch_clkN` at most 389.9 ps at SS | r29 |
+| hold buffers | under 7% of cell area | partition 2.76% (6,524 buffers); top 0.69% (960 buffers: crossings 0.29%, SRAM pins 0.00%, scan 0.18%, other 0.22%) | r29, `make hold-report-*` |
+| SLVT share | at most 35% of instances | partition 17.36%; top 20.38% | r29 |
+| router DRC | 0 | partition 0; top 0 in the router and 0 at sign-off | r29 |
+| `tap_commands_per_cycle` | at least 1.98 | 2.00 | `mtc_channel:test=workload`, r29 |
 | `tap_to_ring_cycles` | at most 16 | 16 | `mtc_top:test=latency` |
 | `merge_words_per_cycle` | at least 0.99 | 1.00 | `mtc_top:test=workload` |
 | one channel alone at full rate | never throttled by credits | 1.00 words a cycle, 0 throttled cycles | `mtc_top:test=solo` |
 | light load, four channels | no refusals | 0 markers, 0.73 words a cycle | `mtc_top:test=lightload` |
-| backlog drain after a fabric stall | one beat every cycle while a line is readable (two words a cycle) | 0 cycles without a beat over six backlogs of 378 to 787 lines, 2.000 cycles a line, with the merge writing at random rates (`drain_gap_cycles` 0, `drain_cycles_per_line` 2); 2 words a cycle with no writes (`stall`) | `mtc_top:test=drain`, `stall`, r24 |
-| status reads after a reset | refused until the copy is renewed | partition: 6 of 24 refused and 18 served after each three resets; top: 8 of 56 refused after partition resets, 2 of 14 after a ring reset, every served value current | `mtc_channel:test=resets`, `mtc_top:test=resets`, r24 |
-| mutants of the top's bench | every mutant caught | 30 of 30; control 19 of 20, the one left proved equivalent by sign-off (`tb/README.rst`) | r24 |
-| equivalence, own run | proof | EQUIVALENT at both levels | r24, `make equivalence-channel`, `make equivalence-top`; CI |
-| scan shift, own run | every bit of every chain | pass at both levels (16 chains each) | r24, `make scan-channel`, `make scan-top`; CI |
-| four-state reset check | pass | both levels | r24, `make xcheck`; CI |
+| backlog drain after a fabric stall | one beat every cycle while a line is readable (two words a cycle) | 0 cycles without a beat over six backlogs of 378 to 787 lines, 2.000 cycles a line, with the merge writing at random rates (`drain_gap_cycles` 0, `drain_cycles_per_line` 2); 2 words a cycle with no writes (`stall`) | `mtc_top:test=drain`, `stall`, r29 |
+| status reads after a reset | refused until the copy is renewed | partition: 6 of 24 refused and 18 served after each three resets; top: 8 of 56 refused after partition resets, 2 of 14 after a ring reset, every served value current | `mtc_channel:test=resets`, `mtc_top:test=resets`, r29 |
+| mutants of the top's bench | every mutant caught | 30 of 30; control 19 of 20, the one left proved equivalent by sign-off (`tb/README.rst`) | r29 |
+| equivalence, own run | proof | EQUIVALENT at both levels | r29, `make equivalence-channel`, `make equivalence-top`; CI |
+| scan shift, own run | every bit of every chain | pass at both levels (16 chains each) | r29, `make scan-channel`, `make scan-top`; CI |
+| four-state reset check | pass | both levels | r29, `make xcheck`; CI |
 
-Every figure marked r24 comes from that one `make signoff` (summary in
-`runs/signoff/summary_r24.txt`). The top's final DEF has the checksum of the flow's own build of
-the same commit. The bench figures are from sign-off's bench runs of the same commit.
+Every figure marked r29 comes from the sign-off steps of r29 on one build of commit ec8969d
+(summary in `runs/signoff/summary_r29.txt`), and the bench figures from sign-off's bench runs of
+the same commit. Figures marked r24 come from r24's one `make signoff` of commit c36ce5e
+(`runs/signoff/summary_r24.txt`).
 
 Earlier in this round (`runs/r16_r17_closure.rst`): the whole sign-off and flat timing of r15;
 the final slack taken from six sessions of one corner each, as sign-off reads them; the hold
@@ -111,8 +132,8 @@ setup, and has no marker. Trials that did not help are in the same record (queue
 center column, spreading cells around the router's last violations, vias kept inside pins).
 
 Open (see `signoff/pending`): the `tool:` rows of sign-off's port-delay reading and of P2's
-rewired scan inputs; the `ring_clk` skew of r24 (`clock_tree_top`, 81.0 ps at SS against 60);
-and the view comparison, which is not a step of `make signoff` and was not run on r24. `make
+rewired scan inputs, and the view comparison, which is not a step of `make signoff` and was not
+run on r24 or r29. `make
 compare-views` on the layout of 1.1 (run on the release's build after `make signoff`) finds 101
 of 3,520 pin checks more than 10 ps apart, the largest 247.7 ps, every one with the view's slack
 below flat and at least 267.9 ps of slack either way. Both causes are found, and neither is a
@@ -192,8 +213,10 @@ Open in 1.1:
 `clock_tree_top` open besides (`ring_clk` skew 80.3 ps at SS against 60), which 1.1 closes. Its
 hand-off manifest is `runs/handoff_1.0_manifest.txt`.
 
-The last CI run that the CI service reported was on commit 757d095, which has release 1.1's
-layout: passed in 1,817 s (30 minutes). A rehearsal, `.ci/run` on a fresh clone of commit e73bb99
+The last CI run that the CI service reported was on commit 4980aa8, which has r24's layout:
+passed in 1,939 s (32 minutes). No rehearsal of `.ci/run` ran on r29's commits; the flow that CI
+runs is the one that built r29 (`make` with `THREADS=8`), whose top DEF has checksum
+02ee061b7f6f6231 in r29's build. A rehearsal, `.ci/run` on a fresh clone of commit e73bb99
 into an empty build folder with an empty HOME on 2026-12-26, printed `CI PASS, 15 steps in 39
 min`, and its top's final DEF has r24's checksum. A rehearsal, `.ci/run` on a fresh clone of commit bf37b7d into
 an empty build folder with an empty HOME on 2026-12-26, printed `CI PASS, 15 steps in 27 min`,
