@@ -16,7 +16,7 @@ timing and ``make equivalence-top`` stand in for those items. The RTL has two fi
 the readout and at the partition's status registers, and the clock trees were mended after
 them. Their layout, r29 (commit ec8969d, ``runs/r25_r29_ring_clk.rst``), has not been released.
 Its ports, pins, outline and constraints are those of release 1.1. The clock figures below come
-from r29; the hand-off views, power and the view comparison are release 1.1's, as each row says.
+from r29, and the hand-off views and the view comparison from release 1.1, as each row says.
 
 Hand-off views
 --------------
